@@ -1,0 +1,192 @@
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+import angle_model  # noqa: E402
+import make_cases  # noqa: E402
+from angle_model import (  # noqa: E402
+    ANGLE_MISS,
+    COUNTED,
+    GATE_MISS,
+    Hit,
+    Histogram,
+    Settings,
+    Track,
+    evaluate_pair,
+    find_peak,
+    pack_hit,
+    pack_track,
+    result_beats,
+    run,
+    split_groups,
+    unpack_hit,
+    unpack_track,
+    word_address,
+)
+
+
+def make_track(**fields):
+    values = dict(xc=0, yc=0, scale=0, id=0, t0=0, offset=0, slope=0)
+    values.update(fields)
+    return Track(**values)
+
+
+# PAIR ARITHMETIC
+
+def test_pair_in_range():
+    track = make_track(xc=1608, yc=800, scale=0x4000, id=0x42, t0=1000, offset=-20, slope=300)
+    pair = evaluate_pair(track, Hit(110, 57, 1500), Settings(40, 1, 400, 3))
+    assert (pair.dx, pair.dy, pair.r2, pair.r) == (152, 112, 35648, 188)
+    assert (pair.angle, pair.t_expected, pair.residual) == (47, 1035, 465)
+    assert (pair.outcome, pair.angle_bin, pair.residual_bin) == (COUNTED, 3, 8)
+    assert word_address(3, 8) == 14
+
+
+def test_negative_slope_floors():
+    track = make_track(xc=1608, yc=800, scale=0x4000, t0=1000, offset=-20, slope=-5)
+    pair = evaluate_pair(track, Hit(110, 57, 1500), Settings(40, 1, 400, 3))
+    assert (pair.t_expected, pair.residual) == (979, 521)
+    assert (pair.outcome, pair.angle_bin, pair.residual_bin) == (COUNTED, 3, 15)
+
+
+def test_time_wraps():
+    track = make_track(t0=0xFFFF00, offset=0x200)
+    pair = evaluate_pair(track, Hit(0, 0, 0x80), Settings(0, 0, -128, 0))
+    assert (pair.t_expected, pair.residual) == (256, -128)
+    assert (pair.outcome, pair.angle_bin, pair.residual_bin) == (COUNTED, 0, 0)
+
+    pair = evaluate_pair(track, Hit(0, 0, 256 + 0x800000), Settings(0, 0, -128, 0))
+    assert (pair.residual, pair.outcome) == (-8388608, GATE_MISS)
+
+
+def test_radius_clamps():
+    track = make_track(scale=0xFFFF)
+    pair = evaluate_pair(track, Hit(4095, 4095, 0), Settings(0, 9, 0, 0))
+    assert (pair.dx, pair.r2, pair.r, pair.angle) == (65520, 8585740800, 32767, 32766)
+    assert (pair.outcome, pair.angle_bin, pair.residual_bin) == (COUNTED, 63, 0)
+
+    pair = evaluate_pair(track, Hit(4095, 4095, 0), Settings(0, 8, 0, 0))
+    assert pair.outcome == ANGLE_MISS
+
+
+def test_angle_miss_before_gate():
+    track = make_track(scale=0xFFFF)
+    pair = evaluate_pair(track, Hit(1, 0, 5000), Settings(100, 0, 0, 0))
+    assert (pair.angle, pair.outcome) == (15, ANGLE_MISS)
+
+
+# FORMATS
+
+def test_packing():
+    hit = Hit(0x123, 0x456, 0x789ABC)
+    assert pack_hit(hit) == 0x789ABC456123
+    assert unpack_hit(0x789ABC456123) == hit
+
+    track = Track(xc=0x1111, yc=0x2222, scale=0x3333, id=0x4444, t0=0x555555, offset=-2, slope=-32768)
+    assert pack_track(track, spare=0x66) == (0x4444333322221111, 0x8000FFFE55555566)
+    assert unpack_track(0x4444333322221111, 0x8000FFFE55555566) == track
+
+
+def test_result_beats():
+    assert result_beats(0xBEEF, 2, (9, 4, 3), 6) == (0xBEEF0894, 0x00300006)
+    assert result_beats(0xBEEF, 2, (9, 4, 3), 2**20 + 5) == (0xBEEF0894, 0x003FFFFF)
+
+
+# HISTOGRAM AND PEAK
+
+def test_saturation():
+    histogram = Histogram()
+    saturated = sum(histogram.increment(5, 1) for _ in range(300))
+    histogram.increment(5, 2)
+    assert histogram.get(5, 1) == 255
+    assert saturated == 45
+    assert histogram.words[20] == 0x0001FF00
+
+
+def check_tie_rule():
+    histogram = Histogram()
+    histogram.set(10, 5, 3)
+    histogram.set(40, 9, 3)
+    assert find_peak(histogram) == (9, 4, 3)
+
+
+def test_tie_takes_lowest_index():
+    check_tie_rule()
+
+
+def test_edges_count_as_zero():
+    histogram = Histogram()
+    histogram.set(0, 0, 7)
+    assert find_peak(histogram) == (0, 0, 7)
+
+    histogram = Histogram()
+    histogram.set(63, 15, 9)
+    assert find_peak(histogram) == (62, 14, 9)
+
+
+def test_empty_histogram():
+    assert find_peak(Histogram()) == (0, 0, 0)
+    assert result_beats(0xBEEF, 2, find_peak(Histogram()), 0) == (0xBEEF0800, 0)
+
+
+def test_tests_catch_highest_index_tie(monkeypatch):
+    def highest_wins(candidate_sum, candidate_index, best_sum, best_index):
+        if candidate_sum != best_sum:
+            return candidate_sum > best_sum
+        return candidate_index > best_index
+
+    monkeypatch.setattr(angle_model, "peak_wins", highest_wins)
+    with pytest.raises(AssertionError):
+        check_tie_rule()
+
+
+# WINDOWS AND GROUPS
+
+def test_run():
+    settings = Settings(0, 0, 0, 0)
+    groups = [
+        [make_track(scale=0x8000, id=1), make_track(scale=0x8000, id=2, offset=2)],
+        [make_track(id=3)],
+    ]
+    windows = [
+        [Hit(1, 0, 3), Hit(1, 0, 3), Hit(2, 0, 100)],
+        [Hit(5, 5, 20)],
+    ]
+    beats, counters = run(settings, groups, windows)
+    assert beats == [
+        (0x00010072, 0),
+        (0x00200002, 0),
+        (0x00020470, 0),
+        (0x00200002, 1),
+        (0x00030000, 0),
+        (0x00000000, 1),
+    ]
+    assert counters["WINDOWS"] == 2
+    assert (counters["PAIRS_IN_0"], counters["GATE_MISS_0"]) == (2, 2)
+    assert (counters["PAIRS_IN_1"], counters["GATE_MISS_1"]) == (2, 1)
+    assert counters["ANGLE_MISS_0"] == counters["SATURATED_0"] == counters["PAIRS_IN_2"] == 0
+
+
+def test_group_rule():
+    beats = []
+    for index in range(6):
+        beat0, beat1 = pack_track(make_track(id=index))
+        beats += [(beat0, 1), (beat1, int(index == 5))]
+    groups = split_groups(beats, 4)
+    assert [[track.id for track in group] for group in groups] == [[0, 1, 2, 3], [4, 5]]
+
+
+# CASE FILES
+
+def test_case_files_current(tmp_path, monkeypatch):
+    monkeypatch.setattr(sys, "argv", ["make_cases.py", str(tmp_path)])
+    make_cases.main()
+    committed = ROOT / "tests" / "cases"
+    names = sorted(path.name for path in tmp_path.glob("*.hex"))
+    assert names == sorted(path.name for path in committed.glob("*.hex"))
+    for name in names:
+        assert (tmp_path / name).read_text() == (committed / name).read_text(), name
