@@ -1,0 +1,189 @@
+// Control, settings, status and event counters on clk.
+module register_file #(
+  parameter int LANES = 4
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+
+  input  logic             write_request,
+  input  logic [9:0]       write_address,
+  input  logic [31:0]      write_data,
+  input  logic [3:0]       write_strobe,
+  input  logic             read_request,
+  input  logic [9:0]       read_address,
+  output logic [31:0]      read_data,
+
+  output logic             run_enable,
+  output logic [14:0]      angle_min,
+  output logic [3:0]       angle_shift,
+  output logic [23:0]      gate_low,
+  output logic [3:0]       gate_shift,
+
+  input  logic             clearing,
+  input  logic             window_open,
+
+  input  logic             window_event,
+  input  logic             hit_stall_event,
+  input  logic             result_stall_event,
+  input  logic [LANES-1:0] pair_event,
+  input  logic [LANES-1:0] angle_miss_event,
+  input  logic [LANES-1:0] gate_miss_event,
+  input  logic [LANES-1:0] saturated_event
+);
+
+  // Word addresses
+  localparam logic [9:0] CONTROL = 10'h000;
+  localparam logic [9:0] STATUS = 10'h001;
+  localparam logic [9:0] ANGLE_MIN = 10'h004;
+  localparam logic [9:0] ANGLE_SHIFT = 10'h005;
+  localparam logic [9:0] GATE_LOW = 10'h006;
+  localparam logic [9:0] GATE_SHIFT = 10'h007;
+  localparam logic [9:0] WINDOWS = 10'h008;
+  localparam logic [9:0] LANE_BASE = 10'h040;
+
+  // Counters 0 to 2 belong to the block, then four per lane in the
+  // order PAIRS_IN, ANGLE_MISS, GATE_MISS, SATURATED.
+  localparam int COUNTERS = 3 + 4 * LANES;
+
+  logic                      write_seen;
+  logic                      read_seen;
+  logic                      write_pulse;
+  logic                      read_pulse;
+  logic                      config_write;
+  logic                      config_clk;
+  logic [31:0]               write_mask;
+
+  logic [COUNTERS-1:0]       counter_event;
+  logic [COUNTERS-1:0][31:0] counter;
+  logic [COUNTERS-1:0][9:0]  counter_address;
+  logic [31:0]               read_value;
+
+  // ACCESS PULSES
+  // A request stays high for a whole aclk cycle, which is two clk
+  // cycles, so each access acts on its first clk edge only.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_seen <= 1'b0;
+      read_seen <= 1'b0;
+    end else begin
+      write_seen <= write_request;
+      read_seen <= read_request;
+    end
+  end
+
+  assign write_pulse = write_request & ~write_seen;
+  assign read_pulse = read_request & ~read_seen;
+
+  for (genvar byte_index = 0; byte_index < 4; byte_index++) begin : g_mask
+    assign write_mask[8*byte_index +: 8] = {8{write_strobe[byte_index]}};
+  end
+
+  // SETTINGS
+  // The gate opens on writes only. Inside, the register is chosen by
+  // the address alone, because the request pulse changes on this edge.
+  assign config_write = write_pulse & ((write_address == CONTROL) | (write_address[9:2] == ANGLE_MIN[9:2]));
+
+  clock_gate u_config_gate (
+    .clk       (clk),
+    .enable    (config_write),
+    .scan_en   (scan_en),
+    .gated_clk (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_enable <= 1'b0;
+      angle_min <= '0;
+      angle_shift <= '0;
+      gate_low <= '0;
+      gate_shift <= '0;
+    end else begin
+      case (write_address)
+        CONTROL: begin
+          run_enable <= (write_data[0] & write_mask[0]) | (run_enable & ~write_mask[0]);
+        end
+        ANGLE_MIN: begin
+          angle_min <= (write_data[14:0] & write_mask[14:0]) | (angle_min & ~write_mask[14:0]);
+        end
+        ANGLE_SHIFT: begin
+          angle_shift <= (write_data[3:0] & write_mask[3:0]) | (angle_shift & ~write_mask[3:0]);
+        end
+        GATE_LOW: begin
+          gate_low <= (write_data[23:0] & write_mask[23:0]) | (gate_low & ~write_mask[23:0]);
+        end
+        GATE_SHIFT: begin
+          gate_shift <= (write_data[3:0] & write_mask[3:0]) | (gate_shift & ~write_mask[3:0]);
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // COUNTERS
+  // Events are registered here first, because the lanes are far away.
+  // A write in the same cycle as an event keeps the written value.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      counter_event <= '0;
+    end else begin
+      counter_event[0] <= window_event;
+      counter_event[1] <= hit_stall_event;
+      counter_event[2] <= result_stall_event;
+      for (int lane = 0; lane < LANES; lane++) begin
+        counter_event[3 + 4 * lane] <= pair_event[lane];
+        counter_event[4 + 4 * lane] <= angle_miss_event[lane];
+        counter_event[5 + 4 * lane] <= gate_miss_event[lane];
+        counter_event[6 + 4 * lane] <= saturated_event[lane];
+      end
+    end
+  end
+
+  for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
+    if (index < 3) begin : g_block
+      assign counter_address[index] = WINDOWS + 10'(index);
+    end else begin : g_lane
+      assign counter_address[index] = LANE_BASE + 10'(index - 3);
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        counter[index] <= '0;
+      end else if (write_pulse && write_address == counter_address[index]) begin
+        counter[index] <= (write_data & write_mask) | (counter[index] & ~write_mask);
+      end else if (counter_event[index]) begin
+        counter[index] <= counter[index] + 32'd1;
+      end
+    end
+  end
+
+  // READ
+  // The value is captured on the edge of the request, before any write
+  // taken together with it.
+  always_comb begin
+    read_value = '0;
+    case (read_address)
+      CONTROL: read_value[0] = run_enable;
+      STATUS: read_value = {20'd0, 4'(LANES), 6'd0, window_open, clearing};
+      ANGLE_MIN: read_value[14:0] = angle_min;
+      ANGLE_SHIFT: read_value[3:0] = angle_shift;
+      GATE_LOW: read_value[23:0] = gate_low;
+      GATE_SHIFT: read_value[3:0] = gate_shift;
+      default: begin
+      end
+    endcase
+    for (int index = 0; index < COUNTERS; index++) begin
+      if (read_address == counter_address[index]) begin
+        read_value = counter[index];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_pulse) begin
+      read_data <= read_value;
+    end
+  end
+
+endmodule
