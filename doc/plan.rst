@@ -1,0 +1,142 @@
+Angle engine plan
+=================
+
+The angle engine is the time-assisted Cherenkov angle stage of the RICH trigger ASIC, one per detector sector. It sits between the hit concentrator to the west and the trigger-link serializer to the east, and is built as one flat block, ``angle_engine``, in IHP SG13G2. The behaviour seen at its ports and registers is given in the interface specification. This note covers how it is built: units, pipeline, clocking, floorplan, power and the budgets behind them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Copies
+     - Work
+   * - ``hit_input``
+     - 1
+     - Port register at the west pins, window admission, window tag, one broadcast register set per lane
+   * - ``track_input``
+     - 1
+     - Beat assembly and group accounting, a 64-bit beat bus and load strobes to the lanes
+   * - ``lane``
+     - ``LANES``
+     - Two track register sets, angle pipeline, time model, gate and binning, histogram update for two banks, peak finder, result register and the window ID queue
+   * - ``result_output``
+     - 1
+     - Result FIFO of 4 x ``LANES`` beats, window accounting and the east port
+   * - ``axi_slave``
+     - 1
+     - AXI4-Lite on ``aclk``
+   * - ``register_file``
+     - 1
+     - Control, settings, counters and status on ``clk``
+   * - ``reset_control``
+     - 1
+     - Synchronizers and the ordered reset of each domain
+   * - ``sram_2p_256x32``, ``clock_gate``, ``reset_sync``
+     - per use
+     - Wrappers around the SRAM, the kit's clock-gating cell and the synchronizer
+
+Each lane holds two ``RM_IHPSG13_2P_256x32_c2_bm_bist`` SRAMs of 702.83 x 136.97 um, with every signal pin on one long edge in Metal2 and the supply pins upright on Metal4.
+
+Lane pipeline
+-------------
+
+A lane takes one hit a cycle and never stalls. Each hit carries its window tag and ``hit_last`` down the pipeline, and every stage that reads track values uses the register set that the tag selects, so the tail of one window and the head of the next can share the pipeline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - H0, H1
+     - Port register at the west edge, then the lane's broadcast register
+   * - A
+     - Center offsets, squares and their sum, the clamped square root three bits a stage, and the angle scaling as a split multiply
+   * - T
+     - Expected arrival from the linear model, residual, gate, angle and residual bins, word address and byte lane
+   * - U0
+     - Read request on port B of the tagged bank
+   * - U1
+     - SRAM read, with the read word registered beside the DOUT pins
+   * - U2
+     - Forward from the bank's own last two writes, byte select, saturating increment, merge, whole-word write on port A
+
+The update completes one pair a cycle. A write lands two edges after its read, and the SRAM defines no result for a read that meets a write to the same word, so each bank keeps its own last two port-A writes (word address and whole merged word) and U2 takes the newest match in place of the read word. Clears go through the same forward set as hit updates.
+
+A bank closes on the edge after its window's last hit leaves U0. The peak finder then reads it one word a cycle, clears each word two cycles after reading it, and forms the 3x3 sums from the two previous angle rows. The bank is free again as soon as the scan's last read has been issued, so windows of 256 hits or more follow each other with no gap. The hit port admits a window's first hit only when the window's track group is loaded, the bank will be free before the hit reaches U0, and fewer than three windows are waiting for their results to leave.
+
+Clocking and resets
+-------------------
+
+``clk`` runs at 140 MHz (7.142 ns), the coarse-count rate of the front-end TDCs. ``aclk`` is divided by two outside the block from the same source, so the two are synchronous and timed together, and register values pass between them as ordinary single-cycle paths. Every ``s_axi_`` port is driven and sampled by ``aclk`` registers only, because a ``clk`` register on such a path would have 2 ps of the 7.14 ns budget left.
+
+Each reset enters its own domain through a two-stage synchronizer and is asserted and released on that clock's edge. The core reset first closes the hit and track ports and the AXI slave, and the ``clk`` domain enters reset eight cycles later, so no port accepts a transfer into logic that is in reset. ``test_mode`` bypasses the synchronizers for scan.
+
+Clock gates are the kit's ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``. They gate each lane's datapath and peak finder from their own stage valid bits, each track register set between loads, and the settings between writes. Counters run on the free clock with their own enables.
+
+Full scan uses eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, stitched by location after the first global placement, with a lockup latch wherever a chain passes between the ``clk`` and ``aclk`` trees. The SRAMs are not on the chains, and their memory enables are held low while ``scan_en`` is high.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Note
+   * - ``hit_`` inputs to the port register
+     - 7.142 - 4.64 - 0.21 = 2.29 ns
+     - The port register sits at the west pins, and the broadcast to the lanes takes the whole next cycle.
+   * - ``track_`` inputs
+     - 7.142 - 3.21 - 0.21 = 3.72 ns
+     - Registered at the north pins
+   * - ``result_`` outputs
+     - 7.142 - 2.86 - 0.21 = 4.07 ns
+     - Driven from registers at the east pins
+   * - ``s_axi_`` ports
+     - 14.284 - 7.14 - 0.21 = 6.93 ns
+     - ``aclk`` registers only
+   * - SRAM read, DOUT to the read-word register
+     - 7.142 - 5.43 - 0.21 - 5% = about 1.15 ns
+     - The read-word register sits within about 50 um of the DOUT pins, and nothing else shares the cycle.
+   * - Update loop, read word to DIN
+     - 7.142 - 0.21 - 5% less the DIN setup
+     - Forward mux, byte select, increment and merge, with DIN driven from the merge
+
+Port budgets count from the mean clock arrival at the registers. The SRAM inputs have negative setup but long hold (DIN 1.03 ns and ADDR 0.85 ns at the slow corner, 0.40 and 0.34 ns at the fast), so hold buffers on those pins are part of the area plan.
+
+Floorplan
+---------
+
+The outline is a 1.4:1 rectangle, long side east-west, sized so that standard cells fill 50% of the core area free of macros, halos and keep-outs. The SRAMs stand in four rows of two, bank 0 to the west and bank 1 to the east with a channel of about 60 um between them, each row facing its lane's logic. From north to south:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Contents
+   * - north
+     - Track port registers and lane 0 logic
+   * - SRAM row 0
+     - Lane 0 banks, pins facing north
+   * - SRAM row 1
+     - Lane 1 banks, pins facing south, one pinless halo below row 0
+   * - middle
+     - Lane 1 logic, then lane 2 logic
+   * - SRAM row 2
+     - Lane 2 banks, pins facing north
+   * - SRAM row 3
+     - Lane 3 banks, pins facing south, one pinless halo below row 2
+   * - south
+     - Lane 3 logic
+
+Rows 0 and 1, and rows 2 and 3, meet at their pinless edges and are kept apart by a halo of about 10 um, because the macros' Metal2 shapes end 0.03 um inside that edge. A west column holds the hit port registers at mid-height, the broadcast spine and, at its south end, the register file and the AXI slave. An east column holds the FIFO and the east port. An SRAM row is impassable below Metal5, so north-south nets use the west column, the channel between the banks and the east column.
+
+Revision B gives up an east-edge strip equal to a tenth of revision A's free area, which raises utilization to 55.6%. Every macro, halo, north pin and south pin of revision A lies west of that strip, so revision B moves only standard cells and east pins. One committed pin order file feeds both revisions' pin scripts.
+
+Power
+-----
+
+The grid uses Metal1 followpins, Metal5 straps and TopMetal1 stripes. The Metal5 straps cross every SRAM to reach its upright Metal4 supply pins. The block's supply pins are the TopMetal1 stripes, which the chip reaches from TopMetal2 above, and TopMetal2 is left to the chip. Static IR drop must stay within 3% of the supply on each rail, with the bench workload's activity, at the typical corner. The block is flat, so the whole 3% is its own share, and flat timing across a hierarchy does not apply.

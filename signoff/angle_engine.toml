@@ -1,0 +1,42 @@
+include = "signoff/angle_engine.limits.toml"
+design = "design.json"
+# aclk is divided by two from the source of clk outside the block, with aligned rising edges
+related_clocks = [["clk", "aclk"]]
+
+[files]
+synth = "build/flow/synth/angle_engine.v"
+def = "build/flow/final/angle_engine.def"
+gds = "build/flow/final/angle_engine.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/sram_model.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added in the layout"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "aresetn"]
+modes = ["func"]
+reason = "asynchronous reset pins, each taken into its domain by a two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "aresetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the synchronizers so that the tester drives the resets directly"
+
+[power]
+workload = "test=workload"
