@@ -69,7 +69,8 @@ module hit_input #(
   // HEAD AND SKID
   // A window's first hit waits in the head register until its bank is
   // ready in every lane. The skid register takes the one hit that can
-  // arrive meanwhile, because hit_ready is a register.
+  // arrive meanwhile, because hit_ready is a register. Its data loads
+  // whenever it is empty, so the pins do not drive a wide enable.
   assign head_move = head_valid & (~head_first | bank_ready[head_tag]);
   assign head_load = ~head_valid | head_move;
   assign skid_valid_next = head_valid & ~head_move & (skid_valid | transfer);
@@ -96,7 +97,7 @@ module hit_input #(
           head_first <= ~window_open;
           head_tag <= port_tag;
         end
-      end else if (transfer) begin
+      end else if (!skid_valid) begin
         skid_last <= hit_last;
         skid_first <= ~window_open;
         skid_tag <= port_tag;
@@ -110,7 +111,7 @@ module hit_input #(
     if (head_load) begin
       head_data <= skid_valid ? skid_data : hit_data;
     end
-    if (!head_load && transfer) begin
+    if (!head_load && !skid_valid) begin
       skid_data <= hit_data;
     end
   end

@@ -152,15 +152,15 @@ module register_file #(
         counter[index] <= '0;
       end else if (write_pulse && write_address == counter_address[index]) begin
         counter[index] <= (write_data & write_mask) | (counter[index] & ~write_mask);
-      end else if (counter_event[index]) begin
-        counter[index] <= counter[index] + 32'd1;
+      end else begin
+        counter[index] <= counter[index] + {31'd0, counter_event[index]};
       end
     end
   end
 
   // READ
   // The value is captured on the edge of the request, before any write
-  // taken together with it.
+  // taken together with it. Counters are selected by an AND-OR tree.
   always_comb begin
     read_value = '0;
     case (read_address)
@@ -174,9 +174,7 @@ module register_file #(
       end
     endcase
     for (int index = 0; index < COUNTERS; index++) begin
-      if (read_address == counter_address[index]) begin
-        read_value = counter[index];
-      end
+      read_value |= counter[index] & {32{read_address == counter_address[index]}};
     end
   end
 
