@@ -14,15 +14,17 @@ module angle_pipeline (
   input  logic [1:0][15:0] track_scale,
   input  logic [1:0][23:0] track_t0,
   input  logic [1:0][15:0] track_offset,
+  input  logic [1:0][15:0] track_slope,
 
   output logic             angle_valid,
   output logic             angle_last,
   output logic             angle_tag,
   output logic [14:0]      angle,
+  output logic [15:0]      angle_slope,      // slope of the hit's track
   output logic [23:0]      time_base         // t - t0 - offset
 );
 
-  localparam int STAGES = 10;
+  localparam int STAGES = 11;
 
   // One square-root step: bring down two bits and subtract 4*root+1 when it fits.
   function automatic logic [30:0] root_step(
@@ -41,14 +43,23 @@ module angle_pipeline (
     end
   endfunction
 
+  function automatic logic [30:0] root_steps2(
+    input logic [15:0] remainder,
+    input logic [14:0] root,
+    input logic [3:0]  bits
+  );
+    logic [30:0] step;
+    step = root_step(remainder, root, bits[3:2]);
+    root_steps2 = root_step(step[15:0], step[30:16], bits[1:0]);
+  endfunction
+
   function automatic logic [30:0] root_steps3(
     input logic [15:0] remainder,
     input logic [14:0] root,
     input logic [5:0]  bits
   );
     logic [30:0] step;
-    step = root_step(remainder, root, bits[5:4]);
-    step = root_step(step[15:0], step[30:16], bits[3:2]);
+    step = root_steps2(remainder, root, bits[5:2]);
     root_steps3 = root_step(step[15:0], step[30:16], bits[1:0]);
   endfunction
 
@@ -60,12 +71,12 @@ module angle_pipeline (
   // Stage registers, named after the stage that holds them.
   logic [15:0] a1_dx;                       // |16*x - xc|
   logic [15:0] a1_dy;
-  logic [23:0] a1_time;
+  logic [23:0] a1_time;                     // t - t0
   logic [31:0] a2_x_outer;                  // {high*high, low*low}
   logic [31:0] a2_y_outer;
   logic [15:0] a2_x_cross;                  // high*low
   logic [15:0] a2_y_cross;
-  logic [23:0] a2_time;
+  logic [23:0] a2_time;                     // t - t0 - offset
   logic [29:0] a3_r2;                       // clamped to 2**30 - 1
   logic [23:0] a3_time;
   logic [2:0]  a4_root;
@@ -80,17 +91,23 @@ module angle_pipeline (
   logic [9:0]  a6_remainder;
   logic [11:0] a6_bits;
   logic [23:0] a6_time;
-  logic [11:0] a7_root;
-  logic [12:0] a7_remainder;
-  logic [5:0]  a7_bits;
+  logic [10:0] a7_root;
+  logic [11:0] a7_remainder;
+  logic [7:0]  a7_bits;
   logic [23:0] a7_time;
-  logic [14:0] a8_root;
+  logic [12:0] a8_root;
+  logic [13:0] a8_remainder;
+  logic [3:0]  a8_bits;
   logic [23:0] a8_time;
-  logic [22:0] a9_low;                      // r * scale[7:0]
-  logic [22:0] a9_high;                     // r * scale[15:8]
+  logic [14:0] a9_root;
   logic [23:0] a9_time;
-  logic [14:0] a10_angle;
+  logic [15:0] a9_scale;
+  logic [22:0] a10_low;                     // r * scale[7:0]
+  logic [22:0] a10_high;                    // r * scale[15:8]
   logic [23:0] a10_time;
+  logic [14:0] a11_angle;
+  logic [23:0] a11_time;
+  logic [15:0] a11_slope;
 
   logic [15:0] x_high_square;
   logic [15:0] x_low_square;
@@ -106,7 +123,7 @@ module angle_pipeline (
   logic [30:0] a6_step;
   logic [30:0] a7_step;
   logic [30:0] a8_step;
-  logic [15:0] a9_scale;
+  logic [30:0] a9_step;
   logic [30:0] product;
 
   // CLOCK GATE
@@ -141,7 +158,7 @@ module angle_pipeline (
   always_ff @(posedge datapath_clk) begin
     a1_dx <= x_plus[16] ? x_minus[15:0] : x_plus[15:0];
     a1_dy <= y_plus[16] ? y_minus[15:0] : y_plus[15:0];
-    a1_time <= hit_data[47:24] - track_t0[hit_tag] - {{8{track_offset[hit_tag][15]}}, track_offset[hit_tag]};
+    a1_time <= hit_data[47:24] - track_t0[hit_tag];
   end
 
   // A2 PARTIAL SQUARES
@@ -156,7 +173,7 @@ module angle_pipeline (
     a2_y_outer <= {y_high_square, y_low_square};
     a2_x_cross <= a1_dx[15:8] * a1_dx[7:0];
     a2_y_cross <= a1_dy[15:8] * a1_dy[7:0];
-    a2_time <= a1_time;
+    a2_time <= a1_time - {{8{track_offset[stage_tag[0]][15]}}, track_offset[stage_tag[0]]};
   end
 
   // A3 SQUARED RADIUS
@@ -167,14 +184,15 @@ module angle_pipeline (
     a3_time <= a2_time;
   end
 
-  // A4 TO A8 SQUARE ROOT
-  // The remainder never exceeds twice the root, so each stage keeps one
-  // bit more remainder than root.
+  // A4 TO A9 SQUARE ROOT
+  // Three root bits a stage while the remainder is narrow, then two. The
+  // remainder never exceeds twice the root, so it keeps one bit more.
   assign a4_step = root_steps3(16'd0, 15'd0, a3_r2[29:24]);
   assign a5_step = root_steps3({12'd0, a4_remainder}, {12'd0, a4_root}, a4_bits[23:18]);
   assign a6_step = root_steps3({9'd0, a5_remainder}, {9'd0, a5_root}, a5_bits[17:12]);
-  assign a7_step = root_steps3({6'd0, a6_remainder}, {6'd0, a6_root}, a6_bits[11:6]);
-  assign a8_step = root_steps3({3'd0, a7_remainder}, {3'd0, a7_root}, a7_bits[5:0]);
+  assign a7_step = root_steps2({6'd0, a6_remainder}, {6'd0, a6_root}, a6_bits[11:8]);
+  assign a8_step = root_steps2({4'd0, a7_remainder}, {4'd0, a7_root}, a7_bits[7:4]);
+  assign a9_step = root_steps2({2'd0, a8_remainder}, {2'd0, a8_root}, a8_bits[3:0]);
 
   always_ff @(posedge datapath_clk) begin
     a4_root <= a4_step[18:16];
@@ -189,30 +207,38 @@ module angle_pipeline (
     a6_remainder <= a6_step[9:0];
     a6_bits <= a5_bits[11:0];
     a6_time <= a5_time;
-    a7_root <= a7_step[27:16];
-    a7_remainder <= a7_step[12:0];
-    a7_bits <= a6_bits[5:0];
+    a7_root <= a7_step[26:16];
+    a7_remainder <= a7_step[11:0];
+    a7_bits <= a6_bits[7:0];
     a7_time <= a6_time;
-    a8_root <= a8_step[30:16];
+    a8_root <= a8_step[28:16];
+    a8_remainder <= a8_step[13:0];
+    a8_bits <= a7_bits[3:0];
     a8_time <= a7_time;
+    a9_root <= a9_step[30:16];
+    a9_time <= a8_time;
   end
 
-  // A9 AND A10 SCALING
-  assign a9_scale = track_scale[stage_tag[7]];
-  assign product = {8'd0, a9_low} + {a9_high, 8'd0};
+  // A10 AND A11 SCALING
+  // The scale and the slope are taken from the hit's set a stage ahead of
+  // their multipliers, so that no select sits in front of a product.
+  assign product = {8'd0, a10_low} + {a10_high, 8'd0};
 
   always_ff @(posedge datapath_clk) begin
-    a9_low <= a8_root * a9_scale[7:0];
-    a9_high <= a8_root * a9_scale[15:8];
-    a9_time <= a8_time;
-    a10_angle <= product[30:16];
+    a9_scale <= track_scale[stage_tag[7]];
+    a10_low <= a9_root * a9_scale[7:0];
+    a10_high <= a9_root * a9_scale[15:8];
     a10_time <= a9_time;
+    a11_angle <= product[30:16];
+    a11_time <= a10_time;
+    a11_slope <= track_slope[stage_tag[9]];
   end
 
   assign angle_valid = stage_valid[STAGES-1];
   assign angle_last = stage_last[STAGES-1];
   assign angle_tag = stage_tag[STAGES-1];
-  assign angle = a10_angle;
-  assign time_base = a10_time;
+  assign angle = a11_angle;
+  assign angle_slope = a11_slope;
+  assign time_base = a11_time;
 
 endmodule

@@ -39,7 +39,7 @@ module lane #(
 );
 
   // Cycles from the lane input to U0, the stage that drives the read address.
-  localparam int HIT_DEPTH = 13;
+  localparam int HIT_DEPTH = 15;
 
   // The scan address from which a bank's next window may enter the lane
   // one cycle later and still reach U0 after the scan's last read.
@@ -60,6 +60,7 @@ module lane #(
   logic             angle_last;
   logic             angle_tag;
   logic [14:0]      angle;
+  logic [15:0]      angle_slope;
   logic [23:0]      time_base;
 
   logic             update_valid;
@@ -123,10 +124,12 @@ module lane #(
     .track_scale  (track_scale),
     .track_t0     (track_t0),
     .track_offset (track_offset),
+    .track_slope  (track_slope),
     .angle_valid  (angle_valid),
     .angle_last   (angle_last),
     .angle_tag    (angle_tag),
     .angle        (angle),
+    .angle_slope  (angle_slope),
     .time_base    (time_base)
   );
 
@@ -139,7 +142,7 @@ module lane #(
     .angle_tag         (angle_tag),
     .angle             (angle),
     .time_base         (time_base),
-    .track_slope       (track_slope),
+    .angle_slope       (angle_slope),
     .track_active      (track_active),
     .angle_min         (angle_min),
     .angle_shift       (angle_shift),

@@ -8,9 +8,9 @@ module time_gate (
   input  logic             angle_last,
   input  logic             angle_tag,
   input  logic [14:0]      angle,
+  input  logic [15:0]      angle_slope,
   input  logic [23:0]      time_base,
 
-  input  logic [1:0][15:0] track_slope,
   input  logic [1:0]       track_active,
 
   input  logic [14:0]      angle_min,
@@ -44,13 +44,18 @@ module time_gate (
   logic [23:0] t2_residual;
   logic        t2_angle_ok;
   logic [5:0]  t2_angle_bin;
+  logic        t3_valid;
+  logic        t3_last;
+  logic        t3_tag;
+  logic [24:0] t3_gate_offset;              // residual - gate_low, exact
+  logic        t3_angle_ok;
+  logic [5:0]  t3_angle_bin;
 
   logic signed [15:0] slope;
   logic signed [23:0] low_product;
   logic signed [22:0] high_product;
   logic [15:0] angle_offset;
   logic [14:0] angle_scaled;
-  logic [24:0] gate_offset;
   logic [23:0] gate_scaled;
   logic        gate_ok;
   logic        pair_active;
@@ -58,7 +63,7 @@ module time_gate (
   // CLOCK GATE
   clock_gate u_clock_gate (
     .clk       (clk),
-    .enable    (angle_valid | t1_valid | t2_valid | update_valid),
+    .enable    (angle_valid | t1_valid | t2_valid | t3_valid | update_valid),
     .scan_en   (scan_en),
     .gated_clk (datapath_clk)
   );
@@ -66,7 +71,7 @@ module time_gate (
   // T1 SLOPE PRODUCTS AND ANGLE BIN
   // floor(slope*angle/256) = high + floor(low/256) for the split
   // angle = 256*angle[14:8] + angle[7:0].
-  assign slope = track_slope[angle_tag];
+  assign slope = angle_slope;
   assign low_product = slope * $signed({1'b0, angle[7:0]});
   assign high_product = slope * $signed({1'b0, angle[14:8]});
   assign angle_offset = {1'b0, angle} - {1'b0, angle_min};
@@ -111,11 +116,29 @@ module time_gate (
     t2_angle_bin <= t1_angle_bin;
   end
 
-  // T3 GATE AND WORD ADDRESS
-  assign gate_offset = {t2_residual[23], t2_residual} - {gate_low[23], gate_low};
-  assign gate_scaled = gate_offset[23:0] >> gate_shift;
-  assign gate_ok = ~gate_offset[24] & ~(|gate_scaled[23:4]);
-  assign pair_active = t2_valid & track_active[t2_tag];
+  // T3 GATE OFFSET
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      t3_valid <= 1'b0;
+      t3_last <= 1'b0;
+      t3_tag <= 1'b0;
+    end else begin
+      t3_valid <= t2_valid;
+      t3_last <= t2_last;
+      t3_tag <= t2_tag;
+    end
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    t3_gate_offset <= {t2_residual[23], t2_residual} - {gate_low[23], gate_low};
+    t3_angle_ok <= t2_angle_ok;
+    t3_angle_bin <= t2_angle_bin;
+  end
+
+  // T4 GATE AND WORD ADDRESS
+  assign gate_scaled = t3_gate_offset[23:0] >> gate_shift;
+  assign gate_ok = ~t3_gate_offset[24] & ~(|gate_scaled[23:4]);
+  assign pair_active = t3_valid & track_active[t3_tag];
 
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -126,17 +149,17 @@ module time_gate (
       update_angle_miss <= 1'b0;
       update_gate_miss <= 1'b0;
     end else begin
-      update_valid <= t2_valid;
-      update_last <= t2_last;
-      update_tag <= t2_tag;
-      update_count <= pair_active & t2_angle_ok & gate_ok;
-      update_angle_miss <= pair_active & ~t2_angle_ok;
-      update_gate_miss <= pair_active & t2_angle_ok & ~gate_ok;
+      update_valid <= t3_valid;
+      update_last <= t3_last;
+      update_tag <= t3_tag;
+      update_count <= pair_active & t3_angle_ok & gate_ok;
+      update_angle_miss <= pair_active & ~t3_angle_ok;
+      update_gate_miss <= pair_active & t3_angle_ok & ~gate_ok;
     end
   end
 
   always_ff @(posedge datapath_clk) begin
-    update_address <= {t2_angle_bin, gate_scaled[3:2]};
+    update_address <= {t3_angle_bin, gate_scaled[3:2]};
     update_byte <= gate_scaled[1:0];
   end
 
