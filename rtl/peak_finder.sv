@@ -285,13 +285,14 @@ module peak_finder #(
 
   // P3 CLUSTER SUMS
   // An item covers bins 4w-1 to 4w+2 of the middle row, and bin 15 too
-  // when it is the row's last word.
+  // when it is the row's last word. A bin that the item does not cover
+  // gets key zero, below every covered bin.
   assign left_column = (p2_word == 2'd0) ? 10'd0 : previous_column3;
-  assign key[0] = {p2_word != 2'd0, {2'b00, previous_column2} + {2'b00, previous_column3} + {2'b00, p2_column[0]}};
+  assign key[0] = (p2_word == 2'd0) ? 13'd0 : {1'b1, {2'b00, previous_column2} + {2'b00, previous_column3} + {2'b00, p2_column[0]}};
   assign key[1] = {1'b1, {2'b00, left_column} + {2'b00, p2_column[0]} + {2'b00, p2_column[1]}};
   assign key[2] = {1'b1, {2'b00, p2_column[0]} + {2'b00, p2_column[1]} + {2'b00, p2_column[2]}};
   assign key[3] = {1'b1, {2'b00, p2_column[1]} + {2'b00, p2_column[2]} + {2'b00, p2_column[3]}};
-  assign key[4] = {p2_word == 2'd3, {2'b00, p2_column[2]} + {2'b00, p2_column[3]}};
+  assign key[4] = (p2_word == 2'd3) ? {1'b1, {2'b00, p2_column[2]} + {2'b00, p2_column[3]}} : 13'd0;
 
   always_ff @(posedge peak_clk) begin
     p3_row <= p2_row;
