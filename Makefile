@@ -1,0 +1,116 @@
+# Angle engine: synthesis and layout.
+
+DESIGN_JSON ?= design.json
+TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])' 2>/dev/null)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
+FLOW := build/flow
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+SIGNOFF_CONFIG ?= signoff/angle_engine.toml
+
+include tools/flow.mk
+
+.PHONY: synth floorplan place ci-flow equiv early reports check-floorplan-fault FORCE
+.DELETE_ON_ERROR:
+FORCE:
+
+ifeq ($(TOP),)
+$(error $(DESIGN_JSON) names no top and no files)
+endif
+
+# SYNTHESIS
+$(FLOW)/synth/inputs.sha: FORCE
+	@scripts/stamp.sh $@ tools/synth.tcl $(FUNC_SDC) $(RTL_FILES) $(TOP)
+
+$(FLOW)/synth/$(TOP).v: $(FLOW)/synth/inputs.sha
+	@mkdir -p $(FLOW)/synth
+	$(call synthesize,$(FLOW)/synth,$(TOP),$(FUNC_SDC),$(RTL_FILES))
+
+# LAYOUT STAGES
+# Each stage starts from the database of the one before and reruns when the
+# content of its script, settings, constraints or input changes.
+COMMON := flow/open.tcl flow/settings/common.tcl $(FUNC_SDC)
+
+# $(call stage,NAME,INPUT,MORE INPUTS)
+define stage
+$(FLOW)/$(1)/inputs.sha: FORCE $(2)
+	@scripts/stamp.sh $$@ flow/$(1).tcl $(COMMON) $(3) $(2)
+
+$(FLOW)/$(1)/$(TOP).odb: $(FLOW)/$(1)/inputs.sha
+	@mkdir -p $(FLOW)/$(1)
+	$$(call layout,$(1),$(2),$(FUNC_SDC),$(FLOW)/$(1))
+endef
+
+$(eval $(call stage,floorplan,$(FLOW)/synth/$(TOP).v,flow/settings/floorplan.tcl flow/settings/scan.tcl))
+$(eval $(call stage,pins,$(FLOW)/floorplan/$(TOP).odb,flow/settings/pins.tcl flow/pin_order.txt))
+$(eval $(call stage,scan_swap,$(FLOW)/pins/$(TOP).odb,flow/settings/scan.tcl))
+$(eval $(call stage,pdn,$(FLOW)/scan_swap/$(TOP).odb,flow/settings/pdn.tcl))
+$(eval $(call stage,place,$(FLOW)/pdn/$(TOP).odb,flow/settings/place.tcl))
+$(eval $(call stage,scan_stitch,$(FLOW)/place/$(TOP).odb,flow/settings/scan.tcl))
+$(eval $(call stage,detail,$(FLOW)/scan_stitch/$(TOP).odb,flow/settings/detail.tcl))
+
+synth: $(FLOW)/synth/$(TOP).v
+floorplan: $(FLOW)/pdn/$(TOP).odb
+place: $(FLOW)/detail/$(TOP).odb
+
+# CHECKS
+CHECKED := $(FLOW)/scan_stitch/$(TOP).odb
+CHECKS := $(FLOW)/checks
+
+$(CHECKS)/constraints_%.txt: $(CHECKED) constraints/%.sdc flow/check_constraints.tcl
+	@mkdir -p $(CHECKS)
+	FLOW_CHECK_SDC=constraints/$*.sdc $(call layout_check,flow/check_constraints.tcl,$(CHECKED),,$(CHECKS),$@)
+
+$(CHECKS)/layout.txt: $(CHECKED) flow/check_layout.tcl
+	@mkdir -p $(CHECKS)
+	$(call layout_check,flow/check_layout.tcl,$(CHECKED),,$(CHECKS),$@)
+
+$(CHECKS)/floorplan.txt: $(CHECKED) scripts/check_floorplan.tcl $(wildcard flow/settings/*.tcl) flow/pin_order.txt
+	@mkdir -p $(CHECKS)
+	$(call layout_check,scripts/check_floorplan.tcl,$(CHECKED),,$(CHECKS),$@)
+
+ci-flow: $(CHECKS)/constraints_func.txt $(CHECKS)/constraints_shift.txt $(CHECKS)/layout.txt $(CHECKS)/floorplan.txt
+	@grep -h "^constraints: .*every endpoint\|^layout: .*legal\|^floorplan: PASS" $^
+
+# EQUIVALENCE
+# The stitched netlist against the RTL, scan held off.
+$(FLOW)/equiv/result.txt: $(CHECKED) flow/equiv_netlist.tcl
+	@rm -rf $(FLOW)/equiv
+	@mkdir -p $(FLOW)/equiv
+	$(call layout_check,flow/equiv_netlist.tcl,$(CHECKED),,$(FLOW)/equiv,$(FLOW)/equiv/netlist.log)
+	$(call equivalence,$(FLOW)/equiv,$(TOP),$(FLOW)/equiv/netlist_without_scan_outputs.v,$(FLOW)/synth/stages,$(RTL_FILES))
+	@echo "equivalent" > $@
+
+equiv: $(FLOW)/equiv/result.txt
+
+# EARLY SIGN-OFF
+early: $(FLOW)/scan_stitch/$(TOP).odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/scan_stitch/$(TOP).def
+
+# CHECK OF THE FLOORPLAN CHECK
+# A copy of the stitched design with hit_valid on the east edge must fail.
+$(CHECKS)/pin_on_wrong_side.def: $(CHECKED) tests/cases/pin_on_wrong_side.tcl
+	@mkdir -p $(CHECKS)
+	$(call layout_check,tests/cases/pin_on_wrong_side.tcl,$(CHECKED),,$(CHECKS),$(CHECKS)/pin_on_wrong_side.log)
+
+check-floorplan-fault: $(CHECKS)/pin_on_wrong_side.def
+	@if $(call layout_try,scripts/check_floorplan.tcl,$<,$(CHECKS)/pin_on_wrong_side_check.txt); then \
+	  echo "the floorplan check passed hit_valid on the east edge"; exit 1; fi
+	@grep "FAULT port hit_valid lies on the east edge" $(CHECKS)/pin_on_wrong_side_check.txt
+
+# REPORTS
+# Placed timing in both modes, the SRAM read path, the update loop, band
+# utilization, wall crossings, congestion and a picture.
+REPORTS := $(FLOW)/reports
+PLACED := $(FLOW)/detail/$(TOP).odb
+
+$(REPORTS)/%.log: $(PLACED) constraints/%.sdc flow/report_place.tcl
+	@mkdir -p $(REPORTS)
+	FLOW_PLAN=$(FLOW)/floorplan/plan.tcl $(call layout_check,flow/report_place.tcl,$(PLACED),constraints/$*.sdc,$(REPORTS),$@)
+
+$(REPORTS)/placement.png: $(PLACED) flow/picture.tcl
+	@mkdir -p $(REPORTS)
+	$(call picture,$(FLOW)/detail/$(TOP).def,$@)
+
+reports: $(REPORTS)/func.log $(REPORTS)/shift.log $(REPORTS)/placement.png
+	@grep -h "^report:\|GRT-9010\|^worst slack\|^tns" $(REPORTS)/func.log $(REPORTS)/shift.log

@@ -1,0 +1,51 @@
+# Fails on a constraint whose object query matches nothing, and on any gap that
+# the timer finds: an unconstrained endpoint, an unclocked register, a loop.
+source flow/open.tcl
+
+namespace eval ::check {}
+foreach query {get_ports get_pins get_cells get_nets get_clocks} {
+  rename ::$query ::check::$query
+  proc ::$query {args} [string map [list QUERY $query] {
+    set found [uplevel 1 [list ::check::QUERY {*}$args]]
+    if {[llength $found] == 0} {
+      error "constraints: QUERY $args matches nothing"
+    }
+    return $found
+  }]
+}
+
+set sdc $::env(FLOW_CHECK_SDC)
+source $sdc
+source $rc_script
+estimate_parasitics -placement
+
+set report $::env(FLOW_OUT)/check_setup_[file rootname [file tail $sdc]].txt
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks > $report
+# An endpoint that only a maximum delay bounds, with its hold check cut, is an
+# asynchronous input's first register: the timer lists it, sign-off accepts it.
+set file [open $report]
+set gaps {}
+set bounded {}
+foreach line [split [read $file] "\n"] {
+  set pin [string trim $line]
+  if {$pin eq "" || [string match "Warning:*" $pin]} continue
+  if {[llength [get_pins -quiet $pin]] == 0} {
+    lappend gaps $pin
+    continue
+  }
+  with_output_to_variable path { report_checks -to [get_pins $pin] -path_delay max -format end }
+  if {[string match "*max_delay*" $path] || [regexp {path delay} $path]} {
+    lappend bounded $pin
+  } else {
+    lappend gaps $pin
+  }
+}
+close $file
+foreach pin $bounded {
+  puts "constraints: $pin is bounded by a maximum delay alone"
+}
+if {[llength $gaps]} {
+  puts [join $gaps "\n"]
+  error "constraints: $sdc leaves [llength $gaps] endpoints unconstrained, see $report"
+}
+puts "constraints: $sdc matches and constrains every endpoint"

@@ -1,0 +1,4 @@
+# A placement picture from the DEF, drawn without a display.
+source flow/open.tcl
+
+save_image -width 1600 $::env(FLOW_PICTURE)

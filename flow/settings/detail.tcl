@@ -1,0 +1,3 @@
+# REPAIR AND LEGALIZATION
+set repair_setup_margin 0.0
+set max_displacement 100           ;# um; a register beside the SRAM pins moves no farther

@@ -1,0 +1,201 @@
+# Holds a placed design (odb or DEF) and the flow's settings to the floorplan
+# and scan targets. Prints one line for each fault, then PASS or FAIL.
+source flow/open.tcl
+source flow/settings/floorplan.tcl
+source flow/settings/pins.tcl
+source flow/settings/scan.tcl
+
+set block [ord::get_db_block]
+set faults {}
+proc fault {text} {
+  lappend ::faults $text
+  puts "floorplan: FAULT $text"
+}
+
+set die [$block getDieArea]
+set die_w [microns [$die dx]]
+set die_h [microns [$die dy]]
+
+# UTILIZATION
+# Standard cells over the rows, which cover the core less the SRAMs and their halos.
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
+}
+set cell_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+    continue
+  }
+  if {[$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW CORE_ANTENNACELL} || [string match CORE* [$master getType]]} {
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+}
+set utilization [expr {100.0 * $cell_area / $row_area}]
+puts [format "floorplan: utilization %.1f%% of %.0f um2 free" $utilization $row_area]
+if {abs($utilization - 100.0 * $target_utilization) > 2.0} {
+  fault [format "utilization %.1f%% is more than 2 points from %.0f%%" $utilization [expr {100.0 * $target_utilization}]]
+}
+
+# OUTLINE
+set ratio [expr {$die_w / $die_h}]
+puts [format "floorplan: outline %.2f x %.2f um, ratio %.3f" $die_w $die_h $ratio]
+if {abs($ratio - $aspect_ratio) > 0.02} {
+  fault [format "outline ratio %.3f is off %.2f by more than 0.02" $ratio $aspect_ratio]
+}
+
+# MACROS
+# Lane 2k faces north and lane 2k+1 south, so each pair of rows turns its
+# pinless edges to each other across two halos.
+set strip [expr {$revb_strip_share * $row_area / [microns [[$block getCoreArea] dy]]}]
+set strip_edge [expr {$die_w - $strip}]
+set rows {}
+foreach inst $macros {
+  set name [$inst getName]
+  if {![regexp {g_lane\\?\[(\d+)\\?\]\..*u_bank([01])\.} $name -> lane bank]} {
+    fault "macro $name belongs to no lane bank"
+    continue
+  }
+  set want [expr {$lane % 2 == 0 ? "MX" : "R0"}]
+  if {[$inst getOrient] ne $want} {
+    fault "$name is [$inst getOrient]; lane $lane needs $want so that its pins face its logic"
+  }
+  set halo [$inst getHalo]
+  if {$halo eq "NULL"} {
+    fault "$name has no halo"
+  } elseif {[microns [$halo xMin]] < $macro_halo - 0.01 || [microns [$halo yMin]] < $macro_halo - 0.01 ||
+            [microns [$halo xMax]] < $macro_halo - 0.01 || [microns [$halo yMax]] < $macro_halo - 0.01} {
+    fault "$name has a halo under $macro_halo um"
+  }
+  set box [$inst getBBox]
+  foreach row [$block getRows] {
+    set rbox [$row getBBox]
+    if {[$rbox xMin] < [$box xMax] + [dbu $macro_halo] && [$rbox xMax] > [$box xMin] - [dbu $macro_halo] &&
+        [$rbox yMin] < [$box yMax] + [dbu $macro_halo] && [$rbox yMax] > [$box yMin] - [dbu $macro_halo]} {
+      fault "row [$row getName] enters the keep-out of $name"
+      break
+    }
+  }
+  if {[microns [$box xMax]] + $macro_halo > $strip_edge} {
+    fault [format "%s reaches %.1f um, into the revision B strip east of %.1f um" $name [expr {[microns [$box xMax]] + $macro_halo}] $strip_edge]
+  }
+  dict set rows $lane [list [microns [$box yMin]] [microns [$box yMax]]]
+}
+dict for {lane span} $rows {
+  if {$lane % 2 == 0 && [dict exists $rows [expr {$lane + 1}]]} {
+    set gap [expr {[lindex $span 0] - [lindex [dict get $rows [expr {$lane + 1}]] 1]}]
+    if {$gap < 2 * $macro_halo - 0.01} {
+      fault [format "rows %d and %d stand %.2f um apart, under two halos" $lane [expr {$lane + 1}] $gap]
+    }
+  }
+}
+puts "floorplan: [llength $macros] SRAMs in [dict size $rows] rows, revision B strip [format %.1f $strip] um"
+
+# PINS
+set sides {hit_ west track_ north result_ east s_axi_ south scan_ south}
+set south_singles {clk aclk rst_n aresetn test_mode}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set want ""
+  dict for {prefix side} $sides {
+    if {[string match $prefix* $name]} { set want $side }
+  }
+  if {$name in $south_singles} { set want south }
+  if {$want eq ""} {
+    fault "port $name has no side"
+    continue
+  }
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      set edges [list west $x east [expr {$die_w - $x}] south $y north [expr {$die_h - $y}]]
+      set side [lindex [lsort -real -stride 2 -index 1 $edges] 0]
+      if {$side ne $want} {
+        fault [format "port %s lies on the %s edge at (%.2f, %.2f); %s ports belong %s" $name $side $x $y [string trimright $name {[]0123456789}] $want]
+      }
+      set layer [[$box getTechLayer] getName]
+      if {$layer ne [dict get $pin_layer $want]} {
+        fault "port $name is on $layer, not [dict get $pin_layer $want]"
+      }
+      if {$want in {north south} && $x > $strip_edge} {
+        fault [format "port %s at x %.2f lies in the revision B strip" $name $x]
+      }
+    }
+  }
+}
+
+# ROUTING LAYERS
+if {$signal_layers ne "Metal1-Metal5"} {
+  fault "signals are set to $signal_layers, not Metal1-Metal5"
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > 5} {
+        fault "port [$bterm getName] is above Metal5"
+      }
+    }
+  }
+}
+
+# SCAN CHAINS
+# Each chain is traced from its scan input through scan data pins and lockup
+# latches to its scan output.
+set scan_masters [dict values [dict create {*}$scan_twins]]
+set lengths {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set net [[$block findBTerm "$scan_in_port\[$chain\]"] getNet]
+  set length 0
+  set last ""
+  while {$net ne "NULL"} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set master [[[$iterm getInst] getMaster] getName]
+      if {($pin eq "SCD" && $master in $scan_masters) || ($pin eq "D" && $master eq $lockup_master)} {
+        set next [[[$iterm getInst] findITerm Q] getNet]
+        set last [$iterm getInst]
+        if {$pin eq "SCD"} { incr length }
+        break
+      }
+    }
+    if {[lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] "$scan_out_port\[$chain\]"] >= 0} {
+      break
+    }
+    if {$next eq "NULL" || $length > 100000} {
+      fault "chain $chain breaks after $length registers"
+      break
+    }
+    set net $next
+  }
+  if {$last ne "" && [[[$last findITerm D] getNet] getBTerms] ne ""} {
+    if {[[lindex [[[$last findITerm D] getNet] getBTerms] 0] getName] in $reset_ports} {
+      fault "chain $chain ends on the synchronizer's first stage [$last getName]"
+    }
+  }
+  lappend lengths $length
+}
+set scan_registers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $scan_masters} { incr scan_registers }
+}
+puts "floorplan: chains of $lengths registers, $scan_registers scan registers in all"
+if {[tcl::mathop::+ {*}$lengths] != $scan_registers} {
+  fault "the chains hold [tcl::mathop::+ {*}$lengths] of $scan_registers scan registers"
+}
+if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 2} {
+  fault "chains are unbalanced: $lengths"
+}
+
+if {[llength $faults]} {
+  puts "floorplan: FAIL, [llength $faults] faults"
+  exit 1
+}
+puts "floorplan: PASS"
