@@ -1,6 +1,6 @@
 // Time-assisted Cherenkov angle engine with LANES histogram lanes.
 module angle_engine #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic        clk,
   input  logic        aclk,
