@@ -290,7 +290,7 @@ def run_window(settings, group, hits, counters):
     return beats
 
 
-def run(settings, groups, windows, lanes=4):
+def run(settings, groups, windows, lanes):
     """Return the result beats as (data, last) and the counters after the windows."""
     if len(groups) < len(windows):
         raise ValueError("every window needs its track group")

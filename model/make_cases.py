@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
+import argparse
 import math
 import random
-import sys
 from pathlib import Path
 
 from angle_model import (
@@ -25,7 +25,8 @@ from angle_model import (
     to_unsigned,
 )
 
-LANES = 4
+LANES = 3
+WINDOW_HITS = 300
 STREAM_SETTINGS = Settings(angle_min=64, angle_shift=2, gate_low=-64, gate_shift=3)
 COUNTER_NAMES = ("PAIRS_IN", "ANGLE_MISS", "GATE_MISS", "SATURATED")
 PAIR_CASE_LINES = 16
@@ -220,6 +221,10 @@ def background_hit(generator):
     return Hit(generator.randrange(1024), generator.randrange(1024), generator.randrange(TIME_MODULUS))
 
 
+def background_fill(generator, hits):
+    return [background_hit(generator) for _ in range(WINDOW_HITS - len(hits))]
+
+
 def make_track(generator, track_id, x, y, **fields):
     defaults = dict(
         xc=16 * x + generator.randrange(16),
@@ -239,20 +244,20 @@ def random_bins(generator, track, count):
             for _ in range(count)]
 
 
-def window_zero(generator):
+def window_zero(generator, lanes):
     tracks = [make_track(generator, 0xA000 + lane, 300 + 400 * (lane & 1), 300 + 400 * (lane >> 1))
-              for lane in range(LANES)]
+              for lane in range(lanes)]
     settings = STREAM_SETTINGS
 
     # lane 0 saturates bin (30, 7) with identical runs and spread positions
     same = ring_hit(generator, tracks[0], settings, 30, 7)
     saturating = [same] * 40 + [ring_hit(generator, tracks[0], settings, 30, 7) for _ in range(222)]
     others = []
-    for lane in range(1, LANES):
+    for lane in range(1, lanes):
         others += [ring_hit(generator, tracks[lane], settings, 10 + 5 * lane, 3 + lane) for _ in range(6)]
-        others += random_bins(generator, tracks[lane], 4)
-    others += [background_hit(generator) for _ in range(6)]
+        others += random_bins(generator, tracks[lane], 2)
     others += [Hit(0, 0, 0xFFFFFF), Hit(4095, 4095, 0)]
+    others += background_fill(generator, saturating + others)
     generator.shuffle(others)
     hits = saturating[:40] + others[:20] + saturating[40:] + others[20:]
     return tracks, hits
@@ -273,25 +278,27 @@ def window_one(generator):
     hits += random_bins(generator, tracks[0], 20)
     runs = word_runs(generator, tracks[1], 20, 1) + word_runs(generator, tracks[1], 41, 3)
     hits += random_bins(generator, tracks[1], 40)
-    hits += [background_hit(generator) for _ in range(140)]
+    hits += background_fill(generator, hits + runs)
     generator.shuffle(hits)
     return tracks, hits[:100] + runs + hits[100:]
 
 
-def window_two(generator):
+def window_two(generator, lanes):
     tracks = [
         make_track(generator, 0xC000, 310, 310),
         make_track(generator, 0xC001, 710, 310, scale=0),
-        make_track(generator, 0xC002, 310, 710),
-        make_track(generator, 0xC003, 710, 710, t0=0xFFFF80, offset=100, slope=2000),
+        make_track(generator, 0xC002, 310, 710, t0=0xFFFF80, offset=100, slope=2000),
     ]
+    tracks += [make_track(generator, 0xC000 + lane, 710 + 400 * (lane - 3), 710) for lane in range(3, lanes)]
+
     hits = [ring_hit(generator, tracks[0], STREAM_SETTINGS, 63, 10) for _ in range(80)]
     hits += random_bins(generator, tracks[0], 10)
     hits += [ring_hit(generator, tracks[2], STREAM_SETTINGS, 33, 15) for _ in range(30)]
+    hits += [ring_hit(generator, tracks[2], STREAM_SETTINGS, 48, 0) for _ in range(40)]
     hits += random_bins(generator, tracks[2], 30)
-    hits += [ring_hit(generator, tracks[3], STREAM_SETTINGS, 48, 0) for _ in range(40)]
-    hits += random_bins(generator, tracks[3], 30)
-    hits += [background_hit(generator) for _ in range(80)]
+    for track in tracks[3:]:
+        hits += random_bins(generator, track, 20)
+    hits += background_fill(generator, hits)
     generator.shuffle(hits)
     return tracks, hits
 
@@ -308,7 +315,7 @@ def window_three(generator):
     hits += random_bins(generator, tracks[1], 40)
     hits += [ring_hit(generator, tracks[2], STREAM_SETTINGS, 5, 1) for _ in range(40)]
     hits += random_bins(generator, tracks[2], 50)
-    hits += [background_hit(generator) for _ in range(80)]
+    hits += background_fill(generator, hits)
     generator.shuffle(hits)
     return tracks, hits
 
@@ -327,9 +334,10 @@ def hit_beats(hits):
     return [(pack_hit(hit), int(index == len(hits) - 1)) for index, hit in enumerate(hits)]
 
 
-def stream():
+def stream(lanes=LANES):
     generator = random.Random(2024)
-    windows = [window_zero(generator), window_one(generator), window_two(generator), window_three(generator)]
+    windows = [window_zero(generator, lanes), window_one(generator), window_two(generator, lanes),
+               window_three(generator)]
 
     # group 2 ends on the lane count alone, and group 1 carries an ignored last on beat 0
     tracks = []
@@ -341,45 +349,70 @@ def stream():
     for _, window_hits in windows:
         hits += hit_beats(window_hits)
 
-    groups = split_groups(tracks, LANES)
+    groups = split_groups(tracks, lanes)
     assert groups == [group for group, _ in windows]
-    results, counters = run(STREAM_SETTINGS, groups, split_windows(hits), LANES)
+    results, counters = run(STREAM_SETTINGS, groups, split_windows(hits), lanes)
     return tracks, hits, results, counters
 
 
-def check_stream(results, counters):
+def lane_results(results):
+    windows, current = [], []
+    for (beat0, _), (beat1, last) in zip(results[0::2], results[1::2]):
+        current.append(dict(peak=(beat0 >> 4 & 0x3F, beat0 & 0xF), sum=beat1 >> 20, pairs=beat1 & 0xFFFFF))
+        if last:
+            windows.append(current)
+            current = []
+    return windows
+
+
+def check_stream(tracks, hits, results, counters, lanes=LANES):
     """Fail when a window lost the feature that it is there to exercise."""
-    peaks = [(data >> 4 & 0x3F, data & 0xF) for data, _ in results[0::2]]
-    sums = [data >> 20 for data, _ in results[1::2]]
-    pairs = [data & 0xFFFFF for data, _ in results[1::2]]
+    groups = split_groups(tracks, lanes)
+    windows = lane_results(results)
+    assert [len(window) for window in split_windows(hits)] == [WINDOW_HITS] * 4
+    assert [len(window) for window in windows] == [len(group) for group in groups]
+
     assert counters["SATURATED_0"] > 0
-    assert peaks[4][0] == 0 and sums[4] >= 60
-    assert peaks[6][0] == 62 and sums[6] >= 80
-    assert pairs[7] == 0 and sums[7] == 0 and peaks[7] == (0, 0)
-    assert peaks[10] == (9, 2) and sums[10] == 25
+    assert len(windows[1]) < lanes
+    assert windows[1][0]["peak"][0] == 0 and windows[1][0]["sum"] >= 60
+    assert windows[2][0]["peak"][0] == 62 and windows[2][0]["sum"] >= 80
+    assert windows[2][1] == dict(peak=(0, 0), sum=0, pairs=0)
+    assert windows[3][0]["peak"] == (9, 2) and windows[3][0]["sum"] == 25
+
+    # lane 2 of window 2 wraps past 2**24 at every angle in range
+    track = groups[2][2]
+    assert track.t0 + track.offset + ((track.slope * STREAM_SETTINGS.angle_min) >> 8) >= TIME_MODULUS
+    assert windows[2][2]["pairs"] >= 70
+    assert (groups[3][1].offset, groups[3][1].slope) == (-32768, -32768)
 
 
 def main():
-    output = Path(sys.argv[1]) if len(sys.argv) > 1 else Path(__file__).resolve().parent.parent / "tests" / "cases"
+    parser = argparse.ArgumentParser()
+    parser.add_argument("output", nargs="?", type=Path,
+                        default=Path(__file__).resolve().parent.parent / "tests" / "cases")
+    parser.add_argument("--lanes", type=int, default=LANES, choices=range(3, 6))
+    arguments = parser.parse_args()
+    lanes = arguments.lanes
+    output = arguments.output
     output.mkdir(parents=True, exist_ok=True)
 
     cases = pair_cases()
     write_hex(output / "pair_cases.hex", [value for case in cases for value in case], 16)
 
-    tracks, hits, results, counters = stream()
-    check_stream(results, counters)
+    tracks, hits, results, counters = stream(lanes)
+    check_stream(tracks, hits, results, counters, lanes)
     settings = STREAM_SETTINGS
     write_hex(output / "stream_settings.hex",
               [settings.angle_min, settings.angle_shift, to_unsigned(settings.gate_low, 24), settings.gate_shift], 8)
     write_hex(output / "stream_tracks.hex", [(last << 64) | data for data, last in tracks], 17)
     write_hex(output / "stream_hits.hex", [(last << 48) | data for data, last in hits], 13)
     write_hex(output / "stream_results.hex", [(last << 32) | data for data, last in results], 9)
-    names = ["WINDOWS"] + [f"{name}_{lane}" for lane in range(LANES) for name in COUNTER_NAMES]
+    names = ["WINDOWS"] + [f"{name}_{lane}" for lane in range(lanes) for name in COUNTER_NAMES]
     write_hex(output / "stream_counters.hex", [counters[name] for name in names], 8)
 
     window_count = sum(last for _, last in hits)
     write_hex(output / "case_sizes.hex",
-              [len(cases), LANES, len(hits), len(tracks), len(results), window_count], 8)
+              [len(cases), lanes, len(hits), len(tracks), len(results), window_count], 8)
 
 
 if __name__ == "__main__":

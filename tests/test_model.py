@@ -1,3 +1,4 @@
+import re
 import sys
 from pathlib import Path
 
@@ -156,7 +157,7 @@ def test_run():
         [Hit(1, 0, 3), Hit(1, 0, 3), Hit(2, 0, 100)],
         [Hit(5, 5, 20)],
     ]
-    beats, counters = run(settings, groups, windows)
+    beats, counters = run(settings, groups, windows, 3)
     assert beats == [
         (0x00010072, 0),
         (0x00200002, 0),
@@ -173,11 +174,11 @@ def test_run():
 
 def test_group_rule():
     beats = []
-    for index in range(6):
+    for index in range(5):
         beat0, beat1 = pack_track(make_track(id=index))
-        beats += [(beat0, 1), (beat1, int(index == 5))]
-    groups = split_groups(beats, 4)
-    assert [[track.id for track in group] for group in groups] == [[0, 1, 2, 3], [4, 5]]
+        beats += [(beat0, 1), (beat1, int(index == 4))]
+    groups = split_groups(beats, 3)
+    assert [[track.id for track in group] for group in groups] == [[0, 1, 2], [3, 4]]
 
 
 # CASE FILES
@@ -190,3 +191,19 @@ def test_case_files_current(tmp_path, monkeypatch):
     assert names == sorted(path.name for path in committed.glob("*.hex"))
     for name in names:
         assert (tmp_path / name).read_text() == (committed / name).read_text(), name
+
+
+def test_stream_lanes_match_rtl():
+    source = (ROOT / "rtl" / "angle_engine.sv").read_text()
+    built = re.search(r"parameter\s+int\s+LANES\s*=\s*(\d+)", source)
+    assert built and int(built.group(1)) == make_cases.LANES
+
+
+@pytest.mark.parametrize("lanes", [4, 5])
+def test_stream_for_other_lane_counts(tmp_path, monkeypatch, lanes):
+    monkeypatch.setattr(sys, "argv", ["make_cases.py", str(tmp_path), "--lanes", str(lanes)])
+    make_cases.main()
+    sizes = (tmp_path / "case_sizes.hex").read_text().splitlines()[1:]
+    assert int(sizes[1], 16) == lanes
+    counters = (tmp_path / "stream_counters.hex").read_text().splitlines()[1:]
+    assert len(counters) == 1 + 4 * lanes
