@@ -18,7 +18,7 @@ Clocks and parameters
    * - ``aclk``
      - 70 MHz, period 14.284 ns, divided by two from the source of ``clk`` outside the block. Each rising edge of ``aclk`` coincides with a rising edge of ``clk``. All ``s_axi_`` ports belong to ``aclk``.
    * - ``LANES``
-     - Number of lanes, a parameter of the top, 3 to 5 (4 as built). Software reads it from ``STATUS``.
+     - Number of lanes, a parameter of the top, 3 to 5 (3 as built). Software reads it from ``STATUS``.
 
 Ports
 -----
