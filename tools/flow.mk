@@ -27,7 +27,7 @@ layout_check = FLOW_IN=$(2) FLOW_SDC=$(3) FLOW_OUT=$(4) \
 # with scan held off and the scan outputs left out of both sides (NETLIST
 # comes without them). The checker
 # wants a real folder and its inputs one folder below it.
-SCAN_OUTPUTS = $(foreach bit,0 1 2 3 4 5 6 7,--remove-port scan_out[$(bit)])
+SCAN_OUTPUTS = --remove-port scan_out
 empty :=
 comma := ,
 space := $(empty) $(empty)
@@ -45,6 +45,7 @@ equivalence = set -e; dir=$$(realpath $(1)); mkdir -p $$dir/in; \
     "mode: replace" "golden_x: free" "coarse_cells: true" \
     "clock: ['clk', 'aclk']" "control_rule: off" \
     "constants: {scan_en: 0, test_mode: 0}" \
+    "reset: {rst_n: 0, aresetn: 0}" "reset_cycles: 24" \
     "hints: ['in/stages']" "budget_wall_s: 1800" > $$dir/job.yaml; \
   cd $$dir && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || { tail -20 eqcheck.log; exit 1; }
 
