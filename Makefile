@@ -10,7 +10,7 @@ SIGNOFF_CONFIG ?= signoff/angle_engine.toml
 
 include tools/flow.mk
 
-.PHONY: synth floorplan place ci-flow equiv early reports check-floorplan-fault FORCE
+.PHONY: synth floorplan place ci ci-flow equiv early reports check-floorplan-fault FORCE
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -114,3 +114,12 @@ $(REPORTS)/placement.png: $(PLACED) flow/picture.tcl
 
 reports: $(REPORTS)/func.log $(REPORTS)/shift.log $(REPORTS)/placement.png
 	@grep -h "^report:\|GRT-9010\|^worst slack\|^tns" $(REPORTS)/func.log $(REPORTS)/shift.log
+
+# CI
+# Bench and model, the flow through the scan stitch with its checks, the
+# equivalence proof and the early sign-off of the stitched layout.
+ci: ci-flow
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	/usr/bin/python3 -m pytest -q tests
+	$(MAKE) equiv
+	$(MAKE) early

@@ -89,13 +89,13 @@ foreach {name box} $regions {
 close $record
 
 # WALLS
-# A wall is a pair of SRAM rows; a net crosses it when it has pins both north
-# and south of the pair.
+# A wall is a pair of SRAM rows, paired from the north, or a last row alone; a
+# net crosses it when it has pins both north and south of it.
 set walls {}
-set spans [lsort -real -index 0 $rows_y]
+set spans [lsort -real -decreasing -index 1 $rows_y]
 for {set i 0} {$i < [llength $spans]} {incr i 2} {
-  set low [lindex $spans $i 0]
-  set high [lindex [lindex $spans [expr {min($i + 1, [llength $spans] - 1)}]] 1]
+  set high [lindex $spans $i 1]
+  set low [lindex [lindex $spans [expr {min($i + 1, [llength $spans] - 1)}]] 0]
   lappend walls [list $low $high]
 }
 set record [open $out/walls.txt w]
@@ -120,7 +120,19 @@ foreach wall $walls {
     }
     if {$north && $south} {
       incr crossing
-      regexp {^([^.\\]+)} [$net getName] -> head
+      set driver "port"
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [string map {\\ ""} [[$iterm getInst] getName]]
+        }
+      }
+      if {[regexp {^(rebuffer|load_slew|max_cap|fanout|split|hold)} $driver]} {
+        set head "repair buffers"
+      } elseif {[string first . $driver] < 0 && $driver ne "port"} {
+        set head "gates without a unit name"
+      } else {
+        regexp {^([^.]+)} $driver -> head
+      }
       dict incr kinds $head
     }
   }
