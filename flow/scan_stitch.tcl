@@ -84,6 +84,9 @@ foreach inst $registers {
     lappend members [dict get $second_of [$inst getName]]
   }
   set clock [source_port [[$inst findITerm CLK] getNet]]
+  if {$clock ni $clock_ports} {
+    error "scan_stitch: [$inst getName] is clocked from '$clock', not from a clock port"
+  }
   lassign [centre $inst] x y
   set row [expr {-($y / $strip)}]
   set along [expr {$row % 2 ? -$x : $x}]
@@ -95,9 +98,9 @@ set clocks [lsort -unique [lmap unit $units { lindex $unit 2 }]]
 puts "scan_stitch: [llength $registers] registers in [llength $units] units on clocks $clocks"
 
 # CHAINS
-# The snake is cut into equal pieces. Inside a piece the aclk registers go
-# first, so that a chain changes tree at most once, through a lockup latch,
-# and ends on a clk register.
+# The snake is cut into equal pieces. Inside a piece the registers go by
+# clock in the order of the settings, so that a chain changes tree at most
+# once, through a lockup latch, and ends on a clk register.
 set total [llength $registers]
 set chains {}
 set piece {}
@@ -120,7 +123,7 @@ set report [open $::env(FLOW_OUT)/chains.txt w]
 set latches 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set ordered {}
-  foreach clock [list aclk {*}[lsearch -all -inline -not -exact $clocks aclk]] {
+  foreach clock $clock_ports {
     foreach unit [lindex $chains $chain] {
       if {[lindex $unit 2] eq $clock} { lappend ordered $unit }
     }

@@ -12,6 +12,10 @@ set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
 
+# Inside a chain the registers of the first clock go first, so a chain changes
+# tree at most once and ends on the last clock, against which its ports are timed.
+set clock_ports {aclk clk}
+
 # A register whose data comes straight from one of these ports is a
 # synchronizer's first stage: its chain goes on straight into the second stage
 # and never ends on it.
