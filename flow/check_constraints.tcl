@@ -1,7 +1,7 @@
-# Fails on a constraint whose object query matches nothing, and on any gap that
-# the timer finds: an unconstrained endpoint, an unclocked register, a loop.
 source flow/open.tcl
 
+# QUERIES
+# Every object query of the constraints must match something.
 namespace eval ::check {}
 foreach query {get_ports get_pins get_cells get_nets get_clocks} {
   rename ::$query ::check::$query
@@ -19,6 +19,7 @@ source $sdc
 source $rc_script
 estimate_parasitics -placement
 
+# GAPS
 set report $::env(FLOW_OUT)/check_setup_[file rootname [file tail $sdc]].txt
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks > $report
 # An endpoint that only a maximum delay bounds, with its hold check cut, is an

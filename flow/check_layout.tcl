@@ -1,4 +1,3 @@
-# Fails on an illegal macro or an unconnected supply.
 source flow/open.tcl
 
 set block [ord::get_db_block]

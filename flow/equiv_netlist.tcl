@@ -1,8 +1,8 @@
-# The placed netlist without its scan outputs, which the RTL ties low, for the
-# equivalence proof in functional mode.
 source flow/open.tcl
 source flow/settings/scan.tcl
 
+# The RTL ties the scan outputs low, so the proof in functional mode leaves
+# them out of both netlists.
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
   if {[string match "$scan_out_port\\\[*" [$bterm getName]]} {

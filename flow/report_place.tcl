@@ -1,6 +1,3 @@
-# Placed timing in the mode of FLOW_SDC, and, in the functional mode, the
-# bands' utilization, the nets across each wall of SRAM rows and the global
-# route's congestion.
 source flow/open.tcl
 source $::env(FLOW_PLAN)
 
@@ -18,6 +15,7 @@ report_tns -min -digits 3
 report_checks -path_delay max -group_path_count 10 -format end > $out/${mode}_worst_setup.txt
 report_checks -path_delay max -group_path_count 3 -fields {fanout} > $out/${mode}_worst_setup_paths.txt
 report_checks -path_delay min -group_path_count 10 -format end > $out/${mode}_worst_hold.txt
+# The floorplan figures need one mode only.
 if {$mode ne "func"} { exit }
 
 # SRAM read path: DOUT to the read word register of each bank.

@@ -1,5 +1,3 @@
-# Holds a placed design (odb or DEF) and the flow's settings to the floorplan
-# and scan targets. Prints one line for each fault, then PASS or FAIL.
 source flow/open.tcl
 source flow/settings/floorplan.tcl
 source flow/settings/pins.tcl

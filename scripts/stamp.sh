@@ -1,8 +1,4 @@
 #!/bin/sh
-# Usage: stamp.sh OUT WORD_OR_FILE..
-# OUT records the names and contents of the files (and any other words as
-# written), and is rewritten only when they change, so make reruns a stage
-# on a change of content and never on a date alone.
 out=$1
 shift
 mkdir -p "$(dirname "$out")"
@@ -13,6 +9,8 @@ for item in "$@"; do
     printf '%s\n' "$item"
   fi
 done > "$out.new"
+# The stamp is rewritten only when a name or a content changes, so make reruns
+# a stage on content and never on a date alone.
 if cmp -s "$out.new" "$out"; then
   rm -f "$out.new"
 else
