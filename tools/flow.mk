@@ -1,5 +1,3 @@
-# Synthesis, layout and equivalence commands, the only place that names the tools.
-
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 EQCHECK ?= eqcheck

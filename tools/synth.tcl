@@ -1,4 +1,3 @@
-# gatesyn tools/synth.tcl OUT TOP SDC FILE..
 lassign $argv out top sdc
 set files [lrange $argv 3 end]
 
