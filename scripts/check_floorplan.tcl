@@ -100,8 +100,12 @@ foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} continue
   set want ""
+  set group $name
   dict for {prefix side} $sides {
-    if {[string match $prefix* $name]} { set want $side }
+    if {[string match $prefix* $name]} {
+      set want $side
+      set group "$prefix ports"
+    }
   }
   if {$name in $south_singles} { set want south }
   if {$want eq ""} {
@@ -115,7 +119,7 @@ foreach bterm [$block getBTerms] {
       set edges [list west $x east [expr {$die_w - $x}] south $y north [expr {$die_h - $y}]]
       set side [lindex [lsort -real -stride 2 -index 1 $edges] 0]
       if {$side ne $want} {
-        fault [format "port %s lies on the %s edge at (%.2f, %.2f); %s ports belong %s" $name $side $x $y [string trimright $name {[]0123456789}] $want]
+        fault [format "port %s lies on the %s edge at (%.2f, %.2f); %s belong %s" $name $side $x $y $group $want]
       }
       set layer [[$box getTechLayer] getName]
       if {$layer ne [dict get $pin_layer $want]} {
