@@ -115,9 +115,13 @@ reports: $(REPORTS)/func.log $(REPORTS)/shift.log $(REPORTS)/placement.png
 
 # CI
 # Bench and model, the flow through the scan stitch with its checks, the
-# equivalence proof and the early sign-off of the stitched layout.
-ci: ci-flow
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
-	/usr/bin/python3 -m pytest -q tests
-	$(MAKE) equiv
-	$(MAKE) early
+# equivalence proof and the early sign-off of the stitched layout. Every step
+# runs, and the target fails if any of them failed.
+ci:
+	@status=0; \
+	$(MAKE) ci-flow || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench || status=1; \
+	/usr/bin/python3 -m pytest -q tests || status=1; \
+	$(MAKE) equiv || status=1; \
+	$(MAKE) early || status=1; \
+	exit $$status
