@@ -1,0 +1,2244 @@
+module angle_engine_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import angle_engine_model_pkg::*;
+
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+  localparam int MAX_WINDOWS = 4096;
+  localparam int RESULT_LATENCY = 640;
+
+  // RUN SELECTION
+  string test_name = "workload";
+  int unsigned seed = 1;
+  real period_ns = 7.142;
+  real drive_delay_ns = 0.9;
+
+  // CLOCKS
+  logic clk = 1'b0;
+  logic aclk = 1'b0;
+  realtime clk_edge_time = -1.0;
+  realtime aclk_edge_time = -1.0;
+  longint cycle = 0;                      // id of the next clk edge; aclk rises on even ids
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    drive_delay_ns = period_ns / 8.0;
+    forever begin
+      #(period_ns / 2.0);
+      clk_edge_time = $realtime;
+      if (!aclk)
+        aclk_edge_time = $realtime;
+      clk = 1'b1;
+      aclk = ~aclk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // DESIGN
+  logic        rst_n = 1'b0;
+  logic        aresetn = 1'b0;
+  logic [7:0]  scan_out;
+  logic [47:0] hit_data = '0;
+  logic        hit_last = 1'b0;
+  logic        hit_valid = 1'b0;
+  logic        hit_ready;
+  logic [63:0] track_data = '0;
+  logic        track_last = 1'b0;
+  logic        track_valid = 1'b0;
+  logic        track_ready;
+  logic [31:0] result_data;
+  logic        result_last;
+  logic        result_valid;
+  logic        result_ready = 1'b0;
+  logic [11:0] s_axi_awaddr = '0;
+  logic [2:0]  s_axi_awprot = '0;
+  logic        s_axi_awvalid = 1'b0;
+  logic        s_axi_awready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0]  s_axi_wstrb = '0;
+  logic        s_axi_wvalid = 1'b0;
+  logic        s_axi_wready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready = 1'b1;
+  logic [11:0] s_axi_araddr = '0;
+  logic [2:0]  s_axi_arprot = '0;
+  logic        s_axi_arvalid = 1'b0;
+  logic        s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready = 1'b1;
+
+  angle_engine dut (
+    .clk           (clk),
+    .aclk          (aclk),
+    .rst_n         (rst_n),
+    .aresetn       (aresetn),
+    .test_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       (8'h00),
+    .scan_out      (scan_out),
+    .hit_data      (hit_data),
+    .hit_last      (hit_last),
+    .hit_valid     (hit_valid),
+    .hit_ready     (hit_ready),
+    .track_data    (track_data),
+    .track_last    (track_last),
+    .track_valid   (track_valid),
+    .track_ready   (track_ready),
+    .result_data   (result_data),
+    .result_last   (result_last),
+    .result_valid  (result_valid),
+    .result_ready  (result_ready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awprot  (s_axi_awprot),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arprot  (s_axi_arprot),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready)
+  );
+
+  // REPORTING
+  int errors = 0;
+  string first_error = "";
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors == 1)
+      first_error = message;
+    $display("BENCH FAIL %s (edge %0d, %0t)", message, cycle, $realtime);
+    $error("%s", message);
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors, first: %s", errors, first_error);
+    $finish;
+  endtask
+
+  longint watchdog_cycles = 200000;
+  logic watchdog_armed = 1'b0;
+
+  initial begin
+    wait (watchdog_armed);
+    #(watchdog_cycles * period_ns);
+    fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+    finish_run();
+  end
+
+  // RESET WINDOWS
+  // Edge ranges, inclusive, in which the specification's reset order forbids
+  // a handshake or an output. Resets are driven between edges, so the two-stage
+  // synchronizers take exactly two edges.
+  longint stream_closed_from = 0;
+  longint stream_closed_until = NEVER;
+  longint axi_core_closed_from = 0;
+  longint axi_core_closed_until = NEVER;
+  longint axi_own_closed_from = 0;
+  longint axi_own_closed_until = NEVER;
+  longint result_quiet_from = 0;
+  longint result_quiet_until = NEVER;
+  longint response_quiet_from = -1;
+  longint response_quiet_until = -1;
+  longint axi_slave_reset_edge = -1;        // edge after which an aresetn abandons responses
+  longint core_release_edge = -1;
+  longint counting_from = 0;
+  longint run_grace_until = -1;           // a cleared RUN_ENABLE may let hits through until its response
+  longint result_hold_exempt_until = -1;
+  longint response_hold_exempt_until = -1;
+  logic   core_reset_active = 1'b1;
+  logic   axi_reset_active = 1'b1;
+  logic   first_reset_done = 1'b0;
+
+  function automatic bit in_range(longint edge_id, longint first, longint last);
+    return first >= 0 && edge_id >= first && edge_id <= last;
+  endfunction
+
+  function automatic longint next_aclk_edge(longint edge_id);
+    return (edge_id % 2 == 0) ? edge_id : edge_id + 1;
+  endfunction
+
+  // MODEL STATE
+  int lanes = 4;
+  logic [31:0] register_value [0:7];
+  logic [31:0] model_windows = 0;
+  logic [31:0] model_hit_stalls = 0;
+  logic [31:0] model_result_stalls = 0;
+  logic [31:0] model_lane_counter [5][4];
+
+  track_t group_track [MAX_WINDOWS][5];
+  int     group_size [MAX_WINDOWS];
+  longint group_done_edge [MAX_WINDOWS];
+  int     groups_done = 0;
+  track_t building_track [5];
+  int     building_size = 0;
+  logic   beat_phase = 1'b0;
+  logic [63:0] held_beat0 = '0;
+
+  logic [47:0] window_hit [$];
+  int     windows_done = 0;
+  logic   window_open = 1'b0;
+  longint window_first_edge [MAX_WINDOWS];
+  longint window_last_edge [MAX_WINDOWS];
+  longint window_left_edge [MAX_WINDOWS];
+  longint window_offer_edge [MAX_WINDOWS];
+
+  typedef struct {
+    logic [31:0] data;
+    logic        last;
+    int          window;
+    int          lane;
+    int          beat;
+  } expected_beat_t;
+
+  expected_beat_t expected [$];
+  logic [31:0] last_window_beats [$];
+  logic [32:0] observed_results [$];
+  int histogram [5][BINS];
+
+  longint results_checked = 0;
+  longint result_ready_low_edge = -1;
+  longint latency_checks = 0;
+  longint latency_worst = 0;
+
+  logic   measuring = 1'b0;
+  longint measure_first = -1;
+  longint measure_last = -1;
+  longint measure_hits = 0;
+
+  function automatic settings_t current_settings();
+    settings_t settings;
+    settings.angle_min = register_value[4][14:0];
+    settings.angle_shift = register_value[5][3:0];
+    settings.gate_low = register_value[6][23:0];
+    settings.gate_shift = register_value[7][3:0];
+    return settings;
+  endfunction
+
+  function automatic void clear_model();
+    for (int i = 0; i < 8; i++)
+      register_value[i] = '0;
+    model_windows = 0;
+    model_hit_stalls = 0;
+    model_result_stalls = 0;
+    for (int lane = 0; lane < 5; lane++)
+      for (int i = 0; i < 4; i++)
+        model_lane_counter[lane][i] = 0;
+    run_grace_until = -1;
+    groups_done = 0;
+    building_size = 0;
+    beat_phase = 1'b0;
+    window_hit.delete();
+    windows_done = 0;
+    window_open = 1'b0;
+    expected.delete();
+    for (int k = 0; k < MAX_WINDOWS; k++) begin
+      group_done_edge[k] = -1;
+      window_first_edge[k] = -1;
+      window_last_edge[k] = -1;
+      window_left_edge[k] = -1;
+      window_offer_edge[k] = -1;
+    end
+  endfunction
+
+  // PEAK FINDER
+  function automatic void find_peak(int lane, output int best_angle, output int best_residual, output int best_sum);
+    int sum;
+    int a;
+    int r;
+    best_angle = 0;
+    best_residual = 0;
+    best_sum = -1;
+    for (int b = 0; b < BINS; b++) begin
+      a = b / 16;
+      r = b % 16;
+      sum = 0;
+      for (int na = a - 1; na <= a + 1; na++)
+        for (int nr = r - 1; nr <= r + 1; nr++)
+          if (na >= 0 && na < 64 && nr >= 0 && nr < 16)
+            sum += histogram[lane][16 * na + nr];
+      if (sum > best_sum) begin
+        best_sum = sum;
+        best_angle = a;
+        best_residual = r;
+      end
+    end
+  endfunction
+
+  // WINDOW EVALUATION
+  function automatic void complete_window(int k, longint edge_id);
+    settings_t settings;
+    pair_t pair;
+    int pairs;
+    int bin;
+    int best_angle;
+    int best_residual;
+    int best_sum;
+    expected_beat_t beat;
+
+    settings = current_settings();
+    last_window_beats.delete();
+    for (int lane = 0; lane < group_size[k]; lane++) begin
+      for (int b = 0; b < BINS; b++)
+        histogram[lane][b] = 0;
+      pairs = 0;
+      foreach (window_hit[i]) begin
+        pair = evaluate_pair(group_track[k][lane], window_hit[i], settings);
+        if (pair.outcome == PAIR_ANGLE_MISS) begin
+          model_lane_counter[lane][1]++;
+        end else if (pair.outcome == PAIR_GATE_MISS) begin
+          model_lane_counter[lane][2]++;
+        end else begin
+          bin = 16 * int'(pair.angle_bin) + int'(pair.residual_bin);
+          if (histogram[lane][bin] == 255)
+            model_lane_counter[lane][3]++;
+          else
+            histogram[lane][bin]++;
+          model_lane_counter[lane][0]++;
+          if (pairs < PAIR_COUNT_MAX)
+            pairs++;
+        end
+      end
+      find_peak(lane, best_angle, best_residual, best_sum);
+      beat.window = k;
+      beat.lane = lane;
+      beat.beat = 0;
+      beat.last = 1'b0;
+      beat.data = result_beat0(best_angle, best_residual, lane, group_track[k][lane].id);
+      expected.push_back(beat);
+      last_window_beats.push_back(beat.data);
+      beat.beat = 1;
+      beat.last = (lane == group_size[k] - 1);
+      beat.data = result_beat1(best_sum, pairs);
+      expected.push_back(beat);
+      last_window_beats.push_back(beat.data);
+    end
+    window_last_edge[k] = edge_id;
+    model_windows++;
+  endfunction
+
+  // STREAM MONITOR
+  logic hit_fire = 1'b0;
+  logic track_fire = 1'b0;
+  logic result_fire = 1'b0;
+  logic previous_result_valid = 1'b0;
+  logic previous_result_ready = 1'b0;
+  logic previous_result_last = 1'b0;
+  logic [31:0] previous_result_data = '0;
+
+  always @(posedge clk) begin : stream_monitor
+    longint edge_id;
+    int k;
+    track_t track;
+    expected_beat_t head;
+
+    edge_id = cycle;
+    hit_fire <= hit_valid && hit_ready;
+    track_fire <= track_valid && track_ready;
+    result_fire <= result_valid && result_ready;
+
+    if (first_reset_done) begin
+      if ($isunknown({hit_ready, track_ready, result_valid}))
+        fail("hit_ready, track_ready or result_valid is unknown");
+      if (result_valid && $isunknown({result_data, result_last}))
+        fail("result_data is unknown while result_valid is high");
+    end
+
+    // counters that the bench sees at the ports
+    if (edge_id >= counting_from) begin
+      if (hit_valid && !hit_ready)
+        model_hit_stalls++;
+      if (result_valid && !result_ready)
+        model_result_stalls++;
+    end
+
+    // tracks
+    if (track_valid && track_ready) begin
+      if (in_range(edge_id, stream_closed_from, stream_closed_until))
+        fail("track handshake while the clk domain is in reset, closing or clearing");
+      else if (register_value[0][0] == 1'b0 && edge_id > run_grace_until)
+        fail("track accepted while RUN_ENABLE is 0");
+      if (!beat_phase) begin
+        held_beat0 = track_data;
+        beat_phase = 1'b1;
+      end else begin
+        track = track_from_beats(held_beat0, track_data);
+        building_track[building_size] = track;
+        building_size++;
+        beat_phase = 1'b0;
+        if (track_last || building_size == lanes) begin
+          if (groups_done < MAX_WINDOWS) begin
+            group_size[groups_done] = building_size;
+            for (int j = 0; j < building_size; j++)
+              group_track[groups_done][j] = building_track[j];
+            group_done_edge[groups_done] = edge_id;
+          end
+          groups_done++;
+          building_size = 0;
+        end
+      end
+    end
+
+    // hits
+    if (hit_valid && hit_ready) begin
+      if (in_range(edge_id, stream_closed_from, stream_closed_until))
+        fail("hit handshake while the clk domain is in reset, closing or clearing");
+      if (register_value[0][0] == 1'b0 && edge_id > run_grace_until && !in_range(edge_id, stream_closed_from, stream_closed_until))
+        fail("hit accepted while RUN_ENABLE is 0");
+      k = windows_done;
+      if (!window_open) begin
+        if (k >= groups_done)
+          fail($sformatf("first hit of window %0d accepted before track group %0d was complete", k, k));
+        if (k >= 3 && !(window_left_edge[k - 3] >= 0 && window_left_edge[k - 3] < edge_id))
+          fail($sformatf("window %0d opened while windows %0d to %0d still had results to send", k, k - 3, k - 1));
+        window_first_edge[k] = edge_id;
+        window_open = 1'b1;
+      end
+      window_hit.push_back(hit_data);
+      if (measuring) begin
+        if (measure_first < 0)
+          measure_first = edge_id;
+        measure_last = edge_id;
+        measure_hits++;
+      end
+      if (hit_last) begin
+        if (k < groups_done)
+          complete_window(k, edge_id);
+        window_hit.delete();
+        window_open = 1'b0;
+        windows_done++;
+      end
+    end
+
+    // results
+    if (!result_ready)
+      result_ready_low_edge = edge_id;
+    if (previous_result_valid && !previous_result_ready && edge_id > result_hold_exempt_until) begin
+      if (!result_valid)
+        fail("result_valid fell before the beat was taken");
+      else if (result_data != previous_result_data || result_last != previous_result_last)
+        fail("result_data or result_last changed while result_ready was low");
+    end
+    if (result_valid && in_range(edge_id, result_quiet_from, result_quiet_until))
+      fail("result_valid high while the clk domain is in reset");
+    if (result_valid && result_ready)
+      observed_results.push_back({result_last, result_data});
+    if (result_valid) begin
+      if (expected.size() == 0) begin
+        fail($sformatf("result beat %08h offered with no window waiting", result_data));
+      end else begin
+        head = expected[0];
+        if (head.last && window_offer_edge[head.window] < 0) begin
+          window_offer_edge[head.window] = edge_id;
+          if (window_last_edge[head.window] - RESULT_LATENCY > result_ready_low_edge) begin
+            latency_checks++;
+            if (edge_id - window_last_edge[head.window] > latency_worst)
+              latency_worst = edge_id - window_last_edge[head.window];
+            if (edge_id - window_last_edge[head.window] > RESULT_LATENCY)
+              fail($sformatf("window %0d: last result beat offered %0d cycles after its last hit (limit %0d)",
+                             head.window, edge_id - window_last_edge[head.window], RESULT_LATENCY));
+          end
+        end
+        if (result_ready) begin
+          if (result_data !== head.data || result_last !== head.last)
+            fail($sformatf("window %0d lane %0d beat %0d: got %08h last %0b, expected %08h last %0b",
+                           head.window, head.lane, head.beat, result_data, result_last, head.data, head.last));
+          void'(expected.pop_front());
+          results_checked++;
+          if (head.last)
+            window_left_edge[head.window] = edge_id;
+        end
+      end
+    end
+    previous_result_valid = result_valid;
+    previous_result_ready = result_ready;
+    previous_result_data = result_data;
+    previous_result_last = result_last;
+  end
+
+  // OUTPUTS CHANGE ONLY ON THEIR CLOCK EDGE
+  always @(hit_ready or track_ready or result_valid or result_last or result_data)
+    if (first_reset_done && $realtime != clk_edge_time)
+      fail("a clk-domain output changed between clk edges");
+
+  always @(s_axi_awready or s_axi_wready or s_axi_arready or s_axi_bvalid or s_axi_rvalid or s_axi_rdata or s_axi_bresp or s_axi_rresp)
+    if (first_reset_done && $realtime != aclk_edge_time)
+      fail("an AXI output changed between aclk edges");
+
+  // REGISTER MODEL
+  function automatic logic [31:0] field_mask(int index);
+    case (index)
+      0: return 32'h0000_0001;
+      4: return 32'h0000_7FFF;
+      5: return 32'h0000_000F;
+      6: return 32'h00FF_FFFF;
+      7: return 32'h0000_000F;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] byte_mask(logic [3:0] strobe);
+    return {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
+  endfunction
+
+  function automatic logic [31:0] merge(logic [31:0] old_value, logic [31:0] data, logic [3:0] strobe);
+    return (old_value & ~byte_mask(strobe)) | (data & byte_mask(strobe));
+  endfunction
+
+  function automatic logic [31:0] model_register(logic [11:0] address, output logic [31:0] check_mask);
+    logic [11:0] word;
+    int lane;
+    word = {address[11:2], 2'b00};
+    check_mask = 32'hFFFF_FFFF;
+    if (word < 12'h020) begin
+      if (word == 12'h004) begin
+        check_mask = 32'hFFFF_FFFC;
+        return {20'h0, 4'(lanes), 8'h00};
+      end
+      return register_value[word[4:2]] & field_mask(int'(word[4:2]));
+    end
+    case (word)
+      12'h020: return model_windows;
+      12'h024: return model_hit_stalls;
+      12'h028: return model_result_stalls;
+      default: ;
+    endcase
+    if (word >= 12'h100 && word < 12'h100 + 16 * lanes) begin
+      lane = int'(word - 12'h100) / 16;
+      return model_lane_counter[lane][int'(word[3:2])];
+    end
+    return 32'h0;
+  endfunction
+
+  function automatic void model_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
+    logic [11:0] word;
+    int lane;
+    word = {address[11:2], 2'b00};
+    if (word == 12'h000 && strobe[0] && !data[0] && register_value[0][0])
+      run_grace_until = NEVER;
+    if (word < 12'h020) begin
+      if (word != 12'h004 && field_mask(int'(word[4:2])) != 0)
+        register_value[word[4:2]] = merge(register_value[word[4:2]], data, strobe) & field_mask(int'(word[4:2]));
+      return;
+    end
+    case (word)
+      12'h020: model_windows = merge(model_windows, data, strobe);
+      12'h024: model_hit_stalls = merge(model_hit_stalls, data, strobe);
+      12'h028: model_result_stalls = merge(model_result_stalls, data, strobe);
+      default: ;
+    endcase
+    if (word >= 12'h100 && word < 12'h100 + 16 * lanes) begin
+      lane = int'(word - 12'h100) / 16;
+      model_lane_counter[lane][int'(word[3:2])] = merge(model_lane_counter[lane][int'(word[3:2])], data, strobe);
+    end
+  endfunction
+
+  // AXI MONITOR
+  logic aw_fire = 1'b0;
+  logic w_fire = 1'b0;
+  logic ar_fire = 1'b0;
+  logic b_fire = 1'b0;
+  logic r_fire = 1'b0;
+  logic [31:0] read_data = '0;
+  logic [31:0] read_expected = '0;
+  logic [31:0] read_mask = '0;
+  logic [11:0] pending_address [$];
+  logic [35:0] pending_data [$];
+  int     writes_outstanding = 0;
+  int     reads_outstanding = 0;
+  longint last_aw_edge = -1;
+  longint last_w_edge = -1;
+  longint last_ar_edge = -1;
+  longint last_write_edge = -1;
+  longint write_count = 0;
+  logic   previous_bvalid = 1'b0;
+  logic   previous_bready = 1'b0;
+  logic   previous_rvalid = 1'b0;
+  logic   previous_rready = 1'b0;
+  logic [31:0] previous_rdata = '0;
+  logic [31:0] snapshot_expected = '0;
+  logic [31:0] snapshot_mask = '0;
+
+  function automatic void check_axi_open(longint edge_id, string channel);
+    if (in_range(edge_id, axi_core_closed_from, axi_core_closed_until))
+      fail($sformatf("AXI %s handshake while the clk domain is in reset or closing", channel));
+    if (in_range(edge_id, axi_own_closed_from, axi_own_closed_until))
+      fail($sformatf("AXI %s handshake while the AXI slave is in reset or closing", channel));
+  endfunction
+
+  always @(posedge aclk) begin : axi_monitor
+    longint edge_id;
+    logic [35:0] data_word;
+    logic [11:0] address;
+
+    edge_id = cycle;
+    aw_fire <= s_axi_awvalid && s_axi_awready;
+    w_fire <= s_axi_wvalid && s_axi_wready;
+    ar_fire <= s_axi_arvalid && s_axi_arready;
+    b_fire <= s_axi_bvalid && s_axi_bready;
+    r_fire <= s_axi_rvalid && s_axi_rready;
+
+    if (first_reset_done && $isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}))
+      fail("an AXI ready or valid output is unknown");
+
+    // responses
+    if (previous_bvalid && !previous_bready && edge_id > response_hold_exempt_until && !s_axi_bvalid)
+      fail("BVALID fell before the response was taken");
+    if (previous_rvalid && !previous_rready && edge_id > response_hold_exempt_until
+        && (!s_axi_rvalid || s_axi_rdata != previous_rdata))
+      fail("RVALID fell or RDATA changed before the response was taken");
+    if (in_range(edge_id, response_quiet_from, response_quiet_until) && (s_axi_bvalid || s_axi_rvalid))
+      fail("AXI response offered while the AXI slave is in reset");
+    if (s_axi_bvalid && s_axi_bready) begin
+      if (writes_outstanding == 0)
+        fail("write response with no write outstanding");
+      else
+        writes_outstanding--;
+      if (run_grace_until == NEVER)
+        run_grace_until = edge_id + 2;
+      if (s_axi_bresp != 2'b00)
+        fail($sformatf("BRESP %0d, expected OKAY", s_axi_bresp));
+    end
+    if (s_axi_rvalid && s_axi_rready) begin
+      if (reads_outstanding == 0)
+        fail("read response with no read outstanding");
+      else
+        reads_outstanding--;
+      if (s_axi_rresp != 2'b00)
+        fail($sformatf("RRESP %0d, expected OKAY", s_axi_rresp));
+      read_data <= s_axi_rdata;
+      read_expected <= snapshot_expected;
+      read_mask <= snapshot_mask;
+    end
+
+    // requests; a read sees the registers before a write that completes on its edge
+    if (s_axi_arvalid && s_axi_arready) begin
+      check_axi_open(edge_id, "AR");
+      if (reads_outstanding != 0)
+        fail("read accepted with a read outstanding");
+      reads_outstanding++;
+      snapshot_expected = model_register(s_axi_araddr, snapshot_mask);
+      last_ar_edge = edge_id;
+    end
+    if (s_axi_awvalid && s_axi_awready) begin
+      check_axi_open(edge_id, "AW");
+      pending_address.push_back(s_axi_awaddr);
+      last_aw_edge = edge_id;
+    end
+    if (s_axi_wvalid && s_axi_wready) begin
+      check_axi_open(edge_id, "W");
+      pending_data.push_back({s_axi_wstrb, s_axi_wdata});
+      last_w_edge = edge_id;
+    end
+    if (pending_address.size() > 0 && pending_data.size() > 0) begin
+      address = pending_address.pop_front();
+      data_word = pending_data.pop_front();
+      model_write(address, data_word[31:0], data_word[35:32]);
+      writes_outstanding++;
+      write_count++;
+      last_write_edge = edge_id;
+      if (writes_outstanding > 1)
+        fail("a second write accepted with a write outstanding");
+    end
+    if (pending_address.size() > 1 || pending_data.size() > 1)
+      fail("AXI slave accepted a second address or data beat of a write before the first completed");
+
+    // an aresetn abandons half writes and unanswered requests
+    if (edge_id == axi_slave_reset_edge) begin
+      pending_address.delete();
+      pending_data.delete();
+      writes_outstanding = 0;
+      reads_outstanding = 0;
+    end
+
+    previous_bvalid = s_axi_bvalid;
+    previous_bready = s_axi_bready;
+    previous_rvalid = s_axi_rvalid;
+    previous_rready = s_axi_rready;
+    previous_rdata = s_axi_rdata;
+  end
+
+  // AXI MASTER
+  logic axi_abandon = 1'b0;
+  logic axi_hold_in_reset = 1'b0;
+  logic write_busy = 1'b0;
+  logic read_busy = 1'b0;
+  int   bready_percent = 100;
+  int   rready_percent = 100;
+
+  task automatic aclk_step();
+    @(posedge aclk);
+    #(drive_delay_ns);
+  endtask
+
+  task automatic clk_step(int count = 1);
+    repeat (count) @(posedge clk);
+    #(drive_delay_ns);
+  endtask
+
+  // Requests are served by one write process and one read process, so that
+  // the long handshake code is elaborated once and not at every call.
+  typedef struct {
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [3:0]  strobe;
+    int          order;                   // 0 address and data together, 1 address first, 2 data first
+    int          skew;
+  } write_request_t;
+
+  write_request_t write_requests [$];
+  logic [11:0] read_requests [$];
+  int     writes_taken = 0;
+  int     writes_served = 0;
+  int     reads_taken = 0;
+  int     reads_served = 0;
+  logic   write_answered = 1'b0;
+  logic   read_answered = 1'b0;
+  logic [31:0] read_result = '0;
+  logic [31:0] read_result_expected = '0;
+  logic [31:0] read_result_mask = '0;
+
+  initial begin : write_server
+    write_request_t request;
+    logic address_done;
+    logic data_done;
+    forever begin
+      aclk_step();
+      if (write_requests.size() == 0)
+        continue;
+      request = write_requests.pop_front();
+      write_busy = 1'b1;
+      address_done = 1'b0;
+      data_done = 1'b0;
+      fork
+        begin
+          if (request.order == 2)
+            repeat (request.skew) aclk_step();
+          s_axi_awaddr = request.address;
+          s_axi_awprot = 3'($urandom);
+          s_axi_awvalid = 1'b1;
+          forever begin
+            aclk_step();
+            if (aw_fire) begin
+              address_done = 1'b1;
+              break;
+            end
+            if (axi_abandon && !(axi_hold_in_reset && !data_done))
+              break;
+          end
+          s_axi_awvalid = 1'b0;
+        end
+        begin
+          if (request.order == 1)
+            repeat (request.skew) aclk_step();
+          s_axi_wdata = request.data;
+          s_axi_wstrb = request.strobe;
+          s_axi_wvalid = 1'b1;
+          forever begin
+            aclk_step();
+            if (w_fire) begin
+              data_done = 1'b1;
+              break;
+            end
+            if (axi_abandon && !(axi_hold_in_reset && !address_done))
+              break;
+          end
+          s_axi_wvalid = 1'b0;
+        end
+      join
+      write_answered = 1'b0;
+      if (address_done && data_done) begin
+        forever begin
+          s_axi_bready = ($urandom_range(99, 0) < bready_percent);
+          aclk_step();
+          if (b_fire) begin
+            write_answered = 1'b1;
+            break;
+          end
+          if (axi_abandon)
+            break;
+        end
+      end
+      s_axi_bready = 1'b1;
+      write_busy = 1'b0;
+      writes_served++;
+    end
+  end
+
+  initial begin : read_server
+    logic [11:0] address;
+    logic address_done;
+    forever begin
+      aclk_step();
+      if (read_requests.size() == 0)
+        continue;
+      address = read_requests.pop_front();
+      read_busy = 1'b1;
+      address_done = 1'b0;
+      s_axi_araddr = address;
+      s_axi_arprot = 3'($urandom);
+      s_axi_arvalid = 1'b1;
+      forever begin
+        aclk_step();
+        if (ar_fire) begin
+          address_done = 1'b1;
+          break;
+        end
+        if (axi_abandon && !axi_hold_in_reset)
+          break;
+      end
+      s_axi_arvalid = 1'b0;
+      read_answered = 1'b0;
+      if (address_done) begin
+        forever begin
+          s_axi_rready = ($urandom_range(99, 0) < rready_percent);
+          aclk_step();
+          if (r_fire) begin
+            read_answered = 1'b1;
+            read_result = read_data;
+            read_result_expected = read_expected;
+            read_result_mask = read_mask;
+            break;
+          end
+          if (axi_abandon)
+            break;
+        end
+      end
+      s_axi_rready = 1'b1;
+      read_busy = 1'b0;
+      reads_served++;
+    end
+  end
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           input int order, input int skew, output logic answered);
+    write_request_t request;
+    int ticket;
+    request.address = address;
+    request.data = data;
+    request.strobe = strobe;
+    request.order = order;
+    request.skew = skew;
+    ticket = writes_taken;
+    writes_taken++;
+    write_requests.push_back(request);
+    wait (writes_served > ticket);
+    answered = write_answered;
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [31:0] expected_value,
+                          output logic [31:0] mask, output logic answered);
+    int ticket;
+    ticket = reads_taken;
+    reads_taken++;
+    read_requests.push_back(address);
+    wait (reads_served > ticket);
+    answered = read_answered;
+    data = read_result;
+    expected_value = read_result_expected;
+    mask = read_result_mask;
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
+    logic answered;
+    axi_write(address, data, strobe, $urandom_range(2, 0), $urandom_range(2, 0), answered);
+    if (!answered)
+      fail($sformatf("write of %03h got no response", address));
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    logic [31:0] expected_value;
+    logic [31:0] mask;
+    logic answered;
+    axi_read(address, data, expected_value, mask, answered);
+    if (!answered)
+      fail($sformatf("read of %03h got no response", address));
+  endtask
+
+  // Reads that must equal the model, at rest or for a register that is not moving
+  task automatic check_register(input logic [11:0] address, input string what = "");
+    logic [31:0] data;
+    logic [31:0] expected_value;
+    logic [31:0] mask;
+    logic answered;
+    axi_read(address, data, expected_value, mask, answered);
+    if (!answered)
+      fail($sformatf("read of %03h got no response", address));
+    else if ((data & mask) !== (expected_value & mask))
+      fail($sformatf("register %03h %s: read %08h, expected %08h (mask %08h)", address, what, data, expected_value, mask));
+  endtask
+
+  task automatic check_counters(input string what);
+    logic [11:0] addresses [$];
+    string names [$];
+    addresses = '{12'h020, 12'h024, 12'h028};
+    names = '{"WINDOWS", "HIT_STALLS", "RESULT_STALLS"};
+    for (int lane = 0; lane < lanes; lane++) begin
+      addresses.push_back(12'(12'h100 + 16 * lane));
+      addresses.push_back(12'(12'h104 + 16 * lane));
+      addresses.push_back(12'(12'h108 + 16 * lane));
+      addresses.push_back(12'(12'h10C + 16 * lane));
+      names.push_back($sformatf("PAIRS_IN %0d", lane));
+      names.push_back($sformatf("ANGLE_MISS %0d", lane));
+      names.push_back($sformatf("GATE_MISS %0d", lane));
+      names.push_back($sformatf("SATURATED %0d", lane));
+    end
+    foreach (addresses[i])
+      check_register(addresses[i], {what, " ", names[i]});
+  endtask
+
+  task automatic check_settings(input string what);
+    logic [11:0] addresses [$];
+    string names [$];
+    addresses = '{12'h000, 12'h004, 12'h010, 12'h014, 12'h018, 12'h01C};
+    names = '{"CONTROL", "STATUS", "ANGLE_MIN", "ANGLE_SHIFT", "GATE_LOW", "GATE_SHIFT"};
+    foreach (addresses[i])
+      check_register(addresses[i], {what, " ", names[i]});
+  endtask
+
+  // STREAM DRIVERS
+  typedef struct packed {
+    logic        last;
+    logic [47:0] data;
+  } hit_beat_t;
+
+  typedef struct packed {
+    logic        last;
+    logic [63:0] data;
+  } track_beat_t;
+
+  hit_beat_t   hit_queue [$];
+  track_beat_t track_queue [$];
+  int  hit_gap_percent = 0;
+  int  hit_gap_max = 0;
+  int  hit_gap_last_min = 0;
+  int  hit_gap_last_max = 0;
+  int  track_gap_percent = 0;
+  int  track_gap_max = 0;
+  int  result_ready_percent = 100;
+  longint result_stall_until = -1;
+  logic stream_hold = 1'b1;          // sources keep their beat through a reset
+  longint stream_restart_edge = 0;
+
+  initial begin : hit_stream
+    int gap;
+    gap = 0;
+    forever begin
+      @(posedge clk);
+      #(drive_delay_ns);
+      if (core_reset_active) begin
+        if (!stream_hold || cycle > core_release_edge)
+          hit_valid = 1'b0;
+        if (cycle > core_release_edge)
+          hit_queue.delete();
+        gap = 0;
+        continue;
+      end
+      if (cycle < stream_restart_edge)
+        continue;
+      if (hit_valid && !hit_fire)
+        continue;
+      if (hit_valid) begin
+        hit_valid = 1'b0;
+        if (hit_last)
+          gap = $urandom_range(hit_gap_last_max, hit_gap_last_min);
+        else if ($urandom_range(99, 0) < hit_gap_percent)
+          gap = $urandom_range(hit_gap_max, 1);
+      end
+      if (gap > 0) begin
+        gap--;
+        continue;
+      end
+      if (hit_queue.size() > 0) begin
+        {hit_last, hit_data} = hit_queue.pop_front();
+        hit_valid = 1'b1;
+      end
+    end
+  end
+
+  initial begin : track_stream
+    int gap;
+    gap = 0;
+    forever begin
+      @(posedge clk);
+      #(drive_delay_ns);
+      if (core_reset_active) begin
+        if (!stream_hold || cycle > core_release_edge)
+          track_valid = 1'b0;
+        if (cycle > core_release_edge)
+          track_queue.delete();
+        gap = 0;
+        continue;
+      end
+      if (cycle < stream_restart_edge)
+        continue;
+      if (track_valid && !track_fire)
+        continue;
+      if (track_valid) begin
+        track_valid = 1'b0;
+        if ($urandom_range(99, 0) < track_gap_percent)
+          gap = $urandom_range(track_gap_max, 1);
+      end
+      if (gap > 0) begin
+        gap--;
+        continue;
+      end
+      if (track_queue.size() > 0) begin
+        {track_last, track_data} = track_queue.pop_front();
+        track_valid = 1'b1;
+      end
+    end
+  end
+
+  initial begin : result_sink
+    forever begin
+      @(posedge clk);
+      #(drive_delay_ns);
+      if (cycle < result_stall_until)
+        result_ready = 1'b0;
+      else
+        result_ready = ($urandom_range(99, 0) < result_ready_percent);
+    end
+  end
+
+  // STIMULUS HELPERS
+  function automatic track_t make_track(int id, int x0, int y0, int scale, int t0, int offset = 0, int slope = 0);
+    /*verilator no_inline_task*/
+    track_t track;
+    track.id = 16'(id);
+    track.xc = 16'(16 * x0);
+    track.yc = 16'(16 * y0);
+    track.scale = 16'(scale);
+    track.t0 = 24'(t0);
+    track.offset = 16'(offset);
+    track.slope = 16'(slope);
+    track.spare = 8'($urandom);
+    return track;
+  endfunction
+
+  // A hit on the ring of a track at the given angle and residual. Off-axis
+  // hits are placed with a real square root; the model decides what they hit.
+  function automatic logic [47:0] aimed_hit(track_t track, int angle, int residual, bit off_axis = 0);
+    /*verilator no_inline_task*/
+    int x;
+    int y;
+    int radius;
+    int dy;
+    int dx;
+    logic [47:0] hit;
+    pair_t pair;
+    settings_t settings;
+    radius = (track.scale == 0) ? 0 : int'((longint'(angle) * 65536 + 16 * longint'(track.scale) - 1) / (16 * longint'(track.scale)));
+    if (off_axis && radius > 2) begin
+      dy = $urandom_range(radius / 2, 0);
+      dx = int'($sqrt(real'(radius * radius - dy * dy)));
+      if ($urandom_range(1, 0)) dy = -dy;
+      if ($urandom_range(1, 0)) dx = -dx;
+    end else begin
+      dx = radius;
+      dy = 0;
+    end
+    x = int'(track.xc / 16) + dx;
+    y = int'(track.yc / 16) + dy;
+    if (x < 0) x = 0;
+    if (x > 4095) x = 4095;
+    if (y < 0) y = 0;
+    if (y > 4095) y = 4095;
+    hit = {24'h0, 12'(y), 12'(x)};
+    settings = '0;
+    pair = evaluate_pair(track, hit, settings);
+    hit[47:24] = pair.t_expected + 24'(residual);
+    return hit;
+  endfunction
+
+  // angle and residual of the centre of bin (a, r) under the current settings
+  function automatic int bin_angle_of(settings_t settings, int a);
+    /*verilator no_inline_task*/
+    return int'(settings.angle_min) + (a << settings.angle_shift) + ((1 << settings.angle_shift) >> 1);
+  endfunction
+
+  function automatic int bin_residual_of(settings_t settings, int r);
+    /*verilator no_inline_task*/
+    return int'($signed(settings.gate_low)) + (r << settings.gate_shift) + ((1 << settings.gate_shift) >> 1);
+  endfunction
+
+  function automatic int bin_angle(int a);
+    return bin_angle_of(current_settings(), a);
+  endfunction
+
+  function automatic int bin_residual(int r);
+    return bin_residual_of(current_settings(), r);
+  endfunction
+
+  function automatic logic [47:0] bin_hit_of(settings_t settings, track_t track, int a, int r);
+    /*verilator no_inline_task*/
+    return aimed_hit(track, bin_angle_of(settings, a), bin_residual_of(settings, r));
+  endfunction
+
+  function automatic logic [47:0] bin_hit(track_t track, int a, int r);
+    return bin_hit_of(current_settings(), track, a, r);
+  endfunction
+
+  function automatic logic [47:0] random_hit();
+    return {24'($urandom), 12'($urandom), 12'($urandom)};
+  endfunction
+
+  task automatic send_window(logic [47:0] hits[$]);
+    foreach (hits[i])
+      hit_queue.push_back({i == hits.size() - 1, hits[i]});
+  endtask
+
+  // WAITING
+  function automatic bit streams_idle();
+    return hit_queue.size() == 0 && !hit_valid && !window_open && expected.size() == 0;
+  endfunction
+
+  task automatic wait_idle(input string what, input int limit = 20000);
+    int waited;
+    waited = 0;
+    while (!streams_idle() && waited < limit) begin
+      clk_step();
+      waited++;
+    end
+    if (!streams_idle())
+      fail($sformatf("%s: not idle after %0d cycles (%0d hits queued, %0d result beats missing, first of window %0d)",
+                     what, limit, hit_queue.size(), expected.size(),
+                     expected.size() > 0 ? expected[0].window : -1));
+    clk_step(4);
+  endtask
+
+  task automatic wait_clear_done(input string what);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      read_register(12'h004, status);
+      polls++;
+    end while (status[0] && polls < 200);
+    if (status[0])
+      fail($sformatf("%s: STATUS bit 0 still set after %0d reads", what, polls));
+  endtask
+
+  task automatic set_settings(int angle_min, int angle_shift, int gate_low, int gate_shift);
+    write_register(12'h010, 32'(angle_min));
+    write_register(12'h014, 32'(angle_shift));
+    write_register(12'h018, 32'(gate_low) & 32'h00FF_FFFF);
+    write_register(12'h01C, 32'(gate_shift));
+  endtask
+
+  task automatic set_run(bit enable);
+    write_register(12'h000, {31'h0, enable});
+  endtask
+
+  // RESETS
+  // rst_n falls after an edge of the chosen parity, a fraction of a period later.
+  task automatic core_reset(int low_cycles, bit after_aclk_edge, real fraction);
+    longint fall_edge;
+    longint release_edge;
+    longint axi_stop;
+    do begin
+      @(posedge clk);
+      #(fraction * period_ns);
+    end while ((((cycle - 1) % 2) == 0) != after_aclk_edge);
+    core_reset_active = 1'b1;
+    rst_n = 1'b0;
+    fall_edge = cycle;
+    stream_closed_from = fall_edge + 3;
+    stream_closed_until = NEVER;
+    axi_stop = fall_edge + 3;
+    if (axi_stop % 2 != 0)
+      axi_stop++;
+    axi_core_closed_from = axi_stop + 1;
+    axi_core_closed_until = NEVER;
+    result_quiet_from = fall_edge + 10;
+    result_quiet_until = NEVER;
+    result_hold_exempt_until = NEVER;
+    #(low_cycles * period_ns);
+    rst_n = 1'b1;
+    release_edge = cycle;
+    core_release_edge = release_edge;
+    axi_core_closed_until = release_edge + 9;
+    stream_closed_until = release_edge + 265;
+    result_quiet_until = release_edge + 10;
+    counting_from = release_edge + 11;
+    result_hold_exempt_until = release_edge + 11;
+    clear_model();
+    stream_restart_edge = release_edge + 12;
+    wait (cycle > release_edge + 1);
+    core_reset_active = 1'b0;
+  endtask
+
+  task automatic axi_reset(int low_aclk_cycles, real fraction);
+    longint fall_edge;
+    longint release_edge;
+    @(posedge aclk);
+    #(fraction * 2.0 * period_ns);
+    axi_reset_active = 1'b1;
+    aresetn = 1'b0;
+    axi_abandon = 1'b1;
+    fall_edge = next_aclk_edge(cycle);
+    axi_own_closed_from = fall_edge + 6;
+    axi_own_closed_until = NEVER;
+    axi_slave_reset_edge = fall_edge + 6;
+    response_quiet_from = fall_edge + 8;
+    response_quiet_until = NEVER;
+    response_hold_exempt_until = NEVER;
+    #(low_aclk_cycles * 2.0 * period_ns);
+    aresetn = 1'b1;
+    release_edge = next_aclk_edge(cycle);
+    axi_own_closed_until = release_edge + 2;
+    response_quiet_until = release_edge + 2;
+    response_hold_exempt_until = release_edge + 2;
+    wait (cycle > release_edge + 2);
+    axi_abandon = 1'b0;
+    axi_reset_active = 1'b0;
+  endtask
+
+  task automatic initial_reset();
+    longint release_edge;
+    clear_model();
+    rst_n = 1'b0;
+    aresetn = 1'b0;
+    core_reset_active = 1'b1;
+    axi_reset_active = 1'b1;
+    repeat (20) @(posedge clk);
+    #(0.4 * period_ns);
+    aresetn = 1'b1;
+    #(period_ns * 0.2);
+    rst_n = 1'b1;
+    release_edge = cycle;
+    core_release_edge = release_edge;
+    axi_own_closed_until = release_edge + 2;
+    axi_core_closed_until = release_edge + 9;
+    stream_closed_until = release_edge + 265;
+    result_quiet_until = release_edge + 10;
+    counting_from = release_edge + 11;
+    stream_restart_edge = release_edge + 12;
+    wait (cycle > release_edge + 2);
+    first_reset_done = 1'b1;
+    core_reset_active = 1'b0;
+    axi_reset_active = 1'b0;
+  endtask
+
+  task automatic bring_up();
+    logic [31:0] status;
+    initial_reset();
+    read_register(12'h004, status);
+    lanes = int'(status[11:8]);
+    if (lanes < 3 || lanes > 5) begin
+      fail($sformatf("STATUS reports %0d lanes", lanes));
+      lanes = 4;
+    end
+    wait_clear_done("bring-up");
+  endtask
+
+  // STIMULUS FOR ONE GROUP
+  function automatic void random_tracks(output track_t tracks[5], input int id_base, input int t_base, input int spread);
+    int x0;
+    int y0;
+    x0 = $urandom_range(3000, 800);
+    y0 = $urandom_range(3000, 800);
+    for (int j = 0; j < 5; j++) begin
+      tracks[j] = make_track(id_base + j, x0 + $urandom_range(20, 0), y0 + $urandom_range(20, 0),
+                             $urandom_range(6000, 3000), t_base + j * spread,
+                             int'($urandom_range(4000, 0)) - 2000, int'($urandom_range(2000, 0)) - 1000);
+    end
+  endfunction
+
+  // PLANNED WINDOWS
+  logic [47:0] plan [$];
+  track_t plan_tracks [MAX_WINDOWS][5];
+  int     plan_sizes [MAX_WINDOWS];
+
+  task automatic send_plan();
+    foreach (plan[i])
+      hit_queue.push_back({i == plan.size() - 1, plan[i]});
+    plan.delete();
+  endtask
+
+  // last_mode: 0 track_last on the final beat 1, 1 none, 2 also noise on beat 0
+  task automatic send_tracks(track_t tracks[5], int count, int last_mode = 0);
+    for (int j = 0; j < count; j++) begin
+      track_queue.push_back({(last_mode == 2) ? 1'($urandom) : 1'b0, track_beat0(tracks[j])});
+      track_queue.push_back({(j == count - 1 && last_mode != 1), track_beat1(tracks[j])});
+    end
+  endtask
+
+  // Tracks of one group share a centre and scale 4096, so the angle in
+  // pixels is the distance along x. Their t0 differ by far more than the
+  // gate, so a hit aimed at one lane is a gate miss in the others.
+  function automatic void directed_group(int k, int id_base, int t_base, int spacing, output track_t tracks[5]);
+    /*verilator no_inline_task*/
+    int x0;
+    int y0;
+    x0 = 600 + (k * 97) % 2000;
+    y0 = 500 + (k * 61) % 2500;
+    for (int j = 0; j < 5; j++)
+      tracks[j] = make_track(id_base + j, x0, y0, 4096, t_base + j * spacing);
+  endfunction
+
+  task automatic add_hits(logic [47:0] hit, int count);
+    repeat (count) plan.push_back(hit);
+  endtask
+
+  // Mixed content: runs into one bin, runs over the bytes of one word,
+  // bins revisited one, two and three hits apart, scattered hits and misses.
+  // The window opens and closes in the same bins every time, so that a
+  // reused bank meets the bins that it held two windows before.
+  task automatic mixed_window(track_t tracks[5], int active, int count);
+    int lane;
+    int a;
+    int q;
+    int length;
+    int kind;
+    logic [47:0] first;
+    logic [47:0] second;
+    logic [47:0] third;
+    int body;
+    body = count - 12;
+    for (int i = 0; i < 6; i++)
+      plan.push_back(bin_hit(tracks[i % active], (i * 11) % 64, (i * 5) % 16));
+    while (plan.size() < 6 + body) begin
+      lane = $urandom_range(active - 1, 0);
+      a = $urandom_range(63, 0);
+      q = $urandom_range(3, 0);
+      length = $urandom_range(24, 2);
+      kind = $urandom_range(5, 0);
+      case (kind)
+        0: add_hits(bin_hit(tracks[lane], a, 4 * q + $urandom_range(3, 0)), length);
+        1: repeat (length) plan.push_back(bin_hit(tracks[lane], a, 4 * q + $urandom_range(3, 0)));
+        2: begin
+          first = bin_hit(tracks[lane], a, 4 * q);
+          second = bin_hit(tracks[lane], a, 4 * q + 1 + $urandom_range(2, 0));
+          repeat (length / 2) begin
+            plan.push_back(first);
+            plan.push_back(second);
+          end
+        end
+        3: begin
+          first = bin_hit(tracks[lane], a, 4 * q);
+          second = bin_hit(tracks[lane], a, 4 * q + 1);
+          third = bin_hit(tracks[lane], a, 4 * q + 2 + $urandom_range(1, 0));
+          repeat (length / 3 + 1) begin
+            plan.push_back(first);
+            plan.push_back(second);
+            plan.push_back(third);
+          end
+        end
+        4: repeat (length) plan.push_back(aimed_hit(tracks[$urandom_range(active - 1, 0)],
+                                                    bin_angle($urandom_range(63, 0)), bin_residual($urandom_range(15, 0)), 1));
+        default: repeat (length) plan.push_back(random_hit());
+      endcase
+    end
+    while (plan.size() > 6 + body)
+      void'(plan.pop_back());
+    for (int i = 0; i < 6; i++)
+      plan.push_back(bin_hit(tracks[i % active], (i * 11) % 64, (i * 5) % 16));
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    track_t tracks[5];
+    int sizes[$];
+    real pairs_per_lane_cycle;
+    sizes = '{256, 256, 256, 256, 300, 256, 256, 512, 256, 257, 256, 256, 256, 256};
+    set_settings(100, 1, -128, 4);
+    result_ready_percent = 100;
+    foreach (sizes[k]) begin
+      directed_group(k, 16 * k + 1, 1000 + k * 300000, 4096, tracks);
+      send_tracks(tracks, lanes, k % 3 == 2 ? 1 : 0);
+      plan_tracks[k] = tracks;
+    end
+    foreach (sizes[k]) begin
+      mixed_window(plan_tracks[k], lanes, sizes[k]);
+      send_plan();
+    end
+    measuring = 1'b1;
+    set_run(1'b1);
+    wait_idle("workload", 30000);
+    measuring = 1'b0;
+    if (measure_hits == 0 || measure_last <= measure_first) begin
+      fail("workload: no hits measured");
+    end else begin
+      pairs_per_lane_cycle = real'(measure_hits) / real'(measure_last - measure_first + 1);
+      $display("FIGURE pairs_per_lane_cycle %0.6f", pairs_per_lane_cycle);
+      $display("FIGURE cycles %0d", measure_last - measure_first + 1);
+      if (measure_hits < 3000)
+        fail($sformatf("workload: only %0d hits measured", measure_hits));
+      if (pairs_per_lane_cycle < 1.0)
+        fail($sformatf("workload: %0d hits over %0d cycles is %0.6f pairs per lane per cycle, below 1.0",
+                       measure_hits, measure_last - measure_first + 1, pairs_per_lane_cycle));
+    end
+    check_counters("after workload");
+    check_settings("after workload");
+  endtask
+
+  // SHORT WINDOWS, GROUPS AND LATE GROUPS
+  task automatic check_spacing(int first_window, int last_window, string what);
+    longint spacing;
+    for (int k = first_window; k <= last_window; k++) begin
+      spacing = window_first_edge[k] - window_first_edge[k - 1];
+      if (spacing != 256)
+        fail($sformatf("%s: window %0d opened %0d cycles after window %0d, expected 256", what, k, spacing, k - 1));
+    end
+  endtask
+
+  task automatic test_groups();
+    track_t tracks[5];
+    int k;
+    int base;
+    int count;
+    int sizes[$];
+    int lane_share[5];
+    set_settings(100, 1, -128, 4);
+    set_run(1'b1);
+    k = 0;
+
+    // short windows in steady state
+    sizes = '{10, 10, 10, 10, 10, 10, 10, 100, 100, 100, 100, 100, 255, 255, 255, 255, 1, 1, 1, 1, 1};
+    foreach (sizes[i]) begin
+      directed_group(k + i, 16 * (k + i) + 1, 5000 + (k + i) * 200000, 4096, tracks);
+      send_tracks(tracks, lanes);
+      plan_tracks[k + i] = tracks;
+    end
+    foreach (sizes[i]) begin
+      if (sizes[i] >= 12)
+        mixed_window(plan_tracks[k + i], lanes, sizes[i]);
+      else
+        for (int h = 0; h < sizes[i]; h++)
+          plan.push_back(bin_hit(plan_tracks[k + i][h % lanes], 20 + h, h));
+      send_plan();
+    end
+    wait_idle("short windows");
+    check_spacing(3, 6, "10-hit windows");
+    check_spacing(9, 11, "100-hit windows");
+    check_spacing(14, 15, "255-hit windows");
+    check_spacing(18, 20, "1-hit windows");
+    $display("FIGURE short_window_cycles %0d", window_first_edge[6] - window_first_edge[5]);
+    k = windows_done;
+
+    // 10-hit windows with two more groups waiting; each lane gets its own
+    // pair count and every group its own IDs
+    for (int i = 0; i < 12; i++) begin
+      directed_group(k + i, 100 + 8 * i, 9000 + i * 150000, 4096, tracks);
+      send_tracks(tracks, lanes, i % 2);
+      plan_tracks[k + i] = tracks;
+    end
+    for (int i = 0; i < 12; i++) begin
+      for (int j = 0; j < lanes; j++)
+        lane_share[j] = 1 + (i + j) % lanes;
+      count = 0;
+      for (int j = 0; j < lanes; j++)
+        for (int h = 0; h < lane_share[j] && count < 10; h++) begin
+          plan.push_back(bin_hit(plan_tracks[k + i][j], 5 + 3 * i, h));
+          count++;
+        end
+      while (count < 10) begin
+        plan.push_back(random_hit());
+        count++;
+      end
+      send_plan();
+    end
+    wait_idle("10-hit windows with groups waiting");
+    k = windows_done;
+
+    // partial groups, track_last on beat 0 ignored
+    for (int i = 0; i < 12; i++) begin
+      count = 1 + i % lanes;
+      directed_group(k + i, 300 + 8 * i, 7000 + i * 99000, 4096, tracks);
+      plan_tracks[k + i] = tracks;
+      send_tracks(tracks, count, (count == lanes && i % 2 == 1) ? 1 : 2);
+      plan_sizes[k + i] = count;
+    end
+    for (int i = 0; i < 12; i++) begin
+      mixed_window(plan_tracks[k + i], plan_sizes[k + i], (i % 3 == 0) ? 40 : $urandom_range(300, 20));
+      send_plan();
+    end
+    result_ready_percent = 70;
+    wait_idle("partial groups");
+    result_ready_percent = 100;
+    k = windows_done;
+
+    // late groups: the window's hits wait at the port before its group
+    for (int i = 0; i < 6; i++) begin
+      count = (i % 3 == 1) ? 1 : lanes;
+      directed_group(k + i, 500 + 8 * i, 11000 + i * 77000, 4096, tracks);
+      plan_tracks[k + i] = tracks;
+      mixed_window(tracks, count, (i % 2 == 0) ? 300 : 24);
+      send_plan();
+      clk_step(i == 0 ? 400 : $urandom_range(300, 20));
+      if (windows_done > k + i || (windows_done == k + i && window_open))
+        fail($sformatf("window %0d accepted hits before its track group was sent", k + i));
+      track_gap_percent = 100;
+      track_gap_max = 9;
+      send_tracks(tracks, count);
+    end
+    wait_idle("late groups");
+    track_gap_percent = 0;
+    check_counters("after group tests");
+  endtask
+
+  // HISTOGRAM EDGES
+  task automatic test_histogram();
+    track_t tracks[5];
+    track_t wild[5];
+    int k;
+    set_settings(0, 0, 0, 0);
+    set_run(1'b1);
+    k = 0;
+
+    // saturation of one bin, and bytes of one word from the second lane
+    directed_group(k, 1, 3000, 64, tracks);
+    send_tracks(tracks, lanes);
+    add_hits(bin_hit(tracks[0], 30, 7), 300);
+    for (int i = 0; i < 200; i++)
+      plan.push_back(bin_hit(tracks[1], 41, 12 + i % 4));
+    add_hits(bin_hit(tracks[2], 0, 0), 260);
+    add_hits(bin_hit(tracks[3 % lanes], 63, 15), 270);
+    send_plan();
+    k++;
+
+    // the largest cluster sum, nine bins at 255
+    directed_group(k, 20, 50000, 64, tracks);
+    send_tracks(tracks, lanes);
+    for (int a = 20; a < 23; a++)
+      for (int r = 4; r < 7; r++)
+        add_hits(bin_hit(tracks[0], a, r), 256);
+    send_plan();
+    k++;
+
+    // seam: clusters at angle bins 63 and 0 in consecutive back-to-back windows
+    for (int i = 0; i < 8; i++) begin
+      directed_group(k, 40 + 8 * i, 90000 + i * 70000, 64, tracks);
+      send_tracks(tracks, lanes);
+      for (int j = 0; j < lanes; j++) begin
+        if ((i + j) % 2 == 0) begin
+          add_hits(bin_hit(tracks[j], 63, (i * 3 + j) % 16), 30);
+          add_hits(bin_hit(tracks[j], 62, (i * 3 + j) % 16), 12);
+          add_hits(bin_hit(tracks[j], 63, (i * 3 + j + 1) % 16), 9);
+        end else begin
+          add_hits(bin_hit(tracks[j], 0, (i * 5 + j) % 16), 30);
+          add_hits(bin_hit(tracks[j], 1, (i * 5 + j) % 16), 12);
+          add_hits(bin_hit(tracks[j], 0, (i * 5 + j + 15) % 16), 9);
+        end
+      end
+      while (plan.size() < 256)
+        plan.push_back(bin_hit(tracks[$urandom_range(lanes - 1, 0)], $urandom_range(63, 0), $urandom_range(15, 0)));
+      send_plan();
+      k++;
+    end
+
+    // ties, corners, an empty lane and an all-miss window
+    directed_group(k, 200, 700000, 64, tracks);
+    send_tracks(tracks, lanes);
+    add_hits(bin_hit(tracks[0], 10, 3), 25);
+    add_hits(bin_hit(tracks[0], 50, 12), 25);
+    add_hits(bin_hit(tracks[1], 0, 0), 7);
+    add_hits(bin_hit(tracks[1], 63, 15), 7);
+    add_hits(bin_hit(tracks[2], 33, 8), 5);
+    add_hits(bin_hit(tracks[2], 34, 8), 5);
+    send_plan();
+    k++;
+    directed_group(k, 210, 800000, 64, tracks);
+    send_tracks(tracks, lanes);
+    repeat (256) plan.push_back({24'h0, 12'd4095, 12'd0});
+    send_plan();
+    k++;
+
+    // arithmetic extremes under wide shifts
+    wait_idle("histogram bins");
+    set_settings(12, 3, -3000, 7);
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 5; j++) begin
+        wild[j] = make_track(300 + 8 * i + j, $urandom_range(4095, 0), $urandom_range(4095, 0),
+                             $urandom_range(65535, 0), $urandom, int'($urandom_range(65535, 0)) - 32768,
+                             int'($urandom_range(65535, 0)) - 32768);
+        if (j == 0) wild[j].scale = 16'hFFFF;
+        if (j == 1) wild[j].scale = 16'h0;
+        if (j == 2) begin
+          wild[j].slope = 16'h8000;
+          wild[j].offset = 16'h8000;
+        end
+        if (j == 3) wild[j].t0 = 24'hFFFF80;
+      end
+      send_tracks(wild, lanes);
+      for (int h = 0; h < 300; h++) begin
+        if (h % 4 == 0)
+          plan.push_back(random_hit());
+        else
+          plan.push_back(aimed_hit(wild[$urandom_range(lanes - 1, 0)], bin_angle($urandom_range(70, 0) - 3),
+                                   bin_residual($urandom_range(18, 0) - 1), 1));
+      end
+      send_plan();
+    end
+    wait_idle("arithmetic extremes");
+    check_counters("after histogram tests");
+  endtask
+
+  // RANDOM TRAFFIC
+  task automatic random_epoch(int epoch, int windows);
+    track_t tracks[5];
+    int k;
+    int count;
+    int size;
+    int last_mode;
+    int pick;
+    logic [47:0] hit;
+    bit late;
+    k = windows_done;
+    late = (epoch % 4 == 3);
+    for (int i = 0; i < windows; i++) begin
+      count = ($urandom_range(2, 0) == 0) ? $urandom_range(lanes, 1) : lanes;
+      random_tracks(tracks, 1000 * epoch + 8 * i, $urandom, $urandom_range(1, 0) ? 0 : 40000);
+      plan_tracks[k + i] = tracks;
+      plan_sizes[k + i] = count;
+      if (!late) begin
+        last_mode = (count == lanes) ? $urandom_range(2, 0) : ($urandom_range(1, 0) ? 0 : 2);
+        send_tracks(tracks, count, last_mode);
+      end
+    end
+    for (int i = 0; i < windows; i++) begin
+      pick = $urandom_range(9, 0);
+      size = (pick < 3) ? $urandom_range(40, 1) : (pick < 8) ? $urandom_range(300, 100) : $urandom_range(700, 300);
+      for (int h = 0; h < size; h++) begin
+        pick = $urandom_range(9, 0);
+        if (pick < 7) begin
+          hit = aimed_hit(plan_tracks[k + i][$urandom_range(plan_sizes[k + i] - 1, 0)],
+                          bin_angle($urandom_range(65, 0) - 1), bin_residual($urandom_range(16, 0) - 1), 1);
+          plan.push_back(hit);
+          if (pick == 0)
+            add_hits(hit, $urandom_range(6, 1));
+        end else begin
+          plan.push_back(random_hit());
+        end
+      end
+      send_plan();
+      if (late) begin
+        clk_step($urandom_range(200, 1));
+        send_tracks(plan_tracks[k + i], plan_sizes[k + i], 0);
+      end
+    end
+  endtask
+
+  task automatic test_random();
+    int epochs;
+    logic [31:0] status;
+    epochs = 8;
+    for (int epoch = 0; epoch < epochs; epoch++) begin
+      wait_idle($sformatf("random epoch %0d start", epoch));
+      set_settings($urandom_range(200, 0), $urandom_range(3, 0), -int'($urandom_range(2048, 256)), $urandom_range(6, 2));
+      check_settings($sformatf("epoch %0d", epoch));
+      set_run(1'b1);
+      hit_gap_percent = $urandom_range(40, 0);
+      hit_gap_max = $urandom_range(8, 1);
+      hit_gap_last_min = 0;
+      hit_gap_last_max = (epoch % 2 == 0) ? 700 : 40;
+      track_gap_percent = $urandom_range(50, 0);
+      track_gap_max = $urandom_range(12, 1);
+      result_ready_percent = (epoch % 3 == 0) ? 100 : $urandom_range(95, 40);
+      random_epoch(epoch, $urandom_range(8, 5));
+      if (epoch % 3 == 1) begin
+        clk_step($urandom_range(600, 100));
+        result_stall_until = cycle + $urandom_range(3000, 500);
+      end
+      if (epoch % 4 == 2) begin
+        clk_step($urandom_range(400, 50));
+        set_run(1'b0);
+        clk_step($urandom_range(300, 20));
+        read_register(12'h004, status);
+        set_run(1'b1);
+      end
+      wait_idle($sformatf("random epoch %0d", epoch), 40000);
+      hit_gap_percent = 0;
+      track_gap_percent = 0;
+      hit_gap_last_max = 0;
+      result_ready_percent = 100;
+      check_counters($sformatf("after random epoch %0d", epoch));
+    end
+    if (latency_checks == 0)
+      fail("random traffic: no window was held to the latency limit");
+  endtask
+
+  // LONG RESULT STALL
+  task automatic test_stall();
+    track_t tracks[5];
+    set_settings(100, 1, -128, 4);
+    for (int k = 0; k < 12; k++) begin
+      directed_group(k, 16 * k + 3, 2000 + k * 250000, 4096, tracks);
+      send_tracks(tracks, lanes);
+      plan_tracks[k] = tracks;
+    end
+    for (int k = 0; k < 12; k++) begin
+      mixed_window(plan_tracks[k], lanes, 256);
+      send_plan();
+    end
+    result_stall_until = cycle + 6000;
+    set_run(1'b1);
+    clk_step(5000);
+    if (windows_done > 3 || window_open)
+      fail($sformatf("%0d windows accepted during the result stall, at most three may be held", windows_done));
+    wait_idle("long result stall", 30000);
+    for (int k = 12; k < 24; k++) begin
+      directed_group(k, 16 * k + 3, 2000 + k * 250000, 4096, tracks);
+      send_tracks(tracks, lanes);
+      plan_tracks[k] = tracks;
+    end
+    for (int k = 12; k < 24; k++) begin
+      mixed_window(plan_tracks[k], lanes, (k % 4 == 0) ? 600 : 256);
+      send_plan();
+    end
+    result_ready_percent = 35;
+    clk_step(1500);
+    result_stall_until = cycle + 2500;
+    clk_step(3000);
+    result_ready_percent = 80;
+    result_stall_until = cycle + 1200;
+    wait_idle("result stalls", 30000);
+    result_ready_percent = 100;
+    check_counters("after result stalls");
+  endtask
+
+  // REGISTERS
+  task automatic test_axi();
+    logic [11:0] address;
+    logic [11:0] rw_address[6];
+    logic [11:0] unmapped[$];
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] expected_value;
+    logic [31:0] mask;
+    logic answered;
+    logic read_answered;
+    track_t tracks[5];
+    longint write_edge;
+    longint response_edge;
+    longint last_stall;
+    logic [31:0] written;
+    int tries;
+    logic met;
+
+    rw_address = '{12'h000, 12'h010, 12'h014, 12'h018, 12'h01C, 12'h020};
+    check_settings("after reset");
+    check_counters("after reset");
+
+    // every writable register, whole words and single bytes
+    for (int i = 0; i < 5; i++) begin
+      repeat (3) begin
+        write_register(rw_address[i], $urandom);
+        check_register(rw_address[i], "whole word");
+      end
+      for (int b = 0; b < 4; b++) begin
+        write_register(rw_address[i], $urandom, 4'(1 << b));
+        check_register(rw_address[i], $sformatf("byte %0d", b));
+      end
+      write_register(rw_address[i], $urandom, 4'($urandom));
+      check_register(rw_address[i], "random strobes");
+    end
+    set_run(1'b0);
+
+    // counters are writable bytewise
+    write_register(12'h020, 32'h1234_5678);
+    write_register(12'h020, 32'hAB00_0000, 4'b1000);
+    check_register(12'h020, "WINDOWS bytes");
+    write_register(12'h024, 32'h0000_0000);
+    write_register(12'h028, 32'hFFFF_FFFF, 4'b0101);
+    check_register(12'h028, "RESULT_STALLS bytes");
+    for (int lane = 0; lane < lanes; lane++)
+      for (int i = 0; i < 4; i++) begin
+        write_register(12'(12'h100 + 16 * lane + 4 * i), $urandom, 4'($urandom));
+        check_register(12'(12'h100 + 16 * lane + 4 * i), "lane counter");
+      end
+
+    // address bits 1:0 are ignored
+    write_register(12'h013, 32'h0000_1357);
+    check_register(12'h010, "written through 013");
+    check_register(12'h012, "read through 012");
+
+    // STATUS and unmapped addresses
+    write_register(12'h004, 32'hFFFF_FFFF);
+    check_register(12'h004, "STATUS after a write");
+    unmapped = '{12'h008, 12'h00C, 12'h02C, 12'h030, 12'h0FC, 12'h1F0, 12'h200, 12'h804, 12'h900, 12'h910, 12'hFFC};
+    unmapped.push_back(12'(12'h100 + 16 * lanes));
+    unmapped.push_back(12'(12'h10C + 16 * lanes));
+    foreach (unmapped[i]) begin
+      write_register(unmapped[i], $urandom);
+      check_register(unmapped[i], "unmapped");
+    end
+    check_settings("after unmapped writes");
+    check_counters("after unmapped writes");
+
+    // write orders and response backpressure
+    bready_percent = 30;
+    rready_percent = 30;
+    for (int order = 0; order < 3; order++)
+      for (int skew = 0; skew < 4; skew++) begin
+        axi_write(12'h018, $urandom, 4'hF, order, skew, answered);
+        if (!answered)
+          fail("write got no response");
+        check_register(12'h018, $sformatf("order %0d skew %0d", order, skew));
+      end
+    bready_percent = 100;
+    rready_percent = 100;
+
+    // a read and a write of one register on one edge
+    tries = 0;
+    met = 1'b0;
+    while (!met && tries < 4) begin
+      write_register(12'h018, 32'h0011_2233);
+      fork
+        axi_write(12'h018, 32'h0044_5566 + 32'(tries), 4'hF, 0, 0, answered);
+        axi_read(12'h018, data, expected_value, mask, read_answered);
+      join
+      if (!answered || !read_answered)
+        fail("read against write got no response");
+      met = (last_ar_edge == last_write_edge);
+      if (met) begin
+        if (data !== 32'h0011_2233)
+          fail($sformatf("read on the edge of a write returned %08h, expected the old value 00112233", data));
+      end else if ((data & mask) !== (expected_value & mask)) begin
+        fail($sformatf("read beside a write returned %08h, expected %08h", data, expected_value));
+      end
+      check_register(12'h018, "after read against write");
+      tries++;
+    end
+    if (!met)
+      fail("a read and a write presented together were never accepted on one aclk edge");
+
+    // a counter write against a stall counted every cycle
+    set_settings(100, 1, -128, 4);
+    set_run(1'b0);
+    write_register(12'h024, 32'h0);
+    directed_group(0, 7, 4000, 4096, tracks);
+    send_tracks(tracks, lanes);
+    mixed_window(tracks, lanes, 1600);
+    send_plan();
+    clk_step(60);
+    written = 32'h4000_0000;
+    axi_write(12'h024, written, 4'hF, 0, 0, answered);
+    write_edge = last_write_edge;
+    response_edge = cycle - 1;
+    clk_step(40);
+    set_run(1'b1);
+    wait (window_open);
+    clk_step(2);
+    last_stall = window_first_edge[0] - 1;
+    read_register(12'h024, value);
+    if (value < written + 32'(last_stall - response_edge) || value > written + 32'(last_stall - write_edge))
+      fail($sformatf("HIT_STALLS written %08h against stalls reads %08h, expected %08h to %08h",
+                     written, value, written + 32'(last_stall - response_edge), written + 32'(last_stall - write_edge)));
+    model_hit_stalls = value;
+
+    // STATUS bit 1 inside and outside a window, and a pause
+    clk_step(200);
+    read_register(12'h004, value);
+    if (value[1] !== 1'b1)
+      fail($sformatf("STATUS %08h in the middle of a window, bit 1 expected set", value));
+    set_run(1'b0);
+    clk_step(300);
+    read_register(12'h004, value);
+    if (value[1] !== 1'b1)
+      fail($sformatf("STATUS %08h while a paused window is open, bit 1 expected set", value));
+    directed_group(1, 27, 900000, 4096, tracks);
+    send_tracks(tracks, lanes);
+    mixed_window(tracks, lanes, 100);
+    send_plan();
+    clk_step(100);
+    set_run(1'b1);
+    wait_idle("paused window");
+    read_register(12'h004, value);
+    if (value[1] !== 1'b0 || value[0] !== 1'b0)
+      fail($sformatf("STATUS %08h at rest, bits 1 and 0 expected clear", value));
+
+    // counters wrap
+    write_register(12'h100, 32'hFFFF_FFF0);
+    write_register(12'h020, 32'hFFFF_FFFF);
+    directed_group(2, 37, 1900000, 4096, tracks);
+    send_tracks(tracks, lanes);
+    add_hits(bin_hit(tracks[0], 17, 3), 40);
+    send_plan();
+    wait_idle("counter wrap");
+    check_counters("after wrap");
+    check_settings("at the end");
+  endtask
+
+  // RESETS
+  longint axi_reopen_deadline = -1;
+
+  // traffic that a reset will cut: a long window, a short one and a half-sent group
+  task automatic start_traffic(int base);
+    track_t tracks[5];
+    directed_group(base, base, 100000 + base * 1000, 4096, tracks);
+    send_tracks(tracks, lanes);
+    mixed_window(tracks, lanes, 400);
+    send_plan();
+    directed_group(base + 1, base + 8, 300000 + base * 1000, 4096, tracks);
+    send_tracks(tracks, lanes);
+    mixed_window(tracks, lanes, 30);
+    send_plan();
+  endtask
+
+  // after rst_n: registers at zero, banks cleared, ports closed until RUN_ENABLE
+  task automatic after_core_reset(string what, bit late_enable, longint release_edge);
+    logic [31:0] status;
+    track_t tracks[5];
+    check_settings({what, ", registers after rst_n"});
+    read_register(12'h004, status);
+    if (cycle < release_edge + 250 && status[0] !== 1'b1)
+      fail($sformatf("%s: STATUS %08h during the bank clear, bit 0 expected set", what, status));
+    set_settings(100, 1, -128, 4);
+    directed_group(0, 900, 40000, 4096, tracks);
+    send_tracks(tracks, lanes);
+    mixed_window(tracks, lanes, 64);
+    send_plan();
+    if (late_enable) begin
+      clk_step(400);
+      if (windows_done != 0 || window_open || groups_done != 0)
+        fail($sformatf("%s: a hit or track was accepted before RUN_ENABLE was set", what));
+    end
+    set_run(1'b1);
+    wait_idle({what, ", first window after rst_n"});
+    if (window_first_edge[0] >= 0 && window_first_edge[0] <= release_edge + 265)
+      fail($sformatf("%s: first hit accepted %0d cycles after rst_n rose, before the bank clear ended",
+                     what, window_first_edge[0] - release_edge));
+    check_counters({what, ", counters after rst_n"});
+  endtask
+
+  task automatic test_reset_core();
+    logic answered;
+    logic read_answered;
+    logic [31:0] data;
+    logic [31:0] expected_value;
+    logic [31:0] mask;
+    longint release_edge;
+    longint reopen;
+    int offset;
+    bit phase;
+    int low;
+
+    for (int i = 0; i < 20; i++) begin
+      set_settings(100, 1, -128, 4);
+      write_register(12'h018, $urandom);
+      set_run(1'b1);
+      if (i >= 16)
+        result_ready_percent = 0;
+      if (i % 4 == 3)
+        track_gap_percent = 100;
+      track_gap_max = 40;
+      start_traffic(16 * i);
+      clk_step(i < 16 ? $urandom_range(350, 20) : 300);
+      offset = i % 8;
+      phase = i[3];
+      low = 16 + i % 2;
+
+      // an AXI write and read in flight at every offset against the reset,
+      // with AWVALID and WVALID held while the domain is closed
+      fork
+        begin
+          axi_write(12'h010, 32'h0000_2000 + 32'(i), 4'hF, 0, 0, answered);
+          if (!answered)
+            fail("write across rst_n got no response");
+        end
+        begin
+          axi_read(12'h018, data, expected_value, mask, read_answered);
+          if (!read_answered)
+            fail("read across rst_n got no response");
+          else if ((data & mask) !== (expected_value & mask))
+            fail($sformatf("read across rst_n returned %08h, expected %08h", data, expected_value));
+        end
+        begin
+          clk_step(offset);
+          core_reset(low, phase, 0.15 + 0.7 * real'($urandom_range(100, 0)) / 100.0);
+        end
+        begin
+          wait (rst_n == 1'b0);
+          clk_step(12);
+          axi_write(12'h01C, 32'h5, 4'hF, 0, 0, answered);
+        end
+      join
+      release_edge = core_release_edge;
+      reopen = next_aclk_edge(release_edge + 10) + 2;
+      if (last_aw_edge > reopen || last_w_edge > reopen)
+        fail($sformatf("reset %0d: write waiting through rst_n accepted %0d cycles after release, expected by %0d",
+                       i, (last_aw_edge > last_w_edge ? last_aw_edge : last_w_edge) - release_edge, reopen - release_edge));
+      result_ready_percent = 100;
+      track_gap_percent = 0;
+      after_core_reset($sformatf("reset %0d", i), i % 2 == 0, release_edge);
+    end
+  endtask
+
+  task automatic test_reset_axi();
+    logic answered;
+    logic read_answered;
+    logic [31:0] data;
+    logic [31:0] expected_value;
+    logic [31:0] mask;
+    logic [11:0] address;
+    int offset;
+    bit traffic;
+    longint release_edge;
+    longint deadline;
+
+    set_settings(100, 1, -128, 4);
+    set_run(1'b1);
+    for (int i = 0; i < 24; i++) begin
+      traffic = (i % 3 != 2);
+      if (traffic) begin
+        start_traffic(16 * i);
+        result_ready_percent = 60;
+        address = 12'h000;
+      end else begin
+        wait_idle($sformatf("aresetn %0d", i));
+        address = rw_pick(i);
+      end
+      axi_hold_in_reset = i[0];
+      bready_percent = (i % 4 < 2) ? 100 : 20;
+      rready_percent = bready_percent;
+      offset = (i / 2) % 6;
+      clk_step($urandom_range(60, 5));
+      fork
+        begin
+          axi_write(address, (address == 12'h000) ? 32'h1 : $urandom, 4'($urandom_range(15, 1)), i % 3, i % 2, answered);
+        end
+        begin
+          axi_read(rw_pick(i + 1), data, expected_value, mask, read_answered);
+          if (read_answered && (data & mask) !== (expected_value & mask))
+            fail($sformatf("read across aresetn returned %08h, expected %08h", data, expected_value));
+        end
+        begin
+          clk_step(offset);
+          axi_reset(4, 0.05 + 0.9 * real'(i % 8) / 8.0);
+        end
+      join
+      bready_percent = 100;
+      rready_percent = 100;
+      axi_hold_in_reset = 1'b0;
+
+      // an access waiting from the release is taken as the slave opens
+      release_edge = next_aclk_edge(cycle);
+      deadline = release_edge + 6;
+      check_register(12'h000, "first read after aresetn");
+      if (last_ar_edge > deadline)
+        fail($sformatf("aresetn %0d: read waiting at release accepted at edge %0d, expected by %0d", i, last_ar_edge, deadline));
+      check_settings($sformatf("after aresetn %0d", i));
+    end
+    wait_idle("aresetn traffic");
+    result_ready_percent = 100;
+    check_counters("after aresetn");
+  endtask
+
+  function automatic logic [11:0] rw_pick(int i);
+    case (i % 4)
+      0: return 12'h010;
+      1: return 12'h014;
+      2: return 12'h018;
+      default: return 12'h01C;
+    endcase
+  endfunction
+
+  task automatic test_reset_both();
+    logic answered;
+    logic [31:0] data;
+    longint release_edge;
+    int lead;
+    for (int i = 0; i < 10; i++) begin
+      set_settings(100, 1, -128, 4);
+      set_run(1'b1);
+      hit_gap_percent = 20;
+      hit_gap_max = 3;
+      result_ready_percent = 50;
+      random_epoch(50 + i, 3);
+      clk_step($urandom_range(500, 30));
+      lead = $urandom_range(12, 0);
+      fork
+        begin
+          axi_write(rw_pick(i), $urandom, 4'hF, i % 3, 1, answered);
+        end
+        begin
+          if (i % 2 == 0)
+            clk_step(lead);
+          core_reset(16, $urandom_range(1, 0), 0.15 + 0.7 * real'($urandom_range(100, 0)) / 100.0);
+        end
+        begin
+          if (i % 2 == 1)
+            clk_step(lead);
+          axi_reset(4, 0.05 + 0.9 * real'($urandom_range(100, 0)) / 100.0);
+        end
+      join
+      hit_gap_percent = 0;
+      result_ready_percent = 100;
+      release_edge = core_release_edge;
+      after_core_reset($sformatf("both resets %0d", i), i % 3 == 0, release_edge);
+    end
+  endtask
+
+  // REFERENCE CASES
+  logic [31:0] case_size [0:5];
+  logic [63:0] pair_case [0:2047];
+  logic [48:0] stream_hit [0:2047];
+  logic [64:0] stream_track [0:255];
+  logic [32:0] stream_result [0:255];
+  logic [31:0] stream_setting [0:3];
+  logic [31:0] stream_counter [0:31];
+
+  task automatic test_cases();
+    int cases;
+    logic [63:0] record [16];
+    track_t tracks[5];
+    settings_t settings;
+    pair_t pair;
+    logic [47:0] hit;
+    int first;
+    logic [31:0] value;
+
+    $readmemh("tests/cases/case_sizes.hex", case_size);
+    $readmemh("tests/cases/pair_cases.hex", pair_case);
+    $readmemh("tests/cases/stream_hits.hex", stream_hit);
+    $readmemh("tests/cases/stream_tracks.hex", stream_track);
+    $readmemh("tests/cases/stream_results.hex", stream_result);
+    $readmemh("tests/cases/stream_settings.hex", stream_setting);
+    $readmemh("tests/cases/stream_counters.hex", stream_counter);
+    cases = int'(case_size[0]);
+    if ($isunknown(case_size[0]) || cases == 0 || cases > 127) begin
+      fail("reference cases could not be read");
+      return;
+    end
+
+    // the bench's own model against the reference model, pair by pair
+    for (int n = 0; n < cases; n++) begin
+      for (int i = 0; i < 16; i++)
+        record[i] = pair_case[16 * n + i];
+      settings.angle_min = record[0][14:0];
+      settings.angle_shift = record[1][3:0];
+      settings.gate_low = record[2][23:0];
+      settings.gate_shift = record[3][3:0];
+      pair = evaluate_pair(track_from_beats(record[4], record[5]), record[6][47:0], settings);
+      if (pair.r != record[7][14:0] || pair.angle != record[8][14:0] || pair.t_expected != record[9][23:0]
+          || pair.residual != record[10][23:0] || 64'(pair.outcome) != record[11]
+          || 64'(pair.angle_bin) != record[12] || 64'(pair.residual_bin) != record[13])
+        fail($sformatf("pair case %0d: bench model gives r %0d angle %0d t %06h residual %06h outcome %0d bin (%0d, %0d)",
+                       n, pair.r, pair.angle, pair.t_expected, pair.residual, pair.outcome, pair.angle_bin, pair.residual_bin));
+    end
+
+    // every pair case as a one-hit window on lane 0
+    set_run(1'b1);
+    for (int n = 0; n < cases; n++) begin
+      for (int i = 0; i < 16; i++)
+        record[i] = pair_case[16 * n + i];
+      if (n == 0 || record[0] != pair_case[16 * (n - 1)] || record[1] != pair_case[16 * (n - 1) + 1]
+          || record[2] != pair_case[16 * (n - 1) + 2] || record[3] != pair_case[16 * (n - 1) + 3]) begin
+        wait_idle($sformatf("pair case %0d", n));
+        set_settings(int'(record[0]), int'(record[1]), int'(record[2]), int'(record[3]));
+      end
+      tracks[0] = track_from_beats(record[4], record[5]);
+      track_queue.push_back({1'b0, record[4]});
+      track_queue.push_back({1'b1, record[5]});
+      first = windows_done;
+      hit_queue.push_back({1'b1, record[6][47:0]});
+      while (windows_done == first)
+        clk_step();
+      if (last_window_beats.size() != 2 || last_window_beats[0] != record[14][31:0] || last_window_beats[1] != record[15][31:0])
+        fail($sformatf("pair case %0d: bench scoreboard expects a result other than %08h %08h", n, record[14][31:0], record[15][31:0]));
+    end
+    wait_idle("pair cases");
+    check_counters("after pair cases");
+
+    // the four-window stream from reset
+    core_reset(16, 1'b0, 0.5);
+    wait_clear_done("cases stream");
+    if (lanes != int'(case_size[1]))
+      fail($sformatf("stream assumes %0d lanes, the design has %0d", case_size[1], lanes));
+    set_settings(int'(stream_setting[0]), int'(stream_setting[1]), int'(stream_setting[2]), int'(stream_setting[3]));
+    for (int i = 0; i < int'(case_size[3]); i++)
+      track_queue.push_back(stream_track[i]);
+    for (int i = 0; i < int'(case_size[2]); i++)
+      hit_queue.push_back(stream_hit[i]);
+    hit_gap_percent = 10;
+    hit_gap_max = 4;
+    track_gap_percent = 30;
+    track_gap_max = 5;
+    result_ready_percent = 60;
+    observed_results.delete();
+    set_run(1'b1);
+    wait_idle("cases stream");
+    if (observed_results.size() != int'(case_size[4]))
+      fail($sformatf("stream gave %0d result beats, reference model gives %0d", observed_results.size(), case_size[4]));
+    foreach (observed_results[i])
+      if (i < int'(case_size[4]) && observed_results[i] !== stream_result[i])
+        fail($sformatf("stream result beat %0d: got %09h, reference model gives %09h", i, observed_results[i], stream_result[i]));
+    read_register(12'h020, value);
+    if (value !== stream_counter[0])
+      fail($sformatf("stream WINDOWS %0d, reference model gives %0d", value, stream_counter[0]));
+    for (int lane = 0; lane < lanes; lane++)
+      for (int i = 0; i < 4; i++) begin
+        read_register(12'(12'h100 + 16 * lane + 4 * i), value);
+        if (value !== stream_counter[1 + 4 * lane + i])
+          fail($sformatf("stream lane %0d counter %0d reads %0d, reference model gives %0d", lane, i, value, stream_counter[1 + 4 * lane + i]));
+      end
+    hit_gap_percent = 0;
+    track_gap_percent = 0;
+    result_ready_percent = 100;
+    check_counters("after stream");
+  endtask
+
+  // MAIN
+  initial begin
+    clear_model();
+    #(drive_delay_ns);
+    void'($urandom(seed));
+    case (test_name)
+      "workload":   watchdog_cycles = 60000;
+      "groups":     watchdog_cycles = 60000;
+      "random":     watchdog_cycles = 120000;
+      "axi":        watchdog_cycles = 60000;
+      "histogram":  watchdog_cycles = 60000;
+      "stall":      watchdog_cycles = 80000;
+      "reset_core": watchdog_cycles = 80000;
+      "reset_axi":  watchdog_cycles = 80000;
+      "reset_both": watchdog_cycles = 80000;
+      "cases":      watchdog_cycles = 120000;
+      default: ;
+    endcase
+    watchdog_armed = 1'b1;
+    bring_up();
+    case (test_name)
+      "workload":   test_workload();
+      "groups":     test_groups();
+      "random":     test_random();
+      "axi":        test_axi();
+      "histogram":  test_histogram();
+      "stall":      test_stall();
+      "reset_core": test_reset_core();
+      "reset_axi":  test_reset_axi();
+      "reset_both": test_reset_both();
+      "cases":      test_cases();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("checked %0d result beats, %0d windows against the latency limit (worst %0d cycles), %0d AXI writes",
+             results_checked, latency_checks, latency_worst, write_count);
+    finish_run();
+  end
+
+endmodule
