@@ -139,7 +139,10 @@ Decisions
   carry a bound of one ``clk`` period and no hold check in ``func``, and the
   7.14 ns budget in ``shift``.
 - The early sign-off (``signoff run signoff/angle_engine.toml --early`` on
-  the stitched DEF) passes lock, sdc, constrained and exceptions.
+  the stitched DEF) passes lock, sdc, constrained and exceptions, and a run of
+  the placement, macros and grid checks on the detailed-placement DEF (a copy
+  of the configuration pointed at it) passes all three: every SRAM supply pin
+  reaches the Metal5 straps.
 
 Not checked
 -----------
