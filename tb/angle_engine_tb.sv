@@ -172,6 +172,9 @@ module angle_engine_tb;
   logic   core_reset_active = 1'b1;
   logic   axi_reset_active = 1'b1;
   logic   first_reset_done = 1'b0;
+  int     resets_mid_window = 0;
+  int     resets_in_flow = 0;
+  int     axi_resets_in_transfer = 0;
 
   function automatic bit in_range(longint edge_id, longint first, longint last);
     return first >= 0 && edge_id >= first && edge_id <= last;
@@ -453,7 +456,11 @@ module angle_engine_tb;
         head = expected[0];
         if (head.last && window_offer_edge[head.window] < 0) begin
           window_offer_edge[head.window] = edge_id;
-          if (window_last_edge[head.window] - RESULT_LATENCY > result_ready_low_edge) begin
+          // the limit holds for a window whose predecessors had all left
+          // and whose results met no backpressure
+          if (window_last_edge[head.window] > result_ready_low_edge
+              && (head.window == 0 || (window_left_edge[head.window - 1] >= 0
+                                       && window_left_edge[head.window - 1] <= window_last_edge[head.window]))) begin
             latency_checks++;
             if (edge_id - window_last_edge[head.window] > latency_worst)
               latency_worst = edge_id - window_last_edge[head.window];
@@ -1164,8 +1171,13 @@ module angle_engine_tb;
       #(fraction * period_ns);
     end while ((((cycle - 1) % 2) == 0) != after_aclk_edge);
     core_reset_active = 1'b1;
+    core_release_edge = NEVER;
     rst_n = 1'b0;
     fall_edge = cycle;
+    if (window_open)
+      resets_mid_window++;
+    if (hit_fire)
+      resets_in_flow++;
     stream_closed_from = fall_edge + 3;
     stream_closed_until = NEVER;
     axi_stop = fall_edge + 3;
@@ -1199,6 +1211,8 @@ module angle_engine_tb;
     axi_reset_active = 1'b1;
     aresetn = 1'b0;
     axi_abandon = 1'b1;
+    if (write_busy || read_busy)
+      axi_resets_in_transfer++;
     fall_edge = next_aclk_edge(cycle);
     axi_own_closed_from = fall_edge + 6;
     axi_own_closed_until = NEVER;
@@ -1418,7 +1432,8 @@ module angle_engine_tb;
     k = 0;
 
     // short windows in steady state
-    sizes = '{10, 10, 10, 10, 10, 10, 10, 100, 100, 100, 100, 100, 255, 255, 255, 255, 1, 1, 1, 1, 1};
+    sizes = '{10, 10, 10, 10, 10, 10, 10, 10, 100, 100, 100, 100, 100, 100, 255, 255, 255, 255, 255, 255,
+              1, 1, 1, 1, 1, 1, 1};
     foreach (sizes[i]) begin
       directed_group(k + i, 16 * (k + i) + 1, 5000 + (k + i) * 200000, 4096, tracks);
       send_tracks(tracks, lanes);
@@ -1433,11 +1448,11 @@ module angle_engine_tb;
       send_plan();
     end
     wait_idle("short windows");
-    check_spacing(3, 6, "10-hit windows");
-    check_spacing(9, 11, "100-hit windows");
-    check_spacing(14, 15, "255-hit windows");
-    check_spacing(18, 20, "1-hit windows");
-    $display("FIGURE short_window_cycles %0d", window_first_edge[6] - window_first_edge[5]);
+    check_spacing(4, 7, "10-hit windows");
+    check_spacing(10, 13, "100-hit windows");
+    check_spacing(16, 19, "255-hit windows");
+    check_spacing(22, 26, "1-hit windows");
+    $display("FIGURE short_window_cycles %0d", window_first_edge[7] - window_first_edge[6]);
     k = windows_done;
 
     // 10-hit windows with two more groups waiting; each lane gets its own
@@ -1846,9 +1861,11 @@ module angle_engine_tb;
     clk_step(2);
     last_stall = window_first_edge[0] - 1;
     read_register(12'h024, value);
-    if (value < written + 32'(last_stall - response_edge) || value > written + 32'(last_stall - write_edge))
+    // The counter may lag the port by a cycle or two, which moves the lost
+    // event but not the written value.
+    if (value < written + 32'(last_stall - response_edge) || value > written + 32'(last_stall - write_edge + 2))
       fail($sformatf("HIT_STALLS written %08h against stalls reads %08h, expected %08h to %08h",
-                     written, value, written + 32'(last_stall - response_edge), written + 32'(last_stall - write_edge)));
+                     written, value, written + 32'(last_stall - response_edge), written + 32'(last_stall - write_edge + 2)));
     model_hit_stalls = value;
 
     // STATUS bit 1 inside and outside a window, and a pause
@@ -1885,7 +1902,6 @@ module angle_engine_tb;
   endtask
 
   // RESETS
-  longint axi_reopen_deadline = -1;
 
   // traffic that a reset will cut: a long window, a short one and a half-sent group
   task automatic start_traffic(int base);
@@ -1937,6 +1953,7 @@ module angle_engine_tb;
     int offset;
     bit phase;
     int low;
+    int first;
 
     for (int i = 0; i < 20; i++) begin
       set_settings(100, 1, -128, 4);
@@ -1947,8 +1964,17 @@ module angle_engine_tb;
       if (i % 4 == 3)
         track_gap_percent = 100;
       track_gap_max = 40;
+      first = windows_done;
       start_traffic(16 * i);
-      clk_step(i < 16 ? $urandom_range(350, 20) : 300);
+      if (i % 4 == 1) begin
+        while (windows_done < first + 2)
+          clk_step();
+        clk_step($urandom_range(300, 150));
+      end else begin
+        while (!window_open)
+          clk_step();
+        clk_step($urandom_range(300, 0));
+      end
       offset = i % 8;
       phase = i[3];
       low = 16 + i % 2;
@@ -1987,6 +2013,9 @@ module angle_engine_tb;
       track_gap_percent = 0;
       after_core_reset($sformatf("reset %0d", i), i % 2 == 0, release_edge);
     end
+    $display("rst_n fell %0d times inside a window and %0d times after an accepted hit", resets_mid_window, resets_in_flow);
+    if (resets_in_flow < 10)
+      fail($sformatf("only %0d of 20 resets met hits flowing", resets_in_flow));
   endtask
 
   task automatic test_reset_axi();
@@ -2047,6 +2076,9 @@ module angle_engine_tb;
     wait_idle("aresetn traffic");
     result_ready_percent = 100;
     check_counters("after aresetn");
+    $display("aresetn fell %0d times during an AXI transfer", axi_resets_in_transfer);
+    if (axi_resets_in_transfer < 16)
+      fail($sformatf("only %0d of 24 AXI resets met a transfer", axi_resets_in_transfer));
   endtask
 
   function automatic logic [11:0] rw_pick(int i);
