@@ -1410,7 +1410,7 @@ module angle_engine_tb;
     check_settings("after workload");
   endtask
 
-  // SHORT WINDOWS, GROUPS AND LATE GROUPS
+  // SHORT WINDOWS AND GROUPS
   task automatic check_spacing(int first_window, int last_window, string what);
     longint spacing;
     for (int k = first_window; k <= last_window; k++) begin
@@ -1420,10 +1420,9 @@ module angle_engine_tb;
     end
   endtask
 
-  task automatic test_groups();
+  task automatic test_short();
     track_t tracks[5];
     int k;
-    int base;
     int count;
     int sizes[$];
     int lane_share[5];
@@ -1478,7 +1477,16 @@ module angle_engine_tb;
       send_plan();
     end
     wait_idle("10-hit windows with groups waiting");
-    k = windows_done;
+    check_counters("after short windows");
+  endtask
+
+  task automatic test_partial();
+    track_t tracks[5];
+    int k;
+    int count;
+    set_settings(100, 1, -128, 4);
+    set_run(1'b1);
+    k = 0;
 
     // partial groups, track_last on beat 0 ignored
     for (int i = 0; i < 12; i++) begin
@@ -1513,11 +1521,11 @@ module angle_engine_tb;
     end
     wait_idle("late groups");
     track_gap_percent = 0;
-    check_counters("after group tests");
+    check_counters("after partial and late groups");
   endtask
 
-  // HISTOGRAM EDGES
-  task automatic test_histogram();
+  // SEAM AND HISTOGRAM EDGES
+  task automatic test_seam();
     track_t tracks[5];
     track_t wild[5];
     int k;
@@ -1610,7 +1618,7 @@ module angle_engine_tb;
       send_plan();
     end
     wait_idle("arithmetic extremes");
-    check_counters("after histogram tests");
+    check_counters("after seam and histogram tests");
   endtask
 
   // RANDOM TRAFFIC
@@ -2242,10 +2250,11 @@ module angle_engine_tb;
     void'($urandom(seed));
     case (test_name)
       "workload":   watchdog_cycles = 60000;
-      "groups":     watchdog_cycles = 60000;
+      "short":      watchdog_cycles = 60000;
+      "partial":    watchdog_cycles = 60000;
       "random":     watchdog_cycles = 120000;
       "axi":        watchdog_cycles = 60000;
-      "histogram":  watchdog_cycles = 60000;
+      "seam":       watchdog_cycles = 60000;
       "stall":      watchdog_cycles = 80000;
       "reset_core": watchdog_cycles = 80000;
       "reset_axi":  watchdog_cycles = 80000;
@@ -2257,10 +2266,11 @@ module angle_engine_tb;
     bring_up();
     case (test_name)
       "workload":   test_workload();
-      "groups":     test_groups();
+      "short":      test_short();
+      "partial":    test_partial();
       "random":     test_random();
       "axi":        test_axi();
-      "histogram":  test_histogram();
+      "seam":       test_seam();
       "stall":      test_stall();
       "reset_core": test_reset_core();
       "reset_axi":  test_reset_axi();
