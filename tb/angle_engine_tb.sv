@@ -2008,8 +2008,10 @@ module angle_engine_tb;
         end
         begin
           wait (rst_n == 1'b0);
-          clk_step(12);
+          clk_step(1 + i % 12);
           axi_write(12'h01C, 32'h5, 4'hF, 0, 0, answered);
+          if (!answered)
+            fail("write waiting through rst_n got no response");
         end
       join
       release_edge = core_release_edge;
