@@ -370,6 +370,12 @@ module angle_engine_tb;
         fail("result_data is unknown while result_valid is high");
     end
 
+    // readies closed by reset, clearing or RUN_ENABLE, whatever the sources do
+    if (in_range(edge_id, stream_closed_from, stream_closed_until) && (hit_ready || track_ready))
+      fail("hit_ready or track_ready high while the clk domain is in reset, closing or clearing");
+    else if (first_reset_done && register_value[0][0] == 1'b0 && edge_id > run_grace_until && (hit_ready || track_ready))
+      fail("hit_ready or track_ready high while RUN_ENABLE is 0");
+
     // counters that the bench sees at the ports
     if (edge_id >= counting_from) begin
       if (hit_valid && !hit_ready)
@@ -610,6 +616,9 @@ module angle_engine_tb;
 
     if (first_reset_done && $isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}))
       fail("an AXI ready or valid output is unknown");
+    if ((in_range(edge_id, axi_core_closed_from, axi_core_closed_until) || in_range(edge_id, axi_own_closed_from, axi_own_closed_until))
+        && (s_axi_awready || s_axi_wready || s_axi_arready))
+      fail("AWREADY, WREADY or ARREADY high while the logic behind the AXI slave is in reset or closing");
 
     // responses
     if (previous_bvalid && !previous_bready && edge_id > response_hold_exempt_until && !s_axi_bvalid)
@@ -925,6 +934,50 @@ module angle_engine_tb;
     foreach (addresses[i])
       check_register(addresses[i], {what, " ", names[i]});
   endtask
+
+  // BACKGROUND READS
+  // Reads during traffic. Port counters must lie between the model at the
+  // address edge, less a few cycles of counting latency, and the model at
+  // the response. Settings are compared when no write is near.
+  logic axi_noise = 1'b0;
+  longint noise_reads = 0;
+
+  initial begin : background_reader
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] expected_value;
+    logic [31:0] mask;
+    logic [31:0] now_value;
+    logic [31:0] now_mask;
+    logic answered;
+    int pick;
+    forever begin
+      clk_step($urandom_range(12, 1));
+      if (!axi_noise)
+        continue;
+      pick = $urandom_range(9, 0);
+      case (pick)
+        0, 1, 2: address = 12'(12'h020 + 4 * pick);
+        3: address = 12'h004;
+        4: address = 12'h000;
+        5: address = 12'h010;
+        6: address = 12'h018;
+        default: address = 12'(12'h100 + 16 * $urandom_range(lanes - 1, 0) + 4 * $urandom_range(3, 0));
+      endcase
+      axi_read(address, data, expected_value, mask, answered);
+      if (!answered || !axi_noise || core_reset_active || axi_reset_active)
+        continue;
+      noise_reads++;
+      now_value = model_register(address, now_mask);
+      if (pick <= 2) begin
+        if (data + 4 < expected_value || data > now_value)
+          fail($sformatf("counter %03h read %0d during traffic, model gives %0d to %0d", address, data, expected_value, now_value));
+      end else if (pick <= 6) begin
+        if (!write_busy && last_write_edge + 8 < last_ar_edge && (data & mask) !== (expected_value & mask))
+          fail($sformatf("register %03h read %08h during traffic, expected %08h", address, data, expected_value));
+      end
+    end
+  end
 
   // STREAM DRIVERS
   typedef struct packed {
@@ -1682,7 +1735,16 @@ module angle_engine_tb;
       track_gap_percent = $urandom_range(50, 0);
       track_gap_max = $urandom_range(12, 1);
       result_ready_percent = (epoch % 3 == 0) ? 100 : $urandom_range(95, 40);
+      axi_noise = 1'b1;
       random_epoch(epoch, $urandom_range(8, 5));
+      if (epoch % 4 == 0) begin
+        repeat (12) begin
+          clk_step($urandom_range(80, 5));
+          set_run(1'b0);
+          clk_step($urandom_range(40, 1));
+          set_run(1'b1);
+        end
+      end
       if (epoch % 3 == 1) begin
         clk_step($urandom_range(600, 100));
         result_stall_until = cycle + $urandom_range(3000, 500);
@@ -1695,6 +1757,8 @@ module angle_engine_tb;
         set_run(1'b1);
       end
       wait_idle($sformatf("random epoch %0d", epoch), 40000);
+      axi_noise = 1'b0;
+      clk_step(40);
       hit_gap_percent = 0;
       track_gap_percent = 0;
       hit_gap_last_max = 0;
@@ -1703,6 +1767,7 @@ module angle_engine_tb;
     end
     if (latency_checks == 0)
       fail("random traffic: no window was held to the latency limit");
+    $display("%0d background reads during traffic", noise_reads);
   endtask
 
   // LONG RESULT STALL
