@@ -1085,81 +1085,19 @@ module angle_engine_tb;
   end
 
   // STIMULUS HELPERS
-  function automatic track_t make_track(int id, int x0, int y0, int scale, int t0, int offset = 0, int slope = 0);
-    /*verilator no_inline_task*/
-    track_t track;
-    track.id = 16'(id);
-    track.xc = 16'(16 * x0);
-    track.yc = 16'(16 * y0);
-    track.scale = 16'(scale);
-    track.t0 = 24'(t0);
-    track.offset = 16'(offset);
-    track.slope = 16'(slope);
-    track.spare = 8'($urandom);
-    return track;
-  endfunction
-
-  // A hit on the ring of a track at the given angle and residual. Off-axis
-  // hits are placed with a real square root; the model decides what they hit.
-  function automatic logic [47:0] aimed_hit(track_t track, int angle, int residual, bit off_axis = 0);
-    /*verilator no_inline_task*/
-    int x;
-    int y;
-    int radius;
-    int dy;
-    int dx;
-    logic [47:0] hit;
-    pair_t pair;
-    settings_t settings;
-    radius = (track.scale == 0) ? 0 : int'((longint'(angle) * 65536 + 16 * longint'(track.scale) - 1) / (16 * longint'(track.scale)));
-    if (off_axis && radius > 2) begin
-      dy = $urandom_range(radius / 2, 0);
-      dx = int'($sqrt(real'(radius * radius - dy * dy)));
-      if ($urandom_range(1, 0)) dy = -dy;
-      if ($urandom_range(1, 0)) dx = -dx;
-    end else begin
-      dx = radius;
-      dy = 0;
-    end
-    x = int'(track.xc / 16) + dx;
-    y = int'(track.yc / 16) + dy;
-    if (x < 0) x = 0;
-    if (x > 4095) x = 4095;
-    if (y < 0) y = 0;
-    if (y > 4095) y = 4095;
-    hit = {24'h0, 12'(y), 12'(x)};
-    settings = '0;
-    pair = evaluate_pair(track, hit, settings);
-    hit[47:24] = pair.t_expected + 24'(residual);
-    return hit;
-  endfunction
 
   // angle and residual of the centre of bin (a, r) under the current settings
-  function automatic int bin_angle_of(settings_t settings, int a);
-    /*verilator no_inline_task*/
-    return int'(settings.angle_min) + (a << settings.angle_shift) + ((1 << settings.angle_shift) >> 1);
-  endfunction
-
-  function automatic int bin_residual_of(settings_t settings, int r);
-    /*verilator no_inline_task*/
-    return int'($signed(settings.gate_low)) + (r << settings.gate_shift) + ((1 << settings.gate_shift) >> 1);
-  endfunction
 
   function automatic int bin_angle(int a);
-    return bin_angle_of(current_settings(), a);
+    return lane_model::bin_angle_of(current_settings(), a);
   endfunction
 
   function automatic int bin_residual(int r);
-    return bin_residual_of(current_settings(), r);
-  endfunction
-
-  function automatic logic [47:0] bin_hit_of(settings_t settings, track_t track, int a, int r);
-    /*verilator no_inline_task*/
-    return aimed_hit(track, bin_angle_of(settings, a), bin_residual_of(settings, r));
+    return lane_model::bin_residual_of(current_settings(), r);
   endfunction
 
   function automatic logic [47:0] bin_hit(track_t track, int a, int r);
-    return bin_hit_of(current_settings(), track, a, r);
+    return lane_model::bin_hit_of(current_settings(), track, a, r);
   endfunction
 
   function automatic logic [47:0] random_hit();
@@ -1329,7 +1267,7 @@ module angle_engine_tb;
     x0 = $urandom_range(3000, 800);
     y0 = $urandom_range(3000, 800);
     for (int j = 0; j < 5; j++) begin
-      tracks[j] = make_track(id_base + j, x0 + $urandom_range(20, 0), y0 + $urandom_range(20, 0),
+      tracks[j] = lane_model::make_track(id_base + j, x0 + $urandom_range(20, 0), y0 + $urandom_range(20, 0),
                              $urandom_range(6000, 3000), t_base + j * spread,
                              int'($urandom_range(4000, 0)) - 2000, int'($urandom_range(2000, 0)) - 1000);
     end
@@ -1358,13 +1296,12 @@ module angle_engine_tb;
   // pixels is the distance along x. Their t0 differ by far more than the
   // gate, so a hit aimed at one lane is a gate miss in the others.
   function automatic void directed_group(int k, int id_base, int t_base, int spacing, output track_t tracks[5]);
-    /*verilator no_inline_task*/
     int x0;
     int y0;
     x0 = 600 + (k * 97) % 2000;
     y0 = 500 + (k * 61) % 2500;
     for (int j = 0; j < 5; j++)
-      tracks[j] = make_track(id_base + j, x0, y0, 4096, t_base + j * spacing);
+      tracks[j] = lane_model::make_track(id_base + j, x0, y0, 4096, t_base + j * spacing);
   endfunction
 
   task automatic add_hits(logic [47:0] hit, int count);
@@ -1415,7 +1352,7 @@ module angle_engine_tb;
             plan.push_back(third);
           end
         end
-        4: repeat (length) plan.push_back(aimed_hit(tracks[$urandom_range(active - 1, 0)],
+        4: repeat (length) plan.push_back(lane_model::aimed_hit(tracks[$urandom_range(active - 1, 0)],
                                                     bin_angle($urandom_range(63, 0)), bin_residual($urandom_range(15, 0)), 1));
         default: repeat (length) plan.push_back(random_hit());
       endcase
@@ -1649,7 +1586,7 @@ module angle_engine_tb;
     set_settings(12, 3, -3000, 7);
     for (int i = 0; i < 4; i++) begin
       for (int j = 0; j < 5; j++) begin
-        wild[j] = make_track(300 + 8 * i + j, $urandom_range(4095, 0), $urandom_range(4095, 0),
+        wild[j] = lane_model::make_track(300 + 8 * i + j, $urandom_range(4095, 0), $urandom_range(4095, 0),
                              $urandom_range(65535, 0), $urandom, int'($urandom_range(65535, 0)) - 32768,
                              int'($urandom_range(65535, 0)) - 32768);
         if (j == 0) wild[j].scale = 16'hFFFF;
@@ -1665,7 +1602,7 @@ module angle_engine_tb;
         if (h % 4 == 0)
           plan.push_back(random_hit());
         else
-          plan.push_back(aimed_hit(wild[$urandom_range(lanes - 1, 0)], bin_angle($urandom_range(70, 0) - 3),
+          plan.push_back(lane_model::aimed_hit(wild[$urandom_range(lanes - 1, 0)], bin_angle($urandom_range(70, 0) - 3),
                                    bin_residual($urandom_range(18, 0) - 1), 1));
       end
       send_plan();
@@ -1702,7 +1639,7 @@ module angle_engine_tb;
       for (int h = 0; h < size; h++) begin
         pick = $urandom_range(9, 0);
         if (pick < 7) begin
-          hit = aimed_hit(plan_tracks[k + i][$urandom_range(plan_sizes[k + i] - 1, 0)],
+          hit = lane_model::aimed_hit(plan_tracks[k + i][$urandom_range(plan_sizes[k + i] - 1, 0)],
                           bin_angle($urandom_range(65, 0) - 1), bin_residual($urandom_range(16, 0) - 1), 1);
           plan.push_back(hit);
           if (pick == 0)
