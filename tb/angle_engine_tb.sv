@@ -153,22 +153,23 @@ module angle_engine_tb;
   // Edge ranges, inclusive, in which the specification's reset order forbids
   // a handshake or an output. Resets are driven between edges, so the two-stage
   // synchronizers take exactly two edges.
-  longint stream_closed_from = 0;
+  // Both resets are low from time 0, as if they had fallen just before edge 0.
+  longint stream_closed_from = 3;
   longint stream_closed_until = NEVER;
-  longint axi_core_closed_from = 0;
+  longint axi_core_closed_from = 5;
   longint axi_core_closed_until = NEVER;
-  longint axi_own_closed_from = 0;
+  longint axi_own_closed_from = 6;
   longint axi_own_closed_until = NEVER;
-  longint result_quiet_from = 0;
+  longint result_quiet_from = 10;
   longint result_quiet_until = NEVER;
-  longint response_quiet_from = -1;
-  longint response_quiet_until = -1;
-  longint axi_slave_reset_edge = -1;        // edge after which an aresetn abandons responses
+  longint response_quiet_from = 8;
+  longint response_quiet_until = NEVER;
+  longint axi_slave_reset_edge = 6;         // edge after which an aresetn abandons responses
   longint core_release_edge = -1;
-  longint counting_from = 0;
+  longint counting_from = NEVER;
   longint run_grace_until = -1;           // a cleared RUN_ENABLE may let hits through until its response
-  longint result_hold_exempt_until = -1;
-  longint response_hold_exempt_until = -1;
+  longint result_hold_exempt_until = NEVER;
+  longint response_hold_exempt_until = NEVER;
   logic   core_reset_active = 1'b1;
   logic   axi_reset_active = 1'b1;
   logic   first_reset_done = 1'b0;
@@ -453,9 +454,9 @@ module angle_engine_tb;
     end
     if (result_valid && in_range(edge_id, result_quiet_from, result_quiet_until))
       fail("result_valid high while the clk domain is in reset");
-    if (result_valid && result_ready)
+    if (result_valid && result_ready && first_reset_done)
       observed_results.push_back({result_last, result_data});
-    if (result_valid) begin
+    if (result_valid && first_reset_done) begin
       if (expected.size() == 0) begin
         fail($sformatf("result beat %08h offered with no window waiting", result_data));
       end else begin
@@ -628,7 +629,7 @@ module angle_engine_tb;
       fail("RVALID fell or RDATA changed before the response was taken");
     if (in_range(edge_id, response_quiet_from, response_quiet_until) && (s_axi_bvalid || s_axi_rvalid))
       fail("AXI response offered while the AXI slave is in reset");
-    if (s_axi_bvalid && s_axi_bready) begin
+    if (s_axi_bvalid && s_axi_bready && first_reset_done) begin
       if (writes_outstanding == 0)
         fail("write response with no write outstanding");
       else
@@ -638,7 +639,7 @@ module angle_engine_tb;
       if (s_axi_bresp != 2'b00)
         fail($sformatf("BRESP %0d, expected OKAY", s_axi_bresp));
     end
-    if (s_axi_rvalid && s_axi_rready) begin
+    if (s_axi_rvalid && s_axi_rready && first_reset_done) begin
       if (reads_outstanding == 0)
         fail("read response with no read outstanding");
       else
@@ -1232,11 +1233,15 @@ module angle_engine_tb;
     repeat (20) @(posedge clk);
     #(0.4 * period_ns);
     aresetn = 1'b1;
+    axi_own_closed_until = next_aclk_edge(cycle) + 2;
+    response_quiet_until = next_aclk_edge(cycle) + 2;
+    response_hold_exempt_until = next_aclk_edge(cycle) + 2;
     #(period_ns * 0.2);
     rst_n = 1'b1;
     release_edge = cycle;
     core_release_edge = release_edge;
-    axi_own_closed_until = release_edge + 2;
+    clear_model();
+    result_hold_exempt_until = release_edge + 11;
     axi_core_closed_until = release_edge + 9;
     stream_closed_until = release_edge + 265;
     result_quiet_until = release_edge + 10;
