@@ -40,10 +40,10 @@ equivalence = set -e; dir=$$(realpath $(1)); mkdir -p $$dir/in; \
     "verilog_design1_top: '$(2)'" \
     "verilog_design2_top: '$(2)'" \
     "liberty_files: [$(LIB_LIST)]" \
-    "mode: replace" "golden_x: free" "coarse_cells: true" \
+    "mode: replace" "golden_x: dont_care" "coarse_cells: true" \
     "clock: ['clk', 'aclk']" "control_rule: off" \
     "constants: {scan_en: 0, test_mode: 0}" \
-    "reset: {rst_n: 0, aresetn: 0}" "reset_cycles: 24" \
+    "reset: {rst_n: 0, aresetn: 0}" "reset_cycles: 24" "unset_registers: chosen_after_reset" \
     "hints: ['in/stages']" "budget_wall_s: 1800" > $$dir/job.yaml; \
   cd $$dir && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || { tail -20 eqcheck.log; exit 1; }
 
