@@ -23,8 +23,10 @@ layout_check = FLOW_IN=$(2) FLOW_SDC=$(3) FLOW_OUT=$(4) \
 
 # $(call equivalence,DIR,TOP,NETLIST,STAGES,FILES): the netlist against the RTL,
 # with scan held off and the scan outputs left out of both sides (NETLIST
-# comes without them). The checker
-# wants a real folder and its inputs one folder below it.
+# comes without them). The checker wants a real folder and its inputs one
+# folder below it. The RTL reads past the end of small arrays (the reference's
+# findings name an x of an index), so an x of the reference may take any value;
+# datapath registers have no reset, so their first value is chosen after it.
 SCAN_OUTPUTS = --remove-port scan_out
 empty :=
 comma := ,
