@@ -143,6 +143,12 @@ Decisions
   the placement, macros and grid checks on the detailed-placement DEF (a copy
   of the configuration pointed at it) passes all three: every SRAM supply pin
   reaches the Metal5 straps.
+- ``make equiv`` proves the stitched netlist equal to the RTL in functional
+  mode (scan held off, scan outputs left out). It was inconclusive until the
+  job named both resets, let registers without a reset start as the reset
+  leaves them, and let an x of the reference take any value: the reference
+  has x where ``result_queue`` reads past the end of its three-entry arrays,
+  and the points that differed were exactly the ``result_queue`` registers.
 
 Not checked
 -----------
