@@ -3,7 +3,6 @@ TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))[
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 FLOW := build/flow
 FUNC_SDC := constraints/func.sdc
-SHIFT_SDC := constraints/shift.sdc
 SIGNOFF_CONFIG ?= signoff/angle_engine.toml
 
 include tools/flow.mk
