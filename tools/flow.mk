@@ -58,3 +58,13 @@ picture = FLOW_IN=$(1) FLOW_PICTURE=$(2) FLOW_SDC= QT_QPA_PLATFORM=offscreen \
 # $(call layout_try,SCRIPT,IN,LOG): a check that is expected to fail; the status is left to the caller
 layout_try = FLOW_IN=$(2) FLOW_SDC= FLOW_OUT=$(dir $(3)) \
   $(LAYPNR) -threads $(FLOW_THREADS) -no_init -no_splash -exit $(1) > $(3) 2>&1
+
+# NETLIST SIMULATION
+POPPY ?= poppy
+STDCELL_VERILOG ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+CELL_MODELS = $(STDCELL_VERILOG)/sg13g2_udp.v -v $(STDCELL_VERILOG)/sg13g2_stdcell.v
+
+# $(call simulate,TOP,FILES,PLUSARGS,LOG): a four-state run from X with the
+# kit's cell models and their timing off; the status is left to the caller.
+# The RTL needs the models too, for its clock gate cells.
+simulate = $(POPPY) sim -nospecify --threads 4 --top $(1) $(CELL_MODELS) $(2) $(3) > $(4) 2>&1
