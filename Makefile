@@ -124,3 +124,73 @@ ci:
 	$(MAKE) equiv || status=1; \
 	$(MAKE) early || status=1; \
 	exit $$status
+
+# NETLIST SIMULATION
+# Scan shift and four-state reset runs of a netlist with stitched chains.
+# NETLIST defaults to the latest layout stage that has one, in the order the
+# stages are defined above, from the scan stitch on.
+NETSIM := build/netsim
+CHAINS := $(FLOW)/scan_stitch/chains.txt
+CHAIN_COUNT := $(shell sed -n 's/^set chain_count //p' flow/settings/scan.tcl)
+NETSIM_STAGES := $(shell sed -n 's/^[^#]*call stage,\([a-z0-9_]*\),.*/\1/p' Makefile | sed -n '/^scan_stitch$$/,$$p')
+NETLIST ?= $(lastword $(wildcard $(foreach stage,$(NETSIM_STAGES),$(FLOW)/$(stage)/$(TOP).v)))
+NETLIST_NAME = $(notdir $(patsubst %/,%,$(dir $(NETLIST))))
+CHAIN_LENGTHS = $(shell awk '$$3 != "lockup" {n[$$2]++} END {for (i = 0; i < $(CHAIN_COUNT); i++) printf "+length%d=%d ", i, n[i]}' $(CHAINS))
+
+.PHONY: scan-sim reset-sim scan-sim-fault reset-sim-fault netsim-inputs
+
+netsim-inputs:
+	@test -n "$(NETLIST)" -a -f "$(NETLIST)" || { echo "netsim: no netlist '$(NETLIST)'"; exit 1; }
+	@test -f $(CHAINS) || { echo "netsim: no $(CHAINS)"; exit 1; }
+	@test -n "$(CHAIN_COUNT)" || { echo "netsim: no chain count in flow/settings/scan.tcl"; exit 1; }
+	@if [ $(NETLIST) -ot $(CHAINS) ]; then echo "netsim: note that $(NETLIST) is older than $(CHAINS)"; fi
+	@mkdir -p $(NETSIM)/scan $(NETSIM)/reset $(NETSIM)/faults
+	@echo "netsim: $(NETLIST)"
+
+# $(call scan_run,NETLIST,LOG) and $(call reset_run,FILES,RUN,LOG)
+scan_run = $(call simulate,scan_shift_tb,tb/sram_model.sv $(1) tests/scan_shift_tb.sv,$(CHAIN_LENGTHS),$(2))
+reset_run = $(call simulate,reset_x_tb,tb/sram_model.sv $(1) tests/reset_x_tb.sv,+run=$(2),$(3))
+RESET_RUNS := both core axi
+
+# SCAN SHIFT
+scan-sim: netsim-inputs
+	@log=$(NETSIM)/scan/$(NETLIST_NAME).log; status=0; \
+	$(call scan_run,$(NETLIST),$$log) || status=1; \
+	grep -h "^chain \|^SCAN\|rror" $$log; \
+	grep -q "^SCAN PASS" $$log && [ $$status = 0 ]
+
+# The copy with chain 3 cut must fail on that chain alone.
+scan-sim-fault: netsim-inputs
+	@copy=$(NETSIM)/faults/scan_chain_cut.v; log=$(NETSIM)/faults/scan_chain_cut.log; \
+	sed -f tests/cases/scan_chain_cut.sed $(NETLIST) > $$copy; \
+	changed=$$(diff $(NETLIST) $$copy | grep -c '^>'); \
+	if [ "$$changed" != 1 ]; then echo "scan-sim-fault: the cut changed $$changed lines, not one"; exit 1; fi; \
+	if $(call scan_run,$$copy,$$log); then echo "scan-sim-fault: the cut chain passed"; exit 1; fi; \
+	grep -h "BROKEN\|^SCAN" $$log; \
+	[ "$$(grep -c BROKEN $$log)" = 1 ] && grep -q "^chain 3: .*BROKEN" $$log && grep -q "^SCAN FAIL" $$log
+
+# FOUR-STATE RESET
+# Every run goes ahead, and the target fails at the end if any failed.
+reset-sim: netsim-inputs
+	@status=0; \
+	for run in $(RESET_RUNS); do \
+	  log=$(NETSIM)/reset/$(NETLIST_NAME)_$$run.log; \
+	  $(call reset_run,$(NETLIST),$$run,$$log) || status=1; \
+	  grep -q "^RESET PASS" $$log || status=1; \
+	  grep -h "UNKNOWN\|^RESET" $$log; \
+	  log=$(NETSIM)/reset/rtl_$$run.log; \
+	  $(call reset_run,$(RTL_FILES),$$run,$$log) || status=1; \
+	  grep -q "^RESET PASS" $$log || status=1; \
+	  grep -h "UNKNOWN\|^RESET" $$log | sed 's/^/rtl: /'; \
+	done; \
+	exit $$status
+
+# The copy with the result_last register's reset tied off must show it unknown.
+reset-sim-fault: netsim-inputs
+	@copy=$(NETSIM)/faults/result_last_reset_open.v; log=$(NETSIM)/faults/result_last_reset_open.log; \
+	sed -f tests/cases/result_last_reset_open.sed $(NETLIST) > $$copy; \
+	changed=$$(diff $(NETLIST) $$copy | grep -c '^>'); \
+	if [ "$$changed" != 1 ]; then echo "reset-sim-fault: the fault changed $$changed lines, not one"; exit 1; fi; \
+	if $(call reset_run,$$copy,both,$$log); then echo "reset-sim-fault: the open reset passed"; exit 1; fi; \
+	grep -h "UNKNOWN\|^RESET" $$log; \
+	grep -q "^result_last UNKNOWN" $$log && grep -q "^RESET FAIL" $$log
