@@ -2,6 +2,7 @@ GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 EQCHECK ?= eqcheck
 FLOW_THREADS ?= 8
+FLOW_TOOL_SETUP ?= tools/layout_setup.tcl
 
 PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2
 SRAM_DIR ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -12,12 +13,12 @@ synthesize = $(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(4) > $(1)/log.txt 2>&1 
   || { tail -20 $(1)/log.txt; exit 1; }
 
 # $(call layout,STAGE,IN,SDC,OUT): one layout stage, from the previous stage's database
-layout = FLOW_IN=$(2) FLOW_SDC=$(3) FLOW_OUT=$(4) \
+layout = FLOW_IN=$(2) FLOW_SDC=$(3) FLOW_OUT=$(4) FLOW_TOOL_SETUP=$(FLOW_TOOL_SETUP) \
   $(LAYPNR) -threads $(FLOW_THREADS) -no_init -no_splash -exit flow/$(1).tcl > $(4)/log.txt 2>&1 \
   || { tail -20 $(4)/log.txt; exit 1; }
 
 # $(call layout_check,SCRIPT,IN,SDC,OUT,LOG): a check in a fresh session
-layout_check = FLOW_IN=$(2) FLOW_SDC=$(3) FLOW_OUT=$(4) \
+layout_check = FLOW_IN=$(2) FLOW_SDC=$(3) FLOW_OUT=$(4) FLOW_TOOL_SETUP=$(FLOW_TOOL_SETUP) \
   $(LAYPNR) -threads $(FLOW_THREADS) -no_init -no_splash -exit $(1) > $(5) 2>&1 \
   || { tail -20 $(5); exit 1; }
 

@@ -1,0 +1,4 @@
+# The layout tool buffers nets against crosstalk from neighbours, which no
+# limit of this block asks for and which crowds the channels between the
+# SRAMs. The setting is kept in the database, so every stage repeats it.
+set_signoff_parts -noise_cures 0
