@@ -358,7 +358,7 @@ Both resets are asynchronous inputs. In functional mode each is synchronized to 
 
 ``aresetn`` resets only the AXI slave. Its minimum low time is 4 ``aclk`` cycles. The slave drops ``AWREADY``, ``WREADY`` and ``ARREADY`` on the first ``aclk`` edge after the reset takes effect and enters reset one ``aclk`` edge later, which abandons any response not yet given. A write whose address and data were both accepted before that is performed. The ``clk`` domain keeps running, and registers and counters keep their values.
 
-With both resets low together, each follows its own order.
+With both resets low together, each follows its own order. At power-up both resets must be applied, because the AXI slave's registers are cleared only by ``aresetn``, and a slave that powers up holding a request could write a register once the ``clk`` domain leaves reset.
 
 No port accepts a transfer while the logic behind it is in reset or closing for reset. The first access after a reset ends is accepted in the first cycle in which its ready is high.
 
