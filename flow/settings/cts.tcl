@@ -1,0 +1,15 @@
+# PORTS
+set port_buffer sg13g2_buf_4
+
+# CLOCK TREE
+set cluster_size 8                 ;# the library's fanout limit binds clock nets too
+set max_skew 0.15                  ;# ns, about 2% of the clk period
+set balance_buffer sg13g2_buf_2
+set balance_tolerance 0.04         ;# ns
+set balance_most 40
+
+# REPAIR
+set setup_margin 0.05
+set hold_margin 0.05
+set sram_hold_uncertainty 0.10     ;# ns at the SRAM clock pins, twice the SDC's
+set max_displacement 60            ;# um
