@@ -119,6 +119,8 @@ lappend chains $piece
 
 set tie_master [$db findMaster $tie_high_master]
 set lockup [$db findMaster $lockup_master]
+set out_gate [$db findMaster $scan_out_gate_master]
+set scan_enable_net [[$block findBTerm $scan_enable_port] getNet]
 set report [open $::env(FLOW_OUT)/chains.txt w]
 set latches 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -185,7 +187,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       }
     }
   }
-  $out_port connect $previous
+  # The last register may have no reset, so the output is gated with
+  # scan_en to stay at the RTL's 0 in functional mode.
+  set gate [odb::dbInst_create $block $out_gate "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_enable_net
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm X] connect $gated
+  $out_port connect $gated
+  lassign [centre $previous_inst] x0 y0
+  $gate setLocation $x0 $y0
+  $gate setPlacementStatus PLACED
   puts "scan_stitch: chain $chain has $length registers, ends on [$previous_inst getName] ($previous_clock)"
 }
 close $report

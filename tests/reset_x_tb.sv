@@ -22,8 +22,8 @@ module reset_x_tb;
 
   // RUN SELECTION
   // both: both resets together from power-up, then each alone
-  // core: rst_n alone from power-up, clk domain outputs checked
-  // axi:  aresetn alone from power-up, AXI outputs checked
+  // core: both from power-up, then rst_n alone, clk domain outputs checked
+  // axi:  both from power-up, then aresetn alone, AXI outputs checked
   string run = "both";
 
   // CLOCKS
@@ -332,10 +332,18 @@ module reset_x_tb;
         idle(20);
       end
       "core": begin
+        pulse(1'b1, 1'b1);
+        idle(CLEAR_WAIT);
+        axi_write(12'h000, 32'd1);
+        idle(20);
         pulse(1'b1, 1'b0);
         idle(CLEAR_WAIT + 20);
       end
       "axi": begin
+        pulse(1'b1, 1'b1);
+        idle(CLEAR_WAIT);
+        axi_write(12'h000, 32'd1);
+        idle(20);
         pulse(1'b0, 1'b1);
         idle(CLEAR_WAIT + 20);
       end

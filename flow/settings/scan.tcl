@@ -8,6 +8,7 @@ set scan_twins {
 }
 set lockup_master sg13g2_dllrq_1
 set tie_high_master sg13g2_tiehi
+set scan_out_gate_master sg13g2_and2_1
 set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
