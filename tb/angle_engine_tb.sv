@@ -168,6 +168,9 @@ module angle_engine_tb;
   longint core_release_edge = -1;
   longint counting_from = NEVER;
   longint run_grace_until = -1;           // a cleared RUN_ENABLE may let hits through until its response
+  longint run_set_edge = -1;
+  longint last_hit_edge = -1;
+  int     stalled_window = -1;
   longint result_hold_exempt_until = NEVER;
   longint response_hold_exempt_until = NEVER;
   logic   core_reset_active = 1'b1;
@@ -253,6 +256,7 @@ module angle_engine_tb;
         model_lane_counter[lane][i] = 0;
     run_grace_until = -1;
     groups_done = 0;
+    stalled_window = -1;
     building_size = 0;
     beat_phase = 1'b0;
     window_hit.delete();
@@ -377,6 +381,15 @@ module angle_engine_tb;
     else if (first_reset_done && register_value[0][0] == 1'b0 && edge_id > run_grace_until && (hit_ready || track_ready))
       fail("hit_ready or track_ready high while RUN_ENABLE is 0");
 
+    // inside a window every offered hit is taken, once the port has run since RUN_ENABLE was last set
+    if (window_open && hit_valid && !hit_ready && register_value[0][0] && last_hit_edge > run_set_edge
+        && !in_range(edge_id, stream_closed_from, stream_closed_until) && !core_reset_active
+        && stalled_window != windows_done) begin
+      stalled_window = windows_done;
+      fail($sformatf("hit port stalled inside window %0d after %0d of its hits, with hit_valid high",
+                     windows_done, window_hit.size()));
+    end
+
     // counters that the bench sees at the ports
     if (edge_id >= counting_from) begin
       if (hit_valid && !hit_ready)
@@ -428,6 +441,7 @@ module angle_engine_tb;
         window_open = 1'b1;
       end
       window_hit.push_back(hit_data);
+      last_hit_edge = edge_id;
       if (measuring) begin
         if (measure_first < 0)
           measure_first = edge_id;
@@ -553,6 +567,8 @@ module angle_engine_tb;
     word = {address[11:2], 2'b00};
     if (word == 12'h000 && strobe[0] && !data[0] && register_value[0][0])
       run_grace_until = NEVER;
+    if (word == 12'h000 && strobe[0] && data[0] && !register_value[0][0])
+      run_set_edge = cycle;
     if (word < 12'h020) begin
       if (word != 12'h004 && field_mask(int'(word[4:2])) != 0)
         register_value[word[4:2]] = merge(register_value[word[4:2]], data, strobe) & field_mask(int'(word[4:2]));
