@@ -38,9 +38,12 @@ set site_w [microns [$site_obj getWidth]]
 puts "floorplan: $lanes lanes, standard-cell area [format %.0f $cell_area] um2 with scan registers"
 
 # OUTLINE
-# Free area is the core less every SRAM with its halo.
+# Free area is the core less every SRAM with its halo. The rows are cut at
+# whole rows, so each row of SRAMs (or back-to-back pair) loses half a row on
+# average at its north and at its south edge as well.
 set halo $macro_halo
-set blocked [expr {2 * $lanes * ($sram_w + 2 * $halo) * ($sram_h + 2 * $halo)}]
+set pairs [expr {($lanes + 1) / 2}]
+set blocked [expr {2 * $lanes * ($sram_w + 2 * $halo) * ($sram_h + 2 * $halo) + 2 * $pairs * ($sram_w + 2 * $halo) * $row_h}]
 set core_target [expr {$cell_area / $target_utilization + $blocked}]
 set a $aspect_ratio
 set m [expr {($core_margin + $row_h / 2) - fmod($core_margin + $row_h / 2, $row_h)}]
@@ -77,7 +80,6 @@ initialize_floorplan -die_area [list 0 0 $die_w $die_h] -core_area [list $mx $m 
 # BANDS
 # SRAM rows pair up back to back, so each logic band faces the pin edges of
 # the rows above and below it: band k serves lanes 2k-1 and 2k.
-set pairs [expr {($lanes + 1) / 2}]
 set pair_h {}
 for {set k 0} {$k < $pairs} {incr k} {
   set count [expr {min(2, $lanes - 2 * $k)}]

@@ -168,6 +168,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         break
       }
     }
+    # The chain leaves through its scan_en gate.
+    if {$next eq "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq $scan_out_gate_master && ![$iterm isOutputSignal]} {
+          set net [[[$iterm getInst] findITerm X] getNet]
+        }
+      }
+    }
     if {[lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] "$scan_out_port\[$chain\]"] >= 0} {
       break
     }
