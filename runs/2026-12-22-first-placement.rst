@@ -150,11 +150,23 @@ Decisions
   has x where ``result_queue`` reads past the end of its three-entry arrays,
   and the points that differed were exactly the ``result_queue`` registers.
 
+After this run
+--------------
+
+- The outline now counts the half row that cut rows lose on average at the
+  north and south edge of each SRAM row or pair. On the same netlist the die
+  became 1772.64 x 1266.30 um and the utilization after global placement
+  fell from 52.0% to 51.4%, away from the edge of the tolerance.
+- Each scan output now leaves through an AND gate with ``scan_en``, so it is
+  0 in ``func`` as in the RTL. The two ``func`` exceptions on ``scan_out``
+  then matched no path and failed the early sign-off; they are gone, and the
+  early sign-off passes again.
+
 Not checked
 -----------
 
 - Hold in ``func`` is on ideal clocks and is left to the tree and its repair;
   the worst ends are SRAM address pins.
-- Utilization after global placement is 52.0%, at the edge of the 2-point
-  tolerance, because timing-driven placement adds about 5% of buffers.
+- Timing-driven placement adds about 5% of buffers to the synthesized area,
+  so utilization after global placement stays 1.4 to 2 points above 50%.
 - No clock tree, routing, extraction, IR drop or DRC yet.
