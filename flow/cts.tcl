@@ -89,17 +89,7 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 # REPAIR
-# The SRAM inputs hold for up to 1 ns at the slow corner; their clock pins get
-# extra hold uncertainty here, in the flow only, so that repair leaves them a
-# wider margin than the registers.
-set sram_clocks {}
-foreach sram [get_cells -hierarchical -filter "ref_name == $sram_master"] {
-  foreach port {A_CLK B_CLK} {
-    lappend sram_clocks [get_pins -of_objects $sram -filter "name == $port"]
-  }
-}
-set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clocks
-
+widen_sram_hold $sram_hold_uncertainty
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin

@@ -34,8 +34,12 @@ switch [file extension $flow_in] {
   }
 }
 
+# Behind a built tree the SDC's port budgets follow the registers' mean arrival.
 if {$::env(FLOW_SDC) ne ""} {
   read_sdc $::env(FLOW_SDC)
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
 }
 source $rc_script
 
@@ -78,4 +82,42 @@ proc arrival_at {pin clock corner} {
     return ""
   }
   expr {($early + $late) / 2}
+}
+
+# The SRAM inputs hold for up to 1 ns at the slow corner. Their clock pins get
+# a wider hold uncertainty, in the flow only, so that repair leaves the SRAM
+# inputs more margin than the registers.
+proc widen_sram_hold {uncertainty} {
+  set pins {}
+  foreach sram [get_cells -hierarchical -filter "ref_name == $::sram_master"] {
+    foreach port {A_CLK B_CLK} {
+      lappend pins [get_pins -of_objects $sram -filter "name == $port"]
+    }
+  }
+  set_clock_uncertainty -hold $uncertainty $pins
+}
+
+# EXTRACTION
+# The rules give nominal capacitance. Each corner's SPEF takes it at the
+# spread of the kit's extremes (slow +12%, typical, fast -12%), and the timer
+# reads each corner's own file.
+array set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+
+proc load_extraction {folder} {
+  extract_parasitics -ext_model_file $::extraction_rules
+  file mkdir $folder
+  set nominal $folder/$::top.spef
+  write_spef $nominal
+  set file [open $nominal]
+  set text [read $file]
+  close $file
+  foreach corner {slow typ fast} {
+    set scaled [regsub {\*C_UNIT 1 (\w+)} $text "*C_UNIT $::capacitance_scale($corner) \\1"]
+    set file [open $folder/$::top.$corner.spef w]
+    puts -nonewline $file $scaled
+    close $file
+  }
+  foreach corner $::timing_corners {
+    read_spef -corner $corner $folder/$::top.$corner.spef
+  }
 }
