@@ -7,7 +7,7 @@ SIGNOFF_CONFIG ?= signoff/angle_engine.toml
 
 include tools/flow.mk
 
-.PHONY: synth floorplan place cts ci ci-flow equiv early reports check-floorplan-fault FORCE
+.PHONY: synth floorplan place cts route ci ci-flow equiv early reports check-floorplan-fault FORCE
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -46,11 +46,14 @@ $(eval $(call stage,place,$(FLOW)/pdn/$(TOP).odb,flow/settings/place.tcl))
 $(eval $(call stage,scan_stitch,$(FLOW)/place/$(TOP).odb,flow/settings/scan.tcl))
 $(eval $(call stage,detail,$(FLOW)/scan_stitch/$(TOP).odb,flow/settings/detail.tcl))
 $(eval $(call stage,cts,$(FLOW)/detail/$(TOP).odb,flow/settings/cts.tcl))
+$(eval $(call stage,groute,$(FLOW)/cts/$(TOP).odb,flow/settings/route.tcl))
+$(eval $(call stage,route,$(FLOW)/groute/$(TOP).odb,flow/settings/route.tcl))
 
 synth: $(FLOW)/synth/$(TOP).v
 floorplan: $(FLOW)/pdn/$(TOP).odb
 place: $(FLOW)/detail/$(TOP).odb
 cts: $(FLOW)/cts/$(TOP).odb $(FLOW)/cts/clocks.txt
+route: $(FLOW)/route/$(TOP).odb
 
 # Skew and insertion delay of every register and SRAM clock pin, at both corners.
 $(FLOW)/cts/clocks.txt: $(FLOW)/cts/$(TOP).odb flow/report_clocks.tcl
