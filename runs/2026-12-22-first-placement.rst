@@ -162,6 +162,29 @@ After this run
   then matched no path and failed the early sign-off; they are gone, and the
   early sign-off passes again.
 
+A rerun from a clean checkout of commit d31f117 (with the layout sessions'
+crosstalk buffering now off, and the outline change above) gave:
+
+============================================  ===========================
+Figure                                        Value
+============================================  ===========================
+Synthesized cells, placed standard cells      36,186, 41,491
+Utilization after global placement, repair    51.6%, 52.2%
+``func`` worst setup slack, TNS (ns)          -0.04, -0.04
+``shift`` worst setup slack, TNS (ns)         +2.39, 0
+Hold ``func`` (ideal clocks), ``shift`` (ns)  -0.20, +0.20
+Bands north, middle, south                    51.7%, 54.7%, 25.7%
+Nets across rows 0 and 1, across row 2        185, 105
+Gcell edges over the adjusted capacity        123 (124 tracks)
+SRAM read path, update loop slack (ns)        +0.75, +1.77
+============================================  ===========================
+
+The one failing end is ``g_lane[0].u_lane.u_peak_finder.bank_ready[1]``,
+from ``g_lane[0].u_lane.u_time_gate.update_valid`` through seven cells, of
+which three small gates drive long wires (1.8, 1.5 and 1.9 ns). It is
+within the placed target of -0.36 ns; a stronger driver or a register
+nearer the peak finder is the likely cure.
+
 Not checked
 -----------
 
