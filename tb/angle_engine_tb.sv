@@ -179,6 +179,9 @@ module angle_engine_tb;
   int     resets_mid_window = 0;
   int     resets_in_flow = 0;
   int     axi_resets_in_transfer = 0;
+  longint axi_release_edge = NEVER;
+  longint axi_reopen_worst = 0;
+  longint first_ar_after_release = -1;
 
   function automatic bit in_range(longint edge_id, longint first, longint last);
     return first >= 0 && edge_id >= first && edge_id <= last;
@@ -675,6 +678,8 @@ module angle_engine_tb;
       reads_outstanding++;
       snapshot_expected = model_register(s_axi_araddr, snapshot_mask);
       last_ar_edge = edge_id;
+      if (first_ar_after_release < 0 && edge_id > axi_release_edge)
+        first_ar_after_release = edge_id;
     end
     if (s_axi_awvalid && s_axi_awready) begin
       check_axi_open(edge_id, "AW");
@@ -1230,12 +1235,14 @@ module angle_engine_tb;
     response_hold_exempt_until = NEVER;
     #(low_aclk_cycles * 2.0 * period_ns);
     aresetn = 1'b1;
+    axi_abandon = 1'b0;
     release_edge = next_aclk_edge(cycle);
+    axi_release_edge = release_edge;
+    first_ar_after_release = -1;
     axi_own_closed_until = release_edge + 2;
     response_quiet_until = release_edge + 2;
     response_hold_exempt_until = release_edge + 2;
     wait (cycle > release_edge + 2);
-    axi_abandon = 1'b0;
     axi_reset_active = 1'b0;
   endtask
 
@@ -2093,23 +2100,31 @@ module angle_engine_tb;
           clk_step(offset);
           axi_reset(4, 0.05 + 0.9 * real'(i % 8) / 8.0);
         end
+        begin
+          wait (aresetn == 1'b0);
+          wait (aresetn == 1'b1);
+          check_register(12'h000, "read issued at the aresetn release");
+        end
       join
       bready_percent = 100;
       rready_percent = 100;
       axi_hold_in_reset = 1'b0;
 
-      // an access waiting from the release is taken as the slave opens
-      release_edge = next_aclk_edge(cycle);
-      deadline = release_edge + 6;
-      check_register(12'h000, "first read after aresetn");
-      if (last_ar_edge > deadline)
-        fail($sformatf("aresetn %0d: read waiting at release accepted at edge %0d, expected by %0d", i, last_ar_edge, deadline));
+      // The specification gives no reopening time after aresetn, so the read
+      // that waits from the release is only held to a liveness bound.
+      deadline = axi_release_edge + 32;
+      if (first_ar_after_release < 0 || first_ar_after_release > deadline)
+        fail($sformatf("aresetn %0d: read waiting at release accepted at edge %0d, expected by %0d",
+                       i, first_ar_after_release, deadline));
+      else if (first_ar_after_release - axi_release_edge > axi_reopen_worst)
+        axi_reopen_worst = first_ar_after_release - axi_release_edge;
       check_settings($sformatf("after aresetn %0d", i));
     end
     wait_idle("aresetn traffic");
     result_ready_percent = 100;
     check_counters("after aresetn");
-    $display("aresetn fell %0d times during an AXI transfer", axi_resets_in_transfer);
+    $display("aresetn fell %0d times during an AXI transfer; a waiting read was taken at most %0d clk edges after the first aclk edge of the release",
+             axi_resets_in_transfer, axi_reopen_worst);
     if (axi_resets_in_transfer < 16)
       fail($sformatf("only %0d of 24 AXI resets met a transfer", axi_resets_in_transfer));
   endtask
