@@ -7,7 +7,7 @@ SIGNOFF_CONFIG ?= signoff/angle_engine.toml
 
 include tools/flow.mk
 
-.PHONY: synth floorplan place cts route ci ci-flow equiv early reports check-floorplan-fault FORCE
+.PHONY: synth floorplan place cts route gds signoff ci ci-flow equiv early reports check-floorplan-fault FORCE
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -48,12 +48,34 @@ $(eval $(call stage,detail,$(FLOW)/scan_stitch/$(TOP).odb,flow/settings/detail.t
 $(eval $(call stage,cts,$(FLOW)/detail/$(TOP).odb,flow/settings/cts.tcl))
 $(eval $(call stage,groute,$(FLOW)/cts/$(TOP).odb,flow/settings/route.tcl))
 $(eval $(call stage,route,$(FLOW)/groute/$(TOP).odb,flow/settings/route.tcl))
+$(eval $(call stage,eco,$(FLOW)/route/$(TOP).odb,flow/settings/eco.tcl))
+$(eval $(call stage,final,$(FLOW)/eco/$(TOP).odb,))
 
 synth: $(FLOW)/synth/$(TOP).v
 floorplan: $(FLOW)/pdn/$(TOP).odb
 place: $(FLOW)/detail/$(TOP).odb
 cts: $(FLOW)/cts/$(TOP).odb $(FLOW)/cts/clocks.txt
 route: $(FLOW)/route/$(TOP).odb
+gds: $(FLOW)/final/$(TOP).gds $(FLOW)/final/layout.png
+
+# GDS
+# The final DEF with the kit's cell and SRAM layouts, through KLayout and the
+# platform's layer map.
+PLATFORM_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+
+$(FLOW)/final/$(TOP).gds: $(FLOW)/final/$(TOP).odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd lyt=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd "lefs=$(PLATFORM_LEFS)" -rd "cell_gds=$(CELL_GDS)" \
+	  -rd def_file=$(FLOW)/final/$(TOP).def -rd gds_file=$@ > $(FLOW)/final/gds.log 2>&1 || { tail -20 $(FLOW)/final/gds.log; exit 1; }
+
+$(FLOW)/final/layout.png: $(FLOW)/final/$(TOP).odb flow/picture.tcl
+	$(call picture,$(FLOW)/final/$(TOP).def,$@)
+
+# SIGN-OFF
+# The whole run takes up to an hour; its report is build/signoff/angle_engine.
+signoff: $(FLOW)/final/$(TOP).gds
+	signoff run $(SIGNOFF_CONFIG)
 
 # Skew and insertion delay of every register and SRAM clock pin, at both corners.
 $(FLOW)/cts/clocks.txt: $(FLOW)/cts/$(TOP).odb flow/report_clocks.tcl
