@@ -38,5 +38,10 @@ from = ["rst_n", "aresetn"]
 modes = ["shift"]
 reason = "test_mode bypasses the synchronizers so that the tester drives the resets directly"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from the aclk tree to the clk tree, open while aclk is low"
+
 [power]
 workload = "test=workload"
