@@ -1640,7 +1640,7 @@ module angle_engine_tb;
   endtask
 
   // RANDOM TRAFFIC
-  task automatic random_epoch(int epoch, int windows);
+  task automatic random_epoch(int epoch, int windows, int min_size = 1);
     track_t tracks[5];
     int k;
     int count;
@@ -1664,6 +1664,8 @@ module angle_engine_tb;
     for (int i = 0; i < windows; i++) begin
       pick = $urandom_range(9, 0);
       size = (pick < 3) ? $urandom_range(40, 1) : (pick < 8) ? $urandom_range(300, 100) : $urandom_range(700, 300);
+      if (size < min_size)
+        size = min_size + size;
       for (int h = 0; h < size; h++) begin
         pick = $urandom_range(9, 0);
         if (pick < 7) begin
@@ -1942,7 +1944,7 @@ module angle_engine_tb;
   // RESETS
 
   // traffic that a reset will cut: a long window, a short one and a half-sent group
-  task automatic start_traffic(int base);
+  task automatic start_traffic(int base, int second_size = 30);
     track_t tracks[5];
     directed_group(base, base, 100000 + base * 1000, 4096, tracks);
     send_tracks(tracks, lanes);
@@ -1950,7 +1952,7 @@ module angle_engine_tb;
     send_plan();
     directed_group(base + 1, base + 8, 300000 + base * 1000, 4096, tracks);
     send_tracks(tracks, lanes);
-    mixed_window(tracks, lanes, 30);
+    mixed_window(tracks, lanes, second_size);
     send_plan();
   endtask
 
@@ -2075,7 +2077,7 @@ module angle_engine_tb;
     for (int i = 0; i < 24; i++) begin
       traffic = (i % 3 != 2);
       if (traffic) begin
-        start_traffic(16 * i);
+        start_traffic(16 * i, 260);
         result_ready_percent = 60;
         address = 12'h000;
       end else begin
@@ -2149,7 +2151,7 @@ module angle_engine_tb;
       hit_gap_percent = 20;
       hit_gap_max = 3;
       result_ready_percent = 50;
-      random_epoch(50 + i, 3);
+      random_epoch(50 + i, 3, 256);
       clk_step($urandom_range(500, 30));
       lead = $urandom_range(12, 0);
       fork
