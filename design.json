@@ -58,7 +58,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=short",
+      "+test=partial",
+      "+test=seam",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=axi",
+      "+test=stall",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_both",
+      "+test=cases"
     ]
   },
   "spec": "doc/interface.rst",

@@ -50,6 +50,7 @@ module hit_input #(
   logic        room_for_one;
   logic        room_for_two;
   logic        accept_ok;
+  logic        next_tag;
 
   assign transfer = hit_valid & hit_ready;
 
@@ -126,11 +127,16 @@ module hit_input #(
 
   // The ready register looks at the hit on the pins to know whether the
   // next hit may open a window. That keeps windows back to back.
+  // A window also waits for its bank here, and not behind the port, so that
+  // no hit of an admitted window ever stalls. The lanes raise bank_ready
+  // early enough for this check to cost no cycle.
+  assign next_tag = transfer ? port_tag ^ hit_last : port_tag;
+
   always_comb begin
     if (transfer) begin
-      accept_ok = ~hit_last | (window_open ? room_for_one : room_for_two);
+      accept_ok = ~hit_last | ((window_open ? room_for_one : room_for_two) & bank_ready[next_tag]);
     end else begin
-      accept_ok = window_open | room_for_one;
+      accept_ok = window_open | (room_for_one & bank_ready[next_tag]);
     end
   end
 

@@ -42,8 +42,10 @@ module lane #(
   localparam int HIT_DEPTH = 15;
 
   // The scan address from which a bank's next window may enter the lane
-  // one cycle later and still reach U0 after the scan's last read.
-  localparam int READY_ADDRESS = 256 - HIT_DEPTH - 1;
+  // three cycles later and still reach U0 after the scan's last read. The
+  // hit port decides on the first hit through its ready register, two
+  // cycles before the hit leaves the port register.
+  localparam int READY_ADDRESS = 256 - HIT_DEPTH - 3;
 
   logic [1:0][15:0] track_xc;
   logic [1:0][15:0] track_yc;
@@ -255,10 +257,10 @@ module lane #(
 
   // CHECKS
   // A bank serves either the hits or the scan on its read port.
-  one_reader_bank0 : assert property (@(posedge clk) disable iff (!rst_n)
+  one_reader_bank0 : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(update_count && !update_tag && scan_read && !scan_bank));
 
-  one_reader_bank1 : assert property (@(posedge clk) disable iff (!rst_n)
+  one_reader_bank1 : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(update_count && update_tag && scan_read && scan_bank));
 
 endmodule

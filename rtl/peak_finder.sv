@@ -58,9 +58,9 @@ module peak_finder #(
   assign scan_bank_next = start ? start_bank : scan_bank_q;
   assign scan_address_next = start ? 8'd0 : scan_address_q + 8'd1;
 
-  // A bank is ready one cycle before the first hit may enter the lane,
-  // because the hit port moves that hit into its broadcast register on the
-  // edge that follows.
+  // A bank is ready three cycles before the first hit may enter the lane,
+  // because the hit port decides on that hit in its ready register and
+  // then passes it through its port and broadcast registers.
   for (genvar b = 0; b < 2; b++) begin : g_ready
     assign ready_next[b] = ~open_next[b] & ~closed_next[b]
                          & ~(scan_next & (scan_bank_next == 1'(b)) & (scan_address_next < 8'(READY_ADDRESS)));
@@ -331,7 +331,7 @@ module peak_finder #(
   assign result_sum = take ? p4_sum : best_sum;
 
   // CHECKS
-  one_bank_waiting : assert property (@(posedge clk) disable iff (!rst_n)
+  one_bank_waiting : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(&waiting));
 
 endmodule

@@ -133,13 +133,13 @@ module result_queue #(
   end
 
   // CHECKS
-  result_register_empty : assert property (@(posedge clk) disable iff (!rst_n)
+  result_register_empty : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     peak_write |-> (!result_valid || result_take));
 
-  queue_not_full : assert property (@(posedge clk) disable iff (!rst_n)
+  queue_not_full : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     push |-> (used != 2'(DEPTH)) || peak_write);
 
-  queue_not_empty : assert property (@(posedge clk) disable iff (!rst_n)
+  queue_not_empty : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     peak_write |-> (used != 2'd0));
 
 endmodule
