@@ -104,9 +104,11 @@ module hit_input #(
         skid_tag <= port_tag;
       end
       skid_valid <= skid_valid_next;
-      assert (!(transfer && skid_valid));
     end
   end
+
+  skid_never_overrun : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(transfer && skid_valid));
 
   always_ff @(posedge clk) begin
     if (head_load) begin

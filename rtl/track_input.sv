@@ -93,8 +93,10 @@ module track_input #(
       groups_ahead <= '0;
     end else begin
       groups_ahead <= groups_ahead + {1'b0, group_end} - {1'b0, window_accepted};
-      assert (groups_ahead != 2'd3);
     end
   end
+
+  groups_bounded : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    groups_ahead != 2'd3);
 
 endmodule
