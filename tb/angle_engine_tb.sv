@@ -2077,7 +2077,7 @@ module angle_engine_tb;
     for (int i = 0; i < 24; i++) begin
       traffic = (i % 3 != 2);
       if (traffic) begin
-        start_traffic(16 * i, 260);
+        start_traffic(16 * i);
         result_ready_percent = 60;
         address = 12'h000;
       end else begin
@@ -2151,7 +2151,7 @@ module angle_engine_tb;
       hit_gap_percent = 20;
       hit_gap_max = 3;
       result_ready_percent = 50;
-      random_epoch(50 + i, 3, 256);
+      random_epoch(50 + i, 3);
       clk_step($urandom_range(500, 30));
       lead = $urandom_range(12, 0);
       fork
