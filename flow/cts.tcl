@@ -8,7 +8,17 @@ dict for {layer adjustment} $layer_adjustment {
 }
 
 # PORT BUFFERS
+# buffer_ports leaves out outputs that a mode holds constant, such as the
+# scan outputs that scan_en gates in func, so those get theirs one by one.
 buffer_ports -buffer_cell $port_buffer
+foreach port [get_ports -filter "direction == output"] {
+  set net [get_nets -of_objects $port]
+  set drivers [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] == 1 && ![string match "sg13g2_buf_*" [get_property [get_property $drivers instance] ref_name]]} {
+    set name "[string map {[ _ ] _} [get_name $port]]_buffer"
+    insert_buffer -net $net -buffer_cell $port_buffer -buffer_name $name -net_name $name
+  }
+}
 
 # TEST CONTROL TREES
 # Both modes hold scan_en and test_mode constant, and the repair leaves the
