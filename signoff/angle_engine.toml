@@ -43,5 +43,15 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain passes from the aclk tree to the clk tree, open while aclk is low"
 
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every AXI response is OKAY, as the interface specification states under Registers"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_arprot", "s_axi_awprot"]
+reason = "registers are whole 32-bit words, so address bits 1:0 are ignored, and AWPROT and ARPROT are ignored, as the interface specification states"
+
 [power]
 workload = "test=workload"
