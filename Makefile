@@ -148,13 +148,15 @@ reports: $(REPORTS)/func.log $(REPORTS)/shift.log $(REPORTS)/placement.png
 # equivalence proof and the early sign-off of the stitched layout. Every step
 # runs, and the target fails if any of them failed.
 ci:
-	@status=0; \
-	$(MAKE) ci-flow || status=1; \
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench || status=1; \
-	/usr/bin/python3 -m pytest -q tests || status=1; \
-	$(MAKE) equiv || status=1; \
-	$(MAKE) early || status=1; \
-	exit $$status
+	@passed=0; failed=0; \
+	step() { if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: step failed: $$*"; fi; }; \
+	step $(MAKE) ci-flow; \
+	step signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage; \
+	step /usr/bin/python3 -m pytest -q tests; \
+	step $(MAKE) equiv; \
+	step $(MAKE) early; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # NETLIST SIMULATION
 # Scan shift and four-state reset runs of a netlist with stitched chains.
