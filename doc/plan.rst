@@ -37,7 +37,7 @@ Units
      - per use
      - Wrappers around the SRAM, the kit's clock-gating cell and the synchronizer
 
-Each lane holds two ``RM_IHPSG13_2P_256x32_c2_bm_bist`` SRAMs of 702.83 x 136.97 um, with every signal pin on one long edge in Metal2 and the supply pins upright on Metal4.
+The design is built with ``LANES = 3``, the count that the trial synthesis put nearest the planned 32,000 placed cells (runs/trial-synthesis.rst). Each lane holds two ``RM_IHPSG13_2P_256x32_c2_bm_bist`` SRAMs of 702.83 x 136.97 um, with every signal pin on one long edge in Metal2 and the supply pins upright on Metal4.
 
 Lane pipeline
 -------------
@@ -75,7 +75,7 @@ Each reset enters its own domain through a two-stage synchronizer and is asserte
 
 Clock gates are the kit's ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``. They gate each lane's datapath and peak finder from their own stage valid bits, each track register set between loads, and the settings between writes. Counters run on the free clock with their own enables.
 
-Full scan uses eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, stitched by location after the first global placement, with a lockup latch wherever a chain passes between the ``clk`` and ``aclk`` trees. The SRAMs are not on the chains, and their memory enables are held low while ``scan_en`` is high.
+Full scan uses eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, stitched by location after the first global placement, with a lockup latch wherever a chain passes between the ``clk`` and ``aclk`` trees. Each ``scan_out`` leaves through an AND gate with ``scan_en``, so that it stays at 0 in functional mode, as in the RTL. The SRAMs are not on the chains, and their memory enables are held low while ``scan_en`` is high.
 
 Timing budgets
 --------------
@@ -110,7 +110,34 @@ Port budgets count from the mean clock arrival at the registers. The SRAM inputs
 Floorplan
 ---------
 
-The outline is a 1.4:1 rectangle, long side east-west, sized so that standard cells fill 50% of the core area free of macros, halos and keep-outs. The SRAMs stand in four rows of two, bank 0 to the west and bank 1 to the east with a channel of about 60 um between them, each row facing its lane's logic. From north to south:
+The outline is a 1.4:1 rectangle, long side east-west, sized so that standard cells fill 50% of the core area free of macros, halos and keep-outs. With three lanes the sizes come out as follows (floorplan run of commit 4cdead2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - From
+   * - Standard-cell area with scan registers
+     - 765,880 um2
+     - synthesized netlist, flops counted as their scan twins
+   * - Free area
+     - 1,540,053 um2
+     - twice the cell area, rounded up to whole rows and sites
+   * - SRAMs
+     - 6 x 702.83 x 136.97 um = 577,600 um2
+     - two per lane
+   * - Core
+     - 1752.48 x 1243.62 um
+     - free area plus SRAMs, halos and the row gaps, at 1.4:1
+   * - Die
+     - 1772.64 x 1266.30 um
+     - core plus a margin of about 10 um for the pins
+   * - Revision B strip
+     - 123.8 um wide
+     - a tenth of the free area over the core height
+
+The SRAMs stand in three rows of two, bank 0 to the west and bank 1 to the east with a channel of 50 um between them, each row facing its lane's logic. From north to south:
 
 .. list-table::
    :header-rows: 1
@@ -126,15 +153,11 @@ The outline is a 1.4:1 rectangle, long side east-west, sized so that standard ce
    * - middle
      - Lane 1 logic, then lane 2 logic
    * - SRAM row 2
-     - Lane 2 banks, pins facing north
-   * - SRAM row 3
-     - Lane 3 banks, pins facing south, one pinless halo below row 2
-   * - south
-     - Lane 3 logic
+     - Lane 2 banks, pins facing north, along the south edge
 
-Rows 0 and 1, and rows 2 and 3, meet at their pinless edges and are kept apart by a halo of about 10 um, because the macros' Metal2 shapes end 0.03 um inside that edge. A west column holds the hit port registers at mid-height, the broadcast spine and, at its south end, the register file and the AXI slave. An east column holds the FIFO and the east port. An SRAM row is impassable below Metal5, so north-south nets use the west column, the channel between the banks and the east column.
+Rows 0 and 1 meet at their pinless edges and are kept apart by a halo, because the macros' Metal2 shapes end 0.03 um inside that edge. A west column of about 110 um holds the hit port registers at mid-height, the broadcast spine and, at its south end, the register file and the AXI slave. An east column of about 167 um holds the FIFO and the east port, and contains the revision B strip. An SRAM row is impassable below Metal5, so north-south nets use the west column, the channel between the banks and the east column.
 
-Revision B gives up an east-edge strip equal to a tenth of revision A's free area, which raises utilization to 55.6%. Every macro, halo, north pin and south pin of revision A lies west of that strip, so revision B moves only standard cells and east pins. One committed pin order file feeds both revisions' pin scripts.
+Revision B gives up an east-edge strip equal to a tenth of revision A's free area, which raises utilization to 55.6%. Every macro, halo, north pin and south pin of revision A lies west of that strip, so revision B moves only standard cells and east pins. One committed pin order file (``flow/pin_order.txt``) feeds the pin scripts of both revisions.
 
 Power
 -----
