@@ -227,3 +227,20 @@ reset-sim-fault: netsim-inputs
 	if $(call reset_run,$$copy,both,$$log); then echo "reset-sim-fault: the open reset passed"; exit 1; fi; \
 	grep -h "UNKNOWN\|^RESET" $$log; \
 	grep -q "^result_last UNKNOWN" $$log && grep -q "^RESET FAIL" $$log
+
+# FOUR-STATE BENCH
+# Every bench run of design.json in the four-state simulator, from X.
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))' 2>/dev/null)
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' 2>/dev/null)
+CLK_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])' 2>/dev/null)
+
+.PHONY: bench-4state
+bench-4state:
+	@mkdir -p $(FLOW)/bench_4state
+	@status=0; for run in $(BENCH_RUNS); do \
+	  args=$$(echo $$run | tr ',' ' '); name=$$(echo $$run | tr -c 'a-z0-9_\n' '_'); \
+	  log=$(FLOW)/bench_4state/$$name.log; \
+	  $(call simulate,angle_engine_tb,$(RTL_FILES) $(BENCH_FILES),$$args +period_ns=$(CLK_PERIOD),$$log); rc=$$?; \
+	  if [ $$rc -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "bench-4state: $$run PASS"; \
+	  else echo "bench-4state: $$run FAIL, see $$log"; status=1; fi; \
+	done; exit $$status
