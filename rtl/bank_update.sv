@@ -108,9 +108,11 @@ module bank_update (
   assign saturated = u2_hit & (&count);
   assign count_next = (&count) ? count : count + 8'd1;
 
-  always_comb begin
-    merged = word;
-    merged[8*u2_byte +: 8] = count_next;
+  // The merge is written per byte lane with constant selects. A variable
+  // part-select write reaches the mutant simulation as a select with a
+  // negative base, which Verilator 5.046 evaluates wrongly.
+  for (genvar b = 0; b < 4; b++) begin : g_merge
+    assign merged[8*b +: 8] = (u2_byte == 2'(b)) ? count_next : word[8*b +: 8];
   end
 
   // PORT A
