@@ -26,7 +26,7 @@ $(FLOW)/synth/$(TOP).v: $(FLOW)/synth/inputs.sha
 # LAYOUT STAGES
 # Each stage starts from the database of the one before and reruns when the
 # content of its script, settings, constraints or input changes.
-COMMON := flow/open.tcl flow/settings/common.tcl $(FUNC_SDC)
+COMMON := flow/open.tcl flow/settings/common.tcl $(FUNC_SDC) $(FLOW_TOOL_SETUP)
 
 # $(call stage,NAME,INPUT,MORE INPUTS)
 define stage
@@ -56,7 +56,10 @@ floorplan: $(FLOW)/pdn/$(TOP).odb
 place: $(FLOW)/detail/$(TOP).odb
 cts: $(FLOW)/cts/$(TOP).odb $(FLOW)/cts/clocks.txt
 route: $(FLOW)/route/$(TOP).odb
-gds: $(FLOW)/final/$(TOP).gds $(FLOW)/final/layout.png
+gds: $(FLOW)/final/$(TOP).gds $(FLOW)/final/layout.png $(FLOW)/final/clocks.txt
+
+$(FLOW)/final/clocks.txt: $(FLOW)/final/$(TOP).odb flow/report_clocks.tcl
+	FLOW_SPEF=$(FLOW)/final/spef/$(TOP).CORNER.spef $(call layout_check,flow/report_clocks.tcl,$<,$(FUNC_SDC),$(FLOW)/final,$(FLOW)/final/clocks.log)
 
 # GDS
 # The final DEF with the kit's cell and SRAM layouts, through KLayout and the
