@@ -43,13 +43,20 @@ set_propagated_clock [all_clocks]
 # clk and aclk leave one source outside with aligned edges, and their registers
 # exchange data as single-cycle paths, so the small aclk tree is delayed at its
 # root until its registers' mean arrival meets that of clk.
+# A buffer goes in only while the gap is over half of what the last one
+# added, so the trees end as close as one buffer allows.
 estimate_parasitics -placement
 set root [get_nets aclk]
 set stage 0
-while {$stage < $balance_most && [mean_clock_arrival clk slow] - [mean_clock_arrival aclk slow] > $balance_tolerance} {
+set step $balance_step
+set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival aclk slow]}]
+while {$stage < $balance_most && $gap > max($balance_tolerance, $step / 2)} {
   insert_buffer -net $root -buffer_cell $balance_buffer -buffer_name aclk_balance_$stage -net_name aclk_balance_$stage
   incr stage
   estimate_parasitics -placement
+  set next [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival aclk slow]}]
+  set step [expr {$gap - $next}]
+  set gap $next
 }
 puts [format "cts: %d buffers ahead of the aclk tree, mean arrival clk %.3f aclk %.3f ns" $stage \
   [mean_clock_arrival clk slow] [mean_clock_arrival aclk slow]]
@@ -84,11 +91,16 @@ foreach sram [get_cells -hierarchical -filter "ref_name == $sram_master"] {
     set target [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     set before [arrival_at $pin clk slow]
     set stage 0
-    while {$stage < $balance_most && [arrival_at $pin clk slow] < $target - $balance_tolerance} {
+    set step $balance_step
+    set gap [expr {$target - $before}]
+    while {$stage < $balance_most && $gap > max($balance_tolerance, $step / 2)} {
       set name "[string map {. _ [ _ ] _} [get_full_name $sram]]_${port}_clock_$stage"
       insert_buffer -load_pins $pin -buffer_cell $balance_buffer -buffer_name $name -net_name $name
       incr stage
       estimate_parasitics -placement
+      set next [expr {$target - [arrival_at $pin clk slow]}]
+      set step [expr {$gap - $next}]
+      set gap $next
     }
     puts [format "cts: %s/%s_CLK %.3f to %.3f ns by %d buffers, against %d registers at %.3f ns" \
       [get_full_name $sram] $port $before [arrival_at $pin clk slow] $stage [llength $times] $target]

@@ -5,7 +5,8 @@ set port_buffer sg13g2_buf_4
 set cluster_size 8                 ;# the library's fanout limit binds clock nets too
 set max_skew 0.15                  ;# ns, about 2% of the clk period
 set balance_buffer sg13g2_buf_2
-set balance_tolerance 0.04         ;# ns
+set balance_tolerance 0.02         ;# ns
+set balance_step 0.1               ;# ns, a first guess of what one buffer adds
 set balance_most 40
 
 # REPAIR
