@@ -154,7 +154,7 @@ ci:
 	@passed=0; failed=0; \
 	step() { if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: step failed: $$*"; fi; }; \
 	step $(MAKE) ci-flow; \
-	step signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage; \
+	step signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants; \
 	step /usr/bin/python3 -m pytest -q tests; \
 	step $(MAKE) equiv; \
 	step $(MAKE) early; \
