@@ -29,7 +29,7 @@ set track_pitch_y 0.42
 set routing_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 
 # Stock global-route capacity takes far longer to route on Metal2.
-set layer_adjustment {Metal1 0.9 Metal2 0.5 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set layer_adjustment {Metal1 0.9 Metal2 0.45 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # TopMetal1 tracks, as in the platform, for the grid's stripes.
 set supply_track {1.46 2.28}
