@@ -61,3 +61,9 @@ puts "eco: $misses corners missed their margins"
 puts "eco: [check_antennas -report_file $::env(FLOW_OUT)/antennas.txt] antenna violations"
 
 save_stage
+
+# After the database is written, since extraction drops the router's patches.
+if {$misses} {
+  load_extraction $::env(FLOW_OUT)/after
+  report_corners eco_after
+}
