@@ -17,6 +17,13 @@ layout = FLOW_IN=$(2) FLOW_SDC=$(3) FLOW_OUT=$(4) FLOW_TOOL_SETUP=$(FLOW_TOOL_SE
   $(LAYPNR) -threads $(FLOW_THREADS) -no_init -no_splash -exit flow/$(1).tcl > $(4)/log.txt 2>&1 \
   || { tail -20 $(4)/log.txt; exit 1; }
 
+# $(call view,VIEW,IN,SDC,SPEF,OUT,LOG): the abstract, or the timing model of
+# the corner that VIEW names, each in a session of its own at four threads
+VIEW_THREADS ?= 4
+view = FLOW_VIEW=$(1) FLOW_IN=$(2) FLOW_SDC=$(3) FLOW_SPEF=$(4) FLOW_OUT=$(5) FLOW_TOOL_SETUP=$(FLOW_TOOL_SETUP) \
+  $(LAYPNR) -threads $(VIEW_THREADS) -no_init -no_splash -exit flow/views.tcl > $(6) 2>&1 \
+  || { tail -20 $(6); exit 1; }
+
 # $(call layout_check,SCRIPT,IN,SDC,OUT,LOG): a check in a fresh session
 layout_check = FLOW_IN=$(2) FLOW_SDC=$(3) FLOW_OUT=$(4) FLOW_TOOL_SETUP=$(FLOW_TOOL_SETUP) \
   $(LAYPNR) -threads $(FLOW_THREADS) -no_init -no_splash -exit $(1) > $(5) 2>&1 \
