@@ -75,6 +75,73 @@ $(FLOW)/final/$(TOP).gds: $(FLOW)/final/$(TOP).odb flow/gds.py
 $(FLOW)/final/layout.png: $(FLOW)/final/$(TOP).odb flow/picture.tcl
 	$(call picture,$(FLOW)/final/$(TOP).def,$@)
 
+# HAND-OFF VIEWS
+# The routed block as the chip takes it: abstract, a timing model at each
+# corner, netlist, parasitics, GDS and constraints, and a check of their ports.
+VIEWS := build/views
+FINAL := $(FLOW)/final
+VIEW_CORNERS := slow typ fast
+VIEW_SCRIPTS := flow/views.tcl flow/settings/views.tcl flow/open.tcl flow/settings/common.tcl $(FLOW_TOOL_SETUP)
+MODEL_SDC := $(VIEWS)/$(TOP)_model.sdc
+STA ?= sta
+
+.PHONY: views
+views: $(VIEWS)/checks.txt $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).sdc $(VIEWS)/$(TOP)_shift.sdc \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef)
+	@cat $<
+	@grep -q '^views: PASS$$' $<
+
+# The models are timed without the input drivers, which would otherwise count
+# the clock port's driver into every arc.
+$(MODEL_SDC): $(FUNC_SDC)
+	@mkdir -p $(VIEWS)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(VIEWS)/abstract.sha: FORCE $(FINAL)/$(TOP).odb
+	@scripts/stamp.sh $@ $(VIEW_SCRIPTS) $(FINAL)/$(TOP).odb
+
+$(VIEWS)/$(TOP).lef: $(VIEWS)/abstract.sha
+	$(call view,abstract,$(FINAL)/$(TOP).odb,,,$(VIEWS),$(VIEWS)/abstract.log)
+
+# $(call timing_view,CORNER)
+define timing_view
+$(VIEWS)/timing_$(1).sha: FORCE $(FINAL)/$(TOP).odb $(MODEL_SDC)
+	@scripts/stamp.sh $$@ $(VIEW_SCRIPTS) $(MODEL_SDC) $(FINAL)/$(TOP).odb $(FINAL)/spef/$(TOP).$(1).spef
+
+$(VIEWS)/$(TOP)_$(1).lib: $(VIEWS)/timing_$(1).sha
+	$$(call view,$(1),$(FINAL)/$(TOP).odb,$(MODEL_SDC),$(FINAL)/spef/$(TOP).$(1).spef,$(VIEWS),$(VIEWS)/timing_$(1).log)
+
+$(VIEWS)/$(TOP)_$(1).spef: $(FINAL)/$(TOP).odb
+	@mkdir -p $(VIEWS)
+	cp $(FINAL)/spef/$(TOP).$(1).spef $$@
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(corner))))
+
+$(VIEWS)/$(TOP).v: $(FINAL)/$(TOP).odb
+	@mkdir -p $(VIEWS)
+	cp $(FINAL)/$(TOP).v $@
+
+$(VIEWS)/$(TOP).gds: $(FINAL)/$(TOP).gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(TOP).sdc: $(FUNC_SDC)
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(TOP)_shift.sdc: constraints/shift.sdc
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+# Each Liberty read back by the timer, its pins against the abstract's and
+# the netlist's ports. The file keeps the failures, and the views target fails
+# unless it ends in a pass.
+$(VIEWS)/checks.txt: flow/check_views.tcl flow/settings/views.tcl $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
+	@VIEWS_DIR=$(VIEWS) $(STA) -no_init -no_splash -exit flow/check_views.tcl > $(VIEWS)/checks.log 2>&1; status=$$?; \
+	grep '^views:' $(VIEWS)/checks.log > $@; \
+	if [ $$status != 0 ]; then echo "views: FAIL the check ended with status $$status" >> $@; fi
+
 # SIGN-OFF
 # The whole run takes up to an hour; its report is build/signoff/angle_engine.
 signoff: $(FLOW)/final/$(TOP).gds

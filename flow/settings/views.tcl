@@ -1,0 +1,9 @@
+# CORNERS
+set typ_libs [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib $sram_dir/lib/${sram_master}_typ_1p20V_25C.lib]
+set view_corners {slow typ fast}
+set view_threads 4
+
+# ABSTRACT
+# Every layer that the block uses is blocked over the whole die, so the chip
+# crosses the block on TopMetal2 alone and reaches the supply pins from there.
+set abstract_options -bloat_occupied_layers
