@@ -72,6 +72,25 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   assign A_DOUT = a_read;
   assign B_DOUT = b_read;
 
+  // POWER-UP CONTENT
+  // The array powers up holding a pseudo-random pattern seeded from the
+  // instance path, so that a reset fill that misses a word shows up in the
+  // results instead of reading back as a clean zero.
+  initial begin : power_up
+    string path;
+    logic [31:0] state;
+    path = $sformatf("%m");
+    state = 32'h811C_9DC5;
+    for (int i = 0; i < path.len(); i++)
+      state = (state ^ 32'(path[i])) * 32'h0100_0193;
+    for (int i = 0; i < 256; i++) begin
+      state = state ^ (state << 13);
+      state = state ^ (state >> 17);
+      state = state ^ (state << 5);
+      memory[i] = state;
+    end
+  end
+
   function automatic logic [31:0] scramble(logic [31:0] word, logic [31:0] pattern);
     return word ^ (pattern | 32'h0101_0101);
   endfunction
