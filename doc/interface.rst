@@ -249,6 +249,8 @@ The first hit of window k is accepted only when all of these hold:
 - the bank that window k uses will have been read and cleared for window k - 2 before the hit reaches it,
 - fewer than three windows have been accepted whose results have not all left the result port.
 
+A window's first hit is accepted in the first cycle in which the three conditions hold, so after reset, with two groups complete, windows 0 and 1 are accepted back to back.
+
 Within a window, hits are accepted one per cycle whenever ``hit_valid`` is high, with no stall. With groups supplied ahead and ``result_ready`` high, windows of 256 hits or more follow each other with no idle cycle at the hit port, which is one pair per lane per cycle. Windows of N < 256 hits take 256 cycles each in steady state: the first hit of a window is accepted 256 cycles after the first hit of the window before it.
 
 Histogram updates never stall the lane. Runs of pairs into one bin, or into different bins of one word, count exactly.

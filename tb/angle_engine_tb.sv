@@ -1446,7 +1446,28 @@ module angle_engine_tb;
     int lane_share[5];
     set_settings(100, 1, -128, 4);
     set_run(1'b1);
-    k = 0;
+
+    // windows 0 and 1 after reset, one hit each, with both groups loaded first
+    for (int i = 0; i < 2; i++) begin
+      directed_group(i, 16 * i + 1, 3000 + i * 200000, 4096, tracks);
+      send_tracks(tracks, lanes);
+      plan_tracks[i] = tracks;
+    end
+    count = 0;
+    while (groups_done < 2 && count < 200) begin
+      clk_step();
+      count++;
+    end
+    clk_step(4);
+    for (int i = 0; i < 2; i++) begin
+      plan.push_back(bin_hit(plan_tracks[i][i % lanes], 20 + i, 3 + i));
+      send_plan();
+    end
+    wait_idle("first two windows");
+    if (groups_done < 2 || window_first_edge[1] - window_first_edge[0] != 1)
+      fail($sformatf("windows 0 and 1 after reset opened %0d cycles apart, expected back to back",
+                     window_first_edge[1] - window_first_edge[0]));
+    k = windows_done;
 
     // short windows in steady state
     sizes = '{10, 10, 10, 10, 10, 10, 10, 10, 100, 100, 100, 100, 100, 100, 255, 255, 255, 255, 255, 255,
@@ -1465,11 +1486,11 @@ module angle_engine_tb;
       send_plan();
     end
     wait_idle("short windows");
-    check_spacing(4, 7, "10-hit windows");
-    check_spacing(10, 13, "100-hit windows");
-    check_spacing(16, 19, "255-hit windows");
-    check_spacing(22, 26, "1-hit windows");
-    $display("FIGURE short_window_cycles %0d", window_first_edge[7] - window_first_edge[6]);
+    check_spacing(k + 4, k + 7, "10-hit windows");
+    check_spacing(k + 10, k + 13, "100-hit windows");
+    check_spacing(k + 16, k + 19, "255-hit windows");
+    check_spacing(k + 22, k + 26, "1-hit windows");
+    $display("FIGURE short_window_cycles %0d", window_first_edge[k + 7] - window_first_edge[k + 6]);
     k = windows_done;
 
     // 10-hit windows with two more groups waiting; each lane gets its own
