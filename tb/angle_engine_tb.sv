@@ -1797,6 +1797,159 @@ module angle_engine_tb;
     check_counters("after result stalls");
   endtask
 
+  // OVERLAPPED REQUESTS
+  // These drive the AXI channels directly while both request servers are
+  // idle, so that the next request can wait at the slave while the previous
+  // one still waits for its other half or for its response to be taken.
+  task automatic wait_fire(ref logic fire, input string what);
+    int waited;
+    waited = 0;
+    do begin
+      aclk_step();
+      waited++;
+    end while (!fire && waited < 32);
+    if (!fire)
+      fail($sformatf("%s not accepted within 32 aclk cycles", what));
+  endtask
+
+  task automatic hold_check(int edges, ref logic fire, input string what);
+    repeat (edges) begin
+      aclk_step();
+      if (fire)
+        fail($sformatf("%s accepted while the previous transfer was not done", what));
+    end
+  endtask
+
+  // The first write sends one half and waits, and the second write then
+  // offers the same half, which must wait until the first write has both.
+  // BREADY stays low for a while with the whole second write waiting.
+  logic second_aw_done;
+  logic second_w_done;
+
+  task automatic second_write_step();
+    aclk_step();
+    if (aw_fire) begin
+      second_aw_done = 1'b1;
+      s_axi_awvalid = 1'b0;
+    end
+    if (w_fire) begin
+      second_w_done = 1'b1;
+      s_axi_wvalid = 1'b0;
+    end
+  endtask
+
+  task automatic overlapped_writes(logic [11:0] first_address, logic [31:0] first_data,
+                                   logic [11:0] second_address, logic [31:0] second_data,
+                                   logic [3:0] second_strobe, bit data_first, int hold);
+    string first_half;
+    int waited;
+    first_half = data_first ? "W" : "AW";
+    s_axi_bready = 1'b0;
+    if (data_first) begin
+      s_axi_wdata = first_data;
+      s_axi_wstrb = 4'hF;
+      s_axi_wvalid = 1'b1;
+      wait_fire(w_fire, "first W");
+      s_axi_wdata = second_data;
+      s_axi_wstrb = second_strobe;
+      hold_check(hold, w_fire, "second W");
+      s_axi_awaddr = first_address;
+      s_axi_awvalid = 1'b1;
+      wait_fire(aw_fire, "first AW");
+      s_axi_awaddr = second_address;
+    end else begin
+      s_axi_awaddr = first_address;
+      s_axi_awvalid = 1'b1;
+      wait_fire(aw_fire, "first AW");
+      s_axi_awaddr = second_address;
+      hold_check(hold, aw_fire, "second AW");
+      s_axi_wdata = first_data;
+      s_axi_wstrb = 4'hF;
+      s_axi_wvalid = 1'b1;
+      wait_fire(w_fire, "first W");
+      s_axi_wdata = second_data;
+      s_axi_wstrb = second_strobe;
+    end
+
+    // the response is held, the second write waits
+    second_aw_done = 1'b0;
+    second_w_done = 1'b0;
+    waited = 0;
+    while (!s_axi_bvalid && waited < 32) begin
+      second_write_step();
+      waited++;
+    end
+    repeat (hold) second_write_step();
+    s_axi_bready = 1'b1;
+    second_write_step();
+    if (!b_fire)
+      fail("first write response not taken with BREADY high");
+    s_axi_bready = 1'b0;
+    waited = 0;
+    while (!(second_aw_done && second_w_done) && waited < 32) begin
+      second_write_step();
+      waited++;
+    end
+    if (!(second_aw_done && second_w_done))
+      fail($sformatf("second write (%s first) not accepted within 32 aclk cycles of the first response", first_half));
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    repeat (hold) aclk_step();
+    s_axi_bready = 1'b1;
+    wait_fire(b_fire, "second write response");
+    check_register(first_address, $sformatf("first of two overlapped writes, %s first", first_half));
+    check_register(second_address, $sformatf("second of two overlapped writes, %s first", first_half));
+  endtask
+
+  // The second read is offered on the edge after the first was taken and
+  // must wait until the first response, held by RREADY low, has been taken.
+  task automatic overlapped_reads(logic [11:0] first_address, logic [11:0] second_address, int hold);
+    int waited;
+    s_axi_rready = 1'b0;
+    s_axi_araddr = first_address;
+    s_axi_arvalid = 1'b1;
+    wait_fire(ar_fire, "first AR");
+    s_axi_araddr = second_address;
+    waited = 0;
+    while (!s_axi_rvalid && waited < 32) begin
+      hold_check(1, ar_fire, "second AR");
+      waited++;
+    end
+    hold_check(hold, ar_fire, "second AR");
+    s_axi_rready = 1'b1;
+    wait_fire(r_fire, "first read response");
+    if ((read_data & read_mask) !== (read_expected & read_mask))
+      fail($sformatf("first of two overlapped reads, %03h: read %08h, expected %08h", first_address, read_data, read_expected));
+    if (!ar_fire) begin
+      s_axi_rready = 1'b0;
+      wait_fire(ar_fire, "second AR");
+    end
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b0;
+    repeat (hold) aclk_step();
+    s_axi_rready = 1'b1;
+    wait_fire(r_fire, "second read response");
+    if ((read_data & read_mask) !== (read_expected & read_mask))
+      fail($sformatf("second of two overlapped reads, %03h: read %08h, expected %08h", second_address, read_data, read_expected));
+  endtask
+
+  task automatic test_axi_overlap();
+    logic [11:0] pair [4][2];
+    pair = '{'{12'h010, 12'h018}, '{12'h018, 12'h014}, '{12'h01C, 12'h010}, '{12'h014, 12'h01C}};
+    for (int i = 0; i < 8; i++) begin
+      write_register(12'h010, $urandom);
+      write_register(12'h014, $urandom);
+      write_register(12'h018, $urandom);
+      write_register(12'h01C, $urandom);
+      aclk_step();
+      overlapped_writes(pair[i % 4][0], $urandom, pair[i % 4][1], $urandom, (i < 4) ? 4'hF : 4'($urandom_range(15, 1)),
+                        i % 2 == 0, 2 + i);
+      aclk_step();
+      overlapped_reads(pair[i % 4][0], pair[(i + 1) % 4][0], 2 + i);
+      aclk_step();
+    end
+  endtask
+
   // REGISTERS
   task automatic test_axi();
     logic [11:0] address;
@@ -1878,6 +2031,10 @@ module angle_engine_tb;
       end
     bready_percent = 100;
     rready_percent = 100;
+
+    // the next request waits at the slave behind an unfinished one
+    test_axi_overlap();
+    check_settings("after overlapped requests");
 
     // a read and a write of one register on one edge
     tries = 0;
