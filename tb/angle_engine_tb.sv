@@ -44,6 +44,8 @@ module angle_engine_tb;
   // DESIGN
   logic        rst_n = 1'b0;
   logic        aresetn = 1'b0;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
   logic [7:0]  scan_out;
   logic [47:0] hit_data = '0;
   logic        hit_last = 1'b0;
@@ -82,8 +84,8 @@ module angle_engine_tb;
     .aclk          (aclk),
     .rst_n         (rst_n),
     .aresetn       (aresetn),
-    .test_mode     (1'b0),
-    .scan_en       (1'b0),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .scan_in       (8'h00),
     .scan_out      (scan_out),
     .hit_data      (hit_data),
@@ -511,12 +513,13 @@ module angle_engine_tb;
   end
 
   // OUTPUTS CHANGE ONLY ON THEIR CLOCK EDGE
+  // Not in test mode, where the resets reach the registers directly.
   always @(hit_ready or track_ready or result_valid or result_last or result_data)
-    if (first_reset_done && $realtime != clk_edge_time)
+    if (first_reset_done && !test_mode && $realtime != clk_edge_time)
       fail("a clk-domain output changed between clk edges");
 
   always @(s_axi_awready or s_axi_wready or s_axi_arready or s_axi_bvalid or s_axi_rvalid or s_axi_rdata or s_axi_bresp or s_axi_rresp)
-    if (first_reset_done && $realtime != aclk_edge_time)
+    if (first_reset_done && !test_mode && $realtime != aclk_edge_time)
       fail("an AXI output changed between aclk edges");
 
   // REGISTER MODEL
@@ -1175,10 +1178,14 @@ module angle_engine_tb;
 
   // RESETS
   // rst_n falls after an edge of the chosen parity, a fraction of a period later.
-  task automatic core_reset(int low_cycles, bit after_aclk_edge, real fraction);
+  // With direct set (test mode) the ranges lose the two synchronizer edges,
+  // and the release is only held to the bank clear, because the
+  // specification does not say whether test mode keeps the closing order.
+  task automatic core_reset(int low_cycles, bit after_aclk_edge, real fraction, bit direct = 1'b0);
     longint fall_edge;
     longint release_edge;
     longint axi_stop;
+    int sync;
     do begin
       @(posedge clk);
       #(fraction * period_ns);
@@ -1187,38 +1194,48 @@ module angle_engine_tb;
     core_release_edge = NEVER;
     rst_n = 1'b0;
     fall_edge = cycle;
+    sync = direct ? 0 : 2;
     if (window_open)
       resets_mid_window++;
     if (hit_fire)
       resets_in_flow++;
-    stream_closed_from = fall_edge + 3;
+    stream_closed_from = fall_edge + 1 + sync;
     stream_closed_until = NEVER;
-    axi_stop = fall_edge + 3;
+    axi_stop = fall_edge + 1 + sync;
     if (axi_stop % 2 != 0)
       axi_stop++;
     axi_core_closed_from = axi_stop + 1;
     axi_core_closed_until = NEVER;
-    result_quiet_from = fall_edge + 10;
+    result_quiet_from = fall_edge + 8 + sync;
     result_quiet_until = NEVER;
     result_hold_exempt_until = NEVER;
     #(low_cycles * period_ns);
     rst_n = 1'b1;
     release_edge = cycle;
     core_release_edge = release_edge;
-    axi_core_closed_until = release_edge + 9;
-    stream_closed_until = release_edge + 265;
-    result_quiet_until = release_edge + 10;
-    counting_from = release_edge + 11;
-    result_hold_exempt_until = release_edge + 11;
+    if (direct) begin
+      axi_core_closed_until = release_edge;
+      stream_closed_until = release_edge + 255;
+      result_quiet_until = release_edge;
+      counting_from = release_edge + 1;
+      result_hold_exempt_until = release_edge + 1;
+    end else begin
+      axi_core_closed_until = release_edge + 9;
+      stream_closed_until = release_edge + 265;
+      result_quiet_until = release_edge + 10;
+      counting_from = release_edge + 11;
+      result_hold_exempt_until = release_edge + 11;
+    end
     clear_model();
     stream_restart_edge = release_edge + 12;
     wait (cycle > release_edge + 1);
     core_reset_active = 1'b0;
   endtask
 
-  task automatic axi_reset(int low_aclk_cycles, real fraction);
+  task automatic axi_reset(int low_aclk_cycles, real fraction, bit direct = 1'b0);
     longint fall_edge;
     longint release_edge;
+    int sync;
     @(posedge aclk);
     #(fraction * 2.0 * period_ns);
     axi_reset_active = 1'b1;
@@ -1227,10 +1244,11 @@ module angle_engine_tb;
     if (write_busy || read_busy)
       axi_resets_in_transfer++;
     fall_edge = next_aclk_edge(cycle);
-    axi_own_closed_from = fall_edge + 6;
+    sync = direct ? 0 : 4;
+    axi_own_closed_from = fall_edge + 2 + sync;
     axi_own_closed_until = NEVER;
-    axi_slave_reset_edge = fall_edge + 6;
-    response_quiet_from = fall_edge + 8;
+    axi_slave_reset_edge = fall_edge + 2 + sync;
+    response_quiet_from = fall_edge + 4 + sync;
     response_quiet_until = NEVER;
     response_hold_exempt_until = NEVER;
     #(low_aclk_cycles * 2.0 * period_ns);
@@ -1239,9 +1257,9 @@ module angle_engine_tb;
     release_edge = next_aclk_edge(cycle);
     axi_release_edge = release_edge;
     first_ar_after_release = -1;
-    axi_own_closed_until = release_edge + 2;
-    response_quiet_until = release_edge + 2;
-    response_hold_exempt_until = release_edge + 2;
+    axi_own_closed_until = release_edge + sync / 2;
+    response_quiet_until = release_edge + sync / 2;
+    response_hold_exempt_until = release_edge + sync / 2;
     wait (cycle > release_edge + 2);
     axi_reset_active = 1'b0;
   endtask
@@ -2318,11 +2336,85 @@ module angle_engine_tb;
     endcase
   endfunction
 
+  // TEST MODE
+  // Both resets with the synchronizers bypassed, scan_en low. The readies
+  // must fall without the two synchronizer edges, and a read waiting at the
+  // aresetn release must be taken before they could have passed.
+  task automatic test_mode_resets();
+    logic [31:0] data;
+    logic [31:0] expected_value;
+    logic [31:0] mask;
+    logic answered;
+    longint release_edge;
+    longint deadline;
+
+    set_settings(100, 1, -128, 4);
+    write_register(12'h018, 32'h00AB_CDEF);
+    set_run(1'b1);
+    wait_idle("before test mode");
+    test_mode = 1'b1;
+    clk_step(6);
+
+    // aresetn, with a read offered while it is low
+    axi_hold_in_reset = 1'b1;
+    fork
+      axi_reset(4, 0.3, 1'b1);
+      begin
+        wait (aresetn == 1'b0);
+        clk_step(3);
+        axi_read(12'h018, data, expected_value, mask, answered);
+        if (!answered)
+          fail("test mode: read waiting through aresetn got no response");
+        else if ((data & mask) !== (expected_value & mask))
+          fail($sformatf("test mode: read after aresetn returned %08h, expected %08h", data, expected_value));
+      end
+    join
+    axi_hold_in_reset = 1'b0;
+    deadline = axi_release_edge + 4;
+    if (first_ar_after_release < 0 || first_ar_after_release > deadline)
+      fail($sformatf("test mode: read waiting at the aresetn release accepted at edge %0d, expected by %0d",
+                     first_ar_after_release, deadline));
+    check_settings("test mode, after aresetn");
+
+    // rst_n, with a read offered while it is low; the domain leaves reset
+    // at most eight cycles after the release
+    fork
+      core_reset(16, 1'b1, 0.4, 1'b1);
+      begin
+        wait (rst_n == 1'b0);
+        clk_step(2);
+        axi_read(12'h000, data, expected_value, mask, answered);
+        if (!answered)
+          fail("test mode: read waiting through rst_n got no response");
+        else if ((data & mask) !== (expected_value & mask))
+          fail($sformatf("test mode: CONTROL read after rst_n returned %08h, expected %08h", data, expected_value));
+      end
+    join
+    release_edge = core_release_edge;
+    deadline = next_aclk_edge(release_edge + 8) + 2;
+    if (last_ar_edge < release_edge || last_ar_edge > deadline)
+      fail($sformatf("test mode: read waiting at the rst_n release accepted at edge %0d, expected %0d to %0d",
+                     last_ar_edge, release_edge, deadline));
+    wait_clear_done("test mode");
+    check_settings("test mode, after rst_n");
+    clk_step(4);
+    test_mode = 1'b0;
+    clk_step(4);
+
+    // back to functional mode through both resets
+    fork
+      core_reset(16, 1'b0, 0.5);
+      axi_reset(4, 0.5);
+    join
+    after_core_reset("after test mode", 1'b0, core_release_edge);
+  endtask
+
   task automatic test_reset_both();
     logic answered;
     logic [31:0] data;
     longint release_edge;
     int lead;
+    test_mode_resets();
     for (int i = 0; i < 10; i++) begin
       set_settings(100, 1, -128, 4);
       set_run(1'b1);
