@@ -1,9 +1,20 @@
 DESIGN_JSON ?= design.json
 TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])' 2>/dev/null)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
-FLOW := build/flow
 FUNC_SDC := constraints/func.sdc
-SIGNOFF_CONFIG ?= signoff/angle_engine.toml
+
+# REVISIONS
+# Revision b lays out revision a's netlist again in an outline without the
+# east strip, in build folders of its own.
+REVISION ?= a
+ifeq ($(filter a b,$(REVISION)),)
+$(error REVISION is $(REVISION), not a or b)
+endif
+export FLOW_REVISION := $(REVISION)
+REVISION_SUFFIX := $(if $(filter b,$(REVISION)),_revb)
+FLOW := build/flow$(REVISION_SUFFIX)
+SYNTH = $(if $(REVISION_SUFFIX),build/flow,$(FLOW))/synth
+SIGNOFF_CONFIG ?= signoff/angle_engine$(REVISION_SUFFIX).toml
 
 include tools/flow.mk
 
@@ -16,12 +27,15 @@ $(error $(DESIGN_JSON) names no top and no files)
 endif
 
 # SYNTHESIS
-$(FLOW)/synth/inputs.sha: FORCE
+# Revision b takes revision a's netlist as it stands and never synthesizes.
+ifeq ($(REVISION_SUFFIX),)
+$(SYNTH)/inputs.sha: FORCE
 	@scripts/stamp.sh $@ tools/synth.tcl $(FUNC_SDC) $(RTL_FILES) $(TOP)
 
-$(FLOW)/synth/$(TOP).v: $(FLOW)/synth/inputs.sha
-	@mkdir -p $(FLOW)/synth
-	$(call synthesize,$(FLOW)/synth,$(TOP),$(FUNC_SDC),$(RTL_FILES))
+$(SYNTH)/$(TOP).v: $(SYNTH)/inputs.sha
+	@mkdir -p $(SYNTH)
+	$(call synthesize,$(SYNTH),$(TOP),$(FUNC_SDC),$(RTL_FILES))
+endif
 
 # LAYOUT STAGES
 # Each stage starts from the database of the one before and reruns when the
@@ -38,7 +52,7 @@ $(FLOW)/$(1)/$(TOP).odb: $(FLOW)/$(1)/inputs.sha
 	$$(call layout,$(1),$(2),$(FUNC_SDC),$(FLOW)/$(1))
 endef
 
-$(eval $(call stage,floorplan,$(FLOW)/synth/$(TOP).v,flow/settings/floorplan.tcl flow/settings/scan.tcl))
+$(eval $(call stage,floorplan,$(SYNTH)/$(TOP).v,flow/settings/floorplan.tcl flow/settings/scan.tcl))
 $(eval $(call stage,pins,$(FLOW)/floorplan/$(TOP).odb,flow/settings/pins.tcl flow/pin_order.txt))
 $(eval $(call stage,scan_swap,$(FLOW)/pins/$(TOP).odb,flow/settings/scan.tcl))
 $(eval $(call stage,pdn,$(FLOW)/scan_swap/$(TOP).odb,flow/settings/pdn.tcl))
@@ -51,7 +65,7 @@ $(eval $(call stage,route,$(FLOW)/groute/$(TOP).odb,flow/settings/route.tcl))
 $(eval $(call stage,eco,$(FLOW)/route/$(TOP).odb,flow/settings/eco.tcl))
 $(eval $(call stage,final,$(FLOW)/eco/$(TOP).odb,))
 
-synth: $(FLOW)/synth/$(TOP).v
+synth: $(SYNTH)/$(TOP).v
 floorplan: $(FLOW)/pdn/$(TOP).odb
 place: $(FLOW)/detail/$(TOP).odb
 cts: $(FLOW)/cts/$(TOP).odb $(FLOW)/cts/clocks.txt
@@ -78,7 +92,7 @@ $(FLOW)/final/layout.png: $(FLOW)/final/$(TOP).odb flow/picture.tcl
 # HAND-OFF VIEWS
 # The routed block as the chip takes it: abstract, a timing model at each
 # corner, netlist, parasitics, GDS and constraints, and a check of their ports.
-VIEWS := build/views
+VIEWS := build/views$(REVISION_SUFFIX)
 FINAL := $(FLOW)/final
 VIEW_CORNERS := slow typ fast
 VIEW_SCRIPTS := flow/views.tcl flow/settings/views.tcl flow/open.tcl flow/settings/common.tcl $(FLOW_TOOL_SETUP)
@@ -176,7 +190,7 @@ $(FLOW)/equiv/result.txt: $(CHECKED) flow/equiv_netlist.tcl
 	@rm -rf $(FLOW)/equiv
 	@mkdir -p $(FLOW)/equiv
 	$(call layout_check,flow/equiv_netlist.tcl,$(CHECKED),,$(FLOW)/equiv,$(FLOW)/equiv/netlist.log)
-	$(call equivalence,$(FLOW)/equiv,$(TOP),$(FLOW)/equiv/netlist_without_scan_outputs.v,$(FLOW)/synth/stages,$(RTL_FILES))
+	$(call equivalence,$(FLOW)/equiv,$(TOP),$(FLOW)/equiv/netlist_without_scan_outputs.v,$(SYNTH)/stages,$(RTL_FILES))
 	@echo "equivalent" > $@
 
 equiv: $(FLOW)/equiv/result.txt
@@ -232,7 +246,7 @@ ci:
 # Scan shift and four-state reset runs of a netlist with stitched chains.
 # NETLIST defaults to the latest layout stage that has one, in the order the
 # stages are defined above, from the scan stitch on.
-NETSIM := build/netsim
+NETSIM := build/netsim$(REVISION_SUFFIX)
 CHAINS := $(FLOW)/scan_stitch/chains.txt
 CHAIN_COUNT := $(shell sed -n 's/^set chain_count //p' flow/settings/scan.tcl)
 NETSIM_STAGES := $(shell sed -n 's/^[^#]*call stage,\([a-z0-9_]*\),.*/\1/p' Makefile | sed -n '/^scan_stitch$$/,$$p')

@@ -34,13 +34,22 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * $cell_area / $row_area}]
-puts [format "floorplan: utilization %.1f%% of %.0f um2 free" $utilization $row_area]
-if {abs($utilization - 100.0 * $target_utilization) > 2.0} {
-  fault [format "utilization %.1f%% is more than 2 points from %.0f%%" $utilization [expr {100.0 * $target_utilization}]]
+puts [format "floorplan: revision %s, utilization %.1f%% of %.0f um2 free" $revision $utilization $row_area]
+
+# Revision B holds the same cells in nine tenths of revision A's free area.
+set kept [expr {$revision eq "b" ? 1.0 - $revb_strip_share : 1.0}]
+set want_utilization [expr {100.0 * $target_utilization / $kept}]
+if {abs($utilization - $want_utilization) > 2.0} {
+  fault [format "utilization %.1f%% is more than 2 points from %.1f%%" $utilization $want_utilization]
 }
 
 # OUTLINE
-set ratio [expr {$die_w / $die_h}]
+# The strip is a tenth of revision A's free area, so revision B's outline is
+# checked with the strip added back.
+set core_h [microns [[$block getCoreArea] dy]]
+set strip [expr {$revb_strip_share * $row_area / $kept / $core_h}]
+set full_w [expr {$revision eq "b" ? $die_w + $strip : $die_w}]
+set ratio [expr {$full_w / $die_h}]
 puts [format "floorplan: outline %.2f x %.2f um, ratio %.3f" $die_w $die_h $ratio]
 if {abs($ratio - $aspect_ratio) > 0.02} {
   fault [format "outline ratio %.3f is off %.2f by more than 0.02" $ratio $aspect_ratio]
@@ -49,8 +58,7 @@ if {abs($ratio - $aspect_ratio) > 0.02} {
 # MACROS
 # Lane 2k faces north and lane 2k+1 south, so each pair of rows turns its
 # pinless edges to each other across two halos.
-set strip [expr {$revb_strip_share * $row_area / [microns [[$block getCoreArea] dy]]}]
-set strip_edge [expr {$die_w - $strip}]
+set strip_edge [expr {$full_w - $strip}]
 set rows {}
 foreach inst $macros {
   set name [$inst getName]

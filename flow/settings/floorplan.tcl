@@ -3,6 +3,7 @@ set target_utilization 0.50        ;# standard cells over the core area free of 
 set aspect_ratio 1.4               ;# die width over height, long side east-west
 set core_margin 10.0               ;# die edge to core, room for the pins; rounded up to rows and sites
 set revb_strip_share 0.10          ;# revision B gives up this share of the free area at the east edge
+set revision [expr {[info exists ::env(FLOW_REVISION)] ? $::env(FLOW_REVISION) : "a"}]   ;# a, or b without the strip
 
 # SRAM ROWS
 set macro_halo 5.0                 ;# keep-out around every SRAM; two halos part back-to-back rows
