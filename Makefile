@@ -210,6 +210,27 @@ check-floorplan-fault: $(CHECKS)/pin_on_wrong_side.def
 	  echo "the floorplan check passed hit_valid on the east edge"; exit 1; fi
 	@grep "FAULT port hit_valid lies on the east edge" $(CHECKS)/pin_on_wrong_side_check.txt
 
+# PIN COMPARISON
+# Revision B's final pins against revision A's: north, south and west pins in
+# exactly the same shapes and layers, east pins in the same order.
+PINS_A := build/flow/final/$(TOP).def
+PINS_B := build/flow_revb/final/$(TOP).def
+PIN_CHECKS := build/flow_revb/checks
+
+.PHONY: compare-pins compare-pins-fault
+compare-pins:
+	@tclsh scripts/compare_pins.tcl $(PINS_A) $(PINS_B)
+
+# A copy of revision B's DEF with hit_valid two tracks north must fail.
+compare-pins-fault:
+	@mkdir -p $(PIN_CHECKS)
+	@tclsh tests/cases/west_pin_moved.tcl $(PINS_B) $(PIN_CHECKS)/west_pin_moved.def
+	@if tclsh scripts/compare_pins.tcl $(PINS_A) $(PIN_CHECKS)/west_pin_moved.def > $(PIN_CHECKS)/west_pin_moved.txt; then \
+	  cat $(PIN_CHECKS)/west_pin_moved.txt; echo "compare-pins-fault: the moved west pin passed"; exit 1; fi
+	@cat $(PIN_CHECKS)/west_pin_moved.txt
+	@grep -q "^pins: MOVED west pin hit_valid" $(PIN_CHECKS)/west_pin_moved.txt
+	@grep -q "^pins: FAIL with 1 difference " $(PIN_CHECKS)/west_pin_moved.txt
+
 # REPORTS
 # Placed timing in both modes, the SRAM read path, the update loop, band
 # utilization, wall crossings, congestion and a picture.
