@@ -350,7 +350,7 @@ Where requests meet
 Resets
 ------
 
-Both resets are asynchronous inputs. In functional mode each is synchronized to its own clock by two register stages, so it takes effect two or three edges after it falls and ends two or three edges after it rises. With ``test_mode`` high the synchronizers are bypassed and the reset acts directly.
+Both resets are asynchronous inputs. In functional mode each is synchronized to its own clock by two register stages, so it takes effect two or three edges after it falls and ends two or three edges after it rises. With ``test_mode`` high the synchronizers and the closing delays are bypassed, so each domain enters reset as soon as its reset falls and leaves it as soon as the reset rises, without the order below.
 
 ``rst_n`` resets the whole ``clk`` domain of the chip, which includes the concentrator and the serializer, so every stream restarts at a window or group boundary after it. Its minimum low time is 16 ``clk`` cycles. It proceeds in this order:
 
