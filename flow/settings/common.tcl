@@ -12,7 +12,7 @@ set sram_lef $sram_dir/lef/$sram_master.lef
 set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib]
 set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib]
 set rc_script $platform/setRC.tcl
-set extraction_rules $pdk/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set extraction_rules $platform/IHP_rcx_patterns.rules               ;# the same rules as sign-off reads from the kit
 
 set top angle_engine
 set threads 8
