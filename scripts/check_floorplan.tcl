@@ -50,7 +50,8 @@ set core_h [microns [[$block getCoreArea] dy]]
 set strip [expr {$revb_strip_share * $row_area / $kept / $core_h}]
 set full_w [expr {$revision eq "b" ? $die_w + $strip : $die_w}]
 set ratio [expr {$full_w / $die_h}]
-puts [format "floorplan: outline %.2f x %.2f um, ratio %.3f" $die_w $die_h $ratio]
+set with_strip [expr {$revision eq "b" ? [format " with the %.1f um strip" $strip] : ""}]
+puts [format "floorplan: outline %.2f x %.2f um, ratio %.3f%s" $die_w $die_h $ratio $with_strip]
 if {abs($ratio - $aspect_ratio) > 0.02} {
   fault [format "outline ratio %.3f is off %.2f by more than 0.02" $ratio $aspect_ratio]
 }
