@@ -1,0 +1,48 @@
+Runs
+====
+
+Each row is one run that decided something. Timing is sign-off's where the
+stage reached it (setup at slow, hold at fast, the worse of ``func`` and
+``shift``), and the flow's own estimate otherwise. Overflow counts tracks
+over the adjusted global-route capacity. Area is standard-cell area without
+fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC count
+     - Area (um2)
+   * - `First placement <2026-12-22-first-placement.rst>`_
+     - 46567a3
+     - detailed placement
+     - +0.72 (placed)
+     - 0
+     - -0.23 (ideal clocks)
+     - 81 tracks on 72 edges
+     - 
+     - 654,536 (synthesis)
+   * - `Clock tree to GDS <2026-12-23-clock-tree-to-gds.rst>`_, Metal2 at 0.65
+     - 379836c
+     - global route
+     - +0.74 (global route)
+     - 0
+     - -0.03 (before repair)
+     - 621 tracks on 338 edges
+     - 
+     - 
+   * - `First sign-off <2026-12-23-first-signoff.rst>`_
+     - f4b7bef
+     - sign-off
+     - +0.696
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 849,787
