@@ -46,3 +46,12 @@ fill.
      - 0
      - 0
      - 849,787
+   * - `Revision B to GDS <2026-12-23-revision-b.rst>`_
+     - d5a7c7e
+     - sign-off
+     - +0.697
+     - 0
+     - +0.054
+     - 6 tracks on 6 edges
+     - 0
+     - 835,670
