@@ -151,6 +151,17 @@ with no change.
 - ``record`` fails until ``runs/signoff.csv`` holds a row for revision B,
   which a whole run with ``--record`` writes.
 
+Hand-off views
+--------------
+
+``make REVISION=b views`` writes revision B's views to ``build/views_revb``
+in about 12 seconds, and the timer's check of them passes::
+
+  views: PASS angle_engine.lef has the netlist's 287 ports and directions
+  views: slow clk to output early 1.989 late 2.607 ns
+  views: PASS each model's clk to output is faster than the one before
+  views: PASS
+
 Not checked
 -----------
 
@@ -161,4 +172,3 @@ Not checked
 - Density rules were not run (``note: density was not checked``).
 - Revision B has no row in ``runs/signoff.csv`` yet, so ``record`` could not
   compare its figures.
-- Revision B's hand-off views (``make REVISION=b views``) were not built.
