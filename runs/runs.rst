@@ -29,7 +29,7 @@ fill.
      - 
      - 654,536 (synthesis)
    * - `Clock tree to GDS <2026-12-23-clock-tree-to-gds.rst>`_, Metal2 at 0.65
-     - 379836c
+     - 379836c and the route stages
      - global route
      - +0.74 (global route)
      - 0
@@ -55,3 +55,21 @@ fill.
      - 6 tracks on 6 edges
      - 0
      - 835,670
+   * - `Sign-off of revision A <2026-12-23-signoff-pass.rst>`_, Metal2 at 0.5
+     - 40d2fb1
+     - sign-off, pass
+     - +0.726
+     - 0
+     - +0.033
+     - 3 tracks on 3 edges
+     - 0
+     - 835,849
+   * - `Sign-off of revision A <2026-12-23-signoff-pass.rst>`_, Metal2 at 0.45
+     - e0c3898
+     - sign-off, pass
+     - +0.689
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 839,539
