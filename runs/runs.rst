@@ -61,7 +61,7 @@ fill.
      - +0.726
      - 0
      - +0.033
-     - 3 tracks on 3 edges
+     - not kept; 3 tracks on 3 edges one run before
      - 0
      - 835,849
    * - `Sign-off of revision A <2026-12-23-signoff-pass.rst>`_, Metal2 at 0.45
