@@ -19,7 +19,7 @@ fill.
      - Overflow
      - DRC count
      - Area (um2)
-   * - `First placement <2026-12-22-first-placement.rst>`_
+   * - First placement
      - 46567a3
      - detailed placement
      - +0.72 (placed)
@@ -28,7 +28,7 @@ fill.
      - 81 tracks on 72 edges
      - 
      - 654,536 (synthesis)
-   * - `Clock tree to GDS <2026-12-23-clock-tree-to-gds.rst>`_, Metal2 at 0.65
+   * - Clock tree to GDS, Metal2 at 0.65
      - 379836c and the route stages
      - global route
      - +0.74 (global route)
@@ -37,7 +37,7 @@ fill.
      - 621 tracks on 338 edges
      - 
      - 
-   * - `First sign-off <2026-12-23-first-signoff.rst>`_
+   * - First sign-off
      - f4b7bef
      - sign-off
      - +0.696
@@ -46,7 +46,7 @@ fill.
      - 0
      - 0
      - 849,787
-   * - `Revision B to GDS <2026-12-23-revision-b.rst>`_
+   * - Revision B to GDS
      - d5a7c7e
      - sign-off
      - +0.697
@@ -55,7 +55,7 @@ fill.
      - 6 tracks on 6 edges
      - 0
      - 835,670
-   * - `Sign-off of revision A <2026-12-23-signoff-pass.rst>`_, Metal2 at 0.5
+   * - Sign-off of revision A, Metal2 at 0.5
      - 40d2fb1
      - sign-off, pass
      - +0.726
@@ -64,7 +64,7 @@ fill.
      - not kept; 3 tracks on 3 edges one run before
      - 0
      - 835,849
-   * - `Sign-off of revision A <2026-12-23-signoff-pass.rst>`_, Metal2 at 0.45
+   * - Sign-off of revision A, Metal2 at 0.45
      - e0c3898
      - sign-off, pass
      - +0.689
