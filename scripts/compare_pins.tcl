@@ -4,8 +4,8 @@ if {$argc != 2} {
 }
 
 # DEF READING
-# Returns a dict of die, units and pins; each signal pin maps to a list of
-# {layer x0 y0 x1 y1} shapes in absolute database units.
+# The die, the units and every signal pin, each pin as a list of
+# {layer x0 y0 x1 y1} shapes in database units from the die's origin.
 proc read_pins {path} {
   set file [open $path]
   set units 1000
@@ -184,6 +184,10 @@ for {set i 0} {$i < [llength $order_a]} {incr i} {
     difference "ORDER east pin $i is [lindex $order_a $i] in revision A and [lindex $order_b $i] in revision B"
     break
   }
+}
+
+if {[tcl::mathop::+ {*}[dict values $counts]] == 0} {
+  difference "NONE no signal pin was found in both DEFs"
 }
 
 set summary [format "%d west, %d north, %d south and %d east pins compared" \
