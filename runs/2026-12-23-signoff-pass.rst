@@ -92,6 +92,11 @@ Findings
   rules. A session with the fast corner alone gives +0.048 ns. The hold
   margin of the repairs (0.05 ns) covered the gap here, with little to
   spare.
+- A trial with a hold margin of 0.08 ns in the tree and global-route
+  repairs put in 644 hold buffers (585 at 0.05 ns), moved the flow's fast
+  hold from +0.077 to only +0.081 ns, since the worst ends are port paths
+  that already met 0.05, and left one track of global-route overflow. We
+  kept 0.05 ns.
 - Setup in ``shift`` is bound by ``rst_n`` into the reset pins in test mode,
   so it moves with the reset tree's place from run to run (+2.50 to
   +1.48 ns of 7.142 ns).
