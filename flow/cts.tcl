@@ -42,9 +42,8 @@ set_propagated_clock [all_clocks]
 # TREE BALANCE
 # clk and aclk leave one source outside with aligned edges, and their registers
 # exchange data as single-cycle paths, so the small aclk tree is delayed at its
-# root until its registers' mean arrival meets that of clk.
-# A buffer goes in only while the gap is over half of what the last one
-# added, so the trees end as close as one buffer allows.
+# root until its registers' mean arrival meets that of clk. A buffer goes in
+# only while the gap is over half of what the last one added.
 estimate_parasitics -placement
 set root [get_nets aclk]
 set stage 0
