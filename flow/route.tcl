@@ -14,7 +14,18 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+# The router starts only on a global route without overflow, which leaves
+# its markers in the database; earlier markers are cleared first.
+set block [ord::get_db_block]
+set markers [$block findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+  odb::dbMarkerCategory_destroy $markers
+}
 global_route -congestion_report_file $::env(FLOW_OUT)/congestion.rpt
+set markers [$block findMarkerCategory "Global route"]
+if {$markers ne "NULL" && [$markers getMarkerCount] > 0} {
+  error "route: the global route overflows in [$markers getMarkerCount] places, see $::env(FLOW_OUT)/congestion.rpt"
+}
 detailed_route -output_drc $::env(FLOW_OUT)/route_drc.rpt -bottom_routing_layer $bottom_layer \
   -top_routing_layer $top_layer -droute_end_iter $route_iterations -verbose 1
 
