@@ -34,13 +34,13 @@ Three fixes followed from the first tree:
 - The aclk tree (101 registers) came out at 0.48 ns against 1.8 ns for clk.
   Both clocks come from one source with aligned edges and exchange data as
   single-cycle paths, so ``cts.tcl`` now adds ``sg13g2_buf_2`` cells at the
-  aclk root until the registers' mean arrivals agree within 40 ps (11 to 14
-  cells).
+  aclk root while the gap between the registers' mean arrivals is over half
+  of what the last cell added (9 to 14 cells).
 - Each SRAM clock pin is brought to the mean arrival of the registers that
   drive or read its port, found through the timing graph. The builder left
   them 30 to 150 ps early, and one or two buffers each closed that. Hold
-  into the SRAM inputs is then repaired with 0.1 ns of extra hold
-  uncertainty on the SRAM clock pins.
+  into the SRAM inputs is then repaired against a hold uncertainty of
+  0.1 ns on the SRAM clock pins, twice the SDC's.
 - ``scan_en`` and ``test_mode`` are constant in both modes, so the repair
   left their nets whole. They are buffered with the case analysis lifted:
   ``scan_en`` now drives 7,940 pins through a tree of at most eight loads a
