@@ -157,9 +157,29 @@ $(VIEWS)/checks.txt: flow/check_views.tcl flow/settings/views.tcl $(VIEWS)/$(TOP
 	if [ $$status != 0 ]; then echo "views: FAIL the check ended with status $$status" >> $@; fi
 
 # SIGN-OFF
-# The whole run takes up to an hour; its report is build/signoff/angle_engine.
-signoff: $(FLOW)/final/$(TOP).gds
+# One revision's whole run takes about half an hour; its report is under
+# build/signoff. make signoff rebuilds both revisions from the sources, runs
+# the whole sign-off on each, one after the other, and the project's own
+# checks that the command does not make.
+.PHONY: signoff-run signoff
+signoff-run: $(FLOW)/final/$(TOP).gds
 	signoff run $(SIGNOFF_CONFIG)
+
+signoff:
+	@passed=0; failed=0; \
+	step() { if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: step failed: $$*"; fi; }; \
+	step $(MAKE) REVISION=a gds views; \
+	step $(MAKE) REVISION=a signoff-run; \
+	step $(MAKE) REVISION=a scan-sim; \
+	step $(MAKE) REVISION=a reset-sim; \
+	step $(MAKE) REVISION=a bench-4state; \
+	step $(MAKE) REVISION=b gds views; \
+	step $(MAKE) REVISION=b signoff-run; \
+	step $(MAKE) REVISION=b scan-sim; \
+	step $(MAKE) REVISION=b reset-sim; \
+	step $(MAKE) compare-pins; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # Skew and insertion delay of every register and SRAM clock pin, at both corners.
 $(FLOW)/cts/clocks.txt: $(FLOW)/cts/$(TOP).odb flow/report_clocks.tcl
@@ -260,6 +280,8 @@ ci:
 	step /usr/bin/python3 -m pytest -q tests; \
 	step $(MAKE) equiv; \
 	step $(MAKE) early; \
+	step $(MAKE) REVISION=b ci-flow; \
+	step $(MAKE) REVISION=b early; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
