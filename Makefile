@@ -173,10 +173,12 @@ signoff:
 	step $(MAKE) REVISION=a scan-sim; \
 	step $(MAKE) REVISION=a reset-sim; \
 	step $(MAKE) REVISION=a bench-4state; \
+	step $(MAKE) REVISION=a check-axi-clock; \
 	step $(MAKE) REVISION=b gds views; \
 	step $(MAKE) REVISION=b signoff-run; \
 	step $(MAKE) REVISION=b scan-sim; \
 	step $(MAKE) REVISION=b reset-sim; \
+	step $(MAKE) REVISION=b check-axi-clock; \
 	step $(MAKE) compare-pins; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -371,3 +373,18 @@ bench-4state:
 	  if [ $$rc -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "bench-4state: $$run PASS"; \
 	  else echo "bench-4state: $$run FAIL, see $$log"; status=1; fi; \
 	done; exit $$status
+
+# AXI PORTS ON ACLK
+# Every s_axi_ path of the final netlist starts or ends at an aclk register.
+.PHONY: check-axi-clock check-axi-clock-fault
+check-axi-clock: $(FLOW)/final/$(TOP).v flow/check_axi_clock.tcl
+	@mkdir -p $(FLOW)/checks
+	@FLOW_NETLIST=$< $(STA) -no_init -exit flow/check_axi_clock.tcl > $(FLOW)/checks/axi_clock.log 2>&1; status=$$?; \
+	grep '^axi_clock:' $(FLOW)/checks/axi_clock.log; exit $$status
+
+check-axi-clock-fault: $(FLOW)/final/$(TOP).v flow/check_axi_clock.tcl tests/cases/axi_register_on_clk.sed
+	@mkdir -p $(FLOW)/checks
+	@sed -f tests/cases/axi_register_on_clk.sed $< > $(FLOW)/checks/axi_on_clk.v
+	@if FLOW_NETLIST=$(FLOW)/checks/axi_on_clk.v $(STA) -no_init -exit flow/check_axi_clock.tcl > $(FLOW)/checks/axi_on_clk.log 2>&1; then \
+	  echo "axi_clock: the check passed a netlist with a clk register at s_axi_rdata[0]"; exit 1; \
+	else grep '^axi_clock:' $(FLOW)/checks/axi_on_clk.log; fi

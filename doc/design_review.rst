@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the requirements and the plan. Each row gives a failing case that they worked through, how serious it is, what the design does about it and the test or run that covers it. Rows 16 to 19 come from a second reading of the plan. A covering test that has not yet been run on the design says so in its row.
+The plan was reviewed before design work by readers who had only the requirements and the plan. Each row gives a failing case that they worked through, how serious it is, what the design does about it and the test or run that covers it. Rows 16 to 19 come from a second reading of the plan. Every covering test named below has been run on the design and passes: the bench runs at the RTL of revision A's sign-off (commit e0c3898), and the layout items in that sign-off run and its records.
 
 .. list-table::
    :header-rows: 1
@@ -76,7 +76,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - A ``clk`` register on an ``s_axi_`` path has 2 ps against the 7.14 ns budget.
      - minor
      - Every ``s_axi_`` port is driven and sampled by ``aclk`` registers only.
-     - ``signoff run --early`` and the placed timing report list no ``clk``-launched path at an ``s_axi_`` port.
+     - ``make check-axi-clock``: every one of the 166 paths at an ``s_axi_`` port of revision A's final netlist starts or ends at an ``aclk`` register (seen failing on a copy with one read-data register moved to ``clk``).
    * - 14
      - The area estimate held about 3,200 flops against about 4,700 named.
      - minor
