@@ -36,7 +36,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - A swap on the next window's first hit never reports the last window before a pause, and emits a zero result ahead of the first window after reset.
      - serious
      - A bank closes on the edge after its window's ``hit_last`` leaves the read stage.
-     - ``test=random``: a gap after ``hit_last`` with each window's result required within the specified latency, and the first result after reset checked to belong to the first window.
+     - ``test=random``: gaps of up to 700 cycles after ``hit_last`` with each window's result required within the specified latency. ``test=reset_core``: the first result after each reset belongs to the first window.
    * - 6
      - An asynchronous reset edge 0.3 ns before a clock edge clears ``hit_ready`` inside the concentrator's sampling window, and a cleared AXI request register can write register 0.
      - serious
