@@ -172,3 +172,36 @@ Not checked
 - Density rules were not run (``note: density was not checked``).
 - Revision B has no row in ``runs/signoff.csv`` yet, so ``record`` could not
   compare its figures.
+
+Rebuild after the overflow stop
+-------------------------------
+
+The route stage now stops before detailed routing when the global route
+overflows at all. Revision B's layout above was built before that rule, and
+the committed flow no longer takes revision B to GDS::
+
+  [INFO GRT-9010] 9 gcell edges exceed the adjusted capacity by 9 tracks; all have free tracks.
+  route: the global route overflows in 9 places
+
+Eight of the nine edges lay beside the east ends of SRAM rows 0 and 1, where
+revision B's east column is 43 um wide against revision A's 167, and one at
+the west column's mouth. We tried three placement fixes, each on revision B
+alone, at global route:
+
+=========================================================  ===========================
+Change                                                     Overflow after repair
+=========================================================  ===========================
+None (flow of a25de1d)                                     9 tracks on 9 edges
+Logic at 40% beside both ends of every SRAM row            953 tracks on 680 edges
+Logic at 40% beside the east ends only                     5 tracks on 5 edges
+... and the bank channel's mouth 45 um into the bands      2 tracks on 2 edges
+=========================================================  ===========================
+
+Holding the west column too pushed the hit port and register logic into
+the bands and was dropped. The last two changes are kept as revision B
+settings (``flow/settings/place.tcl``), and revision A's layout is unchanged
+by them (its final DEF rebuilds byte for byte). The remaining two edges, one
+track each, lie in the bank channel's mouth just below SRAM row 1
+(x = 886 to 922 um, y = 648 to 677 um). Revision B therefore stops at global
+route in the current flow, and its sign-off figures above belong to the
+layout of commit d5a7c7e.
