@@ -205,3 +205,9 @@ track each, lie in the bank channel's mouth just below SRAM row 1
 (x = 886 to 922 um, y = 648 to 677 um). Revision B therefore stops at global
 route in the current flow, and its sign-off figures above belong to the
 layout of commit d5a7c7e.
+
+We also tried to stitch revision B's chains in revision A's order, so that
+its final netlist would differ from revision A's only by buffers and sizes.
+Revision B places its registers afresh, so revision A's order strung chains
+across the die, and the global route ended 5,993 tracks over capacity on
+2,256 edges. That change was not kept.
