@@ -73,3 +73,21 @@ fill.
      - 0
      - 0
      - 839,539
+   * - Revision B rebuild, revision A's chain order (not kept)
+     - working tree on 0ca325a
+     - global route
+     -
+     -
+     -
+     - 5,993 tracks on 2,256 edges
+     -
+     -
+   * - Revision B rebuild after the overflow stop
+     - 0771975
+     - global route
+     -
+     -
+     -
+     - 9 tracks before, 2 tracks after the east and channel mouth settings
+     -
+     -
