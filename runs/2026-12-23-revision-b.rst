@@ -148,8 +148,10 @@ with no change.
   frozen`` then reports it as ``OPEN``. An ``except`` list of the swapped
   registers with that reason would close it, but we have not written one,
   because it would take the registers out of the check altogether.
-- ``record`` fails until ``runs/signoff.csv`` holds a row for revision B,
-  which a whole run with ``--record`` writes.
+- ``record`` fails until ``runs/signoff.csv`` holds a row for revision B.
+  A second whole run of the same layout with ``--record`` wrote its 16
+  figures and ended ``SIGNOFF OPEN`` with 29 checks passed and ``frozen``
+  open, DRC, LVS and every timing check passing again.
 
 Hand-off views
 --------------
@@ -170,8 +172,8 @@ Not checked
   grid's stripes, which end at the new east edge.
 - IR drop is fed over the TopMetal1 pin shapes, as in revision A.
 - Density rules were not run (``note: density was not checked``).
-- Revision B has no row in ``runs/signoff.csv`` yet, so ``record`` could not
-  compare its figures.
+- The recorded figures of revision B were written, not compared, by the
+  run that wrote them.
 
 Rebuild after the overflow stop
 -------------------------------
