@@ -68,3 +68,11 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_pairs_per_lane_cycle"
 min = 1.0                      # one pair per lane per cycle, sustained
+
+# OUTLINE
+# 50% of the area free of macros and halos at 1.4:1, from the synthesized
+# cell area with scan registers at RTL freeze (765,880 um2): 1772.64 x 1266.30 um
+[[goal]]
+figure = "die_area_um2"
+min = 2222000.0
+max = 2245000.0

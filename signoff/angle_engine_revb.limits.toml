@@ -68,3 +68,11 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_pairs_per_lane_cycle"
 min = 1.0                      # one pair per lane per cycle, sustained
+
+# OUTLINE
+# Revision A's outline less an east strip of a tenth of its free area
+# (123.84 um): 1648.80 x 1266.30 um, 55.6% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 2067000.0
+max = 2088000.0
