@@ -55,7 +55,7 @@ endef
 $(eval $(call stage,floorplan,$(SYNTH)/$(TOP).v,flow/settings/floorplan.tcl flow/settings/scan.tcl))
 $(eval $(call stage,pins,$(FLOW)/floorplan/$(TOP).odb,flow/settings/pins.tcl flow/pin_order.txt))
 $(eval $(call stage,scan_swap,$(FLOW)/pins/$(TOP).odb,flow/settings/scan.tcl))
-$(eval $(call stage,pdn,$(FLOW)/scan_swap/$(TOP).odb,flow/settings/pdn.tcl))
+$(eval $(call stage,pdn,$(FLOW)/scan_swap/$(TOP).odb,flow/pdn_grid.tcl flow/settings/pdn.tcl))
 $(eval $(call stage,place,$(FLOW)/pdn/$(TOP).odb,flow/settings/place.tcl))
 $(eval $(call stage,scan_stitch,$(FLOW)/place/$(TOP).odb,flow/settings/scan.tcl))
 $(eval $(call stage,detail,$(FLOW)/scan_stitch/$(TOP).odb,flow/settings/detail.tcl))
