@@ -52,6 +52,7 @@ $(FLOW)/$(1)/$(TOP).odb: $(FLOW)/$(1)/inputs.sha
 	$$(call layout,$(1),$(2),$(FUNC_SDC),$(FLOW)/$(1))
 endef
 
+ifeq ($(REVISION_SUFFIX),)
 $(eval $(call stage,floorplan,$(SYNTH)/$(TOP).v,flow/settings/floorplan.tcl flow/settings/scan.tcl))
 $(eval $(call stage,pins,$(FLOW)/floorplan/$(TOP).odb,flow/settings/pins.tcl flow/pin_order.txt))
 $(eval $(call stage,scan_swap,$(FLOW)/pins/$(TOP).odb,flow/settings/scan.tcl))
@@ -59,6 +60,21 @@ $(eval $(call stage,pdn,$(FLOW)/scan_swap/$(TOP).odb,flow/pdn_grid.tcl flow/sett
 $(eval $(call stage,place,$(FLOW)/pdn/$(TOP).odb,flow/settings/place.tcl))
 $(eval $(call stage,scan_stitch,$(FLOW)/place/$(TOP).odb,flow/settings/scan.tcl))
 $(eval $(call stage,detail,$(FLOW)/scan_stitch/$(TOP).odb,flow/settings/detail.tcl))
+PLAN := $(FLOW)/floorplan/plan.tcl
+CHAINS := $(FLOW)/scan_stitch/chains.txt
+else
+# Revision b starts from revision a's placed and stitched database, so it
+# keeps revision a's netlist and chains and most of its placement.
+REVISION_A := build/flow
+export FLOW_PLAN := $(REVISION_A)/floorplan/plan.tcl
+$(REVISION_A)/detail/$(TOP).odb $(FLOW_PLAN) &: FORCE
+	$(MAKE) REVISION=a place
+
+$(eval $(call stage,derive,$(REVISION_A)/detail/$(TOP).odb,$(FLOW_PLAN) flow/settings/derive.tcl flow/settings/floorplan.tcl flow/pdn_grid.tcl flow/settings/pdn.tcl))
+$(eval $(call stage,detail,$(FLOW)/derive/$(TOP).odb,flow/settings/detail.tcl))
+PLAN := $(FLOW)/derive/plan.tcl
+CHAINS := $(REVISION_A)/scan_stitch/chains.txt
+endif
 $(eval $(call stage,cts,$(FLOW)/detail/$(TOP).odb,flow/settings/cts.tcl))
 $(eval $(call stage,groute,$(FLOW)/cts/$(TOP).odb,flow/settings/route.tcl))
 $(eval $(call stage,route,$(FLOW)/groute/$(TOP).odb,flow/settings/route.tcl))
@@ -66,7 +82,7 @@ $(eval $(call stage,eco,$(FLOW)/route/$(TOP).odb,flow/settings/eco.tcl))
 $(eval $(call stage,final,$(FLOW)/eco/$(TOP).odb,))
 
 synth: $(SYNTH)/$(TOP).v
-floorplan: $(FLOW)/pdn/$(TOP).odb
+floorplan: $(FLOW)/$(if $(REVISION_SUFFIX),derive,pdn)/$(TOP).odb
 place: $(FLOW)/detail/$(TOP).odb
 cts: $(FLOW)/cts/$(TOP).odb $(FLOW)/cts/clocks.txt
 route: $(FLOW)/route/$(TOP).odb
@@ -188,7 +204,7 @@ $(FLOW)/cts/clocks.txt: $(FLOW)/cts/$(TOP).odb flow/report_clocks.tcl
 	$(call layout_check,flow/report_clocks.tcl,$<,$(FUNC_SDC),$(FLOW)/cts,$(FLOW)/cts/clocks.log)
 
 # CHECKS
-CHECKED := $(FLOW)/scan_stitch/$(TOP).odb
+CHECKED := $(FLOW)/$(if $(REVISION_SUFFIX),derive,scan_stitch)/$(TOP).odb
 CHECKS := $(FLOW)/checks
 
 $(CHECKS)/constraints_%.txt: $(CHECKED) constraints/%.sdc flow/check_constraints.tcl
@@ -218,8 +234,8 @@ $(FLOW)/equiv/result.txt: $(CHECKED) flow/equiv_netlist.tcl
 equiv: $(FLOW)/equiv/result.txt
 
 # EARLY SIGN-OFF
-early: $(FLOW)/scan_stitch/$(TOP).odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/scan_stitch/$(TOP).def
+early: $(CHECKED)
+	signoff run $(SIGNOFF_CONFIG) --early $(CHECKED:.odb=.def)
 
 # CHECK OF THE FLOORPLAN CHECK
 # A copy of the stitched design with hit_valid on the east edge must fail.
@@ -261,7 +277,7 @@ PLACED := $(FLOW)/detail/$(TOP).odb
 
 $(REPORTS)/%.log: $(PLACED) constraints/%.sdc flow/report_place.tcl
 	@mkdir -p $(REPORTS)
-	FLOW_PLAN=$(FLOW)/floorplan/plan.tcl $(call layout_check,flow/report_place.tcl,$(PLACED),constraints/$*.sdc,$(REPORTS),$@)
+	FLOW_PLAN=$(PLAN) $(call layout_check,flow/report_place.tcl,$(PLACED),constraints/$*.sdc,$(REPORTS),$@)
 
 $(REPORTS)/placement.png: $(PLACED) flow/picture.tcl
 	@mkdir -p $(REPORTS)
@@ -292,7 +308,6 @@ ci:
 # NETLIST defaults to the latest layout stage that has one, in the order the
 # stages are defined above, from the scan stitch on.
 NETSIM := build/netsim$(REVISION_SUFFIX)
-CHAINS := $(FLOW)/scan_stitch/chains.txt
 CHAIN_COUNT := $(shell sed -n 's/^set chain_count //p' flow/settings/scan.tcl)
 NETSIM_STAGES := $(shell sed -n 's/^[^#]*call stage,\([a-z0-9_]*\),.*/\1/p' Makefile | sed -n '/^scan_stitch$$/,$$p')
 NETLIST ?= $(lastword $(wildcard $(foreach stage,$(NETSIM_STAGES),$(FLOW)/$(stage)/$(TOP).v)))

@@ -8,12 +8,13 @@ synth = "build/flow/synth/angle_engine.v"
 def = "build/flow_revb/final/angle_engine.def"
 gds = "build/flow_revb/final/angle_engine.gds"
 
-# Revision B lays out revision A's synthesized netlist again in the narrower
-# outline, so the layout may size, buffer and clone but change no function.
+# Revision B carries revision A's placed and stitched database into the
+# narrower outline, so the layout may size, buffer and clone but change no
+# function, no scan chain and no pin's edge or order.
 [frozen]
-start = "build/flow/synth/angle_engine.v"
-keep = ["logic", "ports"]
-reason = "the RTL and the synthesized netlist are frozen at revision A, and revision B redoes only the layout from the floorplan on"
+start = "build/flow/detail/angle_engine.def"
+keep = ["logic", "ports", "pin_order"]
+reason = "the RTL, the synthesized netlist and the scan chains are frozen at revision A, and revision B redoes the layout from revision A's placement on"
 
 [[mode]]
 name = "func"
