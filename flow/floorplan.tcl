@@ -72,19 +72,6 @@ if {$west_w < 4 * $halo} {
 }
 set bank_x [list [expr {$mx + $west_w}] [expr {$mx + $west_w + $sram_w + $bank_channel}]]
 
-# REVISION B
-# The strip comes off the east edge on whole sites. Every SRAM keeps its
-# revision A place, so only the east column narrows.
-if {$revision eq "b"} {
-  set cut [expr {round($strip_w / $site_w) * $site_w}]
-  set core_w [expr {$core_w - $cut}]
-  set die_w [expr {$die_w - $cut}]
-  set east_w [expr {$east_w - $cut}]
-  set free [expr {$core_w * $core_h - $blocked}]
-} elseif {$revision ne "a"} {
-  error "floorplan: revision $revision is neither a nor b"
-}
-puts "floorplan: revision $revision"
 puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, free %.0f um2" $die_w $die_h $core_w $core_h $free]
 puts [format "floorplan: west column %.1f um, channel %.1f um, east column %.1f um, revision B strip %.1f um" \
   [expr {$west_w - $halo}] [expr {$bank_channel - 2 * $halo}] [expr {$east_w - $halo}] $strip_w]

@@ -26,21 +26,6 @@ dict for {y banks} $rows {
   $blockage setMaxDensity $channel_density
 }
 
-# EAST COLUMN MOUTHS
-# Revision B's east column is a quarter of revision A's width, and the nets
-# that turn east beside the SRAM rows overflowed there. Logic beside the
-# east end of each row is held to a lower density in that revision.
-if {$column_density < 100.0} {
-  set core [$block getCoreArea]
-  dict for {y banks} $rows {
-    lassign [lsort -integer -index 0 $banks] west east
-    set y0 [expr {$y - [dbu $channel_mouth]}]
-    set y1 [expr {[lindex $west 2] + [dbu $channel_mouth]}]
-    set blockage [odb::dbBlockage_create $block [lindex $east 1] $y0 [$core xMax] $y1]
-    $blockage setMaxDensity $column_density
-  }
-}
-
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 
 estimate_parasitics -placement
