@@ -12,6 +12,10 @@ SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/l
 synthesize = $(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(4) > $(1)/log.txt 2>&1 \
   || { tail -20 $(1)/log.txt; exit 1; }
 
+# $(call synthesize_unit,OUT,TOP,SDC,FILES,PARAMETERS): one unit as its own
+# top, with the block's settings and PARAMETERS as NAME=VALUE words
+synthesize_unit = $(call synthesize,$(1),$(2),$(3),$(4) $(5))
+
 # $(call layout,STAGE,IN,SDC,OUT): one layout stage, from the previous stage's database
 layout = FLOW_IN=$(2) FLOW_SDC=$(3) FLOW_OUT=$(4) FLOW_TOOL_SETUP=$(FLOW_TOOL_SETUP) \
   $(LAYPNR) -threads $(FLOW_THREADS) -no_init -no_splash -exit flow/$(1).tcl > $(4)/log.txt 2>&1 \

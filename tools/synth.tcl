@@ -1,5 +1,16 @@
 lassign $argv out top sdc
-set files [lrange $argv 3 end]
+
+# Words NAME=VALUE among the files set parameters of the top, for a unit
+# synthesized alone.
+set files {}
+set parameters {}
+foreach word [lrange $argv 3 end] {
+  if {[string match *=* $word]} {
+    lappend parameters -parameter $word
+  } else {
+    lappend files $word
+  }
+}
 
 set pdk [expr {[info exists ::env(PDK_ROOT)] ? $::env(PDK_ROOT) : "/opt/pdk"}]
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
@@ -27,7 +38,7 @@ set_design_rules -same_polarity -keep_macros
 set_register_policy keep
 set_keep_registers
 
-read_rtl -top $top $files
+read_rtl -top $top {*}$parameters $files
 link_design $top
 
 read_sdc -read_dir /opt/signoff $sdc
