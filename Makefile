@@ -37,6 +37,42 @@ $(SYNTH)/$(TOP).v: $(SYNTH)/inputs.sha
 	$(call synthesize,$(SYNTH),$(TOP),$(FUNC_SDC),$(RTL_FILES))
 endif
 
+# UNIT SIZES
+# Every unit of a lane and of the block synthesized alone with the block's
+# settings, and the whole block at one and two lanes more, for the record of
+# where the cells go. The parameterized units take the block's lane count, and
+# the peak finder the scan address that the lane gives it.
+UNITS := build/units
+UNIT_SDC := constraints/units.sdc
+UNIT_RECORD := runs/unit-sizes.rst
+BLOCK_LANES := $(shell sed -n 's/^ *parameter int LANES = \([0-9]*\).*/\1/p' rtl/angle_engine.sv)
+MORE_LANES := $(shell echo $$(($(BLOCK_LANES) + 1)) $$(($(BLOCK_LANES) + 2)))
+
+# $(call unit,NAME,TOP,SDC,PARAMETERS)
+define unit
+$(UNITS)/$(1)/inputs.sha: FORCE
+	@scripts/stamp.sh $$@ tools/synth.tcl $(3) $(RTL_FILES) $(2) $(4)
+
+$(UNITS)/$(1)/$(2).v: $(UNITS)/$(1)/inputs.sha
+	@mkdir -p $(UNITS)/$(1)
+	$$(call synthesize_unit,$(UNITS)/$(1),$(2),$(3),$(RTL_FILES),$(4))
+
+UNIT_NETLISTS += $(UNITS)/$(1)/$(2).v
+endef
+
+$(foreach name,track_sets angle_pipeline time_gate histogram_update bank_update result_queue lane axi_slave reset_control,\
+  $(eval $(call unit,$(name),$(name),$(UNIT_SDC),)))
+$(eval $(call unit,peak_finder,peak_finder,$(UNIT_SDC),READY_ADDRESS=238))
+$(foreach name,hit_input track_input result_output register_file,\
+  $(eval $(call unit,$(name),$(name),$(UNIT_SDC),LANES=$(BLOCK_LANES)))\
+  $(eval $(call unit,$(name)_lanes$(word 1,$(MORE_LANES)),$(name),$(UNIT_SDC),LANES=$(word 1,$(MORE_LANES)))))
+$(foreach lanes,$(MORE_LANES),\
+  $(eval $(call unit,$(TOP)_lanes$(lanes),$(TOP),$(FUNC_SDC),LANES=$(lanes))))
+
+.PHONY: unit-sizes
+unit-sizes: $(UNIT_NETLISTS) build/flow/synth/$(TOP).v scripts/unit_sizes.py
+	python3 scripts/unit_sizes.py --units $(UNITS) --block build/flow/synth --lanes $(BLOCK_LANES) -o $(UNIT_RECORD)
+
 # LAYOUT STAGES
 # Each stage starts from the database of the one before and reruns when the
 # content of its script, settings, constraints or input changes.
