@@ -18,6 +18,7 @@ class Size:
         self.registers = registers
         self.area = area
         self.buffers = buffers
+        self.register_area = 0.0
 
     def __add__(self, other):
         return Size(self.cells + other.cells, self.registers + other.registers, self.area + other.area,
@@ -46,7 +47,10 @@ def read_run(folder):
     if found:
         srams, sram_area = int(found.group(1)), float(found.group(2))
     buffers = sum(int(count) for count in re.findall(r"^\s*(\d+)\s+[0-9.]+\s+sg13g2_buf_\d+$", text, re.M))
-    return Size(int(figures["cells"]) - srams, int(figures["registers"]), figures["area"] - sram_area, buffers)
+    size = Size(int(figures["cells"]) - srams, int(figures["registers"]), figures["area"] - sram_area, buffers)
+    found = re.search(r"used for sequential elements: ([0-9.]+)", text)
+    size.register_area = float(found.group(1)) if found else 0.0
+    return size
 
 
 def unit_name(path):
@@ -194,7 +198,9 @@ def main():
         table(["Unit", "Cells", "Registers", "Area (um2)", "Registers in the block"], lane_rows),
         "",
         f"The lane synthesized whole differs from the sum of its units by {signed(lane_alone.cells - parts.cells)} "
-        f"cells and {signed(lane_alone.registers - parts.registers)} registers. "
+        f"cells and {signed(lane_alone.registers - parts.registers)} registers. Its registers take "
+        f"{number(lane_alone.register_area)} um2, {lane_alone.register_area / lane_alone.area:.0%} of its "
+        f"standard-cell area, and those of the flat block {flat[lanes].register_area / flat[lanes].area:.0%}. "
         f"The block's units grow with each lane, so a lane also costs its share of them, measured as the same "
         f"unit synthesized at {lanes + 1} lanes less {lanes}:",
         "",
