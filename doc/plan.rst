@@ -37,7 +37,97 @@ Units
      - per use
      - Wrappers around the SRAM, the kit's clock-gating cell and the synchronizer
 
-The design is built with ``LANES = 3``, the count that the trial synthesis put nearest the planned 32,000 placed cells (runs/trial-synthesis.rst). Each lane holds two ``RM_IHPSG13_2P_256x32_c2_bm_bist`` SRAMs of 702.83 x 136.97 um, with every signal pin on one long edge in Metal2 and the supply pins upright on Metal4.
+The design is built with ``LANES = 3``, for the reasons given under Size. Each lane holds two ``RM_IHPSG13_2P_256x32_c2_bm_bist`` SRAMs of 702.83 x 136.97 um, with every signal pin on one long edge in Metal2 and the supply pins upright on Metal4.
+
+Size
+----
+
+The block was planned for about 32,000 placed cells, with three to five lanes. The estimate counted about 7,000 cells a lane, and the first version of this plan drew four lanes, which left about 4,000 of the 32,000 for the other units and the cells that the layout adds.
+
+With three lanes the block synthesizes to 35,930 standard cells (run record "Synthesis by unit", commit 02d7a69), and revision A's layout holds 43,943 placed cells (run record "Sign-off of revision A", layout of e0c3898). The block as built is therefore about 36,000 synthesized and 44,000 placed cells. A lane costs 11,084 cells, of which 9,712 are the lane itself and 1,372 its share of the block's units, measured as each unit synthesized at four lanes less three. The block grows by 11,178 cells from three lanes to four. The figures of the table come from the run record "Synthesis by unit" at commit 02d7a69 and count standard cells only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+     - What sets the size
+   * - ``angle_pipeline``
+     - 4,371
+     - 710
+     - Eight multipliers (the four squares and two cross products of the split center offsets, and the two halves of the angle scaling), the square root over six stages, and the 24-bit hit time carried through eleven stages
+   * - ``peak_finder``
+     - 1,947
+     - 537
+     - The two previous angle rows held for the 3x3 sums (256 registers) and the cluster pipeline
+   * - ``time_gate``
+     - 1,704
+     - 158
+     - The slope product as two signed products, the 24-bit residual and the gate offset
+   * - ``histogram_update``
+     - 985
+     - 286
+     - Each bank's last two writes with their forward compare, byte select, saturating increment and merge
+   * - ``result_queue``
+     - 448
+     - 201
+     - Three entries of track ID and pair count, and the result beats
+   * - ``track_sets``
+     - 264
+     - 244
+     - Two track register sets
+   * - ``lane``, synthesized whole
+     - 9,712
+     - 2,136
+     - 
+   * - ``register_file``, a lane's share
+     - 820
+     - 132
+     - Four 32-bit counters with their increment, write and read paths
+   * - ``result_output``, a lane's share
+     - 489
+     - 130
+     - Four FIFO beats of 32 bits and their select
+   * - ``hit_input`` and ``track_input``, a lane's share
+     - 63
+     - 53
+     - The lane's broadcast register and load strobes
+   * - A lane with its shares
+     - 11,084
+     - 2,451
+     - 
+
+The units synthesized alone add up to within 2% of the flat synthesis, which has 657 cells more, so the breakdown holds for the flat netlist. The estimate was low for these reasons:
+
+- The angle pipeline alone is 4,371 cells, 45% of the lane. It holds eight multipliers and a square root, and its eleven stages, needed for the slow corner, register every value that it carries.
+- A lane holds 2,451 registers with its shares. The hit time alone takes 264 of them, carried beside the angle through eleven stages, and the peak finder's two held rows take 256. Registers take 59% of the standard-cell area of a lane and of the block.
+- The time gate's two slope products make it 1,704 cells for 158 registers.
+- The block's counters and the result FIFO grow with each lane, by 1,309 cells a lane together. An estimate by lane alone leaves them out.
+
+Placed cells come to 1.22 times the synthesized cells in revision A (43,943 against 35,930), from the clock trees, hold and repair buffers and the port buffers. At that ratio the lane counts compare as follows, with the synthesized figures of the run record "Synthesis by unit" at commit 02d7a69:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Synthesized cells
+     - Placed cells
+     - Above 32,000
+   * - 3
+     - 35,930
+     - 43,943, revision A
+     - 11,943
+   * - 4
+     - 47,108
+     - about 57,600
+     - about 25,600
+   * - 5
+     - 59,292
+     - about 72,500
+     - about 40,500
+
+Three lanes come nearest the planned size, as the trial synthesis had found on the RTL of commit 12ef1a8 (run record "Trial synthesis and the lane count"). The outline is derived from the synthesized area of three lanes under Floorplan, not from the estimate, so the low estimate costs no area margin. The sign-off cell limit of 64,000 is twice the planned 32,000 and holds the 43,943 placed cells.
 
 Lane pipeline
 -------------
