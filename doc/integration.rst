@@ -1,80 +1,86 @@
 Angle engine chip integration
 =============================
 
-The angle engine is a flat, routed block in IHP SG13G2, 1772.64 um wide and 1266.3 um high. Its signals are routed on Metal1 to Metal5 and its supplies reach TopMetal1. TopMetal2 belongs to the chip, which crosses the block there and feeds its supplies from there. These notes give what the chip needs to place, connect and time the block.
+The angle engine is a flat, routed block in IHP SG13G2, laid out in two outlines from one synthesized netlist. Its signals are routed on Metal1 to Metal5 and its supplies reach TopMetal1. TopMetal2 belongs to the chip, which crosses the block there and feeds the block's supplies from there. These notes give what the chip needs to place, connect, power and time either revision.
 
-Hand-off views
---------------
+Outlines
+--------
 
-``make views`` builds every view from the final layout database into ``build/views/``. The views are built, never committed.
+Both outlines have their origin at the south-west corner and the same height. Revision B is revision A without a strip of 123.84 um (258 sites) along the east edge. The strip is a tenth of revision A's free area over the core height, and it holds only standard cells and the east pins in revision A, so every SRAM and halo keeps its place.
 
 .. list-table::
    :header-rows: 1
 
-   * - File
-     - Contents
-   * - ``angle_engine.lef``
-     - Abstract of the routed block. Signal pins lie on their own layers at the die edge, supply pins on TopMetal1. Metal1 to Metal5 and TopMetal1 are blocked over the whole die.
-   * - ``angle_engine_slow.lib``
-     - Timing model at 1.08 V and 125 C
-   * - ``angle_engine_typ.lib``
-     - Timing model at 1.20 V and 25 C
-   * - ``angle_engine_fast.lib``
-     - Timing model at 1.32 V and -40 C
-   * - ``angle_engine.v``
-     - Final netlist, with the scan chains stitched
-   * - ``angle_engine_slow.spef``, ``_typ.spef``, ``_fast.spef``
-     - Parasitics extracted from the final layout, one file per corner
-   * - ``angle_engine.gds``
-     - Final GDS, with the kit's cell and SRAM layouts merged in
-   * - ``angle_engine.sdc``
-     - Functional constraints of the block (``constraints/func.sdc``)
-   * - ``angle_engine_shift.sdc``
-     - Scan shift constraints of the block (``constraints/shift.sdc``)
-   * - ``checks.txt``
-     - Port checks of the views, described below
+   * - Revision
+     - Die (um)
+     - Core (um)
+     - Die area
+     - Utilization at the floorplan
+   * - A
+     - 1772.64 x 1266.30
+     - 1752.48 x 1243.62
+     - 2.245 mm2
+     - 49.7%
+   * - B
+     - 1648.80 x 1266.30
+     - 1628.64 x 1243.62
+     - 2.088 mm2
+     - 55.3%
 
-Each timing model is written in a layout session of its own, with only that corner's Liberty and SPEF loaded. With several corners loaded, every model takes the slow corner's clock-to-output, which hides hold misses at the chip. The models are timed from ``angle_engine_model.sdc``, a copy of the functional constraints without the ``set_driving_cell`` line, which is made during the build. With the input driver in place, the driver's delay on the clock port would be counted into every arc of the model.
-
-The models carry the clock insertion of the block's trees as clock tree paths. The chip's tree must allow for that latency, and its timer must propagate the clocks through the models to see it.
-
-``make views`` fails unless every check in ``checks.txt`` passes. The timer reads each model back, and its pins must match the netlist's ports, every port present with the same direction. The abstract's signal pins must match them too, and its VDD and VSS pins must be on TopMetal1 alone. Each model must state its corner's voltage and temperature. The block is also timed alone from each model, and the clock-to-output must fall from the slow to the typical to the fast model.
+A chip floorplan that reserves revision A's outline takes revision B in the same place without moving a north, south or west connection. Only the east connections move, by 123.84 um.
 
 Pins
 ----
 
-The edge and order of every signal pin are set by ``flow/pin_order.txt``. West and east pins are listed from south to north, and north and south pins from west to east. A bus range lists its bits in the order written.
+Every signal pin is a rectangle at the die edge, 1.00 um deep into the die and 0.26 um wide. Its edge and order are set by ``flow/pin_order.txt``, which lists west and east pins from south to north, north and south pins from west to east, and the bits of a bus in the order written. Positions below are pin centres along the edge.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Interface
+     - Ports
+     - Pins
      - Layer
      - Pitch
+     - First and last pin
    * - West
-     - Hit port (``hit_*``)
+     - ``hit_*``
+     - 51
      - Metal3
      - 2.10 um
+     - ``hit_ready`` at y = 580.86 um, ``hit_data[47]`` at y = 685.86 um
    * - North
-     - Track port (``track_*``)
+     - ``track_*``
+     - 67
      - Metal2
      - 1.92 um
-   * - East
-     - Result port (``result_*``)
-     - Metal3
-     - 2.10 um
+     - ``track_ready`` at x = 794.40 um, ``track_data[63]`` at x = 921.12 um
    * - South
-     - AXI4-Lite slave (``s_axi_*``), scan, clocks, resets and test controls
+     - ``s_axi_*``, ``aresetn``, ``aclk``, ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 134
      - Metal2
      - 1.92 um
+     - ``s_axi_awaddr[0]`` at x = 20.16 um, ``scan_out[7]`` at x = 275.52 um
+   * - East
+     - ``result_*``
+     - 35
+     - Metal3
+     - 2.10 um, snapped to the track grid (1.68 to 2.52 um)
+     - ``result_ready`` at y = 597.66 um, ``result_data[31]`` at y = 668.64 um
 
-The south pins start 20.16 um from the die's west edge.
+West, north and south pins keep their positions and layers exactly in revision B. The east pins keep their order and layer on the new east edge, at x = 1648.80 um instead of 1772.64 um. They lie at the same heights today, because both dies are equally high and the pin script centres them on the height, but only their order is promised. ``make compare-pins`` holds revision B's final pins to revision A's by these rules (run record "Revision B to GDS").
 
 Supplies
 --------
 
-VDD and VSS are vertical TopMetal1 stripes, 2.2 um wide, which run over the whole height of the core. The stripes of each net repeat every 75.6 um. The first VSS stripe has its left edge at x = 22.58 um and the first VDD stripe at x = 60.38 um. The chip reaches them from TopMetal2 above, through TopVia2, for instance with a grid over the block that only adds the connections. The block has no other supply pins.
+VDD and VSS are vertical TopMetal1 stripes, 2.2 um wide, with the stripes of each net every 75.6 um. The left edges of the VSS stripes lie at x = 22.58 + 75.6 k um and those of the VDD stripes at x = 60.38 + 75.6 k um, and they run from y = 10.7 um to 1255.6 um. Revision A has 24 VSS and 23 VDD stripes. Revision B loses the stripes of the strip and has 22 and 21. The abstract also lists a few short VDD shapes beside the SRAM rows, at x = 843.96 um in both revisions and at x = 1616.88 um in revision B. The block has no other supply pins.
+
+The chip's TopMetal2 grid runs across the block and connects to every stripe of both nets through TopVia2. The block's IR-drop figures were computed with every TopMetal1 pin shape held as an ideal supply, so they hold only where each stripe is fed. The drop of the chip's own grid, from its pads down to these pins, comes on top of the block's figures, and the chip's budget must cover it. Sign-off limits the block to 3% per rail from its pins inward.
+
+Metal fill and density
+----------------------
+
+The block's GDS holds filler cells but no metal fill, and its density rules were never run. Fill on every layer of the block, and the density check over it, are left to the chip. The abstract blocks Metal1 to Metal5 and TopMetal1 over the whole die, so the chip's fill must be drawn from the merged GDS, not from the abstract.
 
 Clocks and resets
 -----------------
@@ -92,14 +98,21 @@ Clocks and resets
      - 14.284 ns (70 MHz)
      - AXI4-Lite slave
 
-``aclk`` must be divided by two from the source of ``clk`` outside the block, so that every rising edge of ``aclk`` is aligned at the pins with a rising edge of ``clk``. The constraints time the two clocks together as written, and paths between them are checked on that basis.
+``aclk`` is divided by two from the source of ``clk`` outside the block, and every rising edge of ``aclk`` must be aligned at the pins with a rising edge of ``clk``. The two clocks are timed together as one family, and register values pass between them as single-cycle paths. Any skew between the two pins comes out of the slack of those paths, and the block does not check it.
 
-``rst_n`` resets the ``clk`` domain and ``aresetn`` the AXI slave alone, each through its own synchronizer. Neither resets the other's registers, so both must be applied at power-up, with both clocks running: ``rst_n`` low for at least 16 ``clk`` cycles and ``aresetn`` for at least 4 ``aclk`` cycles.
+Both resets are asynchronous, active low, and enter their domains through two-stage synchronizers. Each resets only its own domain, so both must be applied at power-up with both clocks running. The minimum lengths are those of the interface specification (Angle engine interface, section Resets):
+
+- ``rst_n`` low for at least 16 ``clk`` cycles,
+- ``aresetn`` low for at least 4 ``aclk`` cycles.
+
+``test_mode`` and ``scan_en`` are tied to 0 in functional mode.
+
+The block's clock trees are inside it. The timing models carry their insertion as clock tree paths, so the chip's tree must be balanced to that latency, and its timer must propagate the clocks through the models to see it. The insertion at each corner is given under Figures of the latest runs.
 
 Port budgets
 ------------
 
-The functional constraints give each interface a share of its clock period, as the external delay on each side of the pin. Every budget is counted from the mean clock arrival at the block's registers, so the chip must time the ports against the block's clock latency. ``angle_engine.sdc`` takes that reference from ``at_mean_arrival``, which it sources from the sign-off installation (``/opt/signoff/sdc.tcl``). Every minimum delay is 0.
+The functional constraints give each interface a share of its clock period as the external delay on each side of the pin. Every budget is counted from the mean clock arrival at the block's registers, so the chip times the ports against the block's clock latency. Every minimum delay is 0.
 
 .. list-table::
    :header-rows: 1
@@ -123,20 +136,93 @@ The functional constraints give each interface a share of its clock period, as t
    * - AXI4-Lite slave, south
      - ``s_axi_*``
      - ``aclk``
-     - 7.14 ns
+     - 7.14 ns (50%)
    * - Resets and scan input, south
      - ``rst_n``, ``aresetn``, ``scan_in``
      - none
      - wire bounded to 7.142 ns, no hold check
 
-Every input is driven by an ``sg13g2_buf_4`` and every output sees 20 fF. The uncertainty is 0.21 ns for setup and 0.05 ns for hold. In functional mode ``test_mode`` and ``scan_en`` are held at 0 and ``scan_out`` is held low.
+Every input is driven by an ``sg13g2_buf_4`` and every output sees 20 fF. The uncertainty is 0.21 ns for setup and 0.05 ns for hold, with a derate of 5% either way on cells and wires. In functional mode ``scan_out`` is held at 0 and is not timed. In shift mode both clocks run at 50 ns, ``test_mode`` and ``scan_en`` are 1, and every data and scan port has 7.14 ns, ``s_axi_*`` against ``aclk`` and the rest against ``clk``.
 
-In shift mode (``angle_engine_shift.sdc``) both clocks run at 50 ns, ``test_mode`` and ``scan_en`` are 1, and every data and scan port has a budget of 7.14 ns. The ``s_axi_*`` ports are timed against ``aclk`` and the others against ``clk``. The resets keep their functional bound.
+Hand-off views
+--------------
 
-Figures of this build
----------------------
+``make views`` builds the views of revision A from its final layout into ``build/views``, and ``make REVISION=b views`` those of revision B into ``build/views_revb``. They are built, never committed. The target fails unless its port checks pass: each model read back by the timer and the abstract must have the netlist's ports and directions, the supply pins must be on TopMetal1 alone, each model must state its corner, and the clock-to-output must fall from the slow to the typical to the fast model.
 
-The figures below come from the run that made them, and move with every new layout. They were read from ``checks.txt`` and from the models of the final database that was present when the views were first built, which was routed with the Metal2 global-route adjustment at 0.5, before it was eased to 0.45. We rerun ``make views`` after each layout, and the models, not this table, are what the chip is timed with.
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - ``angle_engine.gds``
+     - Final layout, with the kit's cell and SRAM layouts merged in
+   * - ``angle_engine.lef``
+     - Abstract with the outline, signal pins on their layers with antenna data (gate area and the largest ratios on inputs, diffusion area on outputs), supply pins on TopMetal1, and Metal1 to Metal5 and TopMetal1 blocked over the die
+   * - ``angle_engine_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - Timing models at 1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and -40 C
+   * - ``angle_engine.v``
+     - Final netlist, with the scan chains stitched
+   * - ``angle_engine_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - Parasitics of the final layout, one file per corner
+   * - ``angle_engine.sdc``, ``angle_engine_shift.sdc``
+     - Constraints of the functional and the shift mode, one file each, to be stand-alone with every figure resolved
+   * - ``flow/pin_order.txt``
+     - Edge and order of every signal pin, from the repository
+
+The constraints that ``make views`` copies today still source the sign-off command's port budget helper (``at_mean_arrival``), which resolves the mean clock arrival when they are read. They are not yet stand-alone, and until they are the chip needs that file to read them.
+
+Each timing model is written in a layout session of its own, with only that corner's Liberty and SPEF loaded, because with several corners loaded every model took the slow corner's clock-to-output. The models are timed from the functional constraints without the ``set_driving_cell`` line, since the driver's delay on the clock port would otherwise be counted into every arc.
+
+Figures of the latest runs
+--------------------------
+
+These figures move with every layout. Each row names the run record that holds it, and the row is updated from the next record that gives the same figure. The views, not this table, are what the chip is timed with.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision A
+     - Revision B
+     - Run record, layout
+   * - Setup WNS at slow, ``func`` and ``shift``
+     - +0.689 ns, +1.479 ns
+     - +0.697 ns, worse of both
+     - "Sign-off of revision A", e0c3898; "Revision B to GDS", d5a7c7e
+   * - Hold WNS at fast
+     - +0.042 ns
+     - +0.054 ns
+     - same
+   * - ``clk`` skew at slow, every register
+     - 0.151 ns
+     - 0.208 ns
+     - "Revision B to GDS", layouts of e0c3898 and d5a7c7e
+   * - ``clk`` insertion at the registers, slow, min, mean and max
+     - 1.708, 1.776, 1.858 ns
+     - not recorded
+     - "Clock tree to GDS", 33a99ab
+   * - ``clk`` insertion at the registers, fast
+     - 0.701, 0.760, 0.814 ns
+     - not recorded
+     - same
+   * - ``aclk`` insertion at the registers, slow and fast, mean
+     - 1.718 ns, 0.715 ns
+     - not recorded
+     - same
+   * - Model ``clk`` to output at slow, early and late
+     - 2.097, 3.357 ns
+     - 1.989, 2.607 ns
+     - A as below; "Revision B to GDS", d5a7c7e
+   * - Static IR drop, VDD and VSS, typical corner
+     - 0.11%, 0.08%
+     - 0.10%, 0.07%
+     - "Sign-off of revision A", e0c3898; "Revision B to GDS", d5a7c7e
+   * - Power on the bench workload
+     - 61.6 mW
+     - 61.6 mW
+     - same
+
+The models give the insertion at every corner. These are revision A's as first built and recorded with these notes at commit cc69b28, on a layout routed with the Metal2 global-route adjustment at 0.5. Insertion and minimum period are the models' values for a clock edge of zero transition, and slack is that of the session that wrote each model.
 
 .. list-table::
    :header-rows: 1
@@ -146,7 +232,7 @@ The figures below come from the run that made them, and move with every new layo
      - ``clk`` insertion, min and max
      - ``aclk`` insertion, min and max
      - ``clk`` minimum period
-     - Worst setup and hold slack in the block
+     - Worst setup and hold slack
    * - slow
      - 2.097, 3.357 ns
      - 1.508, 1.764 ns
@@ -166,4 +252,13 @@ The figures below come from the run that made them, and move with every new layo
      - 2.742 ns
      - 1.710, 0.073 ns
 
-Insertion and minimum period are the models' values for a clock edge of zero transition. Slack is that of the layout session that wrote each model, with the functional constraints less the input driver.
+Not checked
+-----------
+
+- Metal density, since no fill is drawn in the block.
+- The SRAMs' insides, which are black boxes in DRC and LVS.
+- IR drop above the TopMetal1 pins, and any dynamic drop.
+- Skew between ``clk`` and ``aclk`` at the block's pins.
+- Revision B's sign-off is open on the frozen-logic item, and the current flow stops its global route 2 tracks over capacity. Its figures above belong to the layout of d5a7c7e.
+- The insertion of revision B's trees and the typical corner's insertion of revision A are given only by the models, and no run record holds them.
+- Hold at the fast corner has 42 ps of margin in revision A.
