@@ -91,16 +91,22 @@ $(FLOW)/final/layout.png: $(FLOW)/final/$(TOP).odb flow/picture.tcl
 
 # HAND-OFF VIEWS
 # The routed block as the chip takes it: abstract, a timing model at each
-# corner, netlist, parasitics, GDS and constraints, and a check of their ports.
+# corner, netlist, parasitics, GDS and the stand-alone constraints of each
+# mode, and a check of their ports.
 VIEWS := build/views$(REVISION_SUFFIX)
 FINAL := $(FLOW)/final
 VIEW_CORNERS := slow typ fast
+VIEW_MODES := func shift
 VIEW_SCRIPTS := flow/views.tcl flow/settings/views.tcl flow/open.tcl flow/settings/common.tcl $(FLOW_TOOL_SETUP)
 MODEL_SDC := $(VIEWS)/$(TOP)_model.sdc
+SDC_HELPER := /opt/signoff/sdc.tcl
 STA ?= sta
 
+# $(call mode_sdc,MODE): the name of a mode's hand-off SDC
+mode_sdc = $(TOP)$(if $(filter func,$(1)),,_$(1)).sdc
+
 .PHONY: views
-views: $(VIEWS)/checks.txt $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).sdc $(VIEWS)/$(TOP)_shift.sdc \
+views: $(VIEWS)/checks.txt $(VIEWS)/$(TOP).gds $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(call mode_sdc,$(mode))) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef)
 	@cat $<
 	@grep -q '^views: PASS$$' $<
@@ -131,19 +137,23 @@ $(VIEWS)/$(TOP)_$(1).spef: $(FINAL)/$(TOP).odb
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(corner))))
 
+# Each mode's constraints as the layout tool holds them behind the tree, with
+# every port budget's reference pin resolved, so that the chip needs no helper.
+# $(call constraints_view,MODE)
+define constraints_view
+$(VIEWS)/constraints_$(1).sha: FORCE $(FINAL)/$(TOP).odb constraints/$(1).sdc
+	@scripts/stamp.sh $$@ $(VIEW_SCRIPTS) constraints/$(1).sdc $(SDC_HELPER) $(FINAL)/$(TOP).odb
+
+$(VIEWS)/$(call mode_sdc,$(1)): $(VIEWS)/constraints_$(1).sha
+	$$(call view,$(1),$(FINAL)/$(TOP).odb,constraints/$(1).sdc,,$(VIEWS),$(VIEWS)/constraints_$(1).log)
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call constraints_view,$(mode))))
+
 $(VIEWS)/$(TOP).v: $(FINAL)/$(TOP).odb
 	@mkdir -p $(VIEWS)
 	cp $(FINAL)/$(TOP).v $@
 
 $(VIEWS)/$(TOP).gds: $(FINAL)/$(TOP).gds
-	@mkdir -p $(VIEWS)
-	cp $< $@
-
-$(VIEWS)/$(TOP).sdc: $(FUNC_SDC)
-	@mkdir -p $(VIEWS)
-	cp $< $@
-
-$(VIEWS)/$(TOP)_shift.sdc: constraints/shift.sdc
 	@mkdir -p $(VIEWS)
 	cp $< $@
 

@@ -7,3 +7,7 @@ set view_threads 4
 # Every layer that the block uses is blocked over the whole die, so the chip
 # crosses the block on TopMetal2 alone and reaches the supply pins from there.
 set abstract_options -bloat_occupied_layers
+
+# CONSTRAINTS
+# The hand-off SDC of each mode, written from constraints/MODE.sdc.
+set view_modes [dict create func $top.sdc shift ${top}_shift.sdc]
