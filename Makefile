@@ -91,8 +91,8 @@ $(FLOW)/final/layout.png: $(FLOW)/final/$(TOP).odb flow/picture.tcl
 
 # HAND-OFF VIEWS
 # The routed block as the chip takes it: abstract, a timing model at each
-# corner, netlist, parasitics, GDS and the stand-alone constraints of each
-# mode, and a check of their ports.
+# corner, netlist, parasitics, GDS, stand-alone constraints of each mode and
+# the pin order, with a check of them all.
 VIEWS := build/views$(REVISION_SUFFIX)
 FINAL := $(FLOW)/final
 VIEW_CORNERS := slow typ fast
@@ -105,11 +105,14 @@ STA ?= sta
 # $(call mode_sdc,MODE): the name of a mode's hand-off SDC
 mode_sdc = $(TOP)$(if $(filter func,$(1)),,_$(1)).sdc
 
+VIEW_FILES := $(TOP).lef $(TOP).v $(TOP).gds pin_order.txt \
+  $(foreach mode,$(VIEW_MODES),$(call mode_sdc,$(mode))) \
+  $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef)
+
 .PHONY: views
-views: $(VIEWS)/checks.txt $(VIEWS)/$(TOP).gds $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(call mode_sdc,$(mode))) \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef)
+views: $(VIEWS)/checks.txt $(addprefix $(VIEWS)/,$(VIEW_FILES))
 	@cat $<
-	@grep -q '^views: PASS$$' $<
+	@test "$$(tail -n 1 $<)" = "views: PASS"
 
 # The models are timed without the input drivers, which would otherwise count
 # the clock port's driver into every arc.
@@ -154,6 +157,10 @@ $(VIEWS)/$(TOP).v: $(FINAL)/$(TOP).odb
 	cp $(FINAL)/$(TOP).v $@
 
 $(VIEWS)/$(TOP).gds: $(FINAL)/$(TOP).gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/pin_order.txt: flow/pin_order.txt
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
