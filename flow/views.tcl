@@ -25,6 +25,85 @@ set out $::env(FLOW_OUT)
 if {$view eq "abstract"} {
   # ABSTRACT
   write_abstract_lef {*}$abstract_options $out/$top.lef
+
+  # ANTENNA FIGURES
+  # The abstract's own gate areas are cumulative by routing layer and missing
+  # on pins that reach no gate. Every signal pin gets instead the sum of the
+  # figures of the cell pins on its net, on the layers of the cells' LEF.
+  # Antenna diodes count into the diffusion area like the drivers.
+  set figures {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set gate {}
+    set diff {}
+    set net [$bterm getNet]
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        set mterm [$iterm getMTerm]
+        set model [$mterm getDefaultAntennaModel]
+        if {[$mterm getIoType] in {INPUT INOUT} && $model ne "NULL"} {
+          foreach pair [$model getGateArea] {
+            lassign $pair area layer
+            dict lappend gate [$layer getName] $area
+          }
+        }
+        foreach pair [$mterm getDiffArea] {
+          lassign $pair area layer
+          dict lappend diff [$layer getName] $area
+        }
+      }
+    }
+    dict set figures [$bterm getName] [list [$bterm getIoType] $gate $diff]
+  }
+
+  # The tool's gate and diffusion lines give way to these; its partial areas
+  # and ratios stay. Diffusion comes before the oxide model and gate area
+  # after it, as LEF orders them.
+  set file [open $out/$top.lef]
+  set lines [split [read -nonewline $file] \n]
+  close $file
+  set written {}
+  set header {}
+  set pin ""
+  foreach line $lines {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> name] && [dict exists $figures $name]} {
+      set pin $name
+      set header [list $line]
+      continue
+    }
+    if {$pin eq ""} {
+      lappend written $line
+      continue
+    }
+    if {![regexp {^\s*PORT\s*$} $line]} {
+      if {![regexp {^\s*ANTENNA(GATE|DIFF)AREA\s} $line]} {
+        lappend header $line
+      }
+      continue
+    }
+    lassign [dict get $figures $pin] direction gate diff
+    set diff_lines [lmap {layer areas} $diff { format "    ANTENNADIFFAREA %.6f LAYER %s ;" [tcl::mathop::+ {*}$areas] $layer }]
+    if {$direction eq "OUTPUT" && ![llength $diff_lines]} {
+      set diff_lines [list "    ANTENNADIFFAREA 0.000000 ;"]
+    }
+    set gate_lines [lmap {layer areas} $gate { format "    ANTENNAGATEAREA %.6f LAYER %s ;" [tcl::mathop::+ {*}$areas] $layer }]
+    if {![llength $gate_lines]} {
+      set gate_lines [list "    ANTENNAGATEAREA 0.000000 ;"]
+    }
+    set at [lsearch -regexp $header {^\s*ANTENNAMODEL\s}]
+    if {$at < 0} {
+      lappend header {*}$diff_lines "    ANTENNAMODEL $antenna_model ;" {*}$gate_lines
+    } else {
+      set header [linsert $header $at+1 {*}$gate_lines]
+      set header [linsert $header $at {*}$diff_lines]
+    }
+    lappend written {*}$header $line
+    set pin ""
+  }
+  set file [open $out/$top.lef w]
+  puts $file [join $written \n]
+  close $file
+  puts "views: antenna figures on [dict size $figures] signal pins"
 } elseif {[dict exists $view_modes $view]} {
   # HAND-OFF CONSTRAINTS
   # The timer writes the constraints as it holds them, with the reference pin

@@ -8,6 +8,10 @@ set view_threads 4
 # crosses the block on TopMetal2 alone and reaches the supply pins from there.
 set abstract_options -bloat_occupied_layers
 
+# Gate and diffusion areas of the pins are summed from the cells' own LEF
+# figures, which the kit gives under this oxide model.
+set antenna_model OXIDE1
+
 # CONSTRAINTS
 # The hand-off SDC of each mode, written from constraints/MODE.sdc.
 set view_modes [dict create func $top.sdc shift ${top}_shift.sdc]
