@@ -164,14 +164,33 @@ $(VIEWS)/pin_order.txt: flow/pin_order.txt
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-# Each Liberty read back by the timer, its pins against the abstract's and
-# the netlist's ports. The file keeps the failures, and the views target fails
-# unless it ends in a pass.
-$(VIEWS)/checks.txt: flow/check_views.tcl flow/settings/views.tcl $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
-	@VIEWS_DIR=$(VIEWS) $(STA) -no_init -no_splash -exit flow/check_views.tcl > $(VIEWS)/checks.log 2>&1; status=$$?; \
-	grep '^views:' $(VIEWS)/checks.log > $@; \
-	if [ $$status != 0 ]; then echo "views: FAIL the check ended with status $$status" >> $@; fi
+# CHECK OF THE VIEWS
+# The timer reads each mode's committed constraints with the helper and the
+# hand-off SDC alone, and writes both back into check/. The layout tool
+# recomputes the abstract's antenna figures from the database, and the timer
+# compares the rest. The file keeps every line of both, and ends in a pass
+# only if no part failed.
+VIEW_CHECKS := flow/check_views.tcl flow/read_constraints.tcl flow/check_abstract.tcl flow/settings/views.tcl \
+  flow/settings/common.tcl $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc) $(SDC_HELPER)
+
+# $(call read_constraints,FOLDER,SDC,OUT): one SDC as the timer reads it
+read_constraints = VIEWS_DIR=$(1) FLOW_CHECK_SDC=$(2) FLOW_CHECK_OUT=$(3) \
+  $(STA) -no_init -no_splash -exit flow/read_constraints.tcl > $(3).log 2>&1 || check_status=1;
+
+# $(call check_views,FOLDER): every check of the views in FOLDER, into FOLDER/checks.txt
+check_views = check_status=0; rm -rf $(1)/check; mkdir -p $(1)/check; \
+  $(foreach mode,$(VIEW_MODES),$(call read_constraints,$(1),constraints/$(mode).sdc,$(1)/check/$(mode)_committed) \
+    $(call read_constraints,$(1),$(1)/$(call mode_sdc,$(mode)),$(1)/check/$(mode)_hand_off)) \
+  $(call layout_try,flow/check_abstract.tcl,$(FINAL)/$(TOP).odb,$(1)/abstract_check.log) || check_status=1; \
+  VIEWS_DIR=$(1) VIEW_FILES="$(VIEW_FILES)" $(STA) -no_init -no_splash -exit flow/check_views.tcl > $(1)/checks.log 2>&1 || check_status=1; \
+  grep -h '^views:' $(1)/abstract_check.log $(1)/checks.log > $(1)/checks.txt; \
+  failures=$$(grep -c '^views: FAIL' $(1)/checks.txt); \
+  if [ $$failures != 0 ]; then echo "views: FAIL with $$failures faults" >> $(1)/checks.txt; \
+  elif [ $$check_status != 0 ]; then echo "views: FAIL a check session ended in an error" >> $(1)/checks.txt; \
+  else echo "views: PASS" >> $(1)/checks.txt; fi
+
+$(VIEWS)/checks.txt: $(VIEW_CHECKS) $(FINAL)/$(TOP).odb $(addprefix $(VIEWS)/,$(VIEW_FILES))
+	@$(call check_views,$(VIEWS))
 
 # SIGN-OFF
 # One revision's whole run takes about half an hour; its report is under

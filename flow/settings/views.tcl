@@ -15,3 +15,14 @@ set antenna_model OXIDE1
 # CONSTRAINTS
 # The hand-off SDC of each mode, written from constraints/MODE.sdc.
 set view_modes [dict create func $top.sdc shift ${top}_shift.sdc]
+
+# CHECKS
+# Delays in ns, loads in pF and antenna areas in um2.
+set delay_tolerance 0.001
+set load_tolerance 0.0001
+set area_tolerance 0.00001
+
+# The layout tool and the timer may settle on two registers at the mean clock
+# arrival (1.2 ps apart for aclk in revision B), so the check allows this much
+# between the hand-off's reference pin and the timer's own choice.
+set reference_tolerance 0.010
