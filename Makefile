@@ -109,7 +109,7 @@ VIEW_FILES := $(TOP).lef $(TOP).v $(TOP).gds pin_order.txt \
   $(foreach mode,$(VIEW_MODES),$(call mode_sdc,$(mode))) \
   $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef)
 
-.PHONY: views
+.PHONY: views views-fault
 views: $(VIEWS)/checks.txt $(addprefix $(VIEWS)/,$(VIEW_FILES))
 	@cat $<
 	@test "$$(tail -n 1 $<)" = "views: PASS"
@@ -191,6 +191,36 @@ check_views = check_status=0; rm -rf $(1)/check; mkdir -p $(1)/check; \
 
 $(VIEWS)/checks.txt: $(VIEW_CHECKS) $(FINAL)/$(TOP).odb $(addprefix $(VIEWS)/,$(VIEW_FILES))
 	@$(call check_views,$(VIEWS))
+
+# CHECK OF THE VIEW CHECK
+# Each case of tests/cases/views_*.sed makes a copy of the views with one view
+# changed, or taken away by a case without commands. The check of the copy
+# must fail, and every fault that it finds must be the one the case expects.
+# The copies link the views they leave alone.
+VIEW_FAULTS := $(VIEWS)/faults
+VIEW_FAULT_CASES := $(sort $(wildcard tests/cases/views_*.sed))
+
+views-fault: $(VIEW_CHECKS) $(VIEW_FAULT_CASES) $(FINAL)/$(TOP).odb $(addprefix $(VIEWS)/,$(VIEW_FILES))
+	@failed=0; \
+	for case in $(VIEW_FAULT_CASES); do \
+	  name=$$(basename $$case .sed); copy=$(VIEW_FAULTS)/$$name; \
+	  view=$$(sed -n 's/^# view: //p' $$case); expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  rm -rf $$copy; mkdir -p $$copy; \
+	  for file in $(VIEW_FILES); do ln $(VIEWS)/$$file $$copy/$$file 2>/dev/null || cp $(VIEWS)/$$file $$copy/$$file; done; \
+	  rm $$copy/$$view; \
+	  if grep -q -v '^#' $$case; then sed -f $$case $(VIEWS)/$$view > $$copy/$$view; fi; \
+	  if [ -f $$copy/$$view ] && cmp -s $(VIEWS)/$$view $$copy/$$view; then \
+	    echo "views-fault: $$name changed nothing in $$view"; failed=$$((failed + 1)); continue; fi; \
+	  $(call check_views,$$copy); \
+	  sed '$$d' $$copy/checks.txt | grep '^views: FAIL' > $$copy/faults.txt; \
+	  if [ "$$(tail -n 1 $$copy/checks.txt)" = "views: PASS" ]; then \
+	    echo "views-fault: $$name passed the check"; failed=$$((failed + 1)); \
+	  elif ! grep -q -- "$$expect" $$copy/faults.txt || grep -v -q -- "$$expect" $$copy/faults.txt; then \
+	    echo "views-fault: $$name failed otherwise than expected:"; cat $$copy/faults.txt; tail -n 1 $$copy/checks.txt; failed=$$((failed + 1)); \
+	  else sed "s/^/views-fault: $$name: /" $$copy/faults.txt; fi; \
+	done; \
+	echo "views-fault: $$failed of $(words $(VIEW_FAULT_CASES)) cases did not fail as expected"; \
+	test $$failed -eq 0
 
 # SIGN-OFF
 # One revision's whole run takes about half an hour; its report is under
