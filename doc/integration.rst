@@ -6,7 +6,7 @@ The angle engine is a flat, routed block in IHP SG13G2, 1772.64 um wide and 1266
 Hand-off views
 --------------
 
-``make views`` builds every view from the final layout database into ``build/views/``. The views are built, never committed.
+``make views`` builds every view from the final layout database into ``build/views/``, and ``make REVISION=b views`` into ``build/views_revb/``. The views are built, never committed, and ``make views`` fails if any of them cannot be made.
 
 .. list-table::
    :header-rows: 1
@@ -14,7 +14,7 @@ Hand-off views
    * - File
      - Contents
    * - ``angle_engine.lef``
-     - Abstract of the routed block. Signal pins lie on their own layers at the die edge, supply pins on TopMetal1. Metal1 to Metal5 and TopMetal1 are blocked over the whole die.
+     - Abstract of the routed block. Signal pins lie on their own layers at the die edge, supply pins on TopMetal1. Metal1 to Metal5 and TopMetal1 are blocked over the whole die. Every signal pin carries its gate area, and every output its diffusion area, as described below.
    * - ``angle_engine_slow.lib``
      - Timing model at 1.08 V and 125 C
    * - ``angle_engine_typ.lib``
@@ -28,17 +28,33 @@ Hand-off views
    * - ``angle_engine.gds``
      - Final GDS, with the kit's cell and SRAM layouts merged in
    * - ``angle_engine.sdc``
-     - Functional constraints of the block (``constraints/func.sdc``)
+     - Functional constraints of the block, from ``constraints/func.sdc``, with every figure resolved
    * - ``angle_engine_shift.sdc``
-     - Scan shift constraints of the block (``constraints/shift.sdc``)
+     - Scan shift constraints of the block, from ``constraints/shift.sdc``, resolved in the same way
+   * - ``pin_order.txt``
+     - Edge and order of every signal pin, a copy of ``flow/pin_order.txt``
    * - ``checks.txt``
-     - Port checks of the views, described below
+     - Checks of the views, described below
 
 Each timing model is written in a layout session of its own, with only that corner's Liberty and SPEF loaded. With several corners loaded, every model takes the slow corner's clock-to-output, which hides hold misses at the chip. The models are timed from ``angle_engine_model.sdc``, a copy of the functional constraints without the ``set_driving_cell`` line, which is made during the build. With the input driver in place, the driver's delay on the clock port would be counted into every arc of the model.
 
 The models carry the clock insertion of the block's trees as clock tree paths. The chip's tree must allow for that latency, and its timer must propagate the clocks through the models to see it.
 
-``make views`` fails unless every check in ``checks.txt`` passes. The timer reads each model back, and its pins must match the netlist's ports, every port present with the same direction. The abstract's signal pins must match them too, and its VDD and VSS pins must be on TopMetal1 alone. Each model must state its corner's voltage and temperature. The block is also timed alone from each model, and the clock-to-output must fall from the slow to the typical to the fast model.
+The committed constraints source the sign-off installation's helper (``/opt/signoff/sdc.tcl``) for the reference of their port budgets, which the chip team does not have. The hand-off SDC of each mode is therefore written by the timer of a layout session on the final database, at the slow corner, with the mode's constraints read and the clocks propagated as in the layout stages. It holds the clocks, uncertainties, derates, case analysis, drivers, loads, port delays and exceptions as the timer holds them. Each port budget names the register that the helper chose as its reference pin, so a plain timer reads the file with the netlist and the kit's Liberty alone. The file sources nothing and names no file. The session reads the slow corner alone, as the layout stages do by default. With the fast corner loaded as well, the helper in the layout tool counted the SRAM clock pins among the registers and took one of them as the reference of every ``clk`` budget.
+
+Every signal pin of the abstract carries ``ANTENNAGATEAREA``, the sum of the gate areas of the cell inputs on its net, and every output carries ``ANTENNADIFFAREA``, that of its driver. Both are taken from the kit's cell and SRAM LEF and given on the layer that LEF names, Metal1 for every cell pin of this block. A pin whose net reaches no gate, such as the unused ``s_axi_arprot``, ``s_axi_awprot`` and two low address bits of each channel, has a gate area of 0. The antenna diode on ``scan_en`` adds its diffusion area to that input. The layout tool's own abstract gives gate areas summed by routing layer and none on pins without a gate, so the abstract session replaces its gate and diffusion lines. Its partial areas and area ratios are kept as written.
+
+``make views`` fails unless ``checks.txt`` ends in ``views: PASS``, which the check writes only if no part found a fault and every session of the check ended cleanly.
+
+- Every view is present, and ``pin_order.txt`` equals ``flow/pin_order.txt``.
+- The timer reads each model back, and its pins must match the netlist's ports, every port present with the same direction. The abstract's signal pins must match them too, and its VDD and VSS pins must be on TopMetal1 alone.
+- Each model must state its corner's voltage and temperature. The block is also timed alone from each model, and the clock-to-output must fall from the slow to the typical to the fast model.
+- A layout session recomputes the gate and diffusion area of every signal pin from the final database and the text of the kit's LEF, and the abstract must give each figure, within 0.00001 um2, on the same layers.
+- For each mode, the timer reads the committed constraints with the helper, and the hand-off SDC in a plain session, and writes both back into ``check/``. The two readings must hold the same port delays, for each port, side and clock within 1 ps, with a reference pin in both or in neither. Loads, drivers, case analysis, false paths, multicycles, max and min delays, clocks and derates must be the same too. Each difference is named by its port or exception. The hand-off SDC must not source a file or name one.
+
+The layout tool and the timer can pick different registers at the mean clock arrival. In revision B the hand-off refers the ``aclk`` budgets to ``u_axi_slave.address_taken``, while the helper in the timer picks the lockup latch ``scan_lockup_7``, 1.2 ps earlier at the slow corner without parasitics. The check therefore holds the hand-off's reference register to within 10 ps of the timer's choice, at early and late arrival, and lists both in ``checks.txt``.
+
+``make views-fault`` (with ``REVISION=b`` for revision B) sees the check fail once on each of nine faulty copies of the views, as tests/cases/README.rst lists them.
 
 Pins
 ----
@@ -99,7 +115,7 @@ Clocks and resets
 Port budgets
 ------------
 
-The functional constraints give each interface a share of its clock period, as the external delay on each side of the pin. Every budget is counted from the mean clock arrival at the block's registers, so the chip must time the ports against the block's clock latency. ``angle_engine.sdc`` takes that reference from ``at_mean_arrival``, which it sources from the sign-off installation (``/opt/signoff/sdc.tcl``). Every minimum delay is 0.
+The functional constraints give each interface a share of its clock period, as the external delay on each side of the pin. Every budget is counted from the mean clock arrival at the block's registers, so the chip must time the ports against the block's clock latency. The committed constraints take that reference from the sign-off helper's ``at_mean_arrival``, and ``angle_engine.sdc`` names the register it resolved to as the ``-reference_pin`` of each port delay. Every minimum delay is 0.
 
 .. list-table::
    :header-rows: 1
