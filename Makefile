@@ -143,19 +143,28 @@ $(FLOW)/final/layout.png: $(FLOW)/final/$(TOP).odb flow/picture.tcl
 
 # HAND-OFF VIEWS
 # The routed block as the chip takes it: abstract, a timing model at each
-# corner, netlist, parasitics, GDS and constraints, and a check of their ports.
+# corner, netlist, parasitics, GDS, stand-alone constraints of each mode and
+# the pin order, with a check of them all.
 VIEWS := build/views$(REVISION_SUFFIX)
 FINAL := $(FLOW)/final
 VIEW_CORNERS := slow typ fast
+VIEW_MODES := func shift
 VIEW_SCRIPTS := flow/views.tcl flow/settings/views.tcl flow/open.tcl flow/settings/common.tcl $(FLOW_TOOL_SETUP)
 MODEL_SDC := $(VIEWS)/$(TOP)_model.sdc
+SDC_HELPER := /opt/signoff/sdc.tcl
 STA ?= sta
 
-.PHONY: views
-views: $(VIEWS)/checks.txt $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).sdc $(VIEWS)/$(TOP)_shift.sdc \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef)
+# $(call mode_sdc,MODE): the name of a mode's hand-off SDC
+mode_sdc = $(TOP)$(if $(filter func,$(1)),,_$(1)).sdc
+
+VIEW_FILES := $(TOP).lef $(TOP).v $(TOP).gds pin_order.txt \
+  $(foreach mode,$(VIEW_MODES),$(call mode_sdc,$(mode))) \
+  $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef)
+
+.PHONY: views views-fault
+views: $(VIEWS)/checks.txt $(addprefix $(VIEWS)/,$(VIEW_FILES))
 	@cat $<
-	@grep -q '^views: PASS$$' $<
+	@test "$$(tail -n 1 $<)" = "views: PASS"
 
 # The models are timed without the input drivers, which would otherwise count
 # the clock port's driver into every arc.
@@ -183,6 +192,18 @@ $(VIEWS)/$(TOP)_$(1).spef: $(FINAL)/$(TOP).odb
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(corner))))
 
+# Each mode's constraints as the layout tool holds them behind the tree, with
+# every port budget's reference pin resolved, so that the chip needs no helper.
+# $(call constraints_view,MODE)
+define constraints_view
+$(VIEWS)/constraints_$(1).sha: FORCE $(FINAL)/$(TOP).odb constraints/$(1).sdc
+	@scripts/stamp.sh $$@ $(VIEW_SCRIPTS) constraints/$(1).sdc $(SDC_HELPER) $(FINAL)/$(TOP).odb
+
+$(VIEWS)/$(call mode_sdc,$(1)): $(VIEWS)/constraints_$(1).sha
+	$$(call view,$(1),$(FINAL)/$(TOP).odb,constraints/$(1).sdc,,$(VIEWS),$(VIEWS)/constraints_$(1).log)
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call constraints_view,$(mode))))
+
 $(VIEWS)/$(TOP).v: $(FINAL)/$(TOP).odb
 	@mkdir -p $(VIEWS)
 	cp $(FINAL)/$(TOP).v $@
@@ -191,22 +212,67 @@ $(VIEWS)/$(TOP).gds: $(FINAL)/$(TOP).gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/$(TOP).sdc: $(FUNC_SDC)
+$(VIEWS)/pin_order.txt: flow/pin_order.txt
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/$(TOP)_shift.sdc: constraints/shift.sdc
-	@mkdir -p $(VIEWS)
-	cp $< $@
+# CHECK OF THE VIEWS
+# The timer reads each mode's committed constraints with the helper and the
+# hand-off SDC alone, and writes both back into check/. The layout tool
+# recomputes the abstract's antenna figures from the database, and the timer
+# compares the rest. The file keeps every line of both, and ends in a pass
+# only if no part failed.
+VIEW_CHECKS := flow/check_views.tcl flow/read_constraints.tcl flow/check_abstract.tcl flow/settings/views.tcl \
+  flow/settings/common.tcl $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc) $(SDC_HELPER)
 
-# Each Liberty read back by the timer, its pins against the abstract's and
-# the netlist's ports. The file keeps the failures, and the views target fails
-# unless it ends in a pass.
-$(VIEWS)/checks.txt: flow/check_views.tcl flow/settings/views.tcl $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
-	@VIEWS_DIR=$(VIEWS) $(STA) -no_init -no_splash -exit flow/check_views.tcl > $(VIEWS)/checks.log 2>&1; status=$$?; \
-	grep '^views:' $(VIEWS)/checks.log > $@; \
-	if [ $$status != 0 ]; then echo "views: FAIL the check ended with status $$status" >> $@; fi
+# $(call read_constraints,FOLDER,SDC,OUT): one SDC as the timer reads it
+read_constraints = VIEWS_DIR=$(1) FLOW_CHECK_SDC=$(2) FLOW_CHECK_OUT=$(3) \
+  $(STA) -no_init -no_splash -exit flow/read_constraints.tcl > $(3).log 2>&1 || check_status=1;
+
+# $(call check_views,FOLDER): every check of the views in FOLDER, into FOLDER/checks.txt
+check_views = check_status=0; rm -rf $(1)/check; mkdir -p $(1)/check; \
+  $(foreach mode,$(VIEW_MODES),$(call read_constraints,$(1),constraints/$(mode).sdc,$(1)/check/$(mode)_committed) \
+    $(call read_constraints,$(1),$(1)/$(call mode_sdc,$(mode)),$(1)/check/$(mode)_hand_off)) \
+  $(call layout_try,flow/check_abstract.tcl,$(FINAL)/$(TOP).odb,$(1)/abstract_check.log) || check_status=1; \
+  VIEWS_DIR=$(1) VIEW_FILES="$(VIEW_FILES)" $(STA) -no_init -no_splash -exit flow/check_views.tcl > $(1)/checks.log 2>&1 || check_status=1; \
+  grep -h '^views:' $(1)/abstract_check.log $(1)/checks.log > $(1)/checks.txt; \
+  failures=$$(grep -c '^views: FAIL' $(1)/checks.txt); \
+  if [ $$failures != 0 ]; then echo "views: FAIL with $$failures faults" >> $(1)/checks.txt; \
+  elif [ $$check_status != 0 ]; then echo "views: FAIL a check session ended in an error" >> $(1)/checks.txt; \
+  else echo "views: PASS" >> $(1)/checks.txt; fi
+
+$(VIEWS)/checks.txt: $(VIEW_CHECKS) $(FINAL)/$(TOP).odb $(addprefix $(VIEWS)/,$(VIEW_FILES))
+	@$(call check_views,$(VIEWS))
+
+# CHECK OF THE VIEW CHECK
+# Each case of tests/cases/views_*.sed makes a copy of the views with one view
+# changed, or taken away by a case without commands. The check of the copy
+# must fail, and every fault that it finds must be the one the case expects.
+# The copies link the views they leave alone.
+VIEW_FAULTS := $(VIEWS)/faults
+VIEW_FAULT_CASES := $(sort $(wildcard tests/cases/views_*.sed))
+
+views-fault: $(VIEW_CHECKS) $(VIEW_FAULT_CASES) $(FINAL)/$(TOP).odb $(addprefix $(VIEWS)/,$(VIEW_FILES))
+	@failed=0; \
+	for case in $(VIEW_FAULT_CASES); do \
+	  name=$$(basename $$case .sed); copy=$(VIEW_FAULTS)/$$name; \
+	  view=$$(sed -n 's/^# view: //p' $$case); expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  rm -rf $$copy; mkdir -p $$copy; \
+	  for file in $(VIEW_FILES); do ln $(VIEWS)/$$file $$copy/$$file 2>/dev/null || cp $(VIEWS)/$$file $$copy/$$file; done; \
+	  rm $$copy/$$view; \
+	  if grep -q -v '^#' $$case; then sed -f $$case $(VIEWS)/$$view > $$copy/$$view; fi; \
+	  if [ -f $$copy/$$view ] && cmp -s $(VIEWS)/$$view $$copy/$$view; then \
+	    echo "views-fault: $$name changed nothing in $$view"; failed=$$((failed + 1)); continue; fi; \
+	  $(call check_views,$$copy); \
+	  sed '$$d' $$copy/checks.txt | grep '^views: FAIL' > $$copy/faults.txt; \
+	  if [ "$$(tail -n 1 $$copy/checks.txt)" = "views: PASS" ]; then \
+	    echo "views-fault: $$name passed the check"; failed=$$((failed + 1)); \
+	  elif ! grep -q -- "$$expect" $$copy/faults.txt || grep -v -q -- "$$expect" $$copy/faults.txt; then \
+	    echo "views-fault: $$name failed otherwise than expected:"; cat $$copy/faults.txt; tail -n 1 $$copy/checks.txt; failed=$$((failed + 1)); \
+	  else sed "s/^/views-fault: $$name: /" $$copy/faults.txt; fi; \
+	done; \
+	echo "views-fault: $$failed of $(words $(VIEW_FAULT_CASES)) cases did not fail as expected"; \
+	test $$failed -eq 0
 
 # SIGN-OFF
 # One revision's whole run takes about half an hour; its report is under
