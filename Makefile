@@ -280,24 +280,28 @@ views-fault: $(VIEW_CHECKS) $(VIEW_FAULT_CASES) $(FINAL)/$(TOP).odb $(addprefix 
 # the whole sign-off on each, one after the other, and the project's own
 # checks that the command does not make.
 .PHONY: signoff-run signoff
+SIGNOFF_FLAGS ?=
 signoff-run: $(FLOW)/final/$(TOP).gds
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 signoff:
 	@passed=0; failed=0; \
 	step() { if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: step failed: $$*"; fi; }; \
 	step $(MAKE) REVISION=a gds views; \
+	step $(MAKE) REVISION=a views-fault; \
 	step $(MAKE) REVISION=a signoff-run; \
 	step $(MAKE) REVISION=a scan-sim; \
 	step $(MAKE) REVISION=a reset-sim; \
 	step $(MAKE) REVISION=a bench-4state; \
 	step $(MAKE) REVISION=a check-axi-clock; \
 	step $(MAKE) REVISION=b gds views; \
+	step $(MAKE) REVISION=b views-fault; \
 	step $(MAKE) REVISION=b signoff-run; \
 	step $(MAKE) REVISION=b scan-sim; \
 	step $(MAKE) REVISION=b reset-sim; \
 	step $(MAKE) REVISION=b check-axi-clock; \
 	step $(MAKE) compare-pins; \
+	step $(MAKE) compare-pins-fault; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
