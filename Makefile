@@ -321,9 +321,9 @@ $(CHECKS)/layout.txt: $(CHECKED) flow/check_layout.tcl
 	@mkdir -p $(CHECKS)
 	$(call layout_check,flow/check_layout.tcl,$(CHECKED),,$(CHECKS),$@)
 
-$(CHECKS)/floorplan.txt: $(CHECKED) scripts/check_floorplan.tcl $(wildcard flow/settings/*.tcl) flow/pin_order.txt
+$(CHECKS)/floorplan.txt: $(CHECKED) $(PLAN) scripts/check_floorplan.tcl $(wildcard flow/settings/*.tcl) flow/pin_order.txt
 	@mkdir -p $(CHECKS)
-	$(call layout_check,scripts/check_floorplan.tcl,$(CHECKED),,$(CHECKS),$@)
+	FLOW_PLAN=$(PLAN) $(call layout_check,scripts/check_floorplan.tcl,$(CHECKED),,$(CHECKS),$@)
 
 ci-flow: $(CHECKS)/constraints_func.txt $(CHECKS)/constraints_shift.txt $(CHECKS)/layout.txt $(CHECKS)/floorplan.txt
 	@grep -h "^constraints: .*every endpoint\|^layout: .*legal\|^floorplan: PASS" $^
@@ -350,7 +350,7 @@ $(CHECKS)/pin_on_wrong_side.def: $(CHECKED) tests/cases/pin_on_wrong_side.tcl
 	$(call layout_check,tests/cases/pin_on_wrong_side.tcl,$(CHECKED),,$(CHECKS),$(CHECKS)/pin_on_wrong_side.log)
 
 check-floorplan-fault: $(CHECKS)/pin_on_wrong_side.def
-	@if $(call layout_try,scripts/check_floorplan.tcl,$<,$(CHECKS)/pin_on_wrong_side_check.txt); then \
+	@if FLOW_PLAN=$(PLAN) $(call layout_try,scripts/check_floorplan.tcl,$<,$(CHECKS)/pin_on_wrong_side_check.txt); then \
 	  echo "the floorplan check passed hit_valid on the east edge"; exit 1; fi
 	@grep "FAULT port hit_valid lies on the east edge" $(CHECKS)/pin_on_wrong_side_check.txt
 

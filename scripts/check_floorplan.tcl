@@ -15,22 +15,20 @@ set die_w [microns [$die dx]]
 set die_h [microns [$die dy]]
 
 # UTILIZATION
-# Standard cells over the rows, which cover the core less the SRAMs and their halos.
+# The synthesized cells, with scan registers, over the rows, which cover the
+# core less the SRAMs and their halos. Revision B's database already holds
+# revision A's repairs, so the plan record's cell area is taken for both.
+source $::env(FLOW_PLAN)
 set row_area 0.0
 foreach row [$block getRows] {
   set box [$row getBBox]
   set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
 }
-set cell_area 0.0
+set cell_area $plan_cell_area
 set macros {}
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
+  if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
-    continue
-  }
-  if {[$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW CORE_ANTENNACELL} || [string match CORE* [$master getType]]} {
-    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
 }
 set utilization [expr {100.0 * $cell_area / $row_area}]
@@ -158,38 +156,88 @@ foreach bterm [$block getBTerms] {
 
 # SCAN CHAINS
 # Each chain is traced from its scan input through scan data pins and lockup
-# latches to its scan output.
+# latches to its scan output. Repair may buffer a link or put an inverter
+# pair into it, so the trace goes on through buffers and inverters, and a
+# link must hold an even number of inverters.
 set scan_masters [dict values [dict create {*}$scan_twins]]
-set lengths {}
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set net [[$block findBTerm "$scan_in_port\[$chain\]"] getNet]
-  set length 0
-  set last ""
-  while {$net ne "NULL"} {
-    set next "NULL"
+
+proc repeater_kind {master} {
+  if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} { return buffer }
+  if {[string match sg13g2_inv_* $master]} { return inverter }
+  return ""
+}
+
+# The pins that a net reaches through buffers and inverters, each with the
+# number of inverters on the way.
+proc reached_pins {net} {
+  set pins {}
+  set front [list [list $net 0]]
+  while {[llength $front]} {
+    set front [lassign $front entry]
+    lassign $entry net inversions
     foreach iterm [$net getITerms] {
-      set pin [[$iterm getMTerm] getName]
-      set master [[[$iterm getInst] getMaster] getName]
-      if {($pin eq "SCD" && $master in $scan_masters) || ($pin eq "D" && $master eq $lockup_master)} {
-        set next [[[$iterm getInst] findITerm Q] getNet]
-        set last [$iterm getInst]
-        if {$pin eq "SCD"} { incr length }
-        break
-      }
-    }
-    # The chain leaves through its scan_en gate.
-    if {$next eq "NULL"} {
-      foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] getName] eq $scan_out_gate_master && ![$iterm isOutputSignal]} {
-          set net [[[$iterm getInst] findITerm X] getNet]
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set kind [repeater_kind [[$inst getMaster] getName]]
+      if {$kind eq ""} {
+        lappend pins [list $iterm $inversions]
+      } else {
+        set output [[$inst findITerm [expr {$kind eq "buffer" ? "X" : "Y"}]] getNet]
+        if {$output ne "NULL"} {
+          lappend front [list $output [expr {$inversions + ($kind eq "inverter")}]]
         }
       }
     }
-    if {[lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] "$scan_out_port\[$chain\]"] >= 0} {
+    foreach bterm [$net getBTerms] {
+      lappend pins [list $bterm $inversions]
+    }
+  }
+  return $pins
+}
+
+set lengths {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set net [[$block findBTerm "$scan_in_port\[$chain\]"] getNet]
+  set out_name "$scan_out_port\[$chain\]"
+  set length 0
+  set last ""
+  while {1} {
+    set next "NULL"
+    set ended 0
+    foreach entry [reached_pins $net] {
+      lassign $entry pin inversions
+      if {[string match *dbBTerm* $pin]} {
+        if {[$pin getName] eq $out_name} { set ended 1 }
+        continue
+      }
+      set name [[$pin getMTerm] getName]
+      set inst [$pin getInst]
+      set master [[$inst getMaster] getName]
+      if {($name eq "SCD" && $master in $scan_masters) || ($name eq "D" && $master eq $lockup_master)} {
+        if {$inversions % 2} {
+          fault "chain $chain inverts on its way into [$inst getName]"
+        }
+        set next [[$inst findITerm Q] getNet]
+        set last $inst
+        if {$name eq "SCD"} { incr length }
+        break
+      }
+      # The chain leaves through its scan_en gate.
+      if {$master eq $scan_out_gate_master} {
+        set gate_out [[$inst findITerm X] getNet]
+        foreach bterm [$gate_out getBTerms] {
+          if {[$bterm getName] eq $out_name} { set ended 1 }
+        }
+      }
+    }
+    if {$next eq "NULL"} {
+      if {!$ended} {
+        fault "chain $chain breaks after $length registers"
+      }
       break
     }
-    if {$next eq "NULL" || $length > 100000} {
-      fault "chain $chain breaks after $length registers"
+    if {$length > 100000} {
+      fault "chain $chain does not end"
       break
     }
     set net $next
