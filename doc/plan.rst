@@ -249,6 +249,21 @@ Rows 0 and 1 meet at their pinless edges and are kept apart by a halo, because t
 
 Revision B gives up an east-edge strip equal to a tenth of revision A's free area, which raises utilization to 55.6%. Every macro, halo, north pin and south pin of revision A lies west of that strip, so revision B moves only standard cells and east pins. One committed pin order file (``flow/pin_order.txt``) feeds the pin scripts of both revisions.
 
+Revision B
+----------
+
+Revision B is revision A's gate-level design in the narrower outline. It is derived from revision A's placed database after the scan stitch and the placement repair (``build/flow/detail``), which ``make`` builds from the committed files and which is never committed. That database is also the start of revision B's frozen check, so the check compares like with like: both sides hold the same scan twins, lockup latches and chains. We freeze three things against it:
+
+- ``logic``: every register keeps its name and its next-state function. Revision B's repairs may size, buffer and clone, and the derivation stores ``set_opt_config -keep_logic 1`` in the database, so no later stage swaps pins, rebuilds cones or drops inverters.
+- ``ports``: the same ports with the same directions.
+- ``pin_order``: every pin keeps its edge and its place in the order along that edge.
+
+The derivation (``flow/derive.tcl``) cuts the strip off revision A's die and core on whole sites, makes the rows and tracks again, moves each east pin west with the edge on its own layer and height, and draws the supply grid again on the new outline. North, south and west pins, the SRAMs and their halos keep their places. The cells that stood in the strip move onto the new core edge at their own height, and an incremental global placement spreads them, so every other cell, and every register of a chain, starts from its revision A place and the chains keep their short links. Revision A's chain order therefore stays valid.
+
+The east column is 43 um wide in revision B, against 167 um in revision A, and it carries the nets that pass round the SRAM rows' east ends. Beside each row, and 40 um round the row's east corners, it is kept free of cells, because logic placed there overflowed the global route. The south band faces no SRAM row and should hold only the AXI slave and the reset logic. Lane logic spread into it reaches its lane through the bank channel, so it is held to 40% during the incremental placement (revision A places 22% there), and the limit is removed before legalization, which would otherwise treat it as a full blockage. The tries that led to these settings are in the run record "Closure of both revisions".
+
+``make compare-pins`` holds what the frozen check cannot express: the exact positions and layers of the north, south and west pins, with the east pins in order on the new edge.
+
 Power
 -----
 
