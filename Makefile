@@ -162,9 +162,14 @@ VIEW_FILES := $(TOP).lef $(TOP).v $(TOP).gds pin_order.txt \
   $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef)
 
 .PHONY: views views-fault
-views: $(VIEWS)/checks.txt $(addprefix $(VIEWS)/,$(VIEW_FILES))
-	@cat $<
+views: $(VIEWS)/checks.txt $(addprefix $(VIEWS)/,$(VIEW_FILES)) $(VIEWS)/insertion.txt
+	@cat $< $(VIEWS)/insertion.txt
 	@test "$$(tail -n 1 $<)" = "views: PASS"
+
+# Clock insertion at each corner as the timing models give it, for the
+# integration notes.
+$(VIEWS)/insertion.txt: scripts/view_insertion.py $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
+	python3 scripts/view_insertion.py $(VIEWS) > $@
 
 # The models are timed without the input drivers, which would otherwise count
 # the clock port's driver into every arc.
