@@ -301,6 +301,7 @@ signoff:
 	step $(MAKE) REVISION=a check-axi-clock; \
 	step $(MAKE) REVISION=b gds views; \
 	step $(MAKE) REVISION=b views-fault; \
+	step $(MAKE) REVISION=b check-floorplan-fault; \
 	step $(MAKE) REVISION=b signoff-run; \
 	step $(MAKE) REVISION=b scan-sim; \
 	step $(MAKE) REVISION=b reset-sim; \
@@ -349,15 +350,20 @@ early: $(CHECKED)
 	signoff run $(SIGNOFF_CONFIG) --early $(CHECKED:.odb=.def)
 
 # CHECK OF THE FLOORPLAN CHECK
-# A copy of the stitched design with hit_valid on the east edge must fail.
-$(CHECKS)/pin_on_wrong_side.def: $(CHECKED) tests/cases/pin_on_wrong_side.tcl
+# A copy of the stitched design with hit_valid on the east edge must fail,
+# and so must one with a scan link cut.
+$(CHECKS)/%.def: $(CHECKED) tests/cases/%.tcl
 	@mkdir -p $(CHECKS)
-	$(call layout_check,tests/cases/pin_on_wrong_side.tcl,$(CHECKED),,$(CHECKS),$(CHECKS)/pin_on_wrong_side.log)
+	$(call layout_check,tests/cases/$*.tcl,$(CHECKED),,$(CHECKS),$(CHECKS)/$*.log)
 
-check-floorplan-fault: $(CHECKS)/pin_on_wrong_side.def
+check-floorplan-fault: $(CHECKS)/pin_on_wrong_side.def $(CHECKS)/chain_cut.def
 	@if FLOW_PLAN=$(PLAN) $(call layout_try,scripts/check_floorplan.tcl,$<,$(CHECKS)/pin_on_wrong_side_check.txt); then \
 	  echo "the floorplan check passed hit_valid on the east edge"; exit 1; fi
 	@grep "FAULT port hit_valid lies on the east edge" $(CHECKS)/pin_on_wrong_side_check.txt
+	@if FLOW_PLAN=$(PLAN) $(call layout_try,scripts/check_floorplan.tcl,$(CHECKS)/chain_cut.def,$(CHECKS)/chain_cut_check.txt); then \
+	  echo "the floorplan check passed a cut scan chain"; exit 1; fi
+	@grep "chain_cut:" $(CHECKS)/chain_cut.log
+	@grep "FAULT chain [0-9]* breaks after" $(CHECKS)/chain_cut_check.txt
 
 # PIN COMPARISON
 # Revision B's final pins against revision A's: north, south and west pins in
