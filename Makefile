@@ -141,6 +141,13 @@ $(FLOW)/final/$(TOP).gds: $(FLOW)/final/$(TOP).odb flow/gds.py
 $(FLOW)/final/layout.png: $(FLOW)/final/$(TOP).odb flow/picture.tcl
 	$(call picture,$(FLOW)/final/$(TOP).def,$@)
 
+# The small picture that the README and the run records show.
+$(FLOW)/final/layout_small.png: $(FLOW)/final/$(TOP).odb flow/picture.tcl
+	FLOW_PICTURE_WIDTH=480 $(call picture,$(FLOW)/final/$(TOP).def,$@)
+
+.PHONY: picture
+picture: $(FLOW)/final/layout_small.png
+
 # HAND-OFF VIEWS
 # The routed block as the chip takes it: abstract, a timing model at each
 # corner, netlist, parasitics, GDS, stand-alone constraints of each mode and

@@ -1,3 +1,4 @@
 source flow/open.tcl
 
-save_image -width 1200 $::env(FLOW_PICTURE)
+set width [expr {[info exists ::env(FLOW_PICTURE_WIDTH)] ? $::env(FLOW_PICTURE_WIDTH) : 1200}]
+save_image -width $width $::env(FLOW_PICTURE)
