@@ -18,16 +18,16 @@ angle_engine,wire_length_um,2.32054e+06
 angle_engine_revb,bench_cycles,3885
 angle_engine_revb,bench_pairs_per_lane_cycle,1
 angle_engine_revb,bench_short_window_cycles,256
-angle_engine_revb,cell_area_um2,835671
+angle_engine_revb,cell_area_um2,833388
 angle_engine_revb,core_area_um2,2.02541e+06
 angle_engine_revb,die_area_um2,2.08788e+06
 angle_engine_revb,excepted_endpoints,2088
 angle_engine_revb,exceptions,14
-angle_engine_revb,hold_slack_ns,0.054058
+angle_engine_revb,hold_slack_ns,0.031542
 angle_engine_revb,max_delays_ns,7.142
 angle_engine_revb,period_ns,7.142
-angle_engine_revb,power_mw,61.5894
-angle_engine_revb,setup_slack_ns,0.69739
+angle_engine_revb,power_mw,60.1863
+angle_engine_revb,setup_slack_ns,0.459762
 angle_engine_revb,synth_cells,35930
 angle_engine_revb,timed_endpoints,34018
-angle_engine_revb,wire_length_um,2.35531e+06
+angle_engine_revb,wire_length_um,2.35532e+06
