@@ -68,12 +68,12 @@ Every signal pin is a rectangle at the die edge, 1.00 um deep into the die and 0
      - 2.10 um, snapped to the track grid (1.68 to 2.52 um)
      - ``result_ready`` at y = 597.66 um, ``result_data[31]`` at y = 668.64 um
 
-West, north and south pins keep their positions and layers exactly in revision B. The east pins keep their order and layer on the new east edge, at x = 1648.80 um instead of 1772.64 um. They lie at the same heights today, because both dies are equally high and the pin script centres them on the height, but only their order is promised. ``make compare-pins`` holds revision B's final pins to revision A's by these rules (run record "Revision B to GDS").
+West, north and south pins keep their positions and layers exactly in revision B. The east pins keep their order and layer on the new east edge, at x = 1648.80 um instead of 1772.64 um. They also keep their heights, because revision B's derivation moves each east pin west with the edge and nothing else, but only their order is promised. ``make compare-pins`` holds revision B's final pins to revision A's by these rules, and the frozen check of revision B holds every pin's edge and order (run record "Closure of both revisions").
 
 Supplies
 --------
 
-VDD and VSS are vertical TopMetal1 stripes, 2.2 um wide, with the stripes of each net every 75.6 um. The left edges of the VSS stripes lie at x = 22.58 + 75.6 k um and those of the VDD stripes at x = 60.38 + 75.6 k um, and they run from y = 10.7 um to 1255.6 um. Revision A has 24 VSS and 23 VDD stripes. Revision B loses the stripes of the strip and has 22 and 21. The abstract also lists a few short VDD shapes beside the SRAM rows, at x = 843.96 um in both revisions and at x = 1616.88 um in revision B. The block has no other supply pins.
+VDD and VSS are vertical TopMetal1 stripes, 2.2 um wide, with the stripes of each net every 75.6 um. The left edges of the VSS stripes lie at x = 22.58 + 75.6 k um and those of the VDD stripes at x = 60.38 + 75.6 k um, and they run from y = 10.7 um to 1255.6 um. Revision A has 24 VSS and 23 VDD stripes. Revision B loses the stripes of the strip and has 22 and 21. The abstract also lists two short VDD shapes beside the SRAM rows, at x = 843.96 um in revision A and at x = 1616.88 um in revision B, from y = 37.2 to 197.2 um and from 687.3 to 983.4 um (the views of the closing run at f0cdac2). The block has no other supply pins.
 
 The chip's TopMetal2 grid runs across the block and connects to every stripe of both nets through TopVia2. The block's IR-drop figures were computed with every TopMetal1 pin shape held as an ideal supply, so they hold only where each stripe is fed. The drop of the chip's own grid, from its pads down to these pins, comes on top of the block's figures, and the chip's budget must cover it. Sign-off limits the block to 3% per rail from its pins inward.
 
@@ -197,10 +197,10 @@ The layout tool and the timer can pick different registers at the mean clock arr
 
 ``make views-fault`` (with ``REVISION=b`` for revision B) sees the check fail once on each of nine faulty copies of the views, as tests/cases/README.rst lists them.
 
-Figures of the latest runs
+Figures of the closing run
 --------------------------
 
-These figures move with every layout. Each row names the run record that holds it, and the row is updated from the next record that gives the same figure. The views, not this table, are what the chip is timed with.
+These figures come from the closing run of ``make signoff`` at commit f0cdac2 (run record "Closure of both revisions"), in which both revisions gave ``SIGNOFF PASS``. They move with every layout, and the views, not this table, are what the chip is timed with.
 
 .. list-table::
    :header-rows: 1
@@ -208,73 +208,66 @@ These figures move with every layout. Each row names the run record that holds i
    * - Figure
      - Revision A
      - Revision B
-     - Run record, layout
    * - Setup WNS at slow, ``func`` and ``shift``
      - +0.689 ns, +1.479 ns
-     - +0.697 ns, worse of both
-     - "Sign-off of revision A", e0c3898; "Revision B to GDS", d5a7c7e
-   * - Hold WNS at fast
+     - +0.460 ns, +1.489 ns
+   * - Hold WNS at fast, ``func`` and ``shift``
      - +0.042 ns
-     - +0.054 ns
-     - same
-   * - ``clk`` skew at slow, every register
-     - 0.151 ns
-     - 0.208 ns
-     - "Revision B to GDS", layouts of e0c3898 and d5a7c7e
+     - +0.032 ns
+   * - Clock skew and port skew at slow
+     - 0.160 ns, 0.089 ns
+     - 0.216 ns, 0.078 ns
    * - ``clk`` insertion at the registers, slow, min, mean and max
      - 1.708, 1.776, 1.858 ns
-     - not recorded
-     - "Clock tree to GDS", 33a99ab
+     - 1.395, 1.465, 1.568 ns
    * - ``clk`` insertion at the registers, fast
      - 0.701, 0.760, 0.814 ns
-     - not recorded
-     - same
+     - 0.573, 0.625, 0.689 ns
    * - ``aclk`` insertion at the registers, slow and fast, mean
      - 1.718 ns, 0.715 ns
-     - not recorded
-     - same
-   * - Model ``clk`` to output at slow, early and late
-     - 2.097, 3.357 ns
-     - 1.989, 2.607 ns
-     - A as below; "Revision B to GDS", d5a7c7e
+     - 1.434 ns, 0.595 ns
    * - Static IR drop, VDD and VSS, typical corner
      - 0.11%, 0.08%
-     - 0.10%, 0.07%
-     - "Sign-off of revision A", e0c3898; "Revision B to GDS", d5a7c7e
+     - 0.15%, 0.08%
    * - Power on the bench workload
      - 61.6 mW
-     - 61.6 mW
-     - same
+     - 60.2 mW
 
-The models give the insertion at every corner. These are revision A's as first built and recorded with these notes at commit cc69b28, on a layout routed with the Metal2 global-route adjustment at 0.5. Insertion and minimum period are the models' values for a clock edge of zero transition, and slack is that of the session that wrote each model.
+The register insertion comes from the layout's clock report (``build/flow*/final/clocks.txt``) at the slow and fast corners. The timing models of the views give the insertion at every corner, at the smallest clock transition, as ``make views`` writes it into ``insertion.txt``. The clock-to-output is that of the view check, which times the block alone from each model.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - ``clk`` to output, early and late
-     - ``clk`` insertion, min and max
-     - ``aclk`` insertion, min and max
-     - ``clk`` minimum period
-     - Worst setup and hold slack
+     - Revision A ``clk`` insertion, min and max
+     - Revision A ``aclk`` insertion
+     - Revision A ``clk`` to output, early and late
+     - Revision B ``clk`` insertion, min and max
+     - Revision B ``aclk`` insertion
+     - Revision B ``clk`` to output, early and late
    * - slow
-     - 2.097, 3.357 ns
-     - 1.508, 1.764 ns
-     - 1.632, 1.688 ns
-     - 6.499 ns
-     - 0.643, 0.242 ns
+     - 1.627, 1.778 ns
+     - 1.681, 1.691 ns
+     - 2.257, 2.641 ns
+     - 1.329, 1.502 ns
+     - 1.399, 1.412 ns
+     - 2.052, 2.378 ns
    * - typ
-     - 1.303, 2.000 ns
-     - 0.942, 1.090 ns
-     - 1.010, 1.047 ns
-     - 4.078 ns
-     - 1.388, 0.128 ns
+     - 1.032, 1.145 ns
+     - 1.043, 1.050 ns
+     - 1.431, 1.658 ns
+     - 0.829, 0.961 ns
+     - 0.869, 0.880 ns
+     - 1.275, 1.450 ns
    * - fast
-     - 0.859, 1.244 ns
-     - 0.613, 0.717 ns
-     - 0.674, 0.700 ns
-     - 2.742 ns
-     - 1.710, 0.073 ns
+     - 0.676, 0.790 ns
+     - 0.701, 0.707 ns
+     - 0.959, 1.108 ns
+     - 0.550, 0.665 ns
+     - 0.582, 0.593 ns
+     - 0.845, 0.940 ns
+
+Revision B's trees are about 0.3 ns shorter at slow than revision A's, because its outline is narrower. A chip that reserves revision A's outline and takes revision B must balance its own tree to revision B's views.
 
 Not checked
 -----------
@@ -283,6 +276,5 @@ Not checked
 - The SRAMs' insides, which are black boxes in DRC and LVS.
 - IR drop above the TopMetal1 pins, and any dynamic drop.
 - Skew between ``clk`` and ``aclk`` at the block's pins.
-- Revision B's sign-off is open on the frozen-logic item, and the current flow stops its global route 2 tracks over capacity. Its figures above belong to the layout of d5a7c7e.
-- The insertion of revision B's trees and the typical corner's insertion of revision A are given only by the models, and no run record holds them.
-- Hold at the fast corner has 42 ps of margin in revision A.
+- Hold at the fast corner has 42 ps of margin in revision A and 32 ps in revision B, on the track port's registers, so the chip's hold margin on ``track_*`` inputs is small.
+- The views were not read into a chip top.
