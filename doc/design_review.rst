@@ -1,7 +1,7 @@
 Design review
 =============
 
-These are the findings of the review of the plan, made before design work from the requirements and the plan alone. Each row gives a failing case, how serious it is, what the design does about it and the test or run that covers it. Rows 16 to 19 come from a second reading of the plan. Every covering test named below has been run on the design and passes: the bench runs at the RTL of revision A's sign-off (commit e0c3898), and the layout items in that sign-off run and its records.
+These are the findings of the review of the plan, made before design work from the requirements and the plan alone. Each row gives a failing case, how serious it is, what the design does about it and the test or run that covers it. Rows 16 to 19 come from a second reading of the plan. Every covering test named below has been run on the design and passes: the bench runs and the layout items in the closing run of both revisions at commit f0cdac2 (run record "Closure of both revisions"), whose RTL is that of the freeze.
 
 .. list-table::
    :header-rows: 1

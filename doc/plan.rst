@@ -44,7 +44,7 @@ Size
 
 The block was planned for about 32,000 placed cells, with three to five lanes. The estimate counted about 7,000 cells a lane, and the first version of this plan drew four lanes, which left about 4,000 of the 32,000 for the other units and the cells that the layout adds.
 
-With three lanes the block synthesizes to 35,930 standard cells (run record "Synthesis by unit", commit 02d7a69), and revision A's layout holds 43,943 placed cells (run record "Sign-off of revision A", layout of e0c3898). The block as built is therefore about 36,000 synthesized and 44,000 placed cells. A lane costs 11,084 cells, of which 9,712 are the lane itself and 1,372 its share of the block's units, measured as each unit synthesized at four lanes less three. The block grows by 11,178 cells from three lanes to four. The figures of the table come from the run record "Synthesis by unit" at commit 02d7a69 and count standard cells only.
+With three lanes the block synthesizes to 35,930 standard cells (run record "Synthesis by unit", commit 02d7a69), and revision A's layout holds 43,943 placed cells and revision B's 43,782 (run record "Closure of both revisions", closing run at f0cdac2). The block as built is therefore about 36,000 synthesized and 44,000 placed cells. A lane costs 11,084 cells, of which 9,712 are the lane itself and 1,372 its share of the block's units, measured as each unit synthesized at four lanes less three. The block grows by 11,178 cells from three lanes to four. The figures of the table come from the run record "Synthesis by unit" at commit 02d7a69 and count standard cells only.
 
 .. list-table::
    :header-rows: 1

@@ -91,3 +91,30 @@ fill.
      - 9 tracks before, 2 tracks after the east and channel mouth settings
      -
      -
+   * - Revision B derived from revision A, tries 1 to 8 (not kept)
+     - working trees between de48e54 and c99ef9c
+     - global route
+     - +0.21 to +0.75 (global route)
+     - 0
+     -
+     - 1 to 58 tracks, or the frozen check failing
+     -
+     -
+   * - Closing run, revision A
+     - f0cdac2
+     - sign-off, pass
+     - +0.689
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 839,539
+   * - Closing run, revision B
+     - f0cdac2
+     - sign-off, pass
+     - +0.460
+     - 0
+     - +0.032
+     - 0 in the route stage
+     - 0
+     - 833,388
