@@ -80,17 +80,17 @@ Bands
 
 Cell area over row area, after repair and detailed placement:
 
-======================  ==============  ===========
-Region                  y (um)          Utilization
-======================  ==============  ===========
-North band (lane 0)     979 to 1251     51.0%
-Middle band (lanes 1, 2) 186 to 685     55.7%
-South band              11 to 39        18.2%
-West column             44 to 974       46.3%
-Bank channel            44 to 974       58.0%
-East column             44 to 974       56.5%
-Whole core                              52.8%
-======================  ==============  ===========
+========================  ==============  ===========
+Region                    y (um)          Utilization
+========================  ==============  ===========
+North band (lane 0)       979 to 1251     51.0%
+Middle band (lanes 1, 2)  186 to 685      55.7%
+South band                11 to 39        18.2%
+West column               44 to 974       46.3%
+Bank channel              44 to 974       58.0%
+East column               44 to 974       56.5%
+Whole core                                52.8%
+========================  ==============  ===========
 
 Every band stays under the plan's 60%. With three lanes the third SRAM row
 faces north into the middle band, so the south band is one thin strip
