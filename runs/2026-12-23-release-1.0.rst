@@ -14,6 +14,12 @@ Both gave ``SIGNOFF PASS``. The release runs also judged ``record`` against the 
   PASS  record       18 of 18 items passed, 0 s
   SIGNOFF PASS angle_engine_revb: 31 passed; not applicable: rebuilt, levels, faults
 
+We then ran ``make signoff`` once more, without ``--record``, on a clean clone of commit d30ed91, which adds only documents, records, the small pictures and fault cases to f0cdac2. It took 74 minutes, gave ``SIGNOFF PASS`` on both revisions with ``record`` passing, and every one of its 16 steps passed, the floorplan check's cut-chain case on revision B among them. All 93 figures of revision A's report and all 98 of revision B's equal those of the closing run::
+
+  SIGNOFF PASS angle_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS angle_engine_revb: 31 passed; not applicable: rebuilt, levels, faults
+  signoff: 16 passed, 0 failed
+
 Verdicts
 --------
 
@@ -64,7 +70,7 @@ Own scripts
      - PASS, 287 pins; the moved west pin caught
    * - ``check-floorplan-fault``
      - PASS at 7cbacb6, outside the closing run
-     - PASS at 7cbacb6, outside the closing run
+     - PASS at 7cbacb6, and in the run at d30ed91
 
 Hand-off views
 --------------
