@@ -88,6 +88,10 @@ $(FLOW)/$(1)/$(TOP).odb: $(FLOW)/$(1)/inputs.sha
 	$$(call layout,$(1),$(2),$(FUNC_SDC),$(FLOW)/$(1))
 endef
 
+# Spare groups are placed after the stitch and before the tree, so that they
+# stay off the chains and the tree.
+SPARE_INPUTS := flow/settings/spares.tcl flow/spare_place.tcl
+
 ifeq ($(REVISION_SUFFIX),)
 $(eval $(call stage,floorplan,$(SYNTH)/$(TOP).v,flow/settings/floorplan.tcl flow/settings/scan.tcl))
 $(eval $(call stage,pins,$(FLOW)/floorplan/$(TOP).odb,flow/settings/pins.tcl flow/pin_order.txt))
@@ -95,21 +99,26 @@ $(eval $(call stage,scan_swap,$(FLOW)/pins/$(TOP).odb,flow/settings/scan.tcl))
 $(eval $(call stage,pdn,$(FLOW)/scan_swap/$(TOP).odb,flow/pdn_grid.tcl flow/settings/pdn.tcl))
 $(eval $(call stage,place,$(FLOW)/pdn/$(TOP).odb,flow/settings/place.tcl))
 $(eval $(call stage,scan_stitch,$(FLOW)/place/$(TOP).odb,flow/settings/scan.tcl))
-$(eval $(call stage,detail,$(FLOW)/scan_stitch/$(TOP).odb,flow/settings/detail.tcl))
+export FLOW_PLAN := $(FLOW)/floorplan/plan.tcl
+$(eval $(call stage,spares,$(FLOW)/scan_stitch/$(TOP).odb,$(SPARE_INPUTS) $(FLOW_PLAN)))
+$(eval $(call stage,detail,$(FLOW)/spares/$(TOP).odb,flow/settings/detail.tcl))
 PLAN := $(FLOW)/floorplan/plan.tcl
 CHAINS := $(FLOW)/scan_stitch/chains.txt
+SPARES := $(FLOW)/spares/spares.txt
 else
 # Revision b starts from revision a's placed and stitched database, so it
 # keeps revision a's netlist and chains and most of its placement.
 REVISION_A := build/flow
 export FLOW_PLAN := $(REVISION_A)/floorplan/plan.tcl
-$(REVISION_A)/detail/$(TOP).odb $(FLOW_PLAN) &: FORCE
+export FLOW_SPARES := $(REVISION_A)/spares/spares.txt
+$(REVISION_A)/detail/$(TOP).odb $(REVISION_A)/spares/spares.txt $(FLOW_PLAN) &: FORCE
 	$(MAKE) REVISION=a place
 
-$(eval $(call stage,derive,$(REVISION_A)/detail/$(TOP).odb,$(FLOW_PLAN) flow/settings/derive.tcl flow/settings/floorplan.tcl flow/pdn_grid.tcl flow/settings/pdn.tcl))
+$(eval $(call stage,derive,$(REVISION_A)/detail/$(TOP).odb,$(FLOW_PLAN) flow/settings/derive.tcl flow/settings/floorplan.tcl flow/pdn_grid.tcl flow/settings/pdn.tcl $(SPARE_INPUTS) $(REVISION_A)/spares/spares.txt))
 $(eval $(call stage,detail,$(FLOW)/derive/$(TOP).odb,flow/settings/detail.tcl))
 PLAN := $(FLOW)/derive/plan.tcl
 CHAINS := $(REVISION_A)/scan_stitch/chains.txt
+SPARES := $(FLOW)/derive/spares.txt
 endif
 $(eval $(call stage,cts,$(FLOW)/detail/$(TOP).odb,flow/settings/cts.tcl))
 $(eval $(call stage,groute,$(FLOW)/cts/$(TOP).odb,flow/settings/route.tcl))
@@ -323,7 +332,7 @@ $(FLOW)/cts/clocks.txt: $(FLOW)/cts/$(TOP).odb flow/report_clocks.tcl
 	$(call layout_check,flow/report_clocks.tcl,$<,$(FUNC_SDC),$(FLOW)/cts,$(FLOW)/cts/clocks.log)
 
 # CHECKS
-CHECKED := $(FLOW)/$(if $(REVISION_SUFFIX),derive,scan_stitch)/$(TOP).odb
+CHECKED := $(FLOW)/$(if $(REVISION_SUFFIX),derive,spares)/$(TOP).odb
 CHECKS := $(FLOW)/checks
 
 $(CHECKS)/constraints_%.txt: $(CHECKED) constraints/%.sdc flow/check_constraints.tcl

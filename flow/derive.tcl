@@ -1,6 +1,8 @@
 source flow/open.tcl
 source flow/settings/floorplan.tcl
 source flow/settings/derive.tcl
+source flow/settings/spares.tcl
+source flow/spare_place.tcl
 source $::env(FLOW_PLAN)
 
 set block [ord::get_db_block]
@@ -35,11 +37,45 @@ puts [format "derive: die %.2f x %.2f um, core %.2f x %.2f um, strip %.2f um" \
 # STRIP CELLS
 # Cells that stood in the strip move west onto the new core edge at their own
 # height, and the placer spreads them from there. Every other cell starts
-# from its revision A place, so the chains keep their short links.
+# from its revision A place, so the chains keep their short links. Spare
+# groups in the strip are taken out until the new rows stand, since rows are
+# cut round the SRAMs only where no cell stands.
 set edge [dbu $core_x1]
+set file [open $::env(FLOW_SPARES)]
+set records [lsearch -all -inline -regexp [split [read $file] \n] {^group }]
+close $file
+set members {}
+foreach inst [$block getInsts] {
+  if {[regexp "^${spare_prefix}g(\\d+)_" [$inst getName] -> number]} {
+    dict lappend members [scan $number %d] $inst
+  }
+}
+set spare_groups {}
+set groups {}
+set displaced {}
+foreach record $records {
+  lassign $record - number region
+  set number [scan $number %d]
+  set insts [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict get $members $number]]
+  set x0 {}; set y0 {}; set x1 {}; set y1 {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    lappend x0 [$box xMin]; lappend y0 [$box yMin]; lappend x1 [$box xMax]; lappend y1 [$box yMax]
+  }
+  set box [list [tcl::mathfunc::min {*}$x0] [tcl::mathfunc::min {*}$y0] [tcl::mathfunc::max {*}$x1] [tcl::mathfunc::max {*}$y1]]
+  dict set spare_groups $number [list $region $insts $box]
+  if {[lindex $box 2] > $edge} {
+    foreach inst $insts {
+      $inst setPlacementStatus PLACED
+      $inst setLocation 0 0
+      $inst setPlacementStatus UNPLACED
+    }
+  }
+}
 set moved 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {NONE UNPLACED}} continue
+  if {[string match $spare_prefix* [$inst getName]]} continue
   set box [$inst getBBox]
   if {[$box xMax] > $edge} {
     $inst setLocation [expr {$edge - [$box getDX]}] [$box yMin]
@@ -100,9 +136,6 @@ foreach name {VDD VSS} {
   }
 }
 source flow/pdn_grid.tcl
-foreach net {VDD VSS} {
-  check_power_grid -net $net
-}
 
 # EAST COLUMN
 # The east column is now a quarter of its revision A width, and the nets that
@@ -122,6 +155,41 @@ dict for {y banks} $rows {
   set y0 [expr {$y - [dbu $column_mouth]}]
   set y1 [expr {[lindex $west 2] + [dbu $column_mouth]}]
   odb::dbBlockage_create $block $x0 $y0 [$core xMax] $y1
+}
+
+# SPARE GROUPS
+# A group that stood in the strip, or now stands in the kept-free column,
+# is placed again at the nearest free place to its revision A point moved
+# west with the edge. The others keep their places.
+set spare_rows [spare_rows]
+set spare_blocked [spare_blocked]
+set spare_search [dbu $spare_search_limit]
+set kept {}
+foreach number [dict keys $spare_groups] {
+  lassign [dict get $spare_groups $number] region insts box
+  if {[lindex $box 2] > $edge || [spare_overlaps $box $spare_blocked]} {
+    lappend displaced [list $number $region $insts $box]
+  } else {
+    lappend kept $box
+    dict set groups $number [list $number $region [expr {([lindex $box 0] + [lindex $box 2]) / 2}] [expr {([lindex $box 1] + [lindex $box 3]) / 2}]]
+  }
+}
+foreach entry $displaced {
+  lassign $entry number region insts box
+  lassign $box x0 y0 x1 y1
+  set target_x [expr {($x0 + $x1) / 2 - $shift}]
+  set target_y [expr {($y0 + $y1) / 2}]
+  set box [spare_place_group $insts $target_x $target_y $kept]
+  lappend kept $box
+  lassign $box x0 y0 x1 y1
+  dict set groups $number [list $number $region [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+  puts [format "derive: spare group %02d (%s) placed again at %.2f %.2f um, %.1f um from its point" $number $region \
+    [microns [expr {($x0 + $x1) / 2}]] [microns [expr {($y0 + $y1) / 2}]] \
+    [microns [expr {abs(($x0 + $x1) / 2 - $target_x) + abs(($y0 + $y1) / 2 - $target_y)}]]]
+}
+set groups [lmap number [lsort -integer [dict keys $groups]] { dict get $groups $number }]
+foreach net {VDD VSS} {
+  check_power_grid -net $net
 }
 
 # EDGE BANDS
@@ -166,6 +234,10 @@ global_placement -incremental -timing_driven -routability_driven -density $place
 foreach blockage $limits {
   odb::dbBlockage_destroy $blockage
 }
+set spare_blocked [spare_blocked]
+set reach [spare_reach [lmap group $groups { lrange $group 2 3 }] [dbu $spare_reach_step]]
+spare_record $::env(FLOW_OUT)/spares.txt $groups $reach
+puts [format "derive: %d spare groups, %d placed again, reach %.1f um" [llength $groups] [llength $displaced] [microns $reach]]
 estimate_parasitics -placement
 report_design_area
 
