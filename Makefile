@@ -98,6 +98,7 @@ $(eval $(call stage,scan_stitch,$(FLOW)/place/$(TOP).odb,flow/settings/scan.tcl)
 $(eval $(call stage,detail,$(FLOW)/scan_stitch/$(TOP).odb,flow/settings/detail.tcl))
 PLAN := $(FLOW)/floorplan/plan.tcl
 CHAINS := $(FLOW)/scan_stitch/chains.txt
+SPARES := $(FLOW)/spares/spares.txt
 else
 # Revision b starts from revision a's placed and stitched database, so it
 # keeps revision a's netlist and chains and most of its placement.
@@ -110,6 +111,7 @@ $(eval $(call stage,derive,$(REVISION_A)/detail/$(TOP).odb,$(FLOW_PLAN) flow/set
 $(eval $(call stage,detail,$(FLOW)/derive/$(TOP).odb,flow/settings/detail.tcl))
 PLAN := $(FLOW)/derive/plan.tcl
 CHAINS := $(REVISION_A)/scan_stitch/chains.txt
+SPARES := $(FLOW)/derive/spares.txt
 endif
 $(eval $(call stage,cts,$(FLOW)/detail/$(TOP).odb,flow/settings/cts.tcl))
 $(eval $(call stage,groute,$(FLOW)/cts/$(TOP).odb,flow/settings/route.tcl))
@@ -371,6 +373,40 @@ check-floorplan-fault: $(CHECKS)/pin_on_wrong_side.def $(CHECKS)/chain_cut.def
 	  echo "the floorplan check passed a cut scan chain"; exit 1; fi
 	@grep "chain_cut:" $(CHECKS)/chain_cut.log
 	@grep "FAULT chain [0-9]* breaks after" $(CHECKS)/chain_cut_check.txt
+
+# SPARE CELLS
+# The spare groups against their settings and the group list, on the checked
+# database and on the final one once it exists, each in a session of its own.
+# The targets take their databases as they stand and never build a stage, so
+# SPARE_DATABASES and SPARE_INVENTORY_SOURCE can name any layout with spares.
+SPARE_CHECKS := $(CHECKS)/spares
+SPARE_DATABASES ?= $(CHECKED) $(wildcard $(FINAL)/$(TOP).odb)
+
+.PHONY: check-spares spare-inventory
+check-spares:
+	@test -f $(SPARES) || { echo "spares: FAIL no group list $(SPARES)"; exit 1; }
+	@mkdir -p $(SPARE_CHECKS)
+	@status=0; \
+	for database in $(SPARE_DATABASES); do \
+	  stage=$$(basename $$(dirname $$database)); log=$(SPARE_CHECKS)/$$stage.txt; \
+	  if [ ! -f $$database ]; then echo "spares: FAIL no database $$database"; status=1; continue; fi; \
+	  FLOW_SPARES=$(SPARES) $(call layout_try,scripts/check_spares.tcl,$$database,$$log) || status=1; \
+	  grep -q '^spares: ' $$log || tail -5 $$log; \
+	  grep '^spares: ' $$log | sed "s|^|$$stage: |"; \
+	  tail -n 1 $$log | grep -q '^spares: PASS' || status=1; \
+	done; \
+	exit $$status
+
+# Free and used spares by master and region, for the run records.
+SPARE_INVENTORY_SOURCE ?= $(or $(wildcard $(FINAL)/$(TOP).odb),$(CHECKED))
+SPARE_INVENTORY := $(FLOW)/spare_inventory
+
+spare-inventory:
+	@test -f $(SPARES) || { echo "spare-inventory: no group list $(SPARES)"; exit 1; }
+	@test -f $(SPARE_INVENTORY_SOURCE) || { echo "spare-inventory: no database $(SPARE_INVENTORY_SOURCE)"; exit 1; }
+	@mkdir -p $(SPARE_INVENTORY)
+	@FLOW_SPARES=$(SPARES) $(call layout_check,scripts/spare_inventory.tcl,$(SPARE_INVENTORY_SOURCE),,$(SPARE_INVENTORY),$(SPARE_INVENTORY)/log.txt)
+	@grep '^inventory:' $(SPARE_INVENTORY)/log.txt
 
 # PIN COMPARISON
 # Revision B's final pins against revision A's: north, south and west pins in
