@@ -378,11 +378,12 @@ check-floorplan-fault: $(CHECKS)/pin_on_wrong_side.def $(CHECKS)/chain_cut.def
 # The spare groups against their settings and the group list, on the checked
 # database and on the final one once it exists, each in a session of its own.
 # The targets take their databases as they stand and never build a stage, so
-# SPARE_DATABASES and SPARE_INVENTORY_SOURCE can name any layout with spares.
+# SPARE_DATABASES, SPARE_FAULT_SOURCE and SPARE_INVENTORY_SOURCE can name any
+# layout with spares.
 SPARE_CHECKS := $(CHECKS)/spares
 SPARE_DATABASES ?= $(CHECKED) $(wildcard $(FINAL)/$(TOP).odb)
 
-.PHONY: check-spares spare-inventory
+.PHONY: check-spares check-spares-fault spare-inventory
 check-spares:
 	@test -f $(SPARES) || { echo "spares: FAIL no group list $(SPARES)"; exit 1; }
 	@mkdir -p $(SPARE_CHECKS)
@@ -407,6 +408,47 @@ spare-inventory:
 	@mkdir -p $(SPARE_INVENTORY)
 	@FLOW_SPARES=$(SPARES) $(call layout_check,scripts/spare_inventory.tcl,$(SPARE_INVENTORY_SOURCE),,$(SPARE_INVENTORY),$(SPARE_INVENTORY)/log.txt)
 	@grep '^inventory:' $(SPARE_INVENTORY)/log.txt
+
+# CHECK OF THE SPARE CHECK
+# Each case of tests/cases/spare_*.tcl writes a DEF copy of the source with
+# one fault and names the cell or pin that it changed. The check of the copy
+# must fail, every fault that the source does not have must match the case's
+# expect line, and one of them must name the changed cell or pin. The source's
+# own faults are counted and left out of the comparison, so that a case still
+# shows its fault on a source that fails the check, such as revision B's
+# derived database before the detail stage legalizes it.
+SPARE_FAULTS := $(CHECKS)/spare_faults
+SPARE_FAULT_SOURCE ?= $(CHECKED)
+SPARE_FAULT_CASES := spare_group_missing spare_input_floating spare_input_on_rail spare_output_driving
+
+check-spares-fault:
+	@test -f $(SPARES) || { echo "check-spares-fault: no group list $(SPARES)"; exit 1; }
+	@test -f $(SPARE_FAULT_SOURCE) || { echo "check-spares-fault: no database $(SPARE_FAULT_SOURCE)"; exit 1; }
+	@rm -rf $(SPARE_FAULTS)
+	@mkdir -p $(SPARE_FAULTS)
+	@FLOW_SPARES=$(SPARES) $(call layout_try,scripts/check_spares.tcl,$(SPARE_FAULT_SOURCE),$(SPARE_FAULTS)/source.txt); \
+	if ! tail -n 1 $(SPARE_FAULTS)/source.txt | grep -q '^spares: \(PASS\|FAIL\)'; then \
+	  tail -5 $(SPARE_FAULTS)/source.txt; echo "check-spares-fault: the check of the source ended without a verdict"; exit 1; fi; \
+	grep '^spares: FAULT' $(SPARE_FAULTS)/source.txt > $(SPARE_FAULTS)/source.faults; \
+	echo "check-spares-fault: the source has $$(wc -l < $(SPARE_FAULTS)/source.faults) faults of its own, in $(SPARE_FAULTS)/source.faults"
+	@failed=0; \
+	for name in $(SPARE_FAULT_CASES); do \
+	  case=tests/cases/$$name.tcl; expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  copy=$(SPARE_FAULTS)/$$name.def; check=$(SPARE_FAULTS)/$${name}_check.txt; faults=$(SPARE_FAULTS)/$$name.faults; \
+	  if ! ( $(call layout_check,$$case,$(SPARE_FAULT_SOURCE),,$(SPARE_FAULTS),$(SPARE_FAULTS)/$$name.log) ); then \
+	    echo "check-spares-fault: $$name wrote no copy"; failed=$$((failed + 1)); continue; fi; \
+	  changed=$$(sed -n "s/^$$name: changed //p" $(SPARE_FAULTS)/$$name.log); \
+	  if FLOW_SPARES=$(SPARES) $(call layout_try,scripts/check_spares.tcl,$$copy,$$check); then \
+	    echo "check-spares-fault: $$name passed the check"; failed=$$((failed + 1)); continue; fi; \
+	  grep '^spares: FAULT' $$check | grep -v -x -F -f $(SPARE_FAULTS)/source.faults > $$faults; \
+	  if [ -z "$$changed" ] || [ -z "$$expect" ] || ! tail -n 1 $$check | grep -q '^spares: FAIL' || \
+	     ! grep -q -F -- "$$changed" $$faults || grep -v -E -q -- "$$expect" $$faults; then \
+	    echo "check-spares-fault: $$name ($$changed) failed otherwise than expected:"; cat $$faults; tail -n 1 $$check; \
+	    failed=$$((failed + 1)); \
+	  else sed "s/^/check-spares-fault: $$name: /" $$faults; fi; \
+	done; \
+	echo "check-spares-fault: $$failed of $(words $(SPARE_FAULT_CASES)) cases did not fail as expected"; \
+	test $$failed -eq 0
 
 # PIN COMPARISON
 # Revision B's final pins against revision A's: north, south and west pins in
