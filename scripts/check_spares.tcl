@@ -224,5 +224,5 @@ if {$faults} {
   puts "spares: FAIL $faults faults"
   exit 1
 }
-puts "spares: PASS [dict size $listed] groups, [llength $spares] spare cells with $inputs inputs\
-  on [llength $ties] tie cells, [llength $hard] hard blockages clear, reach $reach um"
+puts "spares: PASS [dict size $listed] groups, [llength $spares] spare cells, $inputs inputs on\
+  [llength $ties] tie cells, clear of [llength $hard] hard blockages, reach $reach um"
