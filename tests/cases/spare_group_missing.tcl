@@ -15,7 +15,11 @@ if {![llength $spares]} {
 }
 set name [lindex [lsort $spares] 0]
 set inst [$block findInst $name]
+# The spare cells and their tie nets are dont_touch, which odb enforces.
 $inst setDoNotTouch 0
+foreach iterm [$inst getITerms] {
+  if {[$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 0 }
+}
 odb::dbInst_destroy $inst
 puts "spare_group_missing: changed $name"
 write_def $::env(FLOW_OUT)/spare_group_missing.def

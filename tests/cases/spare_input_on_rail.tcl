@@ -33,7 +33,11 @@ foreach iterm [$inst getITerms] {
   }
 }
 set pin [lindex [lsort $inputs] 0]
+# The spare cells and their tie nets are dont_touch, which odb enforces.
 $inst setDoNotTouch 0
+foreach iterm [$inst getITerms] {
+  if {[$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 0 }
+}
 [$inst findITerm $pin] connect $ground
 puts "spare_input_on_rail: changed [$inst getName]/$pin"
 write_def $::env(FLOW_OUT)/spare_input_on_rail.def

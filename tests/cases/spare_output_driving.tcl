@@ -22,12 +22,15 @@ set spare [$block findInst [lindex [lsort $spares] 0]]
 set load [[$block findInst [lindex [lsort $others] 0]] findITerm A]
 set output [$spare getFirstOutput]
 set net [$output getNet]
+# The spare cells and their nets are dont_touch, which odb enforces.
 $spare setDoNotTouch 0
+if {$net ne "NULL"} { $net setDoNotTouch 0 }
 if {$net eq "NULL"} {
   set net [odb::dbNet_create $block "[$spare getName]_eco"]
   $output connect $net
 }
 [$load getInst] setDoNotTouch 0
+[$load getNet] setDoNotTouch 0
 $load connect $net
 puts "spare_output_driving: changed [$spare getName]/[[$output getMTerm] getName]"
 write_def $::env(FLOW_OUT)/spare_output_driving.def
