@@ -24,10 +24,11 @@ set output [$spare getFirstOutput]
 set net [$output getNet]
 # The spare cells and their nets are dont_touch, which odb enforces.
 $spare setDoNotTouch 0
-if {$net ne "NULL"} { $net setDoNotTouch 0 }
 if {$net eq "NULL"} {
   set net [odb::dbNet_create $block "[$spare getName]_eco"]
   $output connect $net
+} else {
+  $net setDoNotTouch 0
 }
 [$load getInst] setDoNotTouch 0
 [$load getNet] setDoNotTouch 0
