@@ -388,7 +388,10 @@ check-floorplan-fault: $(CHECKS)/pin_on_wrong_side.def $(CHECKS)/chain_cut.def
 # SPARE_DATABASES, SPARE_FAULT_SOURCE and SPARE_INVENTORY_SOURCE can name any
 # layout with spares.
 SPARE_CHECKS := $(CHECKS)/spares
-SPARE_DATABASES ?= $(CHECKED) $(wildcard $(FINAL)/$(TOP).odb)
+# Revision B's derived database is only globally placed, and cells still stand
+# in the kept-free column until the detail stage legalizes them, so its check
+# starts there.
+SPARE_DATABASES ?= $(if $(REVISION_SUFFIX),$(FLOW)/detail/$(TOP).odb,$(CHECKED)) $(wildcard $(FINAL)/$(TOP).odb)
 
 .PHONY: check-spares check-spares-fault spare-inventory
 check-spares:

@@ -91,8 +91,20 @@ foreach row [$block getRows] {
 foreach grid [$block getTrackGrids] {
   odb::dbTrackGrid_destroy $grid
 }
+
+# Rows that hold a fixed cell are not cut round the SRAMs, so the spares are
+# fixed again only once the rows stand.
+set fixed [lsearch -all -inline -glob [lmap inst [$block getInsts] {
+  expr {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock] ? [$inst getName] : ""}
+}] ?*]
+foreach name $fixed {
+  [$block findInst $name] setPlacementStatus PLACED
+}
 initialize_floorplan -die_area [list 0 0 $die_w $die_h] -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site $site
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+foreach name $fixed {
+  [$block findInst $name] setPlacementStatus FIRM
+}
 foreach layer $routing_layers {
   make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
 }
@@ -177,7 +189,7 @@ foreach number [dict keys $spare_groups] {
 foreach entry $displaced {
   lassign $entry number region insts box
   lassign $box x0 y0 x1 y1
-  set target_x [expr {($x0 + $x1) / 2 - $shift}]
+  set target_x [expr {($x0 + $x1) / 2 - ($x1 > $edge ? $shift : 0)}]
   set target_y [expr {($y0 + $y1) / 2}]
   set box [spare_place_group $insts $target_x $target_y $kept]
   lappend kept $box

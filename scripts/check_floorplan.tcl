@@ -2,6 +2,7 @@ source flow/open.tcl
 source flow/settings/floorplan.tcl
 source flow/settings/pins.tcl
 source flow/settings/scan.tcl
+source flow/settings/spares.tcl
 
 set block [ord::get_db_block]
 set faults {}
@@ -31,8 +32,40 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   }
 }
-set utilization [expr {100.0 * $cell_area / $row_area}]
-puts [format "floorplan: revision %s, utilization %.1f%% of %.0f um2 free" $revision $utilization $row_area]
+
+# Keep-outs are every blockage but a soft one, since the legalizer takes a
+# density limit as a full blockage: the bank channels and revision B's east
+# column beside the SRAM rows.
+set kept_out 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set keep [$blockage getBBox]
+    set dx [expr {min([$box xMax], [$keep xMax]) - max([$box xMin], [$keep xMin])}]
+    set dy [expr {min([$box yMax], [$keep yMax]) - max([$box yMin], [$keep yMin])}]
+    if {$dx > 0 && $dy > 0} {
+      set kept_out [expr {$kept_out + [microns $dx] * [microns $dy]}]
+    }
+  }
+}
+set free [expr {$row_area - $kept_out}]
+set placed_area 0.0
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  set placed_area [expr {$placed_area + $area}]
+  if {[string match $spare_prefix* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+  }
+}
+set utilization [expr {100.0 * $cell_area / $free}]
+puts [format "floorplan: revision %s, utilization %.1f%% of %.0f um2 free (rows %.0f, keep-outs %.0f um2)" \
+  $revision $utilization $free $row_area $kept_out]
+puts [format "floorplan: placed %.1f%% with %.0f um2 of cells, of which %.0f um2 spares (%.2f%%)" \
+  [expr {100.0 * $placed_area / $free}] $placed_area $spare_area [expr {100.0 * $spare_area / $free}]]
 
 # Revision B holds the same cells in nine tenths of revision A's free area.
 set kept [expr {$revision eq "b" ? 1.0 - $revb_strip_share : 1.0}]
@@ -249,8 +282,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   lappend lengths $length
 }
+# Spare flip-flops stay off the chains until a change takes them.
 set scan_registers 0
 foreach inst [$block getInsts] {
+  if {[string match $spare_prefix* [$inst getName]]} continue
   if {[[$inst getMaster] getName] in $scan_masters} { incr scan_registers }
 }
 puts "floorplan: chains of $lengths registers, $scan_registers scan registers in all"
