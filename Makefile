@@ -168,10 +168,14 @@ VIEW_FILES := $(TOP).lef $(TOP).v $(TOP).gds pin_order.txt \
   $(foreach mode,$(VIEW_MODES),$(call mode_sdc,$(mode))) \
   $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef)
 
-.PHONY: views views-fault
-views: $(VIEWS)/checks.txt $(addprefix $(VIEWS)/,$(VIEW_FILES)) $(VIEWS)/insertion.txt
-	@cat $< $(VIEWS)/insertion.txt
-	@test "$$(tail -n 1 $<)" = "views: PASS"
+MODEL_REPORTS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/model_$(corner).txt)
+
+.PHONY: views views-fault model-fault
+views: $(VIEWS)/checks.txt $(addprefix $(VIEWS)/,$(VIEW_FILES)) $(VIEWS)/insertion.txt $(MODEL_REPORTS)
+	@cat $< $(VIEWS)/insertion.txt $(MODEL_REPORTS)
+	@status=0; test "$$(tail -n 1 $<)" = "views: PASS" || status=1; \
+	for report in $(MODEL_REPORTS); do test "$$(tail -n 1 $$report)" = "model: PASS" || status=1; done; \
+	exit $$status
 
 # Clock insertion at each corner as the timing models give it, for the
 # integration notes.
@@ -256,6 +260,30 @@ check_views = check_status=0; rm -rf $(1)/check; mkdir -p $(1)/check; \
 $(VIEWS)/checks.txt: $(VIEW_CHECKS) $(FINAL)/$(TOP).odb $(addprefix $(VIEWS)/,$(VIEW_FILES))
 	@$(call check_views,$(VIEWS))
 
+# CHECK OF THE TIMING MODELS
+# Each corner's model in a shell and the final netlist with that corner's
+# parasitics are timed in sessions of their own, from the hand-off SDC with
+# zero port delays, and every port's slack must agree within the tolerance of
+# flow/settings/views.tcl. The report ends in a pass only if no fault was
+# found and both sessions ended cleanly.
+MODEL_CHECKS := flow/check_model.tcl flow/model_flat.tcl flow/model_ports.tcl flow/settings/model.tcl flow/settings/views.tcl \
+  flow/settings/common.tcl
+
+# $(call check_model,FOLDER,CORNER): the model of CORNER in FOLDER, into FOLDER/model_CORNER.txt
+check_model = check_status=0; mkdir -p $(1)/model; rm -f $(1)/model/*_$(2).*; \
+  MODEL_CORNER=$(2) VIEWS_DIR=$(1) FLOW_SPEF=$(FINAL)/spef/$(TOP).$(2).spef \
+    $(call layout_try,flow/model_flat.tcl,$(FINAL)/$(TOP).odb,$(1)/model/flat_$(2).log) || check_status=1; \
+  MODEL_CORNER=$(2) VIEWS_DIR=$(1) $(STA) -no_init -no_splash -exit flow/check_model.tcl > $(1)/model/model_$(2).log 2>&1 || check_status=1; \
+  grep -h '^model:' $(1)/model/flat_$(2).log $(1)/model/model_$(2).log > $(1)/model_$(2).txt; \
+  if grep -q '^model: FAIL' $(1)/model_$(2).txt; then echo "model: FAIL" >> $(1)/model_$(2).txt; \
+  elif [ $$check_status != 0 ] || ! grep -q '^model: PASS .' $(1)/model_$(2).txt; then \
+    echo "model: a check session ended in an error" >> $(1)/model_$(2).txt; echo "model: FAIL" >> $(1)/model_$(2).txt; \
+  else echo "model: PASS" >> $(1)/model_$(2).txt; fi
+
+$(VIEWS)/model_%.txt: $(MODEL_CHECKS) $(FINAL)/$(TOP).odb $(FINAL)/spef/$(TOP).%.spef $(VIEWS)/$(TOP)_%.lib \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(call mode_sdc,$(mode)))
+	@$(call check_model,$(VIEWS),$*)
+
 # CHECK OF THE VIEW CHECK
 # Each case of tests/cases/views_*.sed makes a copy of the views with one view
 # changed, or taken away by a case without commands. The check of the copy
@@ -284,7 +312,39 @@ views-fault: $(VIEW_CHECKS) $(VIEW_FAULT_CASES) $(FINAL)/$(TOP).odb $(addprefix 
 	  else sed "s/^/views-fault: $$name: /" $$copy/faults.txt; fi; \
 	done; \
 	echo "views-fault: $$failed of $(words $(VIEW_FAULT_CASES)) cases did not fail as expected"; \
+	$(MAKE) --no-print-directory model-fault || failed=$$((failed + 1)); \
 	test $$failed -eq 0
+
+# Each case of tests/cases/model_*.tcl writes a faulty copy of the model that
+# its view line names, in a copy of the views. The model check of that
+# corner must fail on the copy, and every fault that it finds must match the
+# case's expect line.
+MODEL_FAULT_CASES := $(sort $(wildcard tests/cases/model_*.tcl))
+
+model-fault: $(MODEL_CHECKS) $(MODEL_FAULT_CASES) $(FINAL)/$(TOP).odb $(addprefix $(VIEWS)/,$(VIEW_FILES))
+	@failed=0; \
+	for case in $(MODEL_FAULT_CASES); do \
+	  name=$$(basename $$case .tcl); copy=$(VIEW_FAULTS)/$$name; \
+	  view=$$(sed -n 's/^# view: //p' $$case); expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  corner=$$(echo "$$view" | sed -n 's/^$(TOP)_\([a-z]*\)\.lib$$/\1/p'); \
+	  rm -rf $$copy; mkdir -p $$copy; \
+	  for file in $(VIEW_FILES); do ln $(VIEWS)/$$file $$copy/$$file 2>/dev/null || cp $(VIEWS)/$$file $$copy/$$file; done; \
+	  rm $$copy/$$view; \
+	  if [ -z "$$corner" ] || ! tclsh $$case $(VIEWS)/$$view $$copy/$$view; then \
+	    echo "model-fault: $$name made no faulty model"; failed=$$((failed + 1)); continue; fi; \
+	  if cmp -s $(VIEWS)/$$view $$copy/$$view; then \
+	    echo "model-fault: $$name changed nothing in $$view"; failed=$$((failed + 1)); continue; fi; \
+	  $(call check_model,$$copy,$$corner); \
+	  report=$$copy/model_$$corner.txt; \
+	  sed '$$d' $$report | grep '^model: FAIL' > $$copy/faults.txt; \
+	  if [ "$$(tail -n 1 $$report)" = "model: PASS" ]; then \
+	    echo "model-fault: $$name passed the check"; failed=$$((failed + 1)); \
+	  elif ! grep -q -- "$$expect" $$copy/faults.txt || grep -v -q -- "$$expect" $$copy/faults.txt; then \
+	    echo "model-fault: $$name failed otherwise than expected:"; cat $$copy/faults.txt; tail -n 1 $$report; failed=$$((failed + 1)); \
+	  else sed "s/^/model-fault: $$name: /" $$copy/faults.txt; fi; \
+	done; \
+	echo "model-fault: $$failed of $(words $(MODEL_FAULT_CASES)) cases did not fail as expected"; \
+	test $$failed -eq 0 -a $(words $(MODEL_FAULT_CASES)) -gt 0
 
 # SIGN-OFF
 # One revision's whole run takes about half an hour; its report is under
