@@ -104,12 +104,12 @@ foreach mode [dict keys $view_modes] {
   dict for {key flat_slack} $flat {
     lassign $key port direction clock side edge
     dict set ports $port 1
+    set what "$port $figure($direction $side) against $clock, $edge"
     if {![dict exists $model $key]} {
-      fault "$corner $mode $port is missing from the model"
+      fault "$corner $mode $what is missing from the model"
       continue
     }
     set model_slack [dict get $model $key]
-    set what "$port $figure($direction $side) against $clock, $edge"
     if {$flat_slack eq "none" && $model_slack eq "none"} continue
     dict set timed $port 1
     if {$flat_slack eq "none" || $model_slack eq "none"} {
@@ -128,8 +128,9 @@ foreach mode [dict keys $view_modes] {
     }
   }
   dict for {key model_slack} $model {
+    lassign $key port direction clock side edge
     if {![dict exists $flat $key]} {
-      fault "$corner $mode [lindex $key 0] against [lindex $key 2] is in the model and not in flat timing"
+      fault "$corner $mode $port $figure($direction $side) against $clock, $edge is missing from flat timing"
     }
   }
 
