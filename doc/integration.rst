@@ -195,7 +195,54 @@ Every signal pin of the abstract carries ``ANTENNAGATEAREA``, the sum of the gat
 
 The layout tool and the timer can pick different registers at the mean clock arrival. In revision B the hand-off refers the ``aclk`` budgets to ``u_axi_slave.address_taken``, while the helper in the timer picks the lockup latch ``scan_lockup_7``, 1.2 ps earlier at the slow corner without parasitics. The check therefore holds the hand-off's reference register to within 10 ps of the timer's choice, at early and late arrival, and lists both in ``checks.txt``.
 
-``make views-fault`` (with ``REVISION=b`` for revision B) sees the check fail once on each of nine faulty copies of the views, as tests/cases/README.rst lists them.
+``make views`` also compares each corner's timing model with flat timing of the final netlist and that corner's SPEF, in ``model_slow.txt``, ``model_typ.txt`` and ``model_fast.txt``, and fails unless each of them ends in ``model: PASS``. The model in a shell and the flat netlist are timed in sessions of their own, with one corner loaded, from the functional hand-off SDC. Both sides take its clocks, uncertainties, derates, case analysis, drivers, loads and hold false paths. Its port delays are replaced by zero delays against each clock in turn, because the model cannot resolve a reference pin inside the block. At zero delay each port's slack is the period less the uncertainty and the setup, hold or clock-to-output of that port, so two slacks differ by exactly as much as the two arcs. Every signal port is compared at both edges, for setup and hold or late and early clock-to-output, against every clock. The check fails on a slack over the tolerance, on an arc that one side times and the other does not, on a line that it cannot read and on a session that ends in an error.
+
+The tolerance is 10 ps. The chip times each port against these arcs, so an error of the model comes straight off the slack that the port budgets leave. The smallest such slack is the hold of the track inputs at the fast corner, 57 ps in revision A and 58 ps in revision B, and 10 ps keeps four fifths of it. The worst differences in the views of the closing run's layout (release 1.0, commit f0cdac2), as the model's slack less the flat slack, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision and corner
+     - Setup
+     - Hold
+     - Late clock to output
+     - Early clock to output
+   * - A, slow
+     - +2.7 ps
+     - -3.0 ps
+     - -3.9 ps
+     - +2.7 ps
+   * - A, typ
+     - +2.0 ps
+     - -2.2 ps
+     - -2.7 ps
+     - +1.9 ps
+   * - A, fast
+     - +1.4 ps
+     - -1.5 ps
+     - -2.0 ps
+     - +1.3 ps
+   * - B, slow
+     - +1.4 ps
+     - -1.5 ps
+     - -2.2 ps
+     - -1.5 ps
+   * - B, typ
+     - -2.4 ps
+     - -1.2 ps
+     - -1.6 ps
+     - +1.1 ps
+   * - B, fast
+     - -1.7 ps
+     - -0.7 ps
+     - -1.2 ps
+     - +0.6 ps
+
+Each corner compares 1024 slacks of 261 ports in both revisions. The clock ports are the references, and 24 ports are timed on neither side (``test_mode``, ``scan_en``, ``scan_out``, the unused ``s_axi_`` inputs and the constant ``s_axi_bresp`` and ``s_axi_rresp``).
+
+The wire bounds of ``rst_n``, ``aresetn`` and ``scan_in`` are left out on both sides. They ignore the clock latency, which the model's setup arcs of these ports hold, so in a trial at the slow corner of revision A the model gave about 1.65 ns more slack than flat timing under them. The chip must bound these wires from the netlist and SPEF. The shift mode is not compared either, because the models are written from the functional constraints and hold no scan shift or test-mode reset arcs. In the same trial, 50 arcs of the shift mode were timed on one side alone and ``rst_n`` differed by 4.8 ns.
+
+``make views-fault`` (with ``REVISION=b`` for revision B) sees the view check fail once on each of nine faulty copies of the views, and the model check fail on a slow model whose ``hit_valid`` setup arc is 0.1 ns longer, as tests/cases/README.rst lists them.
 
 Figures of the closing run
 --------------------------
@@ -277,4 +324,5 @@ Not checked
 - IR drop above the TopMetal1 pins, and any dynamic drop.
 - Skew between ``clk`` and ``aclk`` at the block's pins.
 - Hold at the fast corner has 42 ps of margin in revision A and 32 ps in revision B, on the track port's registers, so the chip's hold margin on ``track_*`` inputs is small.
+- The wire bounds of ``rst_n``, ``aresetn`` and ``scan_in`` against the timing models, and the models in shift mode.
 - The views were not read into a chip top.
