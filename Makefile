@@ -410,6 +410,37 @@ $(REPORTS)/placement.png: $(PLACED) flow/picture.tcl
 reports: $(REPORTS)/func.log $(REPORTS)/shift.log $(REPORTS)/placement.png
 	@grep -h "^report:\|GRT-9010\|^worst slack\|^tns" $(REPORTS)/func.log $(REPORTS)/shift.log
 
+# CELL MIX
+# The final netlist's logic cells by type, split by the units of the registers
+# that they feed, for the choice of the spare cells. The record names the
+# netlist and the run that built it, and is committed.
+MIX_NETLIST ?= $(FLOW)/final/$(TOP).v
+MIX_LOG ?= $(FLOW)/final/log.txt
+MIX_SOURCE ?= revision $(if $(REVISION_SUFFIX),B,A)'s final netlist in release 1.0, built by the closing run at commit f0cdac2
+MIX_RECORD ?= $(if $(REVISION_SUFFIX),$(FLOW)/reports/cell-mix.rst,runs/cell-mix.rst)
+MIX_CHECKS := $(FLOW)/checks
+
+# $(call cell_mix,NETLIST,RECORD)
+cell_mix = python3 scripts/cell_mix.py $(1) $(addprefix --lib ,$(SLOW_LIBS)) --source "$(MIX_SOURCE)" \
+  --command "make$(if $(REVISION_SUFFIX), REVISION=b) cell-mix" -o $(2)
+
+.PHONY: cell-mix cell-mix-fault
+cell-mix: $(MIX_NETLIST) scripts/cell_mix.py
+	@mkdir -p $(dir $(MIX_RECORD))
+	@$(call cell_mix,$(MIX_NETLIST),$(MIX_RECORD)) --layout-log $(MIX_LOG)
+
+# A copy of the netlist with one AXI register renamed out of every unit must
+# be refused, not counted on either side.
+cell-mix-fault: $(MIX_NETLIST) scripts/cell_mix.py tests/cases/register_without_unit.sed
+	@mkdir -p $(MIX_CHECKS)
+	@copy=$(MIX_CHECKS)/register_without_unit.v; log=$(MIX_CHECKS)/register_without_unit.txt; \
+	sed -f tests/cases/register_without_unit.sed $(MIX_NETLIST) > $$copy; \
+	changed=$$(diff $(MIX_NETLIST) $$copy | grep -c '^>'); \
+	if [ "$$changed" != 1 ]; then echo "cell-mix-fault: the rename changed $$changed lines, not one"; exit 1; fi; \
+	if $(call cell_mix,$$copy,$(MIX_CHECKS)/register_without_unit.rst) > $$log 2>&1; then \
+	  cat $$log; echo "cell-mix-fault: the renamed register was counted"; exit 1; fi; \
+	cat $$log; grep -q "register u_bus.s_axi_bvalid.* belongs to no listed unit" $$log
+
 # CI
 # Bench and model, the flow through the scan stitch with its checks, the
 # equivalence proof and the early sign-off of the stitched layout. Every step
