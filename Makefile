@@ -441,6 +441,38 @@ cell-mix-fault: $(MIX_NETLIST) scripts/cell_mix.py tests/cases/register_without_
 	  cat $$log; echo "cell-mix-fault: the renamed register was counted"; exit 1; fi; \
 	cat $$log; grep -q "register u_bus.s_axi_bvalid.* belongs to no listed unit" $$log
 
+# SPARE REACH
+# The delay of the weakest spare over wires of the reach and other lengths,
+# setup slack by floorplan region and the spares' power, on the final layout
+# in a session that is never saved. REACH (um, one or more) defaults to the
+# reach line of the revision's spare report.
+SPARES_REPORT := $(FLOW)/$(if $(REVISION_SUFFIX),derive,spares)/spares.txt
+REACH ?= $(shell sed -n 's/^reach //p' $(SPARES_REPORT) 2>/dev/null)
+REACH_OUT := $(FLOW)/reports
+REACH_INPUTS := $(FINAL)/$(TOP).odb $(foreach corner,slow typ,$(FINAL)/spef/$(TOP).$(corner).spef) $(PLAN)
+
+.PHONY: spare-reach spare-reach-fault
+spare-reach spare-reach-fault: FLOW_THREADS = 4
+spare-reach: flow/spare_reach.tcl
+	@test -n "$(REACH)" || { echo "spare-reach: no REACH given and no reach line in $(SPARES_REPORT)"; exit 1; }
+	@for file in $(REACH_INPUTS); do test -f $$file || { echo "spare-reach: no $$file"; exit 1; }; done
+	@mkdir -p $(REACH_OUT)
+	@FLOW_PLAN=$(PLAN) FLOW_REACH="$(REACH)" FLOW_SPEF=$(FINAL)/spef/$(TOP).CORNER.spef \
+	  $(call layout_check,flow/spare_reach.tcl,$(FINAL)/$(TOP).odb,$(FUNC_SDC),$(REACH_OUT),$(REACH_OUT)/spare_reach.log)
+	@grep '^spare_reach:' $(REACH_OUT)/spare_reach.log
+
+# A copy of the plan record with the SRAM halo widened to 40 um must fail,
+# since registers beside the SRAMs then lie in no region.
+spare-reach-fault: flow/spare_reach.tcl tests/cases/plan_halo_widened.sed
+	@mkdir -p $(REACH_OUT)/faults
+	@copy=$(REACH_OUT)/faults/plan_halo_widened.tcl; log=$(REACH_OUT)/faults/plan_halo_widened.log; \
+	sed -f tests/cases/plan_halo_widened.sed $(PLAN) > $$copy; \
+	if cmp -s $(PLAN) $$copy; then echo "spare-reach-fault: the case changed nothing in $(PLAN)"; exit 1; fi; \
+	if ( FLOW_PLAN=$$copy FLOW_REACH=200 FLOW_SPEF=$(FINAL)/spef/$(TOP).CORNER.spef \
+	  $(call layout_check,flow/spare_reach.tcl,$(FINAL)/$(TOP).odb,$(FUNC_SDC),$(REACH_OUT)/faults,$$log) ) > /dev/null; then \
+	  echo "spare-reach-fault: the widened halo passed"; exit 1; fi; \
+	grep -h "spare_reach: [0-9]* registers lie in no region" $$log
+
 # CI
 # Bench and model, the flow through the scan stitch with its checks, the
 # equivalence proof and the early sign-off of the stitched layout. Every step
