@@ -558,6 +558,69 @@ $(REPORTS)/placement.png: $(PLACED) flow/picture.tcl
 reports: $(REPORTS)/func.log $(REPORTS)/shift.log $(REPORTS)/placement.png
 	@grep -h "^report:\|GRT-9010\|^worst slack\|^tns" $(REPORTS)/func.log $(REPORTS)/shift.log
 
+# CELL MIX
+# The final netlist's logic cells by type, split by the units of the registers
+# that they feed, for the choice of the spare cells. The record names the
+# netlist and the run that built it, and is committed.
+MIX_NETLIST ?= $(FLOW)/final/$(TOP).v
+MIX_LOG ?= $(FLOW)/final/log.txt
+MIX_SOURCE ?= revision $(if $(REVISION_SUFFIX),B,A)'s final netlist in release 1.0, built by the closing run at commit f0cdac2
+MIX_RECORD ?= $(if $(REVISION_SUFFIX),$(FLOW)/reports/cell-mix.rst,runs/cell-mix.rst)
+MIX_CHECKS := $(FLOW)/checks
+
+# $(call cell_mix,NETLIST,RECORD)
+cell_mix = python3 scripts/cell_mix.py $(1) $(addprefix --lib ,$(SLOW_LIBS)) --source "$(MIX_SOURCE)" \
+  --command "make$(if $(REVISION_SUFFIX), REVISION=b) cell-mix" -o $(2)
+
+.PHONY: cell-mix cell-mix-fault
+cell-mix: $(MIX_NETLIST) scripts/cell_mix.py
+	@mkdir -p $(dir $(MIX_RECORD))
+	@$(call cell_mix,$(MIX_NETLIST),$(MIX_RECORD)) --layout-log $(MIX_LOG)
+
+# A copy of the netlist with one AXI register renamed out of every unit must
+# be refused, not counted on either side.
+cell-mix-fault: $(MIX_NETLIST) scripts/cell_mix.py tests/cases/register_without_unit.sed
+	@mkdir -p $(MIX_CHECKS)
+	@copy=$(MIX_CHECKS)/register_without_unit.v; log=$(MIX_CHECKS)/register_without_unit.txt; \
+	sed -f tests/cases/register_without_unit.sed $(MIX_NETLIST) > $$copy; \
+	changed=$$(diff $(MIX_NETLIST) $$copy | grep -c '^>'); \
+	if [ "$$changed" != 1 ]; then echo "cell-mix-fault: the rename changed $$changed lines, not one"; exit 1; fi; \
+	if $(call cell_mix,$$copy,$(MIX_CHECKS)/register_without_unit.rst) > $$log 2>&1; then \
+	  cat $$log; echo "cell-mix-fault: the renamed register was counted"; exit 1; fi; \
+	cat $$log; grep -q "register u_bus.s_axi_bvalid.* belongs to no listed unit" $$log
+
+# SPARE REACH
+# The delay of the weakest spare over wires of the reach and other lengths,
+# setup slack by floorplan region and the spares' power, on the final layout
+# in a session that is never saved. REACH (um, one or more) defaults to the
+# reach line of the revision's spare report.
+SPARES_REPORT := $(FLOW)/$(if $(REVISION_SUFFIX),derive,spares)/spares.txt
+REACH ?= $(shell sed -n 's/^reach //p' $(SPARES_REPORT) 2>/dev/null)
+REACH_OUT := $(FLOW)/reports
+REACH_INPUTS := $(FINAL)/$(TOP).odb $(foreach corner,slow typ,$(FINAL)/spef/$(TOP).$(corner).spef) $(PLAN)
+
+.PHONY: spare-reach spare-reach-fault
+spare-reach spare-reach-fault: FLOW_THREADS = 4
+spare-reach: flow/spare_reach.tcl
+	@test -n "$(REACH)" || { echo "spare-reach: no REACH given and no reach line in $(SPARES_REPORT)"; exit 1; }
+	@for file in $(REACH_INPUTS); do test -f $$file || { echo "spare-reach: no $$file"; exit 1; }; done
+	@mkdir -p $(REACH_OUT)
+	@FLOW_PLAN=$(PLAN) FLOW_REACH="$(REACH)" FLOW_SPEF=$(FINAL)/spef/$(TOP).CORNER.spef \
+	  $(call layout_check,flow/spare_reach.tcl,$(FINAL)/$(TOP).odb,$(FUNC_SDC),$(REACH_OUT),$(REACH_OUT)/spare_reach.log)
+	@grep '^spare_reach:' $(REACH_OUT)/spare_reach.log
+
+# A copy of the plan record with the SRAM halo widened to 40 um must fail,
+# since registers beside the SRAMs then lie in no region.
+spare-reach-fault: flow/spare_reach.tcl tests/cases/plan_halo_widened.sed
+	@mkdir -p $(REACH_OUT)/faults
+	@copy=$(REACH_OUT)/faults/plan_halo_widened.tcl; log=$(REACH_OUT)/faults/plan_halo_widened.log; \
+	sed -f tests/cases/plan_halo_widened.sed $(PLAN) > $$copy; \
+	if cmp -s $(PLAN) $$copy; then echo "spare-reach-fault: the case changed nothing in $(PLAN)"; exit 1; fi; \
+	if ( FLOW_PLAN=$$copy FLOW_REACH=200 FLOW_SPEF=$(FINAL)/spef/$(TOP).CORNER.spef \
+	  $(call layout_check,flow/spare_reach.tcl,$(FINAL)/$(TOP).odb,$(FUNC_SDC),$(REACH_OUT)/faults,$$log) ) > /dev/null; then \
+	  echo "spare-reach-fault: the widened halo passed"; exit 1; fi; \
+	grep -h "spare_reach: [0-9]* registers lie in no region" $$log
+
 # CI
 # Bench and model, the flow through the scan stitch with its checks, the
 # equivalence proof and the early sign-off of the stitched layout. Every step
