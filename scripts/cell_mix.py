@@ -345,6 +345,9 @@ def main():
                     driver[net] = (index, pin)
         if kinds[master] not in ("register", "latch", "clock gate", "SRAM"):
             continue
+        # Spare flip-flops start no cone: their inputs are ties of their group.
+        if name.startswith("spare_"):
+            continue
         unit, side = unit_of(name)
         if side is None:
             sys.exit(f"cell_mix: register {name} belongs to no listed unit")
