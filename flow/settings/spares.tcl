@@ -6,10 +6,9 @@ set spare_cells {
   sg13g2_nand2_1   2
   sg13g2_nor2_1    2
   sg13g2_inv_1     2
-  sg13g2_inv_4     1
   sg13g2_a21oi_1   1
   sg13g2_o21ai_1   1
-  sg13g2_a22oi_1   1
+  sg13g2_a22oi_1   2
   sg13g2_mux2_1    1
   sg13g2_xnor2_1   1
   sg13g2_buf_1     1
