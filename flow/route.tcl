@@ -4,7 +4,7 @@ source flow/open.tcl
 source flow/settings/route.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-dict for {layer adjustment} $layer_adjustment {
+dict for {layer adjustment} [dict merge $layer_adjustment $route_layer_adjustment] {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 lassign [split $signal_layers -] bottom_layer top_layer

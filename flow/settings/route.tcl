@@ -1,3 +1,12 @@
+# GLOBAL ROUTE
+# With the spare groups in, single gcell edges at SRAM corners came out one
+# track over the reserve, each with free tracks left (GRT-9010): at row 0's
+# north edge beside the bank channel and at row 1's south edge beside the
+# west column. Half of such a gcell lies over the SRAM, which leaves only
+# Metal4 and Metal5 there, so those two keep less in reserve once the cells
+# stand. They carry no pin access.
+set route_layer_adjustment {Metal4 0.10 Metal5 0.10}
+
 # GLOBAL ROUTE REPAIR
 set setup_margin 0.03
 set hold_margin 0.05
