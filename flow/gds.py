@@ -33,5 +33,11 @@ result = db.Layout()
 result.dbu = layout.dbu
 copied = result.create_cell(top.name)
 copied.copy_tree(top)
-result.write(gds_file)
+
+# No dates in the library and structure headers, so that a rebuild from the
+# same database gives the same bytes.
+save = db.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+result.write(gds_file, save)
 print("gds: %s with %d cells under %s" % (gds_file, copied.child_cells(), top.name))
