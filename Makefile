@@ -375,6 +375,9 @@ signoff:
 	step $(MAKE) REVISION=a reset-sim; \
 	step $(MAKE) REVISION=a bench-4state; \
 	step $(MAKE) REVISION=a check-axi-clock; \
+	step $(MAKE) REVISION=a check-spares; \
+	step $(MAKE) REVISION=a check-spares-fault; \
+	step $(MAKE) REVISION=a spare-inventory; \
 	step $(MAKE) REVISION=b gds views; \
 	step $(MAKE) REVISION=b views-fault; \
 	step $(MAKE) REVISION=b check-floorplan-fault; \
@@ -382,6 +385,9 @@ signoff:
 	step $(MAKE) REVISION=b scan-sim; \
 	step $(MAKE) REVISION=b reset-sim; \
 	step $(MAKE) REVISION=b check-axi-clock; \
+	step $(MAKE) REVISION=b check-spares; \
+	step $(MAKE) REVISION=b check-spares-fault; \
+	step $(MAKE) REVISION=b spare-inventory; \
 	step $(MAKE) compare-pins; \
 	step $(MAKE) compare-pins-fault; \
 	echo "signoff: $$passed passed, $$failed failed"; \
@@ -629,6 +635,7 @@ ci:
 	@passed=0; failed=0; \
 	step() { if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: step failed: $$*"; fi; }; \
 	step $(MAKE) ci-flow; \
+	step $(MAKE) check-spares; \
 	step signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants; \
 	step /usr/bin/python3 -m pytest -q tests; \
 	step $(MAKE) equiv; \
