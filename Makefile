@@ -390,6 +390,7 @@ signoff:
 	step $(MAKE) REVISION=b spare-inventory; \
 	step $(MAKE) compare-pins; \
 	step $(MAKE) compare-pins-fault; \
+	step $(MAKE) compare-builds-fault; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -546,6 +547,29 @@ compare-pins-fault:
 	@cat $(PIN_CHECKS)/west_pin_moved.txt
 	@grep -q "^pins: MOVED west pin hit_valid" $(PIN_CHECKS)/west_pin_moved.txt
 	@grep -q "^pins: FAIL with 1 difference " $(PIN_CHECKS)/west_pin_moved.txt
+
+# REBUILD COMPARISON
+# The final DEF and GDS of both revisions from two clean builds, byte for
+# byte: make compare-builds OTHER_BUILD=DIR compares build/ with DIR.
+OTHER_BUILD ?=
+BUILD_CHECKS := build/rebuild
+
+.PHONY: compare-builds compare-builds-fault
+compare-builds:
+	@test -n "$(OTHER_BUILD)" || { echo "compare-builds: no OTHER_BUILD"; exit 1; }
+	@scripts/compare_builds.sh build $(OTHER_BUILD)
+
+# A copy of build/'s final layouts with one byte of revision A's DEF changed
+# must fail.
+compare-builds-fault:
+	@rm -rf $(BUILD_CHECKS)
+	@for revision in flow flow_revb; do mkdir -p $(BUILD_CHECKS)/$$revision/final; \
+	  cp build/$$revision/final/$(TOP).def build/$$revision/final/$(TOP).gds $(BUILD_CHECKS)/$$revision/final/; done
+	@sed -i '0,/^DESIGN /s/^DESIGN .*/DESIGN angle_enginf ;/' $(BUILD_CHECKS)/flow/final/$(TOP).def
+	@if scripts/compare_builds.sh build $(BUILD_CHECKS) > $(BUILD_CHECKS)/result.txt; then \
+	  cat $(BUILD_CHECKS)/result.txt; echo "compare-builds-fault: the changed DEF passed"; exit 1; fi
+	@grep "^builds: DIFFERENT flow/final/$(TOP).def" $(BUILD_CHECKS)/result.txt
+	@test "$$(grep -c '^builds: SAME' $(BUILD_CHECKS)/result.txt)" = 3
 
 # REPORTS
 # Placed timing in both modes, the SRAM read path, the update loop, band
