@@ -375,6 +375,8 @@ signoff:
 	step $(MAKE) REVISION=a reset-sim; \
 	step $(MAKE) REVISION=a bench-4state; \
 	step $(MAKE) REVISION=a check-axi-clock; \
+	step $(MAKE) REVISION=a ci-flow; \
+	step $(MAKE) REVISION=a check-floorplan-fault; \
 	step $(MAKE) REVISION=a check-spares; \
 	step $(MAKE) REVISION=a check-spares-fault; \
 	step $(MAKE) REVISION=a spare-inventory; \
@@ -385,6 +387,7 @@ signoff:
 	step $(MAKE) REVISION=b scan-sim; \
 	step $(MAKE) REVISION=b reset-sim; \
 	step $(MAKE) REVISION=b check-axi-clock; \
+	step $(MAKE) REVISION=b ci-flow; \
 	step $(MAKE) REVISION=b check-spares; \
 	step $(MAKE) REVISION=b check-spares-fault; \
 	step $(MAKE) REVISION=b spare-inventory; \

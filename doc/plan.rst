@@ -249,6 +249,35 @@ Rows 0 and 1 meet at their pinless edges and are kept apart by a halo, because t
 
 Revision B gives up an east-edge strip equal to a tenth of revision A's free area, which raises utilization to 55.6%. Every macro, halo, north pin and south pin of revision A lies west of that strip, so revision B moves only standard cells and east pins. One committed pin order file (``flow/pin_order.txt``) feeds the pin scripts of both revisions.
 
+We give utilization for both revisions by one measure, at one point of the flow: the synthesized standard-cell area with scan registers (765,880 um2) over the rows' area less the keep-outs, from the floorplan check after the spares stage (revision A) and after the derivation (revision B). Keep-outs are every blockage that the legalizer treats as full, which are the bank channels in both revisions and the east column beside the SRAM rows in revision B. The placed figure counts every standard cell at that point, spares included, before the clock tree and the repairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Revision A
+     - Revision B
+   * - Rows
+     - 1,543,116 um2
+     - 1,363,425 um2
+   * - Keep-outs on the rows
+     - 26,822 um2
+     - 25,414 um2
+   * - Free area
+     - 1,516,295 um2
+     - 1,338,012 um2
+   * - Utilization, synthesized cells
+     - 50.5%, planned 50%
+     - 57.2%, planned 55.6%
+   * - Utilization, placed cells with spares
+     - 53.0%
+     - 60.6%
+   * - Spares
+     - 11,888 um2, 0.8%
+     - 11,888 um2, 0.9%
+
+Revision B's rows already leave out the bank channels, which its derivation cuts with the rows. It stands 1.6 points over plan because the kept-free east column was not in the plan's strip. The figures come from the floorplan check (``make ci-flow``) of both revisions in the closing run of release 1.1 (run record "Release 1.1").
+
 Revision B
 ----------
 
@@ -263,6 +292,112 @@ The derivation (``flow/derive.tcl``) cuts the strip off revision A's die and cor
 The east column is 43 um wide in revision B, against 167 um in revision A, and it carries the nets that pass round the SRAM rows' east ends. Beside each row, and 40 um round the row's east corners, it is kept free of cells, because logic placed there overflowed the global route. The south band faces no SRAM row and should hold only the AXI slave and the reset logic. Lane logic spread into it reaches its lane through the bank channel, so it is held to 40% during the incremental placement (revision A places 22% there), and the limit is removed before legalization, which would otherwise treat it as a full blockage. The tries that led to these settings are in the run record "Closure of both revisions".
 
 ``make compare-pins`` holds what the frozen check cannot express: the exact positions and layers of the north, south and west pins, with the east pins in order on the new edge.
+
+Spare cells
+-----------
+
+The block carries spare cells, so that a later change of function can be made in metal alone once the base layers are fixed. The change is not known yet, so the spares are spread over every region that holds logic in small groups of general gates and flip-flops, rather than put beside one unit.
+
+Late changes are likeliest in these places:
+
+- the control of each lane: the time gate, the histogram update's bin select and write forwarding, the peak finder's scan and compare, and the hand-over of the lane's results, all in the lane's band,
+- the result FIFO and the east port, in the east column and at the east ends of the bands,
+- the hit and track port control, in the west column and the north band,
+- the register file and the AXI slave, at the south end of the west column and in the south band.
+
+The placer spreads each of these units over its band, so the groups stand on an even lattice over the bands and in each column beside every SRAM row. In a band, the lines of groups alternate between the middles and the ends of equal steps along x, so the band's corners are covered too. The bank channel holds no logic, because its density limit keeps every cell out, and it gets no group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Holds
+     - Lattice
+     - Groups, revision A
+     - Groups, revision B
+   * - North band
+     - Lane 0, track port
+     - 5 and 6 on two lines
+     - 11
+     - 11
+   * - Middle band, north half
+     - Lane 1
+     - 4 and 5 on two lines
+     - 9
+     - 9
+   * - Middle band, south half
+     - Lane 2
+     - 4 and 5 on two lines
+     - 9
+     - 9
+   * - South band
+     - AXI slave, resets
+     - 4 on one line
+     - 4
+     - 4
+   * - West column
+     - Hit port, register file, AXI slave
+     - one beside each SRAM row
+     - 3
+     - 3
+   * - Bank channel
+     - no logic
+     - none
+     - 0
+     - 0
+   * - East column
+     - Result FIFO, east port
+     - one beside each SRAM row
+     - 3
+     - 3, at the ends of the kept-free column
+
+No row place outside the keep-outs lies farther than 230.3 um, along x plus y, from the centre of a group, in either revision (log of the spares stage and of the derivation). At the slow corner, the spare of lowest drive (``sg13g2_inv_1``) takes 0.247 ns to drive 230 um of wire on Metal2 to Metal4 (40.3 fF) into one ``sg13g2_nand2_1`` input, of which 0.009 ns is the wire, and the slew at the input is 0.276 ns (``make spare-reach``, run record "Release 1.1"). The worst setup slack of the registers in each region, in the same record, is 0.63 ns or more, so a change that puts one spare into a path with a wire of up to that length to and from its group still closes at the worst endpoint of every region. A change that needs more wire than that, or several spares in series on a region's worst path, will not close in metal alone.
+
+Each group holds 22 cells in a stack of four rows. The types follow the control logic of release 1.0's final netlist (run record "Cell mix of the final netlist"). Its control cones hold 16,554 logic cells, 70% of them of six types (``sg13g2_a22oi_1``, ``sg13g2_inv_1``, ``sg13g2_o21ai_1``, ``sg13g2_nand2_1``, ``sg13g2_a21oi_1``, ``sg13g2_nor2_1``), and 97.7% of them of drive 1. Synthesis builds its few multiplexers from AND-OR-invert gates, but a change in metal is simpler with a single cell, so each group also has one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Each group
+     - Use
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - the scan flip-flop with asynchronous reset that the design's registers use
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - two-input logic
+   * - ``sg13g2_inv_1``
+     - 2
+     - inversion, the lowest drive
+   * - ``sg13g2_a22oi_1``
+     - 2
+     - AND-OR-invert, the commonest control cell
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - AND-OR-invert and OR-AND-invert
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 2-to-1 multiplexer
+   * - ``sg13g2_xnor2_1``
+     - 1
+     - compare and parity
+   * - ``sg13g2_buf_1``, ``sg13g2_buf_4``
+     - 1 each
+     - buffering, the larger for a longer net
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 5 and 1
+     - the group's ties, also free constants for a change
+
+The 39 groups hold 858 cells of 11,888 um2, 1.9% of the placed cells and 1.6% of the synthesized cell area. They take 0.8% of revision A's free area and 0.9% of revision B's (Floorplan, utilization table).
+
+Every spare input is tied through a tie cell of its own group, never straight to a rail, so no spare output can toggle. A tie cell drives at most eight inputs, the kit's fanout limit. The flip-flops' ``RESET_B`` is tied high, and their ``D``, ``SCD``, ``SCE`` and ``CLK`` low. Outputs stay unconnected. We tie the clock pins rather than join them to a leaf of their region's tree. Joined, the 78 flip-flops would add their clock pin load and its switching power to leaf nets on every cycle, and the tree would balance them against cells that do nothing. Tied, a change that uses one must route its clock from the nearest leaf net, within the reach above, and time that leaf's skew and hold again, which the change's timing run does anyway.
+
+Spare flip-flops stay off the scan chains while unused. A change that uses one leaves it off the chains, so that register and the faults in its new cone are not covered by scan. Putting it on a chain would take a second metal change, breaking one link of a nearby chain and routing through the new register, and would lengthen that chain by one in the test patterns.
+
+The spares stage (``flow/spares.tcl``) runs after the scan stitch and before the detail stage, and places the groups from the plan record's bands, SRAM rows, bank positions and halo. Each group goes to the nearest stack of rows, on the site grid, that is clear of every keep-out and of the groups placed before. Spares are fixed and marked dont-touch, so no repair, resizing or buffer removal takes them, and the tree builder leaves the tied flip-flops alone. Revision B inherits them through its derivation. The three groups that stood in the strip in the bands move west with the edge. The three east-column groups are placed again at the nearest free place beyond the ends of the kept-free column, about 95 um from where the strip's cut would put them, and a south band group that reached into the kept-free corner moves 9.6 um west. The kept-free column therefore stays free, and the spare check confirms that no cell lies in its three blockages.
+
+Every spare is named ``spare_gNN_TYPE_K``, with NN the group and TYPE its cell without the ``sg13g2_`` prefix (for instance ``spare_g07_nand2_1_0``), and its ties drive nets ``spare_gNN_lo_K`` and ``spare_gNN_hi_K``. A change finds them by query of that prefix. ``make spare-inventory`` lists the free spares of a layout database by type, region and place, and the run record of each release holds that table. ``make check-spares`` fails when a group lacks a cell, when a spare input floats, sits on a rail or on a net that no tie of the spares drives, or when a spare output drives anything, and ``make check-spares-fault`` shows it failing on faulty copies of both revisions.
 
 Power
 -----
