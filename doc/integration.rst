@@ -15,17 +15,19 @@ Both outlines have their origin at the south-west corner and the same height. Re
      - Die (um)
      - Core (um)
      - Die area
-     - Utilization at the floorplan
+     - Utilization
    * - A
      - 1772.64 x 1266.30
      - 1752.48 x 1243.62
      - 2.245 mm2
-     - 49.7%
+     - 50.5%
    * - B
      - 1648.80 x 1266.30
      - 1628.64 x 1243.62
      - 2.088 mm2
-     - 55.3%
+     - 57.2%
+
+Utilization is the synthesized cell area with scan registers over the rows less the keep-outs, as the plan defines it in its Floorplan section.
 
 A chip floorplan that reserves revision A's outline takes revision B in the same place without moving a north, south or west connection. Only the east connections move, by 123.84 um.
 
@@ -243,6 +245,17 @@ Each corner compares 1024 slacks of 261 ports in both revisions. The clock ports
 The wire bounds of ``rst_n``, ``aresetn`` and ``scan_in`` are left out on both sides. They ignore the clock latency, which the model's setup arcs of these ports hold, so in a trial at the slow corner of revision A the model gave about 1.65 ns more slack than flat timing under them. The chip must bound these wires from the netlist and SPEF. The shift mode is not compared either, because the models are written from the functional constraints and hold no scan shift or test-mode reset arcs. In the same trial, 50 arcs of the shift mode were timed on one side alone and ``rst_n`` differed by 4.8 ns.
 
 ``make views-fault`` (with ``REVISION=b`` for revision B) sees the view check fail once on each of nine faulty copies of the views, and the model check fail on a slow model whose ``hit_valid`` setup arc is 0.1 ns longer, as tests/cases/README.rst lists them.
+
+Spare cells
+-----------
+
+Both revisions carry 39 groups of spare cells, 858 cells in all, for a later change of function in metal alone. Each group holds two ``sg13g2_sdfrbpq_1`` flip-flops and 14 gates (``nand2_1``, ``nor2_1``, ``inv_1`` and ``a22oi_1`` twice each, and one each of ``a21oi_1``, ``o21ai_1``, ``mux2_1``, ``xnor2_1``, ``buf_1`` and ``buf_4``), with five ``sg13g2_tielo`` and one ``sg13g2_tiehi`` that hold every input. The groups cover the bands and both columns beside the SRAM rows, so no place outside the keep-outs is more than 230 um from one. The plan gives the regions, the content and the reasons in its section Spare cells.
+
+- Every spare is named ``spare_gNN_TYPE_K`` and its tie nets ``spare_gNN_lo_K`` and ``spare_gNN_hi_K``, so a query of ``spare_*`` finds them in the netlist, the DEF and the database.
+- Spares are placed fixed and marked dont-touch. Their outputs are open, their inputs tied, and no spare output toggles. The flip-flops' clocks are tied low and their resets tied high.
+- The spares are in the hand-off netlist, LEF and views as ordinary instances. The timing models have no arc through them, since nothing reaches them from a port.
+- A metal-only change takes a free spare of its region, disconnects the inputs it needs from the group's tie nets, connects them and its output to the changed nets, and reroutes the touched nets. A flip-flop also needs a clock from the nearest leaf net of its tree and a reset, and stays off the scan chains unless a chain is rerouted through it.
+- ``make spare-inventory`` lists the free spares of a layout by type, region and place. The run record "Release 1.1" holds that list for both revisions.
 
 Figures of the closing run
 --------------------------
