@@ -377,6 +377,7 @@ signoff:
 	step $(MAKE) REVISION=a check-axi-clock; \
 	step $(MAKE) REVISION=a ci-flow; \
 	step $(MAKE) REVISION=a check-floorplan-fault; \
+	step $(MAKE) REVISION=a check-constraints-fault; \
 	step $(MAKE) REVISION=a check-spares; \
 	step $(MAKE) REVISION=a check-spares-fault; \
 	step $(MAKE) REVISION=a spare-inventory; \
@@ -416,6 +417,18 @@ $(CHECKS)/layout.txt: $(CHECKED) flow/check_layout.tcl
 $(CHECKS)/floorplan.txt: $(CHECKED) $(PLAN) scripts/check_floorplan.tcl $(wildcard flow/settings/*.tcl) flow/pin_order.txt
 	@mkdir -p $(CHECKS)
 	FLOW_PLAN=$(PLAN) $(call layout_check,scripts/check_floorplan.tcl,$(CHECKED),,$(CHECKS),$@)
+
+# A copy of the functional constraints without the budget of hit_ready must
+# fail the constraint check.
+.PHONY: check-constraints-fault
+check-constraints-fault: $(CHECKED) tests/cases/output_delay_dropped.sed
+	@mkdir -p $(CHECKS)/faults
+	@sed -f tests/cases/output_delay_dropped.sed constraints/func.sdc > $(CHECKS)/faults/func.sdc
+	@test "$$(diff constraints/func.sdc $(CHECKS)/faults/func.sdc | grep -c '^<')" = 2 || { echo "check-constraints-fault: the case did not take out two lines"; exit 1; }
+	@if FLOW_CHECK_SDC=$(CHECKS)/faults/func.sdc $(call layout_try,flow/check_constraints.tcl,$(CHECKED),$(CHECKS)/faults/constraints_func.txt); then \
+	  echo "check-constraints-fault: the constraints without the hit_ready budget passed"; exit 1; fi
+	@grep -x "hit_ready" $(CHECKS)/faults/constraints_func.txt
+	@grep "^Error: .*leaves [0-9]* endpoints unconstrained" $(CHECKS)/faults/constraints_func.txt
 
 ci-flow: $(CHECKS)/constraints_func.txt $(CHECKS)/constraints_shift.txt $(CHECKS)/layout.txt $(CHECKS)/floorplan.txt
 	@grep -h "^constraints: .*every endpoint\|^layout: .*legal\|^floorplan: PASS" $^
