@@ -75,7 +75,7 @@ West, north and south pins keep their positions and layers exactly in revision B
 Supplies
 --------
 
-VDD and VSS are vertical TopMetal1 stripes, 2.2 um wide, with the stripes of each net every 75.6 um. The left edges of the VSS stripes lie at x = 22.58 + 75.6 k um and those of the VDD stripes at x = 60.38 + 75.6 k um, and they run from y = 10.7 um to 1255.6 um. Revision A has 24 VSS and 23 VDD stripes. Revision B loses the stripes of the strip and has 22 and 21. The abstract also lists two short VDD shapes beside the SRAM rows, at x = 843.96 um in revision A and at x = 1616.88 um in revision B, from y = 37.2 to 197.2 um and from 687.3 to 983.4 um (the views of the closing run at f0cdac2). The block has no other supply pins.
+VDD and VSS are vertical TopMetal1 stripes, 2.2 um wide, with the stripes of each net every 75.6 um. The left edges of the VSS stripes lie at x = 22.58 + 75.6 k um and those of the VDD stripes at x = 60.38 + 75.6 k um, and they run from y = 10.7 um to 1255.6 um. Revision A has 24 VSS and 23 VDD stripes. Revision B loses the stripes of the strip and has 22 and 21. The abstract also lists two short VDD shapes beside the SRAM rows, at x = 843.96 um in revision A and at x = 1616.88 um in revision B, from y = 37.2 to 197.2 um and from 687.3 to 983.4 um (the views of the closing runs of releases 1.0 and 1.1). The block has no other supply pins.
 
 The chip's TopMetal2 grid runs across the block and connects to every stripe of both nets through TopVia2. The block's IR-drop figures were computed with every TopMetal1 pin shape held as an ideal supply, so they hold only where each stripe is fed. The drop of the chip's own grid, from its pads down to these pins, comes on top of the block's figures, and the chip's budget must cover it. Sign-off limits the block to 3% per rail from its pins inward.
 
@@ -199,7 +199,7 @@ The layout tool and the timer can pick different registers at the mean clock arr
 
 ``make views`` also compares each corner's timing model with flat timing of the final netlist and that corner's SPEF, in ``model_slow.txt``, ``model_typ.txt`` and ``model_fast.txt``, and fails unless each of them ends in ``model: PASS``. The model in a shell and the flat netlist are timed in sessions of their own, with one corner loaded, from the functional hand-off SDC. Both sides take its clocks, uncertainties, derates, case analysis, drivers, loads and hold false paths. Its port delays are replaced by zero delays against each clock in turn, because the model cannot resolve a reference pin inside the block. At zero delay each port's slack is the period less the uncertainty and the setup, hold or clock-to-output of that port, so two slacks differ by exactly as much as the two arcs. Every signal port is compared at both edges, for setup and hold or late and early clock-to-output, against every clock. The check fails on a slack over the tolerance, on an arc that one side times and the other does not, on a line that it cannot read and on a session that ends in an error.
 
-The tolerance is 10 ps. The chip times each port against these arcs, so an error of the model comes straight off the slack that the port budgets leave. The smallest such slack is the hold of the track inputs at the fast corner, 57 ps in revision A and 58 ps in revision B, and 10 ps keeps four fifths of it. The worst differences in the views of the closing run's layout (release 1.0, commit f0cdac2), as the model's slack less the flat slack, are:
+The tolerance is 10 ps. The chip times each port against these arcs, so an error of the model comes straight off the slack that the port budgets leave. The smallest such slack, as the flat side of the check gives it, is the hold of an AXI address input at the fast corner, 78 ps in revision A, and of the track input ``track_data[25]``, 43 ps in revision B, so 10 ps keeps three quarters of it. The worst differences in the views of release 1.1's closing run (commit f1eb89a), as the model's slack less the flat slack, are:
 
 .. list-table::
    :header-rows: 1
@@ -210,35 +210,35 @@ The tolerance is 10 ps. The chip times each port against these arcs, so an error
      - Late clock to output
      - Early clock to output
    * - A, slow
+     - +3.4 ps
+     - -3.7 ps
+     - -4.7 ps
+     - +3.4 ps
+   * - A, typ
      - +2.7 ps
      - -3.0 ps
-     - -3.9 ps
-     - +2.7 ps
-   * - A, typ
-     - +2.0 ps
-     - -2.2 ps
-     - -2.7 ps
-     - +1.9 ps
+     - -3.6 ps
+     - +2.5 ps
    * - A, fast
-     - +1.4 ps
-     - -1.5 ps
-     - -2.0 ps
-     - +1.3 ps
+     - +2.1 ps
+     - -2.3 ps
+     - -2.8 ps
+     - +1.9 ps
    * - B, slow
-     - +1.4 ps
-     - -1.5 ps
-     - -2.2 ps
-     - -1.5 ps
+     - +6.5 ps
+     - -7.2 ps
+     - -8.7 ps
+     - +6.5 ps
    * - B, typ
-     - -2.4 ps
-     - -1.2 ps
-     - -1.6 ps
-     - +1.1 ps
+     - +5.5 ps
+     - -6.1 ps
+     - -7.2 ps
+     - +5.4 ps
    * - B, fast
-     - -1.7 ps
-     - -0.7 ps
-     - -1.2 ps
-     - +0.6 ps
+     - +4.9 ps
+     - -5.4 ps
+     - -6.0 ps
+     - +4.4 ps
 
 Each corner compares 1024 slacks of 261 ports in both revisions. The clock ports are the references, and 24 ports are timed on neither side (``test_mode``, ``scan_en``, ``scan_out``, the unused ``s_axi_`` inputs and the constant ``s_axi_bresp`` and ``s_axi_rresp``).
 
@@ -260,7 +260,7 @@ Both revisions carry 39 groups of spare cells, 858 cells in all, for a later cha
 Figures of the closing run
 --------------------------
 
-These figures come from the closing run of ``make signoff`` at commit f0cdac2 (run record "Closure of both revisions"), in which both revisions gave ``SIGNOFF PASS``. They move with every layout, and the views, not this table, are what the chip is timed with.
+These figures come from the closing run of release 1.1, ``make signoff`` at commit f1eb89a (run record "Release 1.1"), in which both revisions gave ``SIGNOFF PASS``. They move with every layout, and the views, not this table, are what the chip is timed with.
 
 .. list-table::
    :header-rows: 1
@@ -269,29 +269,29 @@ These figures come from the closing run of ``make signoff`` at commit f0cdac2 (r
      - Revision A
      - Revision B
    * - Setup WNS at slow, ``func`` and ``shift``
-     - +0.689 ns, +1.479 ns
-     - +0.460 ns, +1.489 ns
+     - +0.715 ns, +1.710 ns
+     - +0.526 ns, +1.448 ns
    * - Hold WNS at fast, ``func`` and ``shift``
-     - +0.042 ns
-     - +0.032 ns
+     - +0.061 ns
+     - +0.055 ns
    * - Clock skew and port skew at slow
-     - 0.160 ns, 0.089 ns
-     - 0.216 ns, 0.078 ns
+     - 0.157 ns, 0.082 ns
+     - 0.197 ns, 0.071 ns
    * - ``clk`` insertion at the registers, slow, min, mean and max
-     - 1.708, 1.776, 1.858 ns
-     - 1.395, 1.465, 1.568 ns
+     - 1.521, 1.598, 1.671 ns
+     - 1.573, 1.645, 1.738 ns
    * - ``clk`` insertion at the registers, fast
-     - 0.701, 0.760, 0.814 ns
-     - 0.573, 0.625, 0.689 ns
+     - 0.646, 0.682, 0.736 ns
+     - 0.612, 0.656, 0.705 ns
    * - ``aclk`` insertion at the registers, slow and fast, mean
-     - 1.718 ns, 0.715 ns
-     - 1.434 ns, 0.595 ns
+     - 1.642 ns, 0.670 ns
+     - 1.585 ns, 0.663 ns
    * - Static IR drop, VDD and VSS, typical corner
-     - 0.11%, 0.08%
-     - 0.15%, 0.08%
+     - 0.10%, 0.08%
+     - 0.11%, 0.10%
    * - Power on the bench workload
-     - 61.6 mW
-     - 60.2 mW
+     - 62.4 mW
+     - 62.4 mW
 
 The register insertion comes from the layout's clock report (``build/flow*/final/clocks.txt``) at the slow and fast corners. The timing models of the views give the insertion at every corner, at the smallest clock transition, as ``make views`` writes it into ``insertion.txt``. The clock-to-output is that of the view check, which times the block alone from each model.
 
@@ -306,28 +306,28 @@ The register insertion comes from the layout's clock report (``build/flow*/final
      - Revision B ``aclk`` insertion
      - Revision B ``clk`` to output, early and late
    * - slow
-     - 1.627, 1.778 ns
-     - 1.681, 1.691 ns
-     - 2.257, 2.641 ns
-     - 1.329, 1.502 ns
-     - 1.399, 1.412 ns
-     - 2.052, 2.378 ns
+     - 1.423, 1.572 ns
+     - 1.595, 1.625 ns
+     - 2.038, 2.387 ns
+     - 1.413, 1.578 ns
+     - 1.552, 1.558 ns
+     - 2.002, 2.620 ns
    * - typ
-     - 1.032, 1.145 ns
-     - 1.043, 1.050 ns
-     - 1.431, 1.658 ns
-     - 0.829, 0.961 ns
-     - 0.869, 0.880 ns
-     - 1.275, 1.450 ns
+     - 0.910, 1.022 ns
+     - 0.985, 1.006 ns
+     - 1.284, 1.482 ns
+     - 0.873, 0.994 ns
+     - 0.965, 0.969 ns
+     - 1.245, 1.596 ns
    * - fast
-     - 0.676, 0.790 ns
-     - 0.701, 0.707 ns
-     - 0.959, 1.108 ns
-     - 0.550, 0.665 ns
-     - 0.582, 0.593 ns
-     - 0.845, 0.940 ns
+     - 0.614, 0.704 ns
+     - 0.653, 0.670 ns
+     - 0.852, 0.971 ns
+     - 0.565, 0.658 ns
+     - 0.651, 0.656 ns
+     - 0.813, 1.019 ns
 
-Revision B's trees are about 0.3 ns shorter at slow than revision A's, because its outline is narrower. A chip that reserves revision A's outline and takes revision B must balance its own tree to revision B's views.
+In release 1.1 the two revisions' trees have nearly the same insertion, and revision B's late clock-to-output at slow is 0.23 ns longer than revision A's. A chip that reserves revision A's outline and takes revision B must time its own paths to revision B's views.
 
 Not checked
 -----------
@@ -336,6 +336,6 @@ Not checked
 - The SRAMs' insides, which are black boxes in DRC and LVS.
 - IR drop above the TopMetal1 pins, and any dynamic drop.
 - Skew between ``clk`` and ``aclk`` at the block's pins.
-- Hold at the fast corner has 42 ps of margin in revision A and 32 ps in revision B, on the track port's registers, so the chip's hold margin on ``track_*`` inputs is small.
+- Hold at the fast corner has 61 ps of margin in revision A and 55 ps in revision B, so the chip's hold margin on the block's inputs is small.
 - The wire bounds of ``rst_n``, ``aresetn`` and ``scan_in`` against the timing models, and the models in shift mode.
-- The views were not read into a chip top.
+- The views were not read into a chip top. The model check compares each corner's model with flat timing of the block alone.

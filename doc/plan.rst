@@ -44,7 +44,7 @@ Size
 
 The block was planned for about 32,000 placed cells, with three to five lanes. The estimate counted about 7,000 cells a lane, and the first version of this plan drew four lanes, which left about 4,000 of the 32,000 for the other units and the cells that the layout adds.
 
-With three lanes the block synthesizes to 35,930 standard cells (run record "Synthesis by unit", commit 02d7a69), and revision A's layout holds 43,943 placed cells and revision B's 43,782 (run record "Closure of both revisions", closing run at f0cdac2). The block as built is therefore about 36,000 synthesized and 44,000 placed cells. A lane costs 11,084 cells, of which 9,712 are the lane itself and 1,372 its share of the block's units, measured as each unit synthesized at four lanes less three. The block grows by 11,178 cells from three lanes to four. The figures of the table come from the run record "Synthesis by unit" at commit 02d7a69 and count standard cells only.
+With three lanes the block synthesizes to 35,930 standard cells (run record "Synthesis by unit", commit 02d7a69), and revision A's layout holds 43,943 placed cells and revision B's 43,782 (run record "Closure of both revisions", closing run at f0cdac2). Release 1.1 adds 858 spare cells, and its layouts hold 44,751 (A) and 44,480 (B) placed cells (run record "Release 1.1"). The block as built is therefore about 36,000 synthesized and 44,000 placed cells. A lane costs 11,084 cells, of which 9,712 are the lane itself and 1,372 its share of the block's units, measured as each unit synthesized at four lanes less three. The block grows by 11,178 cells from three lanes to four. The figures of the table come from the run record "Synthesis by unit" at commit 02d7a69 and count standard cells only.
 
 .. list-table::
    :header-rows: 1
@@ -351,7 +351,7 @@ The placer spreads each of these units over its band, so the groups stand on an 
      - 3
      - 3, at the ends of the kept-free column
 
-No row place outside the keep-outs lies farther than 230.3 um, along x plus y, from the centre of a group, in either revision (log of the spares stage and of the derivation). At the slow corner, the spare of lowest drive (``sg13g2_inv_1``) takes 0.247 ns to drive 230 um of wire on Metal2 to Metal4 (40.3 fF) into one ``sg13g2_nand2_1`` input, of which 0.009 ns is the wire, and the slew at the input is 0.276 ns (``make spare-reach``, run record "Release 1.1"). The worst setup slack of the registers in each region, in the same record, is 0.63 ns or more, so a change that puts one spare into a path with a wire of up to that length to and from its group still closes at the worst endpoint of every region. A change that needs more wire than that, or several spares in series on a region's worst path, will not close in metal alone.
+No row place outside the keep-outs lies farther than 230.3 um, along x plus y, from the centre of a group, in either revision (log of the spares stage and of the derivation). At the slow corner, the spare of lowest drive (``sg13g2_inv_1``) takes 0.247 ns to drive 230 um of wire on Metal2 to Metal4 (40.3 fF) into one ``sg13g2_nand2_1`` input, of which 0.009 ns is the wire, and the slew at the input is 0.276 ns (``make spare-reach``, run record "Release 1.1"). A spare put into an existing path costs that delay, and about as much again where a driver of drive 1 takes the wire to the group, so about 0.5 ns in all. The same record gives the worst setup slack of the registers in each region. In revision A it is 0.63 ns or more in every region, so such a change closes at any endpoint. In revision B the worst endpoints have 0.41 to 0.61 ns, so a change on a region's worst paths must use a nearer group or the group's ``sg13g2_buf_4``, while the 5th-percentile slack of every region, 0.66 ns or more, leaves room for one spare on all other paths. A change that needs more wire than the reach, or several spares in series on a worst path, will not close in metal alone.
 
 Each group holds 22 cells in a stack of four rows. The types follow the control logic of release 1.0's final netlist (run record "Cell mix of the final netlist"). Its control cones hold 16,554 logic cells, 70% of them of six types (``sg13g2_a22oi_1``, ``sg13g2_inv_1``, ``sg13g2_o21ai_1``, ``sg13g2_nand2_1``, ``sg13g2_a21oi_1``, ``sg13g2_nor2_1``), and 97.7% of them of drive 1. Synthesis builds its few multiplexers from AND-OR-invert gates, but a change in metal is simpler with a single cell, so each group also has one.
 

@@ -118,3 +118,39 @@ fill.
      - 0 in the route stage
      - 0
      - 833,388
+   * - Spares, tries 1 to 5 (not kept)
+     - working trees between 1ca14fb and 2de8275
+     - route stage's global route
+     - +0.63 (route stage, revision A)
+     - 0
+     -
+     - 1 to 5 tracks in revision A, at SRAM corners and in the bank channel
+     -
+     -
+   * - Spares, Metal4 and Metal5 reserve 0.10
+     - 6f1e0d1
+     - final
+     - +0.629 (A), +0.413 (B), flow's own
+     - 0
+     - +0.078 (A), +0.065 (B), flow's own
+     - 0 in the route stage
+     -
+     -
+   * - Closing run of release 1.1, revision A
+     - f1eb89a
+     - sign-off, pass
+     - +0.715
+     - 0
+     - +0.061
+     - 0 in the route stage
+     - 0
+     - 850,925
+   * - Closing run of release 1.1, revision B
+     - f1eb89a
+     - sign-off, pass
+     - +0.526
+     - 0
+     - +0.055
+     - 0 in the route stage
+     - 0
+     - 849,268
