@@ -9,7 +9,27 @@ The release layouts are built from commit f1eb89a. The closing run was ``make si
   SIGNOFF PASS angle_engine_revb: 29 passed; not applicable: lock, rebuilt, levels, faults, record
   signoff: 27 passed, 0 failed
 
-The clone stood where no lock folder lies beside the project, so ``lock`` had nothing to compare in that run. The release runs below were made from the same clone and build after it was moved beside the lock folder, and judged ``lock`` there. ``runs/signoff.csv`` was written by this run.
+The clone stood where no lock folder lies beside the project, so ``lock`` had nothing to compare in that run. The release runs were made from the same clone and build after it was moved beside the lock folder, and judged ``lock`` there. ``runs/signoff.csv`` was written by this run.
+
+Release runs
+------------
+
+After the closing run the clone was moved beside the lock folder, with its build, and the sign-off command ran with its release bars on each revision::
+
+  signoff run signoff/angle_engine.toml --release --out build/signoff_release/angle_engine
+  signoff run signoff/angle_engine_revb.toml --release --out build/signoff_release/angle_engine_revb
+
+Both gave ``SIGNOFF PASS``, with ``lock`` comparing the project's copies with the locked limits, and ``record`` finding every figure within its bounds of the ``runs/signoff.csv`` that the closing run had written::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS angle_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  frozen       3 of 3 items passed, 158 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS angle_engine_revb: 31 passed; not applicable: rebuilt, levels, faults
+
+``frozen`` does not apply to revision A, which freezes nothing. No view is listed for ``rebuilt``, the block holds no hardened block for ``levels``, and the configurations list no ``[[fault]]``, so the release bar on project faults had nothing to judge. The project's own checks are shown failing on bad inputs by its ``make *-fault`` targets, which the closing run ran for both revisions. The release runs did not run the kit's extra DRC rules (``the kit's extra rules were not run: this is a release of over 10,000 cells``); the closing run's DRC did run them, on the same GDS, and found nothing. No spare needed an ``[[allow]]`` entry: ``equiv``, ``rtl``, ``structure`` and ``frozen`` passed with the spares in, and ``structure`` lists the same latch, 4 constant outputs and 10 unread inputs as in release 1.0.
 
 Layout changes
 --------------
