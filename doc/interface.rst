@@ -274,7 +274,7 @@ Registers are 32 bits wide and the address bits 1:0 are ignored. Writes apply th
    * - 0x004
      - ``STATUS``
      - RO
-     - 0: banks being cleared after reset; 1: a window is open at the hit port (its first hit accepted and its last not); 11:8: ``LANES``
+     - 0: banks being cleared after reset; 1: a window is open at the hit port (its first hit accepted and its last not); 2: ``RESULTS_PENDING``, a window whose last hit was accepted still has results to leave; 11:8: ``LANES``; 15:12: ``REVISION``, reads 1
    * - 0x010
      - ``ANGLE_MIN``
      - RW
@@ -322,7 +322,19 @@ Registers are 32 bits wide and the address bits 1:0 are ignored. Writes apply th
 
 Bits not listed read 0 and ignore writes. Counters are 32 bits and wrap. Software may write a counter, and the written bytes replace its value.
 
-Settings (``ANGLE_MIN``, ``ANGLE_SHIFT``, ``GATE_LOW``, ``GATE_SHIFT``) are read by each pair as it passes. They must only change while no window is open and the last window's results have left, or the results of the windows in flight are undefined.
+Status
+~~~~~~
+
+A register read returns the state of the ``clk`` domain in the ``clk`` cycle that begins on the ``aclk`` edge accepting the read address (``ARVALID`` and ``ARREADY`` high). Since ``aclk`` rises with ``clk``, that edge is also a ``clk`` edge, and the read sees every hit and result beat accepted on it or before it. A hit or beat is accepted on the edge that ends a cycle in which its valid and ready are both high.
+
+- Bit 1 reads 1 while some window has its first hit accepted and its last hit not.
+- Bit 2 reads 1 while some window has its last hit accepted and the beat with ``result_last`` high of its results not.
+
+A window is therefore covered from its first accepted hit to its last accepted result beat, first by bit 1 and then by bit 2, with no cycle between them. A window of one hit goes straight to bit 2. With several windows in flight, bit 2 reads 1 until the last beat of the last closed window is accepted, and it stays 1 however long ``result_ready`` is held low. Every track group holds at least one track, so lane 0 is active in every window and every window sends result beats. A window without an active lane cannot occur.
+
+The ``clk`` domain reset clears bits 1 and 2, together with the windows and results that it drops. ``aresetn`` alone leaves them unchanged. ``REVISION`` reads 1 from release 1.2 on. Earlier releases read 0 there and have no bit 2, which reads 0 on them whatever is pending, so software checks ``REVISION`` before it relies on bit 2.
+
+Settings (``ANGLE_MIN``, ``ANGLE_SHIFT``, ``GATE_LOW``, ``GATE_SHIFT``) are read by each pair as it passes. They may only change while ``STATUS`` bits 1 and 2 both read 0, or the results of the windows in flight are undefined. To change them, software clears ``RUN_ENABLE`` and then reads ``STATUS`` until bits 1 and 2 read 0. A read whose address is accepted after the response to the clearing write sees every hit that the port accepted. With ``RUN_ENABLE`` clear no window can start or end, so bit 1 cannot change and bit 2 can only fall, and once both read 0 the settings can be written and ``RUN_ENABLE`` set again. If bit 1 stays 1, the pause caught a window open, and the hit port must be enabled until that window's last hit has been accepted.
 
 Where requests meet
 -------------------
@@ -344,6 +356,14 @@ Where requests meet
      - The read returns the value before the write.
    * - AW before W, W before AW, or both together
      - All are accepted. The write takes effect when both have arrived. One write and one read may be outstanding at a time.
+   * - A ``STATUS`` read whose address is accepted on the edge that accepts a window's last hit
+     - Bit 1 reads 0 for that window and bit 2 reads 1.
+   * - A ``STATUS`` read whose address is accepted on the edge that accepts a window's last result beat
+     - Bit 2 reads 0, unless another window whose last hit was accepted still has results to leave.
+   * - A ``STATUS`` read accepted on the first ``aclk`` edge on which the slave accepts transfers after the ``clk`` domain reset
+     - Bits 1 and 2 read 0, because the reset dropped every window, and bit 0 reads 1, because the banks are still being cleared. ``REVISION`` and ``LANES`` read as always.
+   * - A ``STATUS`` read accepted on the first ``aclk`` edge on which the slave accepts transfers after ``aresetn`` alone
+     - Bits 0 to 2 read the state of the ``clk`` domain, which that reset does not touch.
    * - A transfer on any port against a reset
      - See Resets.
 

@@ -403,3 +403,22 @@ Power
 -----
 
 The grid uses Metal1 followpins, Metal5 straps and TopMetal1 stripes. The Metal5 straps cross every SRAM to reach its upright Metal4 supply pins. The block's supply pins are the TopMetal1 stripes, which the chip reaches from TopMetal2 above, and TopMetal2 is left to the chip. Static IR drop must stay within 3% of the supply on each rail, with the bench workload's activity, at the typical corner. The block is flat, so the whole 3% is its own share, and flat timing across a hierarchy does not apply.
+
+Results pending in metal
+------------------------
+
+Release 1.2 adds ``STATUS`` bit 2 (``RESULTS_PENDING``) and the ``REVISION`` field (bits 15:12, reading 1), as the interface specification gives them under Status. Software could not keep the settings rule before, because nothing showed when a closed window's results had left. The base masks of release 1.1 are ordered, so the change is made in metal alone on release 1.1's layouts of both revisions, and the RTL freeze is lifted for this change and nothing else.
+
+Bit 2 is an exact function of three registers that already exist, so no spare flip-flop is needed:
+
+- ``u_result_output.windows_outstanding[1:0]`` counts the windows whose first hit is past ``window_accepted`` and whose last result beat has not been accepted. It rises on the edge after ``window_accepted`` and falls on the edge that accepts the beat with ``result_last`` high.
+- ``u_hit_input.window_accepted`` is high for the one cycle after a window's first hit is accepted, before the count has risen.
+- ``u_hit_input.window_open`` is high from the edge that accepts a window's first hit to the edge that accepts its last, and stays low for a window of one hit.
+
+In any cycle, ``windows_outstanding + window_accepted`` is the number of windows that have a first hit accepted and their last beat not, exactly. At most one of them is still open, and it is open exactly when ``window_open`` is high, so the number of closed windows with results to leave is that sum less ``window_open``. Bit 2 is therefore ``windows_outstanding + window_accepted > window_open``, which the hit port already forms in part for its admission rule. The admission limit keeps the sum at three or less. All three registers are in the ``clk`` domain and are cleared by its reset and not by ``aresetn``, as the specification requires of bit 2. A window always has lane 0 active, so it always sends a beat with ``result_last`` high and the count always falls.
+
+The register file captures a read on the first ``clk`` edge of the request, from an AND-OR tree over the address. The change adds ``pending AND (address is STATUS)`` to the tree of ``read_data[2]`` and the STATUS decode alone to that of ``read_data[12]``. The decode of ``STATUS`` already exists for bits 0, 1, 8 and 9. In gates this is about eight spare cells: an XNOR, a multiplexer and a NOR to form the pending bit from the three registers, two NORs and an inverter to add it to bit 2, and a NOR and an inverter to add the decode to bit 12. The patch is written against release 1.1's netlist and proved equivalent to the changed RTL's synthesized netlist by the sign-off's equivalence check.
+
+The three registers stand in the west part of the middle band, at about (90 to 135, 560 to 575) um in both revisions, near the hit port. The bit 2 and bit 12 read registers stand at the south end of the west column, at (505, 15) and (382, 34) um, beside the AXI slave and the STATUS decode. The pending bit therefore crosses about 550 um north to south and 400 um east to west, three to four times the spare reach. We form it near the sources, carry it south through ``sg13g2_buf_4`` spares of the groups on the way, and form the read terms in a south band group beside the read registers. The new paths run from ``clk`` registers to ``clk`` registers in one cycle of 7.142 ns and start from registers with no other long load, so a few hundred picoseconds of wire and buffers should fit. The change's run record gives each new net's length and delay against the reach and the 0.247 ns figure above.
+
+The change is meant to alter Metal1 to Metal4 and Via1 to Via3 only. The new nets are routed on Metal2 to Metal4, so Metal5, TopMetal1 and their vias, which carry the supply grid, should stay as they are, and every layer below Metal1, the contact layer included, must. ``make compare-masks`` compares the GDS of each revision with release 1.1's layer by layer and prints the mask list.
