@@ -334,7 +334,7 @@ A window is therefore covered from its first accepted hit to its last accepted r
 
 The ``clk`` domain reset clears bits 1 and 2, together with the windows and results that it drops. ``aresetn`` alone leaves them unchanged. ``REVISION`` reads 1 from release 1.2 on. Earlier releases read 0 there and have no bit 2, which reads 0 on them whatever is pending, so software checks ``REVISION`` before it relies on bit 2.
 
-Settings (``ANGLE_MIN``, ``ANGLE_SHIFT``, ``GATE_LOW``, ``GATE_SHIFT``) are read by each pair as it passes. They may only change while ``STATUS`` bits 1 and 2 both read 0, or the results of the windows in flight are undefined. To change them, software clears ``RUN_ENABLE`` and then reads ``STATUS`` until bits 1 and 2 read 0. A read whose address is accepted after the response to the clearing write sees every hit that the port accepted. With ``RUN_ENABLE`` clear no window can start or end, so bit 1 cannot change and bit 2 can only fall, and once both read 0 the settings can be written and ``RUN_ENABLE`` set again. If bit 1 stays 1, the pause caught a window open, and the hit port must be enabled until that window's last hit has been accepted.
+Settings (``ANGLE_MIN``, ``ANGLE_SHIFT``, ``GATE_LOW``, ``GATE_SHIFT``) are read by each pair as it passes. They may only change while ``STATUS`` bits 1 and 2 both read 0, or the results of the windows in flight are undefined. To change them, software clears ``RUN_ENABLE`` and then reads ``STATUS`` until bits 1 and 2 read 0. A read whose address is accepted after the response to the clearing write sees every hit that the port accepted. With ``RUN_ENABLE`` clear no window can start or end, so bit 1 cannot change and bit 2 can only fall, and once both read 0 the settings can be written and ``RUN_ENABLE`` set again. Clearing ``RUN_ENABLE`` pauses the hit port wherever the stream stands, inside a window too, so bit 1 reads 0 after the pause only if the hit source had stopped at a window boundary. With windows sent back to back, the next window's first hit is accepted in the cycle after the last hit of the one before, and a pause nearly always finds a window open. Settings must therefore be changed after the hit source has stopped at a window boundary, which the chip's run control must arrange. Enabling the port again to let an interrupted window finish lets the next window open before software can clear ``RUN_ENABLE`` again.
 
 Where requests meet
 -------------------
