@@ -407,7 +407,7 @@ The grid uses Metal1 followpins, Metal5 straps and TopMetal1 stripes. The Metal5
 Results pending in metal
 ------------------------
 
-Release 1.2 adds ``STATUS`` bit 2 (``RESULTS_PENDING``) and the ``REVISION`` field (bits 15:12, reading 1), as the interface specification gives them under Status. Software could not keep the settings rule before, because nothing showed when a closed window's results had left. The base masks of release 1.1 are ordered, so the change is made in metal alone on release 1.1's layouts of both revisions, and the RTL freeze is lifted for this change and nothing else.
+Release 1.2 adds ``STATUS`` bit 2 (``RESULTS_PENDING``) and the ``REVISION`` field (bits 15:12, reading 1), as the interface specification gives them under Status. Software could not keep the settings rule before, because nothing showed when a closed window's results had left. The base masks of release 1.1 are ordered, so the change is made in metal alone on release 1.1's layouts of both revisions. The frozen RTL and scripts stay as they are, so that ``make`` still rebuilds release 1.1's databases. The RTL change is a patch in ``eco/`` that ``make`` applies to a copy, for the bench and for the reference of the equivalence check. The metal change is a script on each revision's final database of release 1.1, with its own sign-off configuration that has the same limits, a ``[frozen]`` table and its own targets.
 
 Bit 2 is an exact function of three registers that already exist, so no spare flip-flop is needed:
 
@@ -417,8 +417,33 @@ Bit 2 is an exact function of three registers that already exist, so no spare fl
 
 In any cycle, ``windows_outstanding + window_accepted`` is the number of windows that have a first hit accepted and their last beat not, exactly. At most one of them is still open, and it is open exactly when ``window_open`` is high, so the number of closed windows with results to leave is that sum less ``window_open``. Bit 2 is therefore ``windows_outstanding + window_accepted > window_open``, which the hit port already forms in part for its admission rule. The admission limit keeps the sum at three or less. All three registers are in the ``clk`` domain and are cleared by its reset and not by ``aresetn``, as the specification requires of bit 2. A window always has lane 0 active, so it always sends a beat with ``result_last`` high and the count always falls.
 
-The register file captures a read on the first ``clk`` edge of the request, from an AND-OR tree over the address. The change adds ``pending AND (address is STATUS)`` to the tree of ``read_data[2]`` and the STATUS decode alone to that of ``read_data[12]``. The decode of ``STATUS`` already exists for bits 0, 1, 8 and 9. In gates this is about eight spare cells: an XNOR, a multiplexer and a NOR to form the pending bit from the three registers, two NORs and an inverter to add it to bit 2, and a NOR and an inverter to add the decode to bit 12. The patch is written against release 1.1's netlist and proved equivalent to the changed RTL's synthesized netlist by the sign-off's equivalence check.
+The register file captures a read on the first ``clk`` edge of the request, from an AND-OR tree over the address. The change adds ``pending AND (address is STATUS)`` to the tree of ``read_data[2]`` and the STATUS decode alone to that of ``read_data[12]``. The decode of ``STATUS`` already exists for bits 0, 1, 8 and 9. In gates this is about eight spare cells: an XNOR, a multiplexer and a NOR to form the pending bit from the three registers, two NORs and an inverter to add it to bit 2, and a NOR and an inverter to add the decode to bit 12. The two revisions' netlists differ in their repair buffers, so each revision gets its own script, and each is proved equivalent to the patched RTL's synthesized netlist by the sign-off's equivalence check.
 
-The three registers stand in the west part of the middle band, at about (90 to 135, 560 to 575) um in both revisions, near the hit port. The bit 2 and bit 12 read registers stand at the south end of the west column, at (505, 15) and (382, 34) um, beside the AXI slave and the STATUS decode. The pending bit therefore crosses about 550 um north to south and 400 um east to west, three to four times the spare reach. We form it near the sources, carry it south through ``sg13g2_buf_4`` spares of the groups on the way, and form the read terms in a south band group beside the read registers. The new paths run from ``clk`` registers to ``clk`` registers in one cycle of 7.142 ns and start from registers with no other long load, so a few hundred picoseconds of wire and buffers should fit. The change's run record gives each new net's length and delay against the reach and the 0.247 ns figure above.
+The places below are those of release 1.1's final databases.
 
-The change is meant to alter Metal1 to Metal4 and Via1 to Via3 only. The new nets are routed on Metal2 to Metal4, so Metal5, TopMetal1 and their vias, which carry the supply grid, should stay as they are, and every layer below Metal1, the contact layer included, must. ``make compare-masks`` compares the GDS of each revision with release 1.1's layer by layer and prints the mask list.
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Revision A (um)
+     - Revision B (um)
+   * - The three registers
+     - 92 to 132, 559 to 575
+     - 60 to 108, 556 to 597
+   * - Roots of the read trees of bits 2 and 12 (``sg13g2_nand4_1``)
+     - (581, 321) and (318, 272)
+     - (479, 318) and (250, 276)
+   * - STATUS decode, as used for bit 1
+     - (463, 329)
+     - (401, 329)
+   * - Read registers of bits 2 and 12
+     - (505, 15) and (382, 34)
+     - (682, 19) and (416, 30)
+
+The read registers stand in the south band below SRAM row 2, but their trees and the STATUS decode stand in the middle band's south half, and each root already reaches its read register through a buffered net past the row. We form the pending bit beside its sources, carry it through the middle band with ``sg13g2_buf_4`` spares of groups 24, 20 and 16, and add it and the decode at the two roots. No new net then crosses an SRAM row. The pending net is about 600 um long, two to three times the spare reach.
+
+The new paths run from ``clk`` registers to ``clk`` registers in one cycle of 7.142 ns. The change also lengthens the existing read paths through the two roots, which start at the AXI read address. In release 1.1's sign-off at the slow corner, bit 2's read register had +1.36 ns (A) and +1.41 ns (B) of setup slack and bit 12's +1.68 and +1.93 ns, so two spares and the wire fit. The change's run record gives each new net's length and delay against the reach and the 0.247 ns figure above, and the slack of both read registers before and after.
+
+The change is meant to alter Metal1 to Metal4 and Via1 to Via3 only. The new nets are routed on Metal2 to Metal4, so Metal5, TopMetal1 and their vias, which carry the supply grid, should stay as they are, and every layer below Metal1, the contact layer included, must. The sign-off's frozen check judges this: each configuration's ``[frozen]`` table starts from that revision's final database of release 1.1, keeps the base layers, pins, pin order and outline, and lists Metal5, Via4, TopVia1 and TopMetal1 among its layers. ``make compare-masks`` only lists the masks whose GDS layers differ from release 1.1's, for the mask order.
+
+No register is added, so the scan chains keep their order and length. The capture values of ``read_data[2]`` and ``read_data[12]`` change, so test patterns made from release 1.1's netlist do not apply to release 1.2 and are made again from each revision's patched netlist.
