@@ -286,6 +286,8 @@ module angle_engine #(
     .gate_shift         (gate_shift),
     .clearing           (clearing),
     .window_open        (window_open),
+    .window_accepted    (window_accepted),
+    .windows_outstanding (windows_outstanding),
     .window_event       (window_event),
     .hit_stall_event    (hit_stall_event),
     .result_stall_event (result_stall_event),

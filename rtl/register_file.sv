@@ -22,6 +22,8 @@ module register_file #(
 
   input  logic             clearing,
   input  logic             window_open,
+  input  logic             window_accepted,
+  input  logic [1:0]       windows_outstanding,
 
   input  logic             window_event,
   input  logic             hit_stall_event,
@@ -42,6 +44,8 @@ module register_file #(
   localparam logic [9:0] WINDOWS = 10'h008;
   localparam logic [9:0] LANE_BASE = 10'h040;
 
+  localparam logic [3:0] REVISION = 4'd1;
+
   // Counters 0 to 2 belong to the block, then four per lane in the
   // order PAIRS_IN, ANGLE_MISS, GATE_MISS, SATURATED.
   localparam int COUNTERS = 3 + 4 * LANES;
@@ -58,6 +62,7 @@ module register_file #(
   logic [COUNTERS-1:0][31:0] counter;
   logic [COUNTERS-1:0][9:0]  counter_address;
   logic [31:0]               read_value;
+  logic                      results_pending;
 
   // ACCESS PULSES
   // A request stays high for a whole aclk cycle, which is two clk
@@ -158,6 +163,12 @@ module register_file #(
     end
   end
 
+  // RESULTS PENDING
+  // The outstanding count and the acceptance pulse together cover every
+  // window from its first hit to its last result beat, and the open window
+  // is one of them, so any more are closed windows with results to leave.
+  assign results_pending = ({1'b0, windows_outstanding} + {2'b00, window_accepted}) > {2'b00, window_open};
+
   // READ
   // The value is captured on the edge of the request, before any write
   // taken together with it. Counters are selected by an AND-OR tree.
@@ -165,7 +176,7 @@ module register_file #(
     read_value = '0;
     case (read_address)
       CONTROL: read_value[0] = run_enable;
-      STATUS: read_value = {20'd0, 4'(LANES), 6'd0, window_open, clearing};
+      STATUS: read_value = {16'd0, REVISION, 4'(LANES), 5'd0, results_pending, window_open, clearing};
       ANGLE_MIN: read_value[14:0] = angle_min;
       ANGLE_SHIFT: read_value[3:0] = angle_shift;
       GATE_LOW: read_value[23:0] = gate_low;
