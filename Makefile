@@ -14,11 +14,11 @@ export FLOW_REVISION := $(REVISION)
 REVISION_SUFFIX := $(if $(filter b,$(REVISION)),_revb)
 FLOW := build/flow$(REVISION_SUFFIX)
 SYNTH = $(if $(REVISION_SUFFIX),build/flow,$(FLOW))/synth
-SIGNOFF_CONFIG ?= signoff/angle_engine$(REVISION_SUFFIX).toml
+SIGNOFF_CONFIG ?= signoff/angle_engine$(REVISION_SUFFIX)_eco.toml
 
 include tools/flow.mk
 
-.PHONY: synth floorplan place cts route gds signoff ci ci-flow equiv early reports check-floorplan-fault FORCE
+.PHONY: synth gds signoff ci ci-flow equiv early reports check-floorplan-fault FORCE
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -73,65 +73,80 @@ $(foreach lanes,$(MORE_LANES),\
 unit-sizes: $(UNIT_NETLISTS) build/flow/synth/$(TOP).v scripts/unit_sizes.py
 	python3 scripts/unit_sizes.py --units $(UNITS) --block build/flow/synth --lanes $(BLOCK_LANES) -o $(UNIT_RECORD)
 
-# LAYOUT STAGES
-# Each stage starts from the database of the one before and reruns when the
-# content of its script, settings, constraints or input changes.
 COMMON := flow/open.tcl flow/settings/common.tcl $(FUNC_SDC) $(FLOW_TOOL_SETUP)
 
-# $(call stage,NAME,INPUT,MORE INPUTS)
-define stage
-$(FLOW)/$(1)/inputs.sha: FORCE $(2)
-	@scripts/stamp.sh $$@ flow/$(1).tcl $(COMMON) $(3) $(2)
+# RELEASE 1.1
+# Release 1.2 changes release 1.1's layouts in metal alone, so its base is
+# release 1.1 exactly as built. That is built from release 1.1's own commit,
+# taken from the repository's history into build/base, by release 1.1's own
+# scripts, which later changes to this tree cannot reach. make base builds
+# both revisions there and compares their final DEF and GDS with the
+# checksums recorded from release 1.1's closing run.
+BASE_COMMIT := f1eb89a1ff5ce3f03920dfb518f4231d49bb8514
+BASE := build/base
+BASE_TREE := $(BASE)/tree
+BASE_FLOW := $(BASE_TREE)/build/flow$(REVISION_SUFFIX)
+BASE_SUMS := release/1.1.sha256
 
-$(FLOW)/$(1)/$(TOP).odb: $(FLOW)/$(1)/inputs.sha
-	@mkdir -p $(FLOW)/$(1)
-	$$(call layout,$(1),$(2),$(FUNC_SDC),$(FLOW)/$(1))
-endef
+$(BASE)/commit.txt: FORCE
+	@mkdir -p $(BASE)
+	@if [ "$$(cat $@ 2>/dev/null)" != "$(BASE_COMMIT)" ]; then \
+	  rm -rf $(BASE_TREE) && mkdir -p $(BASE_TREE) && \
+	  git archive $(BASE_COMMIT) | tar -x -C $(BASE_TREE) && echo $(BASE_COMMIT) > $@; fi
 
-# Spare groups are placed after the stitch and before the tree, so that they
-# stay off the chains and the tree.
-SPARE_INPUTS := flow/settings/spares.tcl flow/spare_place.tcl
+# Release 1.1's own make decides what it rebuilds.
+$(BASE_FLOW)/final/$(TOP).odb $(BASE_FLOW)/final/$(TOP).gds &: $(BASE)/commit.txt FORCE
+	$(MAKE) -C $(BASE_TREE) REVISION=$(REVISION) gds
 
-ifeq ($(REVISION_SUFFIX),)
-$(eval $(call stage,floorplan,$(SYNTH)/$(TOP).v,flow/settings/floorplan.tcl flow/settings/scan.tcl))
-$(eval $(call stage,pins,$(FLOW)/floorplan/$(TOP).odb,flow/settings/pins.tcl flow/pin_order.txt))
-$(eval $(call stage,scan_swap,$(FLOW)/pins/$(TOP).odb,flow/settings/scan.tcl))
-$(eval $(call stage,pdn,$(FLOW)/scan_swap/$(TOP).odb,flow/pdn_grid.tcl flow/settings/pdn.tcl))
-$(eval $(call stage,place,$(FLOW)/pdn/$(TOP).odb,flow/settings/place.tcl))
-$(eval $(call stage,scan_stitch,$(FLOW)/place/$(TOP).odb,flow/settings/scan.tcl))
-export FLOW_PLAN := $(FLOW)/floorplan/plan.tcl
-$(eval $(call stage,spares,$(FLOW)/scan_stitch/$(TOP).odb,$(SPARE_INPUTS) $(FLOW_PLAN)))
-$(eval $(call stage,detail,$(FLOW)/spares/$(TOP).odb,flow/settings/detail.tcl))
-PLAN := $(FLOW)/floorplan/plan.tcl
-CHAINS := $(FLOW)/scan_stitch/chains.txt
-SPARES := $(FLOW)/spares/spares.txt
-else
-# Revision b starts from revision a's placed and stitched database, so it
-# keeps revision a's netlist and chains and most of its placement.
-REVISION_A := build/flow
-export FLOW_PLAN := $(REVISION_A)/floorplan/plan.tcl
-export FLOW_SPARES := $(REVISION_A)/spares/spares.txt
-$(REVISION_A)/detail/$(TOP).odb $(REVISION_A)/spares/spares.txt $(FLOW_PLAN) &: FORCE
-	$(MAKE) REVISION=a place
+.PHONY: base
+base: $(BASE)/commit.txt
+	$(MAKE) -C $(BASE_TREE) REVISION=a gds
+	$(MAKE) -C $(BASE_TREE) REVISION=b gds
+	cd $(BASE_TREE) && sha256sum -c $(CURDIR)/$(BASE_SUMS)
 
-$(eval $(call stage,derive,$(REVISION_A)/detail/$(TOP).odb,$(FLOW_PLAN) flow/settings/derive.tcl flow/settings/floorplan.tcl flow/pdn_grid.tcl flow/settings/pdn.tcl $(SPARE_INPUTS) $(REVISION_A)/spares/spares.txt))
-$(eval $(call stage,detail,$(FLOW)/derive/$(TOP).odb,flow/settings/detail.tcl))
-PLAN := $(FLOW)/derive/plan.tcl
-CHAINS := $(REVISION_A)/scan_stitch/chains.txt
-SPARES := $(FLOW)/derive/spares.txt
-endif
-$(eval $(call stage,cts,$(FLOW)/detail/$(TOP).odb,flow/settings/cts.tcl))
-$(eval $(call stage,groute,$(FLOW)/cts/$(TOP).odb,flow/settings/route.tcl))
-$(eval $(call stage,route,$(FLOW)/groute/$(TOP).odb,flow/settings/route.tcl))
-$(eval $(call stage,eco,$(FLOW)/route/$(TOP).odb,flow/settings/eco.tcl))
-$(eval $(call stage,final,$(FLOW)/eco/$(TOP).odb,))
+# Release 1.1's own sign-off configurations on its own layouts, in its tree.
+.PHONY: signoff-base
+signoff-base: $(BASE_FLOW)/final/$(TOP).gds
+	cd $(BASE_TREE) && signoff run signoff/angle_engine$(REVISION_SUFFIX).toml $(SIGNOFF_FLAGS)
+
+# The checks that ran before the tree in release 1.1 judge its databases.
+CHECKED := $(BASE_FLOW)/$(if $(REVISION_SUFFIX),derive,spares)/$(TOP).odb
+PLACED := $(BASE_FLOW)/detail/$(TOP).odb
+PLAN := $(BASE_FLOW)/$(if $(REVISION_SUFFIX),derive,floorplan)/plan.tcl
+CHAINS := $(BASE_TREE)/build/flow/scan_stitch/chains.txt
+SPARES := $(BASE_FLOW)/$(if $(REVISION_SUFFIX),derive,spares)/spares.txt
+$(CHECKED) $(PLACED) $(PLAN) $(CHAINS) $(SPARES): $(BASE_FLOW)/final/$(TOP).odb
+
+# METAL CHANGE
+# The patch of spare cells on release 1.1's final database, routed in metal
+# alone. Its database, netlist, parasitics and GDS take the place of the final
+# stage, so every later target judges the changed layout.
+PATCH := flow/patch/results_pending.txt
+METAL_INPUTS := flow/metal.tcl $(COMMON) flow/settings/metal.tcl flow/settings/route.tcl $(PATCH)
+
+$(FLOW)/final/inputs.sha: FORCE $(BASE_FLOW)/final/$(TOP).odb
+	@scripts/stamp.sh $@ $(METAL_INPUTS) $(BASE_FLOW)/final/$(TOP).odb
+
+$(FLOW)/final/$(TOP).odb: $(FLOW)/final/inputs.sha
+	@mkdir -p $(FLOW)/final
+	$(call layout,metal,$(BASE_FLOW)/final/$(TOP).odb,$(FUNC_SDC),$(FLOW)/final)
 
 synth: $(SYNTH)/$(TOP).v
-floorplan: $(FLOW)/$(if $(REVISION_SUFFIX),derive,pdn)/$(TOP).odb
-place: $(FLOW)/detail/$(TOP).odb
-cts: $(FLOW)/cts/$(TOP).odb $(FLOW)/cts/clocks.txt
-route: $(FLOW)/route/$(TOP).odb
 gds: $(FLOW)/final/$(TOP).gds $(FLOW)/final/layout.png $(FLOW)/final/clocks.txt
+
+# The new paths and nets at each corner, in a session a corner.
+PATCH_REPORTS := $(foreach corner,slow typ fast,$(FLOW)/final/patch_$(corner).txt)
+PATCH_REACH := $(shell sed -n 's/^reach //p' $(SPARES) 2>/dev/null)
+
+$(FLOW)/final/patch_%.txt: $(FLOW)/final/$(TOP).odb flow/report_patch.tcl flow/settings/views.tcl
+	@test -n "$(PATCH_REACH)" || { echo "patch-report: no reach line in $(SPARES)"; exit 1; }
+	FLOW_CORNER=$* FLOW_SPEF=$(FLOW)/final/spef/$(TOP).$*.spef FLOW_REACH=$(PATCH_REACH) \
+	  FLOW_SPARES_USED=$(FLOW)/final/used_spares.txt \
+	  $(call layout_check,flow/report_patch.tcl,$<,$(FUNC_SDC),$(FLOW)/final,$(FLOW)/final/patch_$*.log)
+
+.PHONY: patch-report
+patch-report: $(PATCH_REPORTS)
+	@grep -h '^patch: PASS' $(FLOW)/final/patch_*.log
 
 $(FLOW)/final/clocks.txt: $(FLOW)/final/$(TOP).odb flow/report_clocks.tcl
 	FLOW_SPEF=$(FLOW)/final/spef/$(TOP).CORNER.spef $(call layout_check,flow/report_clocks.tcl,$<,$(FUNC_SDC),$(FLOW)/final,$(FLOW)/final/clocks.log)
@@ -398,12 +413,7 @@ signoff:
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Skew and insertion delay of every register and SRAM clock pin, at both corners.
-$(FLOW)/cts/clocks.txt: $(FLOW)/cts/$(TOP).odb flow/report_clocks.tcl
-	$(call layout_check,flow/report_clocks.tcl,$<,$(FUNC_SDC),$(FLOW)/cts,$(FLOW)/cts/clocks.log)
-
 # CHECKS
-CHECKED := $(FLOW)/$(if $(REVISION_SUFFIX),derive,spares)/$(TOP).odb
 CHECKS := $(FLOW)/checks
 
 $(CHECKS)/constraints_%.txt: $(CHECKED) constraints/%.sdc flow/check_constraints.tcl
@@ -434,11 +444,11 @@ ci-flow: $(CHECKS)/constraints_func.txt $(CHECKS)/constraints_shift.txt $(CHECKS
 	@grep -h "^constraints: .*every endpoint\|^layout: .*legal\|^floorplan: PASS" $^
 
 # EQUIVALENCE
-# The stitched netlist against the RTL, scan held off.
-$(FLOW)/equiv/result.txt: $(CHECKED) flow/equiv_netlist.tcl
+# The final netlist, with the metal change, against the RTL, scan held off.
+$(FLOW)/equiv/result.txt: $(FINAL)/$(TOP).odb flow/equiv_netlist.tcl
 	@rm -rf $(FLOW)/equiv
 	@mkdir -p $(FLOW)/equiv
-	$(call layout_check,flow/equiv_netlist.tcl,$(CHECKED),,$(FLOW)/equiv,$(FLOW)/equiv/netlist.log)
+	$(call layout_check,flow/equiv_netlist.tcl,$(FINAL)/$(TOP).odb,,$(FLOW)/equiv,$(FLOW)/equiv/netlist.log)
 	$(call equivalence,$(FLOW)/equiv,$(TOP),$(FLOW)/equiv/netlist_without_scan_outputs.v,$(SYNTH)/stages,$(RTL_FILES))
 	@echo "equivalent" > $@
 
@@ -474,7 +484,7 @@ SPARE_CHECKS := $(CHECKS)/spares
 # Revision B's derived database is only globally placed, and cells still stand
 # in the kept-free column until the detail stage legalizes them, so its check
 # starts there.
-SPARE_DATABASES ?= $(if $(REVISION_SUFFIX),$(FLOW)/detail/$(TOP).odb,$(CHECKED)) $(wildcard $(FINAL)/$(TOP).odb)
+SPARE_DATABASES ?= $(if $(REVISION_SUFFIX),$(PLACED),$(CHECKED)) $(wildcard $(FINAL)/$(TOP).odb)
 
 .PHONY: check-spares check-spares-fault spare-inventory
 check-spares:
@@ -484,7 +494,8 @@ check-spares:
 	for database in $(SPARE_DATABASES); do \
 	  stage=$$(basename $$(dirname $$database)); log=$(SPARE_CHECKS)/$$stage.txt; \
 	  if [ ! -f $$database ]; then echo "spares: FAIL no database $$database"; status=1; continue; fi; \
-	  FLOW_SPARES=$(SPARES) $(call layout_try,scripts/check_spares.tcl,$$database,$$log) || status=1; \
+	  used=; if [ $$database = $(FINAL)/$(TOP).odb ]; then used=$(FINAL)/used_spares.txt; fi; \
+	  FLOW_SPARES=$(SPARES) FLOW_SPARES_USED=$$used $(call layout_try,scripts/check_spares.tcl,$$database,$$log) || status=1; \
 	  grep -q '^spares: ' $$log || tail -5 $$log; \
 	  grep '^spares: ' $$log | sed "s|^|$$stage: |"; \
 	  tail -n 1 $$log | grep -q '^spares: PASS' || status=1; \
@@ -591,7 +602,6 @@ compare-builds-fault:
 # Placed timing in both modes, the SRAM read path, the update loop, band
 # utilization, wall crossings, congestion and a picture.
 REPORTS := $(FLOW)/reports
-PLACED := $(FLOW)/detail/$(TOP).odb
 
 $(REPORTS)/%.log: $(PLACED) constraints/%.sdc flow/report_place.tcl
 	@mkdir -p $(REPORTS)
@@ -599,7 +609,7 @@ $(REPORTS)/%.log: $(PLACED) constraints/%.sdc flow/report_place.tcl
 
 $(REPORTS)/placement.png: $(PLACED) flow/picture.tcl
 	@mkdir -p $(REPORTS)
-	$(call picture,$(FLOW)/detail/$(TOP).def,$@)
+	$(call picture,$(PLACED:.odb=.def),$@)
 
 reports: $(REPORTS)/func.log $(REPORTS)/shift.log $(REPORTS)/placement.png
 	@grep -h "^report:\|GRT-9010\|^worst slack\|^tns" $(REPORTS)/func.log $(REPORTS)/shift.log
@@ -640,7 +650,7 @@ cell-mix-fault: $(MIX_NETLIST) scripts/cell_mix.py tests/cases/register_without_
 # setup slack by floorplan region and the spares' power, on the final layout
 # in a session that is never saved. REACH (um, one or more) defaults to the
 # reach line of the revision's spare report.
-SPARES_REPORT := $(FLOW)/$(if $(REVISION_SUFFIX),derive,spares)/spares.txt
+SPARES_REPORT := $(SPARES)
 REACH ?= $(shell sed -n 's/^reach //p' $(SPARES_REPORT) 2>/dev/null)
 REACH_OUT := $(FLOW)/reports
 REACH_INPUTS := $(FINAL)/$(TOP).odb $(foreach corner,slow typ,$(FINAL)/spef/$(TOP).$(corner).spef) $(PLAN)
@@ -691,8 +701,7 @@ ci:
 # stages are defined above, from the scan stitch on.
 NETSIM := build/netsim$(REVISION_SUFFIX)
 CHAIN_COUNT := $(shell sed -n 's/^set chain_count //p' flow/settings/scan.tcl)
-NETSIM_STAGES := $(shell sed -n 's/^[^#]*call stage,\([a-z0-9_]*\),.*/\1/p' Makefile | sed -n '/^scan_stitch$$/,$$p')
-NETLIST ?= $(lastword $(wildcard $(foreach stage,$(NETSIM_STAGES),$(FLOW)/$(stage)/$(TOP).v)))
+NETLIST ?= $(FLOW)/final/$(TOP).v
 NETLIST_NAME = $(notdir $(patsubst %/,%,$(dir $(NETLIST))))
 CHAIN_LENGTHS = $(shell awk '$$3 != "lockup" {n[$$2]++} END {for (i = 0; i < $(CHAIN_COUNT); i++) printf "+length%d=%d ", i, n[i]}' $(CHAINS))
 

@@ -111,6 +111,52 @@ proc pin_name {term} {
   return "[[$term getInst] getName]/[[$term getMTerm] getName]"
 }
 
+# USED SPARES
+# A layout with a metal change lists the spares that it used. Those must be
+# cut from their ties, with every input on a driven net and an output that
+# drives, and the rest are checked as free spares.
+set used {}
+if {[info exists ::env(FLOW_SPARES_USED)] && $::env(FLOW_SPARES_USED) ne ""} {
+  if {![file exists $::env(FLOW_SPARES_USED)]} {
+    fault "no list of used spares $::env(FLOW_SPARES_USED)"
+  } else {
+    set file [open $::env(FLOW_SPARES_USED)]
+    foreach line [split [read $file] \n] {
+      if {[llength $line] == 0} continue
+      set inst [$block findInst [lindex $line 0]]
+      if {$inst eq "NULL" || $inst ni $spares} {
+        fault "used spare [lindex $line 0] is not a spare of this layout"
+        continue
+      }
+      lappend used $inst
+    }
+    close $file
+  }
+}
+foreach inst $used {
+  set drives 0
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {[$mterm getIoType] eq "INPUT"} {
+      if {$net eq "NULL"} {
+        fault "used spare input [pin_name $iterm] floats"
+      } elseif {[string match ${spare_prefix}g* [$net getName]] || [$net getSigType] in {POWER GROUND}} {
+        fault "used spare input [pin_name $iterm] is still on [$net getName]"
+      } elseif {[llength [drivers $net]] != 1} {
+        fault "used spare input [pin_name $iterm] is on [$net getName] with [llength [drivers $net]] drivers"
+      }
+    } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      set drives 1
+    }
+  }
+  if {!$drives} {
+    fault "used spare [$inst getName] drives nothing"
+  }
+}
+set spares [lmap inst $spares {if {$inst in $used} continue; set inst}]
+
 set inputs 0
 foreach inst $spares {
   set group [dict get $group_of $inst]
@@ -224,5 +270,5 @@ if {$faults} {
   puts "spares: FAIL $faults faults"
   exit 1
 }
-puts "spares: PASS [dict size $listed] groups, [llength $spares] spare cells, $inputs inputs on\
+puts "spares: PASS [dict size $listed] groups, [llength $spares] free and [llength $used] used spare cells, $inputs free inputs on\
   [llength $ties] tie cells, clear of [llength $hard] hard blockages, reach $reach um"
