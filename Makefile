@@ -785,3 +785,26 @@ check-axi-clock-fault: $(FLOW)/final/$(TOP).v flow/check_axi_clock.tcl tests/cas
 	@if FLOW_NETLIST=$(FLOW)/checks/axi_on_clk.v $(STA) -no_init -exit flow/check_axi_clock.tcl > $(FLOW)/checks/axi_on_clk.log 2>&1; then \
 	  echo "axi_clock: the check passed a netlist with a clk register at s_axi_rdata[0]"; exit 1; \
 	else grep '^axi_clock:' $(FLOW)/checks/axi_on_clk.log; fi
+
+# MASK COMPARISON
+# A metal-only release against its base GDS, layer by layer: a base layer that
+# differs fails it, and the metal and via layers that differ are the masks to
+# reorder. MASK_BASE and MASK_NEW name the two GDS files of the same top cell.
+MASK_BASE ?=
+MASK_NEW ?=
+MASK_REPORT ?= build/masks/report.txt
+MASK_CHECKS := build/masks/checks
+MASK_LAYERS ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+MASK_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+# $(call compare_masks,BASE,NEW,REPORT): the status is left to the caller
+compare_masks = timeout 1200 $(MASK_PYTHON) scripts/compare_masks.py --top $(TOP) --layers $(MASK_LAYERS) $(1) $(2) > $(3) 2>&1
+
+.PHONY: compare-masks
+compare-masks: scripts/compare_masks.py
+	@test -n "$(MASK_BASE)" -a -n "$(MASK_NEW)" || { echo "compare-masks: give MASK_BASE=GDS and MASK_NEW=GDS"; exit 1; }
+	@mkdir -p $(dir $(MASK_REPORT))
+	@status=0; $(call compare_masks,$(MASK_BASE),$(MASK_NEW),$(MASK_REPORT)) || status=$$?; \
+	cat $(MASK_REPORT); \
+	if [ "$$(tail -n 1 $(MASK_REPORT))" != "masks: PASS" ] || [ $$status -ne 0 ]; then \
+	  echo "compare-masks: no pass, status $$status, report in $(MASK_REPORT)"; exit 1; fi
