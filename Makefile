@@ -800,7 +800,7 @@ MASK_PYTHON ?= $(or $(PYTHON_EXE),python3)
 # $(call compare_masks,BASE,NEW,REPORT): the status is left to the caller
 compare_masks = timeout 1200 $(MASK_PYTHON) scripts/compare_masks.py --top $(TOP) --layers $(MASK_LAYERS) $(1) $(2) > $(3) 2>&1
 
-.PHONY: compare-masks
+.PHONY: compare-masks compare-masks-fault
 compare-masks: scripts/compare_masks.py
 	@test -n "$(MASK_BASE)" -a -n "$(MASK_NEW)" || { echo "compare-masks: give MASK_BASE=GDS and MASK_NEW=GDS"; exit 1; }
 	@mkdir -p $(dir $(MASK_REPORT))
@@ -808,3 +808,33 @@ compare-masks: scripts/compare_masks.py
 	cat $(MASK_REPORT); \
 	if [ "$$(tail -n 1 $(MASK_REPORT))" != "masks: PASS" ] || [ $$status -ne 0 ]; then \
 	  echo "compare-masks: no pass, status $$status, report in $(MASK_REPORT)"; exit 1; fi
+
+# A copy of the base with one logic cell a site to the east must fail on Activ
+# and name that cell. A copy with one more Metal2 rectangle must pass with
+# Metal2 as its only mask, which shows that the fault is not failed on the
+# rewrite of the file alone.
+compare-masks-fault: scripts/compare_masks.py tests/cases/mask_cell_moved.py tests/cases/mask_metal_added.py
+	@test -n "$(MASK_BASE)" || { echo "compare-masks-fault: give MASK_BASE=GDS"; exit 1; }
+	@mkdir -p $(MASK_CHECKS)
+	@$(MASK_PYTHON) tests/cases/mask_cell_moved.py $(MASK_BASE) $(MASK_CHECKS)/mask_cell_moved.gds > $(MASK_CHECKS)/mask_cell_moved.log 2>&1 \
+	  || { cat $(MASK_CHECKS)/mask_cell_moved.log; echo "compare-masks-fault: mask_cell_moved wrote no copy"; exit 1; }
+	@cat $(MASK_CHECKS)/mask_cell_moved.log
+	@report=$(MASK_CHECKS)/mask_cell_moved.txt; \
+	moved=$$(sed -n 's/^mask_cell_moved: moved [^ ]* (\([^)]*\)) from \(([^)]*)\) .*/\1 at \2/p' $(MASK_CHECKS)/mask_cell_moved.log); \
+	if [ -z "$$moved" ]; then echo "compare-masks-fault: mask_cell_moved named no cell"; exit 1; fi; \
+	if $(call compare_masks,$(MASK_BASE),$(MASK_CHECKS)/mask_cell_moved.gds,$$report); then \
+	  cat $$report; echo "compare-masks-fault: the moved cell passed"; exit 1; fi; \
+	grep '^masks: DIFFERS\|^masks: MASK\|^masks: FAIL' $$report; \
+	if ! grep '^masks: DIFFERS 1/0 Activ\.drawing (base):' $$report | grep -q -F "removed $$moved" || \
+	   ! tail -n 1 $$report | grep -q '^masks: FAIL on .*Activ\.drawing 1/0'; then \
+	  echo "compare-masks-fault: the check did not fail on Activ at $$moved"; exit 1; fi
+	@$(MASK_PYTHON) tests/cases/mask_metal_added.py $(MASK_BASE) $(MASK_CHECKS)/mask_metal_added.gds > $(MASK_CHECKS)/mask_metal_added.log 2>&1 \
+	  || { cat $(MASK_CHECKS)/mask_metal_added.log; echo "compare-masks-fault: mask_metal_added wrote no copy"; exit 1; }
+	@cat $(MASK_CHECKS)/mask_metal_added.log
+	@report=$(MASK_CHECKS)/mask_metal_added.txt; \
+	if ! $(call compare_masks,$(MASK_BASE),$(MASK_CHECKS)/mask_metal_added.gds,$$report); then \
+	  cat $$report; echo "compare-masks-fault: the added Metal2 rectangle failed"; exit 1; fi; \
+	grep '^masks: DIFFERS\|^masks: MASK\|^masks: PASS' $$report; \
+	if [ "$$(grep -c '^masks: DIFFERS' $$report)" != 1 ] || ! grep -q '^masks: DIFFERS 10/0 Metal2\.drawing (metal): top shapes +1 -0' $$report || \
+	   [ "$$(grep '^masks: MASK' $$report)" != "masks: MASK Metal2: Metal2.drawing 10/0" ] || [ "$$(tail -n 1 $$report)" != "masks: PASS" ]; then \
+	  echo "compare-masks-fault: the added Metal2 rectangle did not pass with Metal2 alone"; exit 1; fi
