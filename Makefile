@@ -256,6 +256,18 @@ $(VIEWS)/pin_order.txt: flow/pin_order.txt
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
+# The abstract and the pin order of the changed layout against release 1.1's,
+# which its own tree writes, byte for byte.
+BASE_VIEWS := $(BASE_TREE)/build/views$(REVISION_SUFFIX)
+
+.PHONY: compare-views
+compare-views: $(VIEWS)/$(TOP).lef $(VIEWS)/pin_order.txt $(BASE)/commit.txt
+	$(MAKE) -C $(BASE_TREE) REVISION=$(REVISION) $(BASE_VIEWS:$(BASE_TREE)/%=%)/$(TOP).lef $(BASE_VIEWS:$(BASE_TREE)/%=%)/pin_order.txt
+	@status=0; for file in $(TOP).lef pin_order.txt; do \
+	  if cmp -s $(VIEWS)/$$file $(BASE_VIEWS)/$$file; then echo "views: SAME $$file as release 1.1"; \
+	  else echo "views: DIFFERENT $$file from release 1.1"; diff $(BASE_VIEWS)/$$file $(VIEWS)/$$file | head -20; status=1; fi; \
+	done; exit $$status
+
 # CHECK OF THE VIEWS
 # The timer reads each mode's committed constraints with the helper and the
 # hand-off SDC alone, and writes both back into check/. The layout tool
@@ -383,9 +395,17 @@ signoff-run: $(FLOW)/final/$(TOP).gds
 signoff:
 	@passed=0; failed=0; \
 	step() { if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: step failed: $$*"; fi; }; \
+	step $(MAKE) base; \
+	step $(MAKE) REVISION=a signoff-base; \
+	step $(MAKE) REVISION=b signoff-base; \
 	step $(MAKE) REVISION=a gds views; \
 	step $(MAKE) REVISION=a views-fault; \
+	step $(MAKE) REVISION=a compare-views; \
 	step $(MAKE) REVISION=a signoff-run; \
+	step $(MAKE) REVISION=a patch-report; \
+	step $(MAKE) REVISION=a compare-masks; \
+	step $(MAKE) REVISION=a compare-masks-fault; \
+	step $(MAKE) REVISION=a equiv; \
 	step $(MAKE) REVISION=a scan-sim; \
 	step $(MAKE) REVISION=a reset-sim; \
 	step $(MAKE) REVISION=a bench-4state; \
@@ -398,8 +418,13 @@ signoff:
 	step $(MAKE) REVISION=a spare-inventory; \
 	step $(MAKE) REVISION=b gds views; \
 	step $(MAKE) REVISION=b views-fault; \
+	step $(MAKE) REVISION=b compare-views; \
 	step $(MAKE) REVISION=b check-floorplan-fault; \
 	step $(MAKE) REVISION=b signoff-run; \
+	step $(MAKE) REVISION=b patch-report; \
+	step $(MAKE) REVISION=b compare-masks; \
+	step $(MAKE) REVISION=b compare-masks-fault; \
+	step $(MAKE) REVISION=b equiv; \
 	step $(MAKE) REVISION=b scan-sim; \
 	step $(MAKE) REVISION=b reset-sim; \
 	step $(MAKE) REVISION=b check-axi-clock; \
@@ -689,6 +714,7 @@ ci:
 	step signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants; \
 	step /usr/bin/python3 -m pytest -q tests; \
 	step $(MAKE) equiv; \
+	step $(MAKE) compare-masks; \
 	step $(MAKE) early; \
 	step $(MAKE) REVISION=b ci-flow; \
 	step $(MAKE) REVISION=b early; \
@@ -799,10 +825,10 @@ check-axi-clock-fault: $(FLOW)/final/$(TOP).v flow/check_axi_clock.tcl tests/cas
 # A metal-only release against its base GDS, layer by layer: a base layer that
 # differs fails it, and the metal and via layers that differ are the masks to
 # reorder. MASK_BASE and MASK_NEW name the two GDS files of the same top cell.
-MASK_BASE ?=
-MASK_NEW ?=
-MASK_REPORT ?= build/masks/report.txt
-MASK_CHECKS := build/masks/checks
+MASK_BASE ?= $(BASE_FLOW)/final/$(TOP).gds
+MASK_NEW ?= $(FINAL)/$(TOP).gds
+MASK_REPORT ?= $(FINAL)/masks.txt
+MASK_CHECKS := $(FLOW)/checks/masks
 MASK_LAYERS ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 MASK_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
