@@ -59,17 +59,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=short",
-      "+test=partial",
+      "+test=short +then=partial",
       "+test=seam",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=random +seed=1 +epochs=16",
       "+test=axi",
       "+test=stall",
       "+test=reset_core",
       "+test=reset_axi",
       "+test=reset_both",
-      "+test=cases"
+      "+test=cases",
+      "+test=status",
+      "+test=status_reset"
     ]
   },
   "spec": "doc/interface.rst",

@@ -10,7 +10,9 @@ module angle_engine_tb;
 
   // RUN SELECTION
   string test_name = "workload";
+  string then_name = "";
   int unsigned seed = 1;
+  int epochs = 8;                         // epochs of the random test
   real period_ns = 7.142;
   real drive_delay_ns = 0.9;
 
@@ -195,6 +197,7 @@ module angle_engine_tb;
 
   // MODEL STATE
   int lanes = 4;
+  logic lanes_known = 1'b0;               // LANES is learned from the first STATUS read
   logic [31:0] register_value [0:7];
   logic [31:0] model_windows = 0;
   logic [31:0] model_hit_stalls = 0;
@@ -217,6 +220,21 @@ module angle_engine_tb;
   longint window_last_edge [MAX_WINDOWS];
   longint window_left_edge [MAX_WINDOWS];
   longint window_offer_edge [MAX_WINDOWS];
+
+  // STATUS MODEL
+  // Windows counted at the ports: closed by an accepted hit_last, finished
+  // by an accepted result_last. Bit 0 is judged outside a band around the
+  // end of the bank clear, whose exact cycle the specification leaves open.
+  localparam logic [3:0] REVISION = 4'd1;
+  int     windows_closed = 0;
+  int     windows_finished = 0;
+  logic   windows_in_flight = 1'b0;
+  longint clear_sure_until = -1;
+  longint clear_over_from = -1;
+  longint status_reads = 0;
+  longint status_pending_reads = 0;
+  longint status_read_edge = -1;            // edge of a STATUS read whose bits 2:0 are still to be filled
+  logic   snapshot_is_status = 1'b0;
 
   typedef struct {
     logic [31:0] data;
@@ -267,6 +285,8 @@ module angle_engine_tb;
     window_hit.delete();
     windows_done = 0;
     window_open = 1'b0;
+    windows_closed = 0;
+    windows_finished = 0;
     expected.delete();
     for (int k = 0; k < MAX_WINDOWS; k++) begin
       group_done_edge[k] = -1;
@@ -373,6 +393,10 @@ module angle_engine_tb;
     track_fire <= track_valid && track_ready;
     result_fire <= result_valid && result_ready;
 
+    // a STATUS read taken on the previous edge sees every handshake up to it
+    if (status_read_edge >= 0 && edge_id == status_read_edge + 1)
+      fill_status_snapshot(status_read_edge);
+
     if (first_reset_done) begin
       if ($isunknown({hit_ready, track_ready, result_valid}))
         fail("hit_ready, track_ready or result_valid is unknown");
@@ -459,6 +483,7 @@ module angle_engine_tb;
         window_hit.delete();
         window_open = 1'b0;
         windows_done++;
+        windows_closed++;
       end
     end
 
@@ -473,8 +498,15 @@ module angle_engine_tb;
     end
     if (result_valid && in_range(edge_id, result_quiet_from, result_quiet_until))
       fail("result_valid high while the clk domain is in reset");
-    if (result_valid && result_ready && first_reset_done)
+    if (result_valid && result_ready && first_reset_done) begin
       observed_results.push_back({result_last, result_data});
+      if (result_last) begin
+        if (windows_finished >= windows_closed)
+          fail("result_last accepted with no closed window waiting");
+        else
+          windows_finished++;
+      end
+    end
     if (result_valid && first_reset_done) begin
       if (expected.size() == 0) begin
         fail($sformatf("result beat %08h offered with no window waiting", result_data));
@@ -510,6 +542,7 @@ module angle_engine_tb;
     previous_result_ready = result_ready;
     previous_result_data = result_data;
     previous_result_last = result_last;
+    windows_in_flight = window_open || windows_closed > windows_finished;
   end
 
   // OUTPUTS CHANGE ONLY ON THEIR CLOCK EDGE
@@ -549,8 +582,9 @@ module angle_engine_tb;
     check_mask = 32'hFFFF_FFFF;
     if (word < 12'h020) begin
       if (word == 12'h004) begin
-        check_mask = 32'hFFFF_FFFC;
-        return {20'h0, 4'(lanes), 8'h00};
+        if (!lanes_known)
+          check_mask = 32'hFFFF_F0FF;
+        return {16'h0, REVISION, 4'(lanes), 8'h00};
       end
       return register_value[word[4:2]] & field_mask(int'(word[4:2]));
     end
@@ -618,6 +652,18 @@ module angle_engine_tb;
   logic [31:0] snapshot_expected = '0;
   logic [31:0] snapshot_mask = '0;
 
+  function automatic void fill_status_snapshot(longint edge_id);
+    snapshot_expected[1] = window_open;
+    snapshot_expected[2] = windows_closed > windows_finished;
+    if (edge_id <= clear_sure_until)
+      snapshot_expected[0] = 1'b1;
+    else if (edge_id >= clear_over_from)
+      snapshot_expected[0] = 1'b0;
+    else
+      snapshot_mask[0] = 1'b0;
+    status_read_edge = -1;
+  endfunction
+
   function automatic void check_axi_open(longint edge_id, string channel);
     if (in_range(edge_id, axi_core_closed_from, axi_core_closed_until))
       fail($sformatf("AXI %s handshake while the clk domain is in reset or closing", channel));
@@ -668,6 +714,15 @@ module angle_engine_tb;
         reads_outstanding--;
       if (s_axi_rresp != 2'b00)
         fail($sformatf("RRESP %0d, expected OKAY", s_axi_rresp));
+      if (snapshot_is_status) begin
+        status_reads++;
+        if (snapshot_expected[2])
+          status_pending_reads++;
+        if ((s_axi_rdata & snapshot_mask) !== (snapshot_expected & snapshot_mask))
+          fail($sformatf("STATUS read on edge %0d returned %08h, expected %08h (mask %08h)",
+                         last_ar_edge, s_axi_rdata, snapshot_expected, snapshot_mask));
+        snapshot_is_status = 1'b0;
+      end
       read_data <= s_axi_rdata;
       read_expected <= snapshot_expected;
       read_mask <= snapshot_mask;
@@ -680,6 +735,9 @@ module angle_engine_tb;
         fail("read accepted with a read outstanding");
       reads_outstanding++;
       snapshot_expected = model_register(s_axi_araddr, snapshot_mask);
+      snapshot_is_status = (s_axi_araddr[11:2] == 10'h001);
+      if (snapshot_is_status)
+        status_read_edge = edge_id;
       last_ar_edge = edge_id;
       if (first_ar_after_release < 0 && edge_id > axi_release_edge)
         first_ar_after_release = edge_id;
@@ -1098,10 +1156,14 @@ module angle_engine_tb;
     end
   end
 
+  logic result_by_hand = 1'b0;            // a directed run drives result_ready itself
+
   initial begin : result_sink
     forever begin
       @(posedge clk);
       #(drive_delay_ns);
+      if (result_by_hand)
+        continue;
       if (cycle < result_stall_until)
         result_ready = 1'b0;
       else
@@ -1214,12 +1276,16 @@ module angle_engine_tb;
     release_edge = cycle;
     core_release_edge = release_edge;
     if (direct) begin
+      clear_sure_until = release_edge + 250;
+      clear_over_from = release_edge + 269;
       axi_core_closed_until = release_edge;
       stream_closed_until = release_edge + 255;
       result_quiet_until = release_edge;
       counting_from = release_edge + 1;
       result_hold_exempt_until = release_edge + 1;
     end else begin
+      clear_sure_until = release_edge + 262;
+      clear_over_from = release_edge + 269;
       axi_core_closed_until = release_edge + 9;
       stream_closed_until = release_edge + 265;
       result_quiet_until = release_edge + 10;
@@ -1282,6 +1348,8 @@ module angle_engine_tb;
     release_edge = cycle;
     core_release_edge = release_edge;
     clear_model();
+    clear_sure_until = release_edge + 262;
+    clear_over_from = release_edge + 269;
     result_hold_exempt_until = release_edge + 11;
     axi_core_closed_until = release_edge + 9;
     stream_closed_until = release_edge + 265;
@@ -1303,6 +1371,7 @@ module angle_engine_tb;
       fail($sformatf("STATUS reports %0d lanes", lanes));
       lanes = 4;
     end
+    lanes_known = 1'b1;
     wait_clear_done("bring-up");
   endtask
 
@@ -1726,9 +1795,7 @@ module angle_engine_tb;
   endtask
 
   task automatic test_random();
-    int epochs;
     logic [31:0] status;
-    epochs = 8;
     for (int epoch = 0; epoch < epochs; epoch++) begin
       wait_idle($sformatf("random epoch %0d start", epoch));
       set_settings($urandom_range(200, 0), $urandom_range(3, 0), -int'($urandom_range(2048, 256)), $urandom_range(6, 2));
@@ -2446,6 +2513,380 @@ module angle_engine_tb;
     end
   endtask
 
+  // STATUS
+  // Directed reads whose address is taken on a chosen aclk edge, against
+  // hits and result beats taken on chosen clk edges. The streams are
+  // driven by hand here, with the background reads off.
+  task automatic wait_until_cycle(longint target, string what);
+    if (cycle > target)
+      fail($sformatf("%s: edge %0d already passed", what, target - 1));
+    while (cycle < target)
+      clk_step();
+  endtask
+
+  function automatic longint next_even_edge(int lead);
+    return next_aclk_edge(cycle + lead);
+  endfunction
+
+  // Bits 2:1 are given by the case. The monitor compares the whole word
+  // with the model as well.
+  task automatic status_at(longint edge_id, logic [1:0] bits, string what);
+    int waited;
+    if (edge_id % 2 != 0)
+      fail($sformatf("%s: STATUS read planned on edge %0d, which is no aclk edge", what, edge_id));
+    if (read_busy || s_axi_arvalid)
+      fail($sformatf("%s: a read is still in progress", what));
+    wait_until_cycle(edge_id - 1, what);
+    #(period_ns / 4.0);
+    s_axi_araddr = 12'h004;
+    s_axi_arprot = 3'($urandom);
+    s_axi_arvalid = 1'b1;
+    waited = 0;
+    do begin
+      aclk_step();
+      waited++;
+    end while (!ar_fire && waited < 32);
+    s_axi_arvalid = 1'b0;
+    if (!ar_fire) begin
+      fail($sformatf("%s: STATUS read not accepted within 32 aclk cycles", what));
+      return;
+    end
+    if (last_ar_edge != edge_id)
+      fail($sformatf("%s: STATUS read planned on edge %0d was accepted on edge %0d", what, edge_id, last_ar_edge));
+    waited = 0;
+    while (!r_fire && waited < 32) begin
+      aclk_step();
+      waited++;
+    end
+    if (!r_fire)
+      fail($sformatf("%s: no STATUS response within 32 aclk cycles", what));
+    else if (read_data[2:1] !== bits)
+      fail($sformatf("%s: STATUS %08h on edge %0d, bits 2:1 expected %02b", what, read_data, edge_id, bits));
+  endtask
+
+  // The first hit is offered in the cycle before first_edge, so it is taken
+  // on that edge when the port is ready, and the rest follow one per cycle.
+  task automatic offer_hits_at(longint first_edge, logic [47:0] hits[$], bit closes, string what);
+    wait_until_cycle(first_edge - 1, what);
+    #(period_ns / 4.0);
+    if (hit_valid || hit_queue.size() != 0)
+      fail($sformatf("%s: the hit port is still busy", what));
+    foreach (hits[i])
+      hit_queue.push_back({closes && i == hits.size() - 1, hits[i]});
+  endtask
+
+  task automatic take_beat_at(longint edge_id, string what);
+    wait_until_cycle(edge_id, what);
+    #(period_ns / 4.0);
+    result_ready = 1'b1;
+    clk_step();
+    result_ready = 1'b0;
+  endtask
+
+  // Pulses result_ready until the last beat of the window waits at the port.
+  task automatic release_to_last(int window, string what);
+    int waited;
+    waited = 0;
+    while (windows_done <= window && waited < 4000) begin
+      clk_step();
+      waited++;
+    end
+    while (expected.size() > 0 && !(expected[0].window == window && expected[0].last) && waited < 4000) begin
+      if (result_valid) begin
+        #(period_ns / 4.0);
+        result_ready = 1'b1;
+        clk_step();
+        result_ready = 1'b0;
+      end else begin
+        clk_step();
+      end
+      waited++;
+    end
+    while (!(result_valid && result_last) && waited < 4000) begin
+      clk_step();
+      waited++;
+    end
+    if (expected.size() == 0 || expected[0].window != window || !expected[0].last || !result_valid)
+      fail($sformatf("%s: the last beat of window %0d is not waiting at the result port", what, window));
+  endtask
+
+  task automatic load_group(int k, int count, output track_t tracks[5]);
+    int waited;
+    directed_group(k, 40 * k + 1, 20000 + k * 300000, 4096, tracks);
+    plan_tracks[k] = tracks;
+    plan_sizes[k] = count;
+    send_tracks(tracks, count);
+    waited = 0;
+    while (groups_done <= k && waited < 200) begin
+      clk_step();
+      waited++;
+    end
+    if (groups_done <= k)
+      fail($sformatf("track group %0d not taken", k));
+    clk_step(4);
+  endtask
+
+  function automatic void window_hits(track_t tracks[5], int count, int size, output logic [47:0] hits[$]);
+    hits.delete();
+    for (int h = 0; h < size; h++)
+      hits.push_back(bin_hit(tracks[h % count], 10 + (7 * h) % 40, (3 * h) % 16));
+  endfunction
+
+  task automatic check_first_edge(int k, longint edge_id, string what);
+    if (window_first_edge[k] != edge_id)
+      fail($sformatf("%s: first hit of window %0d offered for edge %0d was taken on edge %0d",
+                     what, k, edge_id, window_first_edge[k]));
+  endtask
+
+  task automatic test_status();
+    track_t tracks[5];
+    logic [47:0] hits[$];
+    logic [47:0] rest[$];
+    longint edge_id;
+    longint last_edge;
+    int k;
+    int reads;
+    int delta;
+    int count;
+    int size;
+    string what;
+
+    set_settings(100, 1, -128, 4);
+    set_run(1'b1);
+    result_by_hand = 1'b1;
+    result_ready = 1'b0;
+    status_at(next_even_edge(4), 2'b00, "at rest");
+
+    // one window through every phase
+    k = 0;
+    what = "window 0";
+    load_group(k, lanes, tracks);
+    window_hits(tracks, lanes, 256, hits);
+    rest = hits[1:$];
+    hits = hits[0:0];
+    edge_id = next_even_edge(6);
+    fork
+      offer_hits_at(edge_id, hits, 1'b0, what);
+      status_at(edge_id, 2'b01, {what, ", on the edge of its first hit"});
+    join
+    check_first_edge(k, edge_id, what);
+    clk_step(10);
+    status_at(next_even_edge(4), 2'b01, {what, ", open with no hit offered"});
+    edge_id = next_even_edge(6);
+    last_edge = edge_id + rest.size() - 1;
+    fork
+      offer_hits_at(edge_id, rest, 1'b1, what);
+      status_at(edge_id + 100, 2'b01, {what, ", open with hits flowing"});
+    join
+    if (last_edge % 2 != 0)
+      fail("window 0 ends off an aclk edge");
+    status_at(last_edge - 12, 2'b01, {what, ", twelve edges before its last hit"});
+    status_at(last_edge, 2'b10, {what, ", on the edge of its last hit"});
+    if (window_last_edge[k] != last_edge)
+      fail($sformatf("%s: last hit expected on edge %0d, taken on edge %0d", what, last_edge, window_last_edge[k]));
+    status_at(last_edge + 12, 2'b10, {what, ", pairs still counted"});
+
+    // the peak finder scans until the first beat is offered
+    reads = 0;
+    while (!result_valid && cycle < last_edge + RESULT_LATENCY + 40) begin
+      status_at(next_even_edge(30), 2'b10, {what, ", peak finder scanning"});
+      reads++;
+    end
+    if (!result_valid || reads < 3)
+      fail($sformatf("%s: %0d reads while the peak finder scanned, result_valid %0b", what, reads, result_valid));
+
+    // results wait with result_ready low
+    edge_id = cycle + 2000;
+    while (cycle < edge_id) begin
+      status_at(next_even_edge(150), 2'b10, {what, ", results held by result_ready low"});
+      if (!result_valid)
+        fail($sformatf("%s: result_valid fell while result_ready was low", what));
+    end
+    release_to_last(k, what);
+    edge_id = next_even_edge(6);
+    fork
+      status_at(edge_id, 2'b00, {what, ", on the edge of its last beat"});
+      take_beat_at(edge_id, what);
+    join
+    if (window_left_edge[k] != edge_id)
+      fail($sformatf("%s: last beat planned on edge %0d, taken on edge %0d", what, edge_id, window_left_edge[k]));
+    status_at(next_even_edge(2), 2'b00, {what, ", after its last beat"});
+    k++;
+
+    // the last beat around the read: delta is the read's edge less the beat's
+    for (int i = 0; i < 8; i++) begin
+      delta = i % 5 - 2;
+      count = (i % 4 >= 2) ? 1 : lanes;
+      size = (i % 2 == 1) ? 1 : 24 + 8 * i;
+      what = $sformatf("window %0d of %0d hits, %0d tracks, read %0d edges after its last beat", k, size, count, delta);
+      load_group(k, count, tracks);
+      window_hits(tracks, count, size, hits);
+      edge_id = next_even_edge(6);
+      fork
+        offer_hits_at(edge_id, hits, 1'b1, what);
+        status_at(edge_id, size == 1 ? 2'b10 : 2'b01, {what, ", on the edge of its first hit"});
+      join
+      check_first_edge(k, edge_id, what);
+      release_to_last(k, what);
+      edge_id = next_even_edge(8);
+      fork
+        status_at(edge_id, delta < 0 ? 2'b10 : 2'b00, {what, ", read near its last beat"});
+        take_beat_at(edge_id - delta, what);
+      join
+      if (window_left_edge[k] != edge_id - delta)
+        fail($sformatf("%s: last beat planned on edge %0d, taken on edge %0d", what, edge_id - delta, window_left_edge[k]));
+      clk_step(4);
+      k++;
+    end
+
+    // three windows in flight: two closed with results held, one open
+    what = "windows in flight";
+    load_group(k, lanes, tracks);
+    load_group(k + 1, lanes, tracks);
+    window_hits(plan_tracks[k], lanes, 30, hits);
+    offer_hits_at(next_even_edge(4), hits, 1'b1, what);
+    while (!(result_valid && windows_done > k))
+      clk_step();
+    load_group(k + 2, lanes, tracks);
+    status_at(next_even_edge(4), 2'b10, {what, ", first closed with results held"});
+    window_hits(plan_tracks[k + 1], lanes, 21, hits);
+    rest = hits[10:$];
+    hits = hits[0:9];
+    edge_id = next_even_edge(6);
+    fork
+      offer_hits_at(edge_id, hits, 1'b0, what);
+      status_at(edge_id, 2'b11, {what, ", on the edge of the second window's first hit"});
+    join
+    check_first_edge(k + 1, edge_id, what);
+    status_at(next_even_edge(20), 2'b11, {what, ", second open"});
+    edge_id = next_even_edge(6);
+    fork
+      offer_hits_at(edge_id, rest, 1'b1, what);
+      status_at(edge_id + rest.size() - 1, 2'b10, {what, ", on the edge of the second window's last hit"});
+    join
+    window_hits(plan_tracks[k + 2], lanes, 40, hits);
+    rest = hits[1:$];
+    hits = hits[0:0];
+    edge_id = next_even_edge(6);
+    fork
+      offer_hits_at(edge_id, hits, 1'b0, what);
+      status_at(edge_id, 2'b11, {what, ", on the edge of the third window's first hit"});
+    join
+    check_first_edge(k + 2, edge_id, what);
+    release_to_last(k, what);
+    edge_id = next_even_edge(8);
+    fork
+      status_at(edge_id, 2'b11, {what, ", on the edge of the first window's last beat"});
+      take_beat_at(edge_id, what);
+    join
+    edge_id = next_even_edge(6);
+    fork
+      offer_hits_at(edge_id, rest, 1'b1, what);
+      status_at(edge_id + rest.size() - 1 + (rest.size() - 1) % 2, 2'b10, {what, ", third window closed"});
+    join
+    release_to_last(k + 1, what);
+    edge_id = next_even_edge(8);
+    fork
+      status_at(edge_id, 2'b10, {what, ", on the edge of the second window's last beat"});
+      take_beat_at(edge_id, what);
+    join
+    release_to_last(k + 2, what);
+    edge_id = next_even_edge(8);
+    fork
+      status_at(edge_id, 2'b00, {what, ", on the edge of the third window's last beat"});
+      take_beat_at(edge_id, what);
+    join
+    status_at(next_even_edge(2), 2'b00, {what, ", all results out"});
+    result_by_hand = 1'b0;
+    wait_idle("status");
+    check_counters("after status reads");
+    check_settings("after status reads");
+  endtask
+
+  // Each reset falls with one window closed and its results held and the
+  // next window open, and the first read after it is waiting at the release.
+  task automatic test_status_reset();
+    track_t tracks[5];
+    logic [47:0] hits[$];
+    logic [31:0] value;
+    int base;
+    string what;
+    for (int i = 0; i < 3; i++) begin
+      what = (i == 0) ? "rst_n alone" : (i == 1) ? "aresetn alone" : "both resets";
+      base = windows_done;
+      set_settings(100, 1, -128, 4);
+      set_run(1'b1);
+      result_by_hand = 1'b1;
+      result_ready = 1'b0;
+      load_group(base, lanes, tracks);
+      load_group(base + 1, lanes, tracks);
+      window_hits(plan_tracks[base], lanes, 50, hits);
+      offer_hits_at(next_even_edge(4), hits, 1'b1, what);
+      window_hits(plan_tracks[base + 1], lanes, 20, hits);
+      offer_hits_at(next_even_edge(60), hits, 1'b0, what);
+      while (!result_valid)
+        clk_step();
+      clk_step(20);
+      status_at(next_even_edge(4), 2'b11, {what, ", before the reset"});
+      axi_hold_in_reset = 1'b1;
+      fork
+        begin
+          if (i != 1)
+            core_reset(16, i == 2, 0.3);
+        end
+        begin
+          if (i != 0)
+            axi_reset(4, 0.4);
+        end
+        begin
+          if (i == 1) begin
+            wait (aresetn == 1'b0);
+            wait (aresetn == 1'b1);
+          end else begin
+            wait (rst_n == 1'b0);
+            clk_step(6);
+          end
+          read_register(12'h004, value);
+          if (i == 1 && value[2:0] !== 3'b110)
+            fail($sformatf("%s: first STATUS after the reset %08h, expected bits 2:0 at 110", what, value));
+          if (i != 1 && value[2:0] !== 3'b001)
+            fail($sformatf("%s: first STATUS after the reset %08h, expected bits 2:0 at 001", what, value));
+          if (value[15:8] !== {REVISION, 4'(lanes)})
+            fail($sformatf("%s: first STATUS after the reset %08h, REVISION or LANES wrong", what, value));
+        end
+      join
+      axi_hold_in_reset = 1'b0;
+      if (i != 1 && last_ar_edge > next_aclk_edge(core_release_edge + 10) + 2)
+        fail($sformatf("%s: STATUS read waiting at the release taken %0d edges after rst_n rose",
+                       what, last_ar_edge - core_release_edge));
+      if (i == 1) begin
+        // the windows survive, finish them
+        hits.delete();
+        hits.push_back(bin_hit(plan_tracks[base + 1][0], 30, 3));
+        offer_hits_at(next_even_edge(4), hits, 1'b1, what);
+        clk_step(2);
+        status_at(next_even_edge(4), 2'b10, {what, ", second window closed"});
+        result_by_hand = 1'b0;
+        wait_idle(what);
+        status_at(next_even_edge(4), 2'b00, {what, ", results out"});
+      end else begin
+        result_by_hand = 1'b0;
+        wait_clear_done(what);
+        status_at(next_even_edge(4), 2'b00, {what, ", after the bank clear"});
+        if (expected.size() != 0 || result_valid)
+          fail($sformatf("%s: results still offered after rst_n", what));
+        set_settings(100, 1, -128, 4);
+        set_run(1'b1);
+        load_group(0, lanes, tracks);
+        window_hits(tracks, lanes, 30, hits);
+        offer_hits_at(next_even_edge(4), hits, 1'b1, what);
+        wait_idle(what);
+        status_at(next_even_edge(4), 2'b00, {what, ", first window after the reset done"});
+      end
+      check_counters({what, ", counters"});
+    end
+  endtask
+
   // REFERENCE CASES
   logic [31:0] case_size [0:5];
   logic [63:0] pair_case [0:2047];
@@ -2556,42 +2997,71 @@ module angle_engine_tb;
   endtask
 
   // MAIN
+  // A run may name a second test with +then=NAME, which starts after both
+  // resets and the bank clear, from the same state as a run of its own.
+  function automatic longint test_cycles(string name);
+    case (name)
+      "random":       return 15000 * epochs;
+      "cases":        return 120000;
+      "stall", "reset_core", "reset_axi", "reset_both": return 80000;
+      "status", "status_reset": return 40000;
+      default:        return 60000;
+    endcase
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":     test_workload();
+      "short":        test_short();
+      "partial":      test_partial();
+      "random":       test_random();
+      "axi":          test_axi();
+      "seam":         test_seam();
+      "stall":        test_stall();
+      "reset_core":   test_reset_core();
+      "reset_axi":    test_reset_axi();
+      "reset_both":   test_reset_both();
+      "cases":        test_cases();
+      "status":       test_status();
+      "status_reset": test_status_reset();
+      default:        fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  task automatic restart_between_tests(string name);
+    wait_idle({"before ", name});
+    axi_noise = 1'b0;
+    hit_gap_percent = 0;
+    hit_gap_last_max = 0;
+    track_gap_percent = 0;
+    result_ready_percent = 100;
+    result_stall_until = -1;
+    bready_percent = 100;
+    rready_percent = 100;
+    fork
+      core_reset(16, 1'b0, 0.5);
+      axi_reset(4, 0.5);
+    join
+    wait_clear_done({"before ", name});
+  endtask
+
   initial begin
     clear_model();
     #(drive_delay_ns);
     void'($urandom(seed));
-    case (test_name)
-      "workload":   watchdog_cycles = 60000;
-      "short":      watchdog_cycles = 60000;
-      "partial":    watchdog_cycles = 60000;
-      "random":     watchdog_cycles = 120000;
-      "axi":        watchdog_cycles = 60000;
-      "seam":       watchdog_cycles = 60000;
-      "stall":      watchdog_cycles = 80000;
-      "reset_core": watchdog_cycles = 80000;
-      "reset_axi":  watchdog_cycles = 80000;
-      "reset_both": watchdog_cycles = 80000;
-      "cases":      watchdog_cycles = 120000;
-      default: ;
-    endcase
+    void'($value$plusargs("then=%s", then_name));
+    void'($value$plusargs("epochs=%d", epochs));
+    watchdog_cycles = test_cycles(test_name) + (then_name != "" ? test_cycles(then_name) : 0);
     watchdog_armed = 1'b1;
     bring_up();
-    case (test_name)
-      "workload":   test_workload();
-      "short":      test_short();
-      "partial":    test_partial();
-      "random":     test_random();
-      "axi":        test_axi();
-      "seam":       test_seam();
-      "stall":      test_stall();
-      "reset_core": test_reset_core();
-      "reset_axi":  test_reset_axi();
-      "reset_both": test_reset_both();
-      "cases":      test_cases();
-      default:      fail($sformatf("unknown test %s", test_name));
-    endcase
+    run_test(test_name);
+    if (then_name != "") begin
+      restart_between_tests(then_name);
+      run_test(then_name);
+    end
     $display("checked %0d result beats, %0d windows against the latency limit (worst %0d cycles), %0d AXI writes",
              results_checked, latency_checks, latency_worst, write_count);
+    $display("checked %0d STATUS reads, %0d of them with results pending", status_reads, status_pending_reads);
     finish_run();
   end
 
