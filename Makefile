@@ -677,6 +677,8 @@ ci:
 	step $(MAKE) ci-flow; \
 	step $(MAKE) check-spares; \
 	step signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants; \
+	step $(MAKE) status-mutants; \
+	step $(MAKE) status-gap-fault; \
 	step /usr/bin/python3 -m pytest -q tests; \
 	step $(MAKE) equiv; \
 	step $(MAKE) early; \
@@ -760,16 +762,72 @@ BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' 2>/dev/null)
 CLK_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])' 2>/dev/null)
 
+# The window cover check of STATUS is bound into the register file, which
+# only the RTL has, so it runs here and not in sign-off's bench or netlist runs.
+STATUS_CHECK := tb/status_gap_check.sv
+
 .PHONY: bench-4state
 bench-4state:
 	@mkdir -p $(FLOW)/bench_4state
 	@status=0; for run in $(BENCH_RUNS); do \
 	  args=$$(echo $$run | tr ',' ' '); name=$$(echo $$run | tr -c 'a-z0-9_\n' '_'); \
 	  log=$(FLOW)/bench_4state/$$name.log; \
-	  $(call simulate,angle_engine_tb,$(RTL_FILES) $(BENCH_FILES),$$args +period_ns=$(CLK_PERIOD),$$log); rc=$$?; \
+	  $(call simulate,angle_engine_tb,$(RTL_FILES) $(BENCH_FILES) $(STATUS_CHECK),$$args +period_ns=$(CLK_PERIOD),$$log); rc=$$?; \
 	  if [ $$rc -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "bench-4state: $$run PASS"; \
 	  else echo "bench-4state: $$run FAIL, see $$log"; status=1; fi; \
 	done; exit $$status
+
+# STATUS MUTANTS
+# Each case in tests/cases/status_*.sed changes one line of a copy of the
+# RTL. The unchanged copy must pass every bench run with the cover check
+# bound in, and each case must fail one of the status runs. A case that
+# changes no line, or more than one, fails the target.
+STATUS_MUTANTS := build/status_mutants
+STATUS_CASES := $(sort $(wildcard tests/cases/status_*.sed))
+STATUS_MUTANT_RUNS := +test=status +test=status_reset
+
+# $(call bench_run,RTL_DIR,ARGS,LOG): one bench run on the copy in RTL_DIR;
+# the status is left to the caller, and a run passes only on exit 0 with
+# BENCH PASS as its last line
+bench_run = { $(call simulate,angle_engine_tb,$(patsubst rtl/%,$(1)/%,$(RTL_FILES)) $(BENCH_FILES) $(STATUS_CHECK),$(2) +period_ns=$(CLK_PERIOD),$(3)) \
+  && [ "$$(tail -n 1 $(3))" = "BENCH PASS" ]; }
+
+.PHONY: status-mutants status-gap-fault
+status-mutants:
+	@test -n "$(STATUS_CASES)" || { echo "status-mutants: no tests/cases/status_*.sed"; exit 1; }
+	@rm -rf $(STATUS_MUTANTS); mkdir -p $(STATUS_MUTANTS)/base
+	@cp $(RTL_FILES) $(STATUS_MUTANTS)/base/
+	@status=0; for run in $(BENCH_RUNS); do \
+	  args=$$(echo $$run | tr ',' ' '); name=$$(echo $$run | tr -c 'a-z0-9_\n' '_'); \
+	  log=$(STATUS_MUTANTS)/base/$$name.log; \
+	  if $(call bench_run,$(STATUS_MUTANTS)/base,$$args,$$log); then echo "status-mutants: unchanged, $$run PASS"; \
+	  else echo "status-mutants: unchanged, $$run FAIL, see $$log"; status=1; fi; \
+	done; \
+	for case in $(STATUS_CASES); do \
+	  mutant=$$(basename $$case .sed); dir=$(STATUS_MUTANTS)/$$mutant; mkdir -p $$dir; changed=0; \
+	  for file in $(RTL_FILES); do \
+	    sed -f $$case $$file > $$dir/$$(basename $$file); \
+	    changed=$$((changed + $$(diff $$file $$dir/$$(basename $$file) | grep -c '^>'))); \
+	  done; \
+	  if [ $$changed != 1 ]; then echo "status-mutants: $$mutant changed $$changed lines, not one"; status=1; continue; fi; \
+	  caught=; for run in $(STATUS_MUTANT_RUNS); do \
+	    name=$$(echo $$run | tr -c 'a-z0-9_\n' '_'); log=$$dir/$$name.log; \
+	    if ! $(call bench_run,$$dir,$$run,$$log); then caught=$$run; break; fi; \
+	  done; \
+	  if [ -n "$$caught" ]; then echo "status-mutants: $$mutant caught by $$caught: $$(grep -m 1 'BENCH FAIL' $$log)"; \
+	  else echo "status-mutants: $$mutant SURVIVED"; status=1; fi; \
+	done; \
+	echo "status-mutants: $$([ $$status = 0 ] && echo PASS || echo FAIL)"; exit $$status
+
+# With the acceptance pulse dropped, a window of one hit is covered by
+# neither bit in the cycle after its hit. The short run reads STATUS on no
+# such cycle and passes without the cover check, so the check must fail it.
+status-gap-fault: tests/cases/status_accepted_dropped.sed
+	@dir=$(STATUS_MUTANTS)/gap_fault; rm -rf $$dir; mkdir -p $$dir; \
+	for file in $(RTL_FILES); do sed -f $< $$file > $$dir/$$(basename $$file); done; \
+	log=$$dir/short.log; \
+	if $(call bench_run,$$dir,+test=short,$$log); then echo "status-gap-fault: the dropped pulse passed"; exit 1; fi; \
+	grep -m 1 "STATUS gap" $$log || { echo "status-gap-fault: the run failed, but not on the cover check, see $$log"; exit 1; }
 
 # AXI PORTS ON ACLK
 # Every s_axi_ path of the final netlist starts or ends at an aclk register.

@@ -584,7 +584,7 @@ module angle_engine_tb;
       if (word == 12'h004) begin
         if (!lanes_known)
           check_mask = 32'hFFFF_F0FF;
-        return {16'h0, REVISION, 4'(lanes), 8'h00};
+        return {16'h0, REVISION, lanes_known ? 4'(lanes) : 4'h0, 8'h00};
       end
       return register_value[word[4:2]] & field_mask(int'(word[4:2]));
     end
