@@ -22,3 +22,4 @@ tb/sram_model.sv
 tb/angle_engine_model_pkg.sv
 tb/angle_engine_tb.sv
 
+tb/status_gap_check.sv
