@@ -714,6 +714,7 @@ ci:
 	step signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants; \
 	step $(MAKE) status-mutants; \
 	step $(MAKE) status-gap-fault; \
+	step $(MAKE) status-limit-fault; \
 	step /usr/bin/python3 -m pytest -q tests; \
 	step $(MAKE) equiv; \
 	step $(MAKE) compare-masks; \
@@ -827,7 +828,7 @@ STATUS_MUTANT_RUNS := +test=status +test=status_reset
 bench_run = { $(call simulate,angle_engine_tb,$(patsubst rtl/%,$(1)/%,$(RTL_FILES)) $(BENCH_FILES) $(STATUS_CHECK),$(2) +period_ns=$(CLK_PERIOD),$(3)) \
   && [ "$$(tail -n 1 $(3))" = "BENCH PASS" ]; }
 
-.PHONY: status-mutants status-gap-fault
+.PHONY: status-mutants status-gap-fault status-limit-fault
 status-mutants:
 	@test -n "$(STATUS_CASES)" || { echo "status-mutants: no tests/cases/status_*.sed"; exit 1; }
 	@rm -rf $(STATUS_MUTANTS); mkdir -p $(STATUS_MUTANTS)/base
@@ -863,6 +864,16 @@ status-gap-fault: tests/cases/status_accepted_dropped.sed
 	log=$$dir/short.log; \
 	if $(call bench_run,$$dir,+test=short,$$log); then echo "status-gap-fault: the dropped pulse passed"; exit 1; fi; \
 	grep -m 1 "STATUS gap" $$log || { echo "status-gap-fault: the run failed, but not on the cover check, see $$log"; exit 1; }
+
+# With the admission limit raised to four windows, the stall run holds four
+# windows in flight, and the count check must fail it.
+status-limit-fault: tests/cases/admission_limit_raised.sed
+	@dir=$(STATUS_MUTANTS)/limit_fault; rm -rf $$dir; mkdir -p $$dir; \
+	for file in $(RTL_FILES); do sed -f $< $$file > $$dir/$$(basename $$file); done; \
+	if cmp -s rtl/hit_input.sv $$dir/hit_input.sv; then echo "status-limit-fault: the case changed nothing"; exit 1; fi; \
+	log=$$dir/stall.log; \
+	if $(call bench_run,$$dir,+test=stall,$$log); then echo "status-limit-fault: the raised limit passed"; exit 1; fi; \
+	grep -m 1 "STATUS count" $$log || { echo "status-limit-fault: the run failed, but not on the count check, see $$log"; exit 1; }
 
 # AXI PORTS ON ACLK
 # Every s_axi_ path of the final netlist starts or ends at an aclk register.

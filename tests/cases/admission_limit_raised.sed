@@ -1,0 +1,1 @@
+s/(windows_held < 3'd3)/(windows_held < 3'd4)/
