@@ -1,7 +1,7 @@
 Design review
 =============
 
-These are the findings of the review of the plan, made before design work from the requirements and the plan alone. Each row gives a failing case, how serious it is, what the design does about it and the test or run that covers it. Rows 16 to 19 come from a second reading of the plan. Every covering test named below has been run on the design and passes: the bench runs and the layout items in the closing run of both revisions at commit f0cdac2 (run record "Closure of both revisions"), whose RTL is that of the freeze. Rows 20 to 31 review the change of release 1.2 (``STATUS`` bit 2 and ``REVISION``, made in metal). Their covering runs are still to be written and none has been run on a layout. The cases marked as holding were checked on the changed RTL by a short simulation of our own, with a model of bits 1 and 2 built from the ports and compared on every cycle and every ``STATUS`` read, and by release 1.1's final databases and sign-off timing reports.
+These are the findings of the review of the plan, made before design work from the requirements and the plan alone. Each row gives a failing case, how serious it is, what the design does about it and the test or run that covers it. Rows 16 to 19 come from a second reading of the plan. Every covering test named below has been run on the design and passes: the bench runs and the layout items in the closing run of both revisions at commit f0cdac2 (run record "Closure of both revisions"), whose RTL is that of the freeze. Rows 20 to 31 review the change of release 1.2 (``STATUS`` bit 2 and ``REVISION``, made in metal). Their covering runs are the bench runs ``status`` and ``status_reset``, the two assertions bound into the register file, the ``STATUS`` prediction on every read, and the project checks and sign-off items of the closing run of release 1.2 (run record "Release 1.2"). The cases marked as holding were checked on the changed RTL by a short simulation of our own, with a model of bits 1 and 2 built from the ports and compared on every cycle and every ``STATUS`` read, and by release 1.1's final databases and sign-off timing reports.
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +116,7 @@ These are the findings of the review of the plan, made before design work from t
      - Two and three windows in flight with ``result_ready`` held low for about 2,400 cycles: can ``windows_outstanding`` (2 bits) wrap to 0 and clear bit 2?
      - none, holds
      - The hit port admits a first hit only while ``windows_outstanding + window_accepted`` is below 3, so the sum never exceeds 3, and the count cannot wrap. The stall held the count at 3 and ``hit_ready`` low, and bit 2 read 1 on every read. The sum less ``window_open`` equalled the model's count of closed windows on every cycle.
-     - ``+test=status``: two windows in flight and results held for 2,000 cycles. An assertion that the sum never exceeds 3, to be added beside the no-gap assertion.
+     - ``+test=status``: two windows in flight and results held for 2,000 cycles. An assertion that the sum never exceeds 3, beside the no-gap assertion, seen failing in ``make status-limit-fault``.
    * - 22
      - A window whose group has no active lane sends no beat with ``result_last``, so its count never falls, bit 2 stays 1 and the port closes after three windows.
      - none, holds
@@ -145,12 +145,12 @@ These are the findings of the review of the plan, made before design work from t
    * - 27
      - The plan changed the RTL in place and lifted its freeze. ``make`` then synthesizes and lays out the changed RTL afresh, so the checkout no longer rebuilds release 1.1's databases that the metal change starts from, and the base layers of such a rebuild would not match the ordered masks. Revision B's frozen check against revision A's release 1.1 database would also fail on the two changed read registers.
      - serious
-     - Plan, Results pending in metal: the RTL and scripts of release 1.1 stay as they are. The RTL change becomes a patch in ``eco/`` that ``make`` applies to a copy, and the metal change a script on each revision's final database, with its own sign-off configuration (same limits, a ``[frozen]`` table, own targets). The commit of the RTL branch must move to that patch.
-     - ``make signoff`` from a clean checkout rebuilds release 1.1's final databases byte for byte (``make compare-builds``) before the change, and each change configuration passes sign-off.
+     - Plan, Results pending in metal: release 1.1 is built from its own commit, taken from the repository's history into ``build/base`` with its own RTL and scripts, so no change of this tree reaches it. The metal change is a stage on each revision's final database of release 1.1, with its own sign-off configuration (same limits, a ``[frozen]`` table against release 1.1's layout of the same revision).
+     - ``make base`` in ``make signoff`` compares both revisions' final DEF and GDS with release 1.1's recorded checksums, and ``make signoff-base`` runs release 1.1's own configurations on them.
    * - 28
      - The plan's places and route are those of revision A alone, and wrong about the read logic. In revision B the three registers stand at (60 to 108, 556 to 597) um and the read registers at (682, 19) and (416, 30) um. The STATUS decode and the roots of the bit 2 and 12 trees stand in the middle band's south half, not beside the read registers, so forming the terms in the south band needs the decode carried past SRAM row 2 as a second long net that the gate count leaves out. The two revisions' netlists differ in their repair buffers, so one patch cannot serve both.
      - minor
-     - Plan, Results pending in metal: a table of the places in both revisions, the pending bit carried about 600 um through the middle band (groups 24, 20 and 16) and added at the two roots, so that no new net crosses an SRAM row, and a script for each revision.
+     - Plan, Results pending in metal: a table of the places in both revisions, the pending bit carried about 600 um through the middle band (groups 24, 20 and 16) and added at the two roots, so that no new net crosses an SRAM row, and one patch for both revisions, which names its gates by instance and pin and connects at the outputs of the roots, ahead of the repair buffers, which are the only difference of the two netlists there.
      - The release 1.2 run record's table of new nets, with each net's length and delay against the 230 um reach and 0.247 ns, for each revision.
    * - 29
      - Timing of the new nets and of the lengthened read paths. The plan timed only the new nets and called their sources free of long loads, but ``window_open`` already runs to bit 1's tree and the spares go into the existing read paths from the AXI read address.
@@ -160,7 +160,7 @@ These are the findings of the review of the plan, made before design work from t
    * - 30
      - ``make compare-masks`` as planned checks that the base layers and the grid layers are unchanged, which the sign-off's frozen check already judges (same cells in the same places, and named layers unchanged). The project may not write its own copy of a sign-off check.
      - minor
-     - Plan, Results pending in metal: each change configuration's ``[frozen]`` table starts from the revision's release 1.1 database, keeps the base layers, pins, pin order and outline, and lists Metal5, Via4, TopVia1 and TopMetal1. ``make compare-masks`` only lists the masks that differ, for the order.
+     - Plan, Results pending in metal: each change configuration's ``[frozen]`` table starts from the revision's release 1.1 DEF, keeps the base layers, pins, pin order and outline, and lists Metal5, Via4, TopVia1 and TopMetal1. ``make compare-masks`` reads the GDS streams instead, which the mask shop takes, lists the masks that differ for the order and fails on a base layer, as the change asks of a project check.
      - The frozen check of each change configuration, and ``make compare-masks`` listing Metal1 to Metal4 and Via1 to Via3 only.
    * - 31
      - Scan and X. No register is added, but the capture values of ``read_data[2]`` and ``read_data[12]`` change, so patterns made from release 1.1's netlist fail on release 1.2 parts. Before the domain reset takes effect at power-up the three registers are X for about ten cycles.

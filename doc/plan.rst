@@ -407,7 +407,7 @@ The grid uses Metal1 followpins, Metal5 straps and TopMetal1 stripes. The Metal5
 Results pending in metal
 ------------------------
 
-Release 1.2 adds ``STATUS`` bit 2 (``RESULTS_PENDING``) and the ``REVISION`` field (bits 15:12, reading 1), as the interface specification gives them under Status. Software could not keep the settings rule before, because nothing showed when a closed window's results had left. The base masks of release 1.1 are ordered, so the change is made in metal alone on release 1.1's layouts of both revisions. The frozen RTL and scripts stay as they are, so that ``make`` still rebuilds release 1.1's databases. The RTL change is a patch in ``eco/`` that ``make`` applies to a copy, for the bench and for the reference of the equivalence check. The metal change is a script on each revision's final database of release 1.1, with its own sign-off configuration that has the same limits, a ``[frozen]`` table and its own targets.
+Release 1.2 adds ``STATUS`` bit 2 (``RESULTS_PENDING``) and the ``REVISION`` field (bits 15:12, reading 1), as the interface specification gives them under Status. Software could not keep the settings rule before, because nothing showed when a closed window's results had left. The base masks of release 1.1 are ordered, so the change is made in metal alone on release 1.1's layouts of both revisions. The RTL freeze is lifted for this change alone, and the RTL of this tree carries it, so that the bench, synthesis and sign-off read the changed design as the design. Release 1.1 is built from its own commit (f1eb89a), which ``make base`` takes from the repository's history into ``build/base`` and builds with its own scripts. No later edit to the flow can then reach the base layers, and ``make base`` compares the final DEF and GDS of both revisions with checksums recorded from release 1.1's closing run (``release/1.1.sha256``). The metal change is one stage, ``flow/metal.tcl``, that applies one patch (``flow/patch/results_pending.txt``) to each revision's final database of release 1.1, and each changed layout has its own sign-off configuration with its revision's limits and a ``[frozen]`` table.
 
 Bit 2 is an exact function of three registers that already exist, so no spare flip-flop is needed:
 
@@ -417,7 +417,7 @@ Bit 2 is an exact function of three registers that already exist, so no spare fl
 
 In any cycle, ``windows_outstanding + window_accepted`` is the number of windows that have a first hit accepted and their last beat not, exactly. At most one of them is still open, and it is open exactly when ``window_open`` is high, so the number of closed windows with results to leave is that sum less ``window_open``. Bit 2 is therefore ``windows_outstanding + window_accepted > window_open``, which the hit port already forms in part for its admission rule. The admission limit keeps the sum at three or less. All three registers are in the ``clk`` domain and are cleared by its reset and not by ``aresetn``, as the specification requires of bit 2. A window always has lane 0 active, so it always sends a beat with ``result_last`` high and the count always falls.
 
-The register file captures a read on the first ``clk`` edge of the request, from an AND-OR tree over the address. The change adds ``pending AND (address is STATUS)`` to the tree of ``read_data[2]`` and the STATUS decode alone to that of ``read_data[12]``. The decode of ``STATUS`` already exists for bits 0, 1, 8 and 9. In gates this is about eight spare cells: an XNOR, a multiplexer and a NOR to form the pending bit from the three registers, two NORs and an inverter to add it to bit 2, and a NOR and an inverter to add the decode to bit 12. The two revisions' netlists differ in their repair buffers, so each revision gets its own script, and each is proved equivalent to the patched RTL's synthesized netlist by the sign-off's equivalence check.
+The register file captures a read on the first ``clk`` edge of the request, from an AND-OR tree over the address. The change adds ``pending AND (address is STATUS)`` to the tree of ``read_data[2]`` and the STATUS decode alone to that of ``read_data[12]``. The decode of ``STATUS`` already exists for bits 0, 1, 8 and 9. In gates this is nine spare cells: two inverters, an XNOR, a multiplexer and a NOR to form the pending bit as ``outstanding[1] OR majority(outstanding[0], accepted, NOT open)``, an AND-OR-invert and an inverter to add it to bit 2, and a NOR and an inverter to add the decode to bit 12. The patch names the gates that it reads by instance and pin: the three registers, the STATUS decode and the last gate of each read tree. Revision B keeps revision A's netlist apart from its repair buffers, and the patch connects at those gates' outputs, ahead of any buffer, so one patch serves both revisions and the stage maps it onto each revision's own spares. Each changed layout is proved equivalent to the changed RTL's synthesized netlist by the sign-off's equivalence check.
 
 The places below are those of release 1.1's final databases.
 
@@ -440,10 +440,10 @@ The places below are those of release 1.1's final databases.
      - (505, 15) and (382, 34)
      - (682, 19) and (416, 30)
 
-The read registers stand in the south band below SRAM row 2, but their trees and the STATUS decode stand in the middle band's south half, and each root already reaches its read register through a buffered net past the row. We form the pending bit beside its sources, carry it through the middle band with ``sg13g2_buf_4`` spares of groups 24, 20 and 16, and add it and the decode at the two roots. No new net then crosses an SRAM row. The pending net is about 600 um long, two to three times the spare reach.
+The read registers stand in the south band below SRAM row 2, but their trees and the STATUS decode stand in the middle band's south half, and each root already reaches its read register through a buffered net past the row. We form the pending bit beside its sources, carry it through the middle band, and add it and the decode at the two roots. No new net then crosses an SRAM row. The stage chooses the spares: each cell goes to the free spare of its type that gives the least half-perimeter over its nets, searched from the nearest spares and from 40 random mappings with a fixed seed. It put the source gates in group 29 (A) or 24 (B) and the read gates in group 16 in both revisions, so the pending net runs about 450 to 600 um, two to three times the spare reach, from one spare inverter. The run record gives the lengths and delays.
 
 The new paths run from ``clk`` registers to ``clk`` registers in one cycle of 7.142 ns. The change also lengthens the existing read paths through the two roots, which start at the AXI read address. In release 1.1's sign-off at the slow corner, bit 2's read register had +1.36 ns (A) and +1.41 ns (B) of setup slack and bit 12's +1.68 and +1.93 ns, so two spares and the wire fit. The change's run record gives each new net's length and delay against the reach and the 0.247 ns figure above, and the slack of both read registers before and after.
 
-The change is meant to alter Metal1 to Metal4 and Via1 to Via3 only. The new nets are routed on Metal2 to Metal4, so Metal5, TopMetal1 and their vias, which carry the supply grid, should stay as they are, and every layer below Metal1, the contact layer included, must. The sign-off's frozen check judges this: each configuration's ``[frozen]`` table starts from that revision's final database of release 1.1, keeps the base layers, pins, pin order and outline, and lists Metal5, Via4, TopVia1 and TopMetal1 among its layers. ``make compare-masks`` only lists the masks whose GDS layers differ from release 1.1's, for the mask order.
+The change is meant to alter Metal1 to Metal4 and Via1 to Via3 only. The new nets are routed on Metal2 to Metal4, so Metal5, TopMetal1 and their vias, which carry the supply grid, should stay as they are, and every layer below Metal1, the contact layer included, must. The sign-off's frozen check judges the layout database: each configuration's ``[frozen]`` table starts from that revision's final DEF of release 1.1, keeps the base layers, pins, pin order and outline, and lists Metal5, Via4, TopVia1 and TopMetal1 among its layers. ``make compare-masks`` compares the GDS streams, which the mask order takes, layer by layer, lists the masks that differ and fails if any base layer does.
 
 No register is added, so the scan chains keep their order and length. The capture values of ``read_data[2]`` and ``read_data[12]`` change, so test patterns made from release 1.1's netlist do not apply to release 1.2 and are made again from each revision's patched netlist.
