@@ -257,6 +257,24 @@ Both revisions carry 39 groups of spare cells, 858 cells in all, for a later cha
 - A metal-only change takes a free spare of its region, disconnects the inputs it needs from the group's tie nets, connects them and its output to the changed nets, and reroutes the touched nets. A flip-flop also needs a clock from the nearest leaf net of its tree and a reset, and stays off the scan chains unless a chain is rerouted through it.
 - ``make spare-inventory`` lists the free spares of a layout by type, region and place. The run record "Release 1.1" holds that list for both revisions.
 
+Release 1.2
+-----------
+
+Release 1.2 changes release 1.1's layouts of both revisions in metal alone. Only Metal1 to Metal4 and Via1 to Via3 differ from release 1.1, so the chip reorders those seven masks and keeps every other mask of release 1.1, Metal5, Via4, TopVia1 and TopMetal1 included (``make compare-masks``, run record "Release 1.2").
+
+For software:
+
+- ``STATUS`` bit 2, ``RESULTS_PENDING``, reads 1 while a window whose last hit was accepted still has result beats to leave, up to the acceptance of its beat with ``result_last`` high. With bit 1 it covers every window from its first accepted hit to its last accepted beat (the interface specification, section Status).
+- ``STATUS`` bits 15:12, ``REVISION``, read 1. Releases 1.0 and 1.1 read 0 there, and their bit 2 reads 0 whatever is pending, so software reads ``REVISION`` before it relies on bit 2.
+- Settings may only change while bits 1 and 2 both read 0, after the hit source has stopped at a window boundary and ``RUN_ENABLE`` has been cleared. The chip's run control must stop the stream at a boundary, because clearing ``RUN_ENABLE`` pauses the hit port inside a window too.
+
+For the chip:
+
+- The outline, the pins, their order and the LEF abstract are release 1.1's, byte for byte (``make compare-views``), so the floorplan of the chip does not change.
+- The netlist, SPEF, Liberty models, SDC and GDS of release 1.2 replace release 1.1's (``make views`` and ``make REVISION=b views``). The timing models keep their arcs, since the change adds no port and no path from a port.
+- Each revision uses nine spares: four ``inv_1``, two ``nor2_1``, an ``xnor2_1``, a ``mux2_1`` and an ``a21oi_1``, in two groups. ``make spare-inventory`` lists the 615 free spares left in each revision, besides the tie cells.
+- Test patterns from release 1.1's netlist do not apply, because two read registers capture other values. The chains keep their order and length, and patterns are made again from each revision's release 1.2 netlist.
+
 Figures of the closing run
 --------------------------
 
