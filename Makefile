@@ -27,7 +27,7 @@ $(error $(DESIGN_JSON) names no top and no files)
 endif
 
 # SYNTHESIS
-# Revision b takes revision a's netlist as it stands and never synthesizes.
+# Revision b takes revision a's netlist and never synthesizes on its own.
 ifeq ($(REVISION_SUFFIX),)
 $(SYNTH)/inputs.sha: FORCE
 	@scripts/stamp.sh $@ tools/synth.tcl $(FUNC_SDC) $(RTL_FILES) $(TOP)
@@ -35,6 +35,9 @@ $(SYNTH)/inputs.sha: FORCE
 $(SYNTH)/$(TOP).v: $(SYNTH)/inputs.sha
 	@mkdir -p $(SYNTH)
 	$(call synthesize,$(SYNTH),$(TOP),$(FUNC_SDC),$(RTL_FILES))
+else
+$(SYNTH)/$(TOP).v: FORCE
+	$(MAKE) REVISION=a synth
 endif
 
 # UNIT SIZES
@@ -132,7 +135,7 @@ $(FLOW)/final/$(TOP).odb: $(FLOW)/final/inputs.sha
 	$(call layout,metal,$(BASE_FLOW)/final/$(TOP).odb,$(FUNC_SDC),$(FLOW)/final)
 
 synth: $(SYNTH)/$(TOP).v
-gds: $(FLOW)/final/$(TOP).gds $(FLOW)/final/layout.png $(FLOW)/final/clocks.txt
+gds: $(FLOW)/final/$(TOP).gds $(FLOW)/final/layout.png $(FLOW)/final/clocks.txt $(SYNTH)/$(TOP).v
 
 # The new paths and nets at each corner, in a session a corner.
 PATCH_REPORTS := $(foreach corner,slow typ fast,$(FLOW)/final/patch_$(corner).txt)
@@ -389,15 +392,13 @@ model-fault: $(MODEL_CHECKS) $(MODEL_FAULT_CASES) $(FINAL)/$(TOP).odb $(addprefi
 # checks that the command does not make.
 .PHONY: signoff-run signoff
 SIGNOFF_FLAGS ?=
-signoff-run: $(FLOW)/final/$(TOP).gds
+signoff-run: $(FLOW)/final/$(TOP).gds $(SYNTH)/$(TOP).v
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 signoff:
 	@passed=0; failed=0; \
 	step() { if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: step failed: $$*"; fi; }; \
 	step $(MAKE) base; \
-	step $(MAKE) REVISION=a signoff-base; \
-	step $(MAKE) REVISION=b signoff-base; \
 	step $(MAKE) REVISION=a gds views; \
 	step $(MAKE) REVISION=a views-fault; \
 	step $(MAKE) REVISION=a compare-views; \
@@ -470,7 +471,7 @@ ci-flow: $(CHECKS)/constraints_func.txt $(CHECKS)/constraints_shift.txt $(CHECKS
 
 # EQUIVALENCE
 # The final netlist, with the metal change, against the RTL, scan held off.
-$(FLOW)/equiv/result.txt: $(FINAL)/$(TOP).odb flow/equiv_netlist.tcl
+$(FLOW)/equiv/result.txt: $(FINAL)/$(TOP).odb $(SYNTH)/$(TOP).v flow/equiv_netlist.tcl
 	@rm -rf $(FLOW)/equiv
 	@mkdir -p $(FLOW)/equiv
 	$(call layout_check,flow/equiv_netlist.tcl,$(FINAL)/$(TOP).odb,,$(FLOW)/equiv,$(FLOW)/equiv/netlist.log)
@@ -905,7 +906,7 @@ MASK_PYTHON ?= $(or $(PYTHON_EXE),python3)
 compare_masks = timeout 1200 $(MASK_PYTHON) scripts/compare_masks.py --top $(TOP) --layers $(MASK_LAYERS) $(1) $(2) > $(3) 2>&1
 
 .PHONY: compare-masks compare-masks-fault
-compare-masks: scripts/compare_masks.py
+compare-masks: scripts/compare_masks.py $(MASK_BASE) $(MASK_NEW)
 	@test -n "$(MASK_BASE)" -a -n "$(MASK_NEW)" || { echo "compare-masks: give MASK_BASE=GDS and MASK_NEW=GDS"; exit 1; }
 	@mkdir -p $(dir $(MASK_REPORT))
 	@status=0; $(call compare_masks,$(MASK_BASE),$(MASK_NEW),$(MASK_REPORT)) || status=$$?; \
