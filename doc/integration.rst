@@ -278,7 +278,7 @@ For the chip:
 Figures of the closing run
 --------------------------
 
-These figures come from the closing run of release 1.1, ``make signoff`` at commit f1eb89a (run record "Release 1.1"), in which both revisions gave ``SIGNOFF PASS``. They move with every layout, and the views, not this table, are what the chip is timed with.
+These figures come from the closing run of release 1.1, ``make signoff`` at commit f1eb89a (run record "Release 1.1"), in which both revisions gave ``SIGNOFF PASS``. Release 1.2's closing run at commit 98f758f gave the same figures within 2 ps and 0.01 mW, with setup at slow in ``func`` at +0.714 ns in revision A (run record "Release 1.2"). They move with every layout, and the views, not this table, are what the chip is timed with.
 
 .. list-table::
    :header-rows: 1

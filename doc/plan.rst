@@ -440,7 +440,7 @@ The places below are those of release 1.1's final databases.
      - (505, 15) and (382, 34)
      - (682, 19) and (416, 30)
 
-The read registers stand in the south band below SRAM row 2, but their trees and the STATUS decode stand in the middle band's south half, and each root already reaches its read register through a buffered net past the row. We form the pending bit beside its sources, carry it through the middle band, and add it and the decode at the two roots. No new net then crosses an SRAM row. The stage chooses the spares: each cell goes to the free spare of its type that gives the least half-perimeter over its nets, searched from the nearest spares and from 40 random mappings with a fixed seed. It put the source gates in group 29 (A) or 24 (B) and the read gates in group 16 in both revisions, so the pending net runs about 450 to 600 um, two to three times the spare reach, from one spare inverter. The run record gives the lengths and delays.
+The read registers stand in the south band below SRAM row 2, but their trees and the STATUS decode stand in the middle band's south half, and each root already reaches its read register through a buffered net past the row. We form the pending bit beside its sources, carry it through the middle band, and add it and the decode at the two roots. No new net then crosses an SRAM row. The stage chooses the spares: each cell goes to the free spare of its type that gives the least half-perimeter over its nets, searched from the nearest spares and from 40 random mappings with a fixed seed. It put the source gates in group 29 (A) or 24 (B) and the read gates in group 16 in both revisions, so the pending net runs 573 um (A) and 663 um (B), two to three times the spare reach, from one spare inverter. The run record gives the lengths and delays.
 
 The new paths run from ``clk`` registers to ``clk`` registers in one cycle of 7.142 ns. The change also lengthens the existing read paths through the two roots, which start at the AXI read address. In release 1.1's sign-off at the slow corner, bit 2's read register had +1.36 ns (A) and +1.41 ns (B) of setup slack and bit 12's +1.68 and +1.93 ns, so two spares and the wire fit. The change's run record gives each new net's length and delay against the reach and the 0.247 ns figure above, and the slack of both read registers before and after.
 

@@ -154,3 +154,30 @@ fill.
      - 0 in the route stage
      - 0
      - 849,268
+   * - Metal change, final patch and mapping, revision A
+     - 96f67ea
+     - final (metal stage)
+     - +0.628, flow's own
+     - 0
+     - +0.078, flow's own
+     - incremental, not reported
+     - 0
+     - 850,925
+   * - Closing run of release 1.2, revision A
+     - 98f758f
+     - sign-off, pass
+     - +0.714
+     - 0
+     - +0.061
+     - incremental, not reported
+     - 0
+     - 850,925
+   * - Closing run of release 1.2, revision B
+     - 98f758f
+     - sign-off, pass
+     - +0.526
+     - 0
+     - +0.055
+     - incremental, not reported
+     - 0
+     - 849,268

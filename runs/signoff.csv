@@ -15,6 +15,22 @@ angle_engine,setup_slack_ns,0.71535
 angle_engine,synth_cells,35930
 angle_engine,timed_endpoints,34018
 angle_engine,wire_length_um,2.32714e+06
+angle_engine-eco,bench_cycles,3885
+angle_engine-eco,bench_pairs_per_lane_cycle,1
+angle_engine-eco,bench_short_window_cycles,256
+angle_engine-eco,cell_area_um2,850925
+angle_engine-eco,core_area_um2,2.17942e+06
+angle_engine-eco,die_area_um2,2.24469e+06
+angle_engine-eco,excepted_endpoints,2088
+angle_engine-eco,exceptions,14
+angle_engine-eco,hold_slack_ns,0.061025
+angle_engine-eco,max_delays_ns,7.142
+angle_engine-eco,period_ns,7.142
+angle_engine-eco,power_mw,62.3796
+angle_engine-eco,setup_slack_ns,0.713747
+angle_engine-eco,synth_cells,36182
+angle_engine-eco,timed_endpoints,34018
+angle_engine-eco,wire_length_um,2.32887e+06
 angle_engine_revb,bench_cycles,3885
 angle_engine_revb,bench_pairs_per_lane_cycle,1
 angle_engine_revb,bench_short_window_cycles,256
@@ -31,3 +47,19 @@ angle_engine_revb,setup_slack_ns,0.52595
 angle_engine_revb,synth_cells,35930
 angle_engine_revb,timed_endpoints,34018
 angle_engine_revb,wire_length_um,2.37449e+06
+angle_engine_revb-eco,bench_cycles,3885
+angle_engine_revb-eco,bench_pairs_per_lane_cycle,1
+angle_engine_revb-eco,bench_short_window_cycles,256
+angle_engine_revb-eco,cell_area_um2,849268
+angle_engine_revb-eco,core_area_um2,2.02541e+06
+angle_engine_revb-eco,die_area_um2,2.08788e+06
+angle_engine_revb-eco,excepted_endpoints,2088
+angle_engine_revb-eco,exceptions,14
+angle_engine_revb-eco,hold_slack_ns,0.055302
+angle_engine_revb-eco,max_delays_ns,7.142
+angle_engine_revb-eco,period_ns,7.142
+angle_engine_revb-eco,power_mw,62.407
+angle_engine_revb-eco,setup_slack_ns,0.526192
+angle_engine_revb-eco,synth_cells,36182
+angle_engine_revb-eco,timed_endpoints,34018
+angle_engine_revb-eco,wire_length_um,2.37621e+06
