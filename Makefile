@@ -14,11 +14,11 @@ export FLOW_REVISION := $(REVISION)
 REVISION_SUFFIX := $(if $(filter b,$(REVISION)),_revb)
 FLOW := build/flow$(REVISION_SUFFIX)
 SYNTH = $(if $(REVISION_SUFFIX),build/flow,$(FLOW))/synth
-SIGNOFF_CONFIG ?= signoff/angle_engine$(REVISION_SUFFIX)_eco.toml
+SIGNOFF_CONFIG ?= signoff/angle_engine$(REVISION_SUFFIX).toml
 
 include tools/flow.mk
 
-.PHONY: synth gds signoff ci ci-flow equiv early reports check-floorplan-fault FORCE
+.PHONY: synth floorplan place cts groute route gds signoff ci ci-flow equiv early reports check-floorplan-fault FORCE
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -78,79 +78,107 @@ unit-sizes: $(UNIT_NETLISTS) build/flow/synth/$(TOP).v scripts/unit_sizes.py
 
 COMMON := flow/open.tcl flow/settings/common.tcl $(FUNC_SDC) $(FLOW_TOOL_SETUP)
 
-# RELEASE 1.1
-# Release 1.2 changes release 1.1's layouts in metal alone, so its base is
-# release 1.1 exactly as built. That is built from release 1.1's own commit,
-# taken from the repository's history into build/base, by release 1.1's own
-# scripts, which later changes to this tree cannot reach. make base builds
-# both revisions there and compares their final DEF and GDS with the
-# checksums recorded from release 1.1's closing run.
-BASE_COMMIT := f1eb89a1ff5ce3f03920dfb518f4231d49bb8514
-BASE := build/base
-BASE_TREE := $(BASE)/tree
-BASE_FLOW := $(BASE_TREE)/build/flow$(REVISION_SUFFIX)
-BASE_SUMS := release/1.1.sha256
+# LAYOUT STAGES
+# Each stage starts from the database of the one before and reruns when the
+# content of its script, settings, constraints or input changes.
 
-$(BASE)/commit.txt: FORCE
-	@mkdir -p $(BASE)
-	@if [ "$$(cat $@ 2>/dev/null)" != "$(BASE_COMMIT)" ]; then \
-	  rm -rf $(BASE_TREE) && mkdir -p $(BASE_TREE) && \
-	  git archive $(BASE_COMMIT) | tar -x -C $(BASE_TREE) && echo $(BASE_COMMIT) > $@; fi
+# $(call stage,NAME,INPUT,MORE INPUTS)
+define stage
+$(FLOW)/$(1)/inputs.sha: FORCE $(2)
+	@scripts/stamp.sh $$@ flow/$(1).tcl $(COMMON) $(3) $(2)
 
-# Release 1.1's own make decides what it rebuilds.
-$(BASE_FLOW)/final/$(TOP).odb $(BASE_FLOW)/final/$(TOP).gds &: $(BASE)/commit.txt FORCE
-	$(MAKE) -C $(BASE_TREE) REVISION=$(REVISION) gds
+$(FLOW)/$(1)/$(TOP).odb: $(FLOW)/$(1)/inputs.sha
+	@mkdir -p $(FLOW)/$(1)
+	$$(call layout,$(1),$(2),$(FUNC_SDC),$(FLOW)/$(1))
+endef
 
-.PHONY: base
-base: $(BASE)/commit.txt
-	$(MAKE) -C $(BASE_TREE) REVISION=a gds
-	$(MAKE) -C $(BASE_TREE) REVISION=b gds
-	cd $(BASE_TREE) && sha256sum -c $(CURDIR)/$(BASE_SUMS)
+# Spare groups are placed after the stitch and before the tree, so that they
+# stay off the chains and the tree.
+SPARE_INPUTS := flow/settings/spares.tcl flow/spare_place.tcl
 
-# Release 1.1's own sign-off configurations on its own layouts, in its tree.
-.PHONY: signoff-base
-signoff-base: $(BASE_FLOW)/final/$(TOP).gds
-	cd $(BASE_TREE) && signoff run signoff/angle_engine$(REVISION_SUFFIX).toml $(SIGNOFF_FLAGS)
+ifeq ($(REVISION_SUFFIX),)
+$(eval $(call stage,floorplan,$(SYNTH)/$(TOP).v,flow/settings/floorplan.tcl flow/settings/scan.tcl))
+$(eval $(call stage,pins,$(FLOW)/floorplan/$(TOP).odb,flow/settings/pins.tcl flow/pin_order.txt))
+$(eval $(call stage,scan_swap,$(FLOW)/pins/$(TOP).odb,flow/settings/scan.tcl))
+$(eval $(call stage,pdn,$(FLOW)/scan_swap/$(TOP).odb,flow/pdn_grid.tcl flow/settings/pdn.tcl))
+$(eval $(call stage,place,$(FLOW)/pdn/$(TOP).odb,flow/settings/place.tcl))
+$(eval $(call stage,scan_stitch,$(FLOW)/place/$(TOP).odb,flow/settings/scan.tcl))
+export FLOW_PLAN := $(FLOW)/floorplan/plan.tcl
+$(eval $(call stage,spares,$(FLOW)/scan_stitch/$(TOP).odb,$(SPARE_INPUTS) $(FLOW_PLAN)))
+$(eval $(call stage,detail,$(FLOW)/spares/$(TOP).odb,flow/settings/detail.tcl))
+PLAN := $(FLOW)/floorplan/plan.tcl
+CHAINS := $(FLOW)/scan_stitch/chains.txt
+SPARES := $(FLOW)/spares/spares.txt
+else
+# Revision b starts from revision a's placed and stitched database, so it
+# keeps revision a's netlist and chains and most of its placement.
+REVISION_A := build/flow
+export FLOW_PLAN := $(REVISION_A)/floorplan/plan.tcl
+export FLOW_SPARES := $(REVISION_A)/spares/spares.txt
+$(REVISION_A)/detail/$(TOP).odb $(REVISION_A)/spares/spares.txt $(FLOW_PLAN) &: FORCE
+	$(MAKE) REVISION=a place
 
-# The checks that ran before the tree in release 1.1 judge its databases.
-CHECKED := $(BASE_FLOW)/$(if $(REVISION_SUFFIX),derive,spares)/$(TOP).odb
-PLACED := $(BASE_FLOW)/detail/$(TOP).odb
-PLAN := $(BASE_FLOW)/$(if $(REVISION_SUFFIX),derive,floorplan)/plan.tcl
-CHAINS := $(BASE_TREE)/build/flow/scan_stitch/chains.txt
-SPARES := $(BASE_FLOW)/$(if $(REVISION_SUFFIX),derive,spares)/spares.txt
-$(CHECKED) $(PLACED) $(PLAN) $(CHAINS) $(SPARES): $(BASE_FLOW)/final/$(TOP).odb
-
-# METAL CHANGE
-# The patch of spare cells on release 1.1's final database, routed in metal
-# alone. Its database, netlist, parasitics and GDS take the place of the final
-# stage, so every later target judges the changed layout.
-PATCH := flow/patch/results_pending.txt
-METAL_INPUTS := flow/metal.tcl $(COMMON) flow/settings/metal.tcl flow/settings/route.tcl $(PATCH)
-
-$(FLOW)/final/inputs.sha: FORCE $(BASE_FLOW)/final/$(TOP).odb
-	@scripts/stamp.sh $@ $(METAL_INPUTS) $(BASE_FLOW)/final/$(TOP).odb
-
-$(FLOW)/final/$(TOP).odb: $(FLOW)/final/inputs.sha
-	@mkdir -p $(FLOW)/final
-	$(call layout,metal,$(BASE_FLOW)/final/$(TOP).odb,$(FUNC_SDC),$(FLOW)/final)
+$(eval $(call stage,derive,$(REVISION_A)/detail/$(TOP).odb,$(FLOW_PLAN) flow/settings/derive.tcl flow/settings/floorplan.tcl flow/pdn_grid.tcl flow/settings/pdn.tcl $(SPARE_INPUTS) $(REVISION_A)/spares/spares.txt))
+$(eval $(call stage,detail,$(FLOW)/derive/$(TOP).odb,flow/settings/detail.tcl))
+PLAN := $(FLOW)/derive/plan.tcl
+CHAINS := $(REVISION_A)/scan_stitch/chains.txt
+SPARES := $(FLOW)/derive/spares.txt
+endif
+$(eval $(call stage,cts,$(FLOW)/detail/$(TOP).odb,flow/settings/cts.tcl))
+$(eval $(call stage,groute,$(FLOW)/cts/$(TOP).odb,flow/settings/route.tcl))
+$(eval $(call stage,route,$(FLOW)/groute/$(TOP).odb,flow/settings/route.tcl))
+$(eval $(call stage,eco,$(FLOW)/route/$(TOP).odb,flow/settings/eco.tcl))
+$(eval $(call stage,final,$(FLOW)/eco/$(TOP).odb,))
+CHECKED := $(FLOW)/$(if $(REVISION_SUFFIX),derive,spares)/$(TOP).odb
+PLACED := $(FLOW)/detail/$(TOP).odb
 
 synth: $(SYNTH)/$(TOP).v
+floorplan: $(FLOW)/$(if $(REVISION_SUFFIX),derive,pdn)/$(TOP).odb
+place: $(FLOW)/detail/$(TOP).odb
+cts: $(FLOW)/cts/$(TOP).odb $(FLOW)/cts/clocks.txt
+groute: $(FLOW)/groute/$(TOP).odb
+route: $(FLOW)/route/$(TOP).odb
 gds: $(FLOW)/final/$(TOP).gds $(FLOW)/final/layout.png $(FLOW)/final/clocks.txt $(SYNTH)/$(TOP).v
 
-# The new paths and nets at each corner, in a session a corner.
-PATCH_REPORTS := $(foreach corner,slow typ fast,$(FLOW)/final/patch_$(corner).txt)
-PATCH_REACH := $(shell sed -n 's/^reach //p' $(SPARES) 2>/dev/null)
+# Skew and insertion delay of every register and SRAM clock pin, at both corners.
+$(FLOW)/cts/clocks.txt: $(FLOW)/cts/$(TOP).odb flow/report_clocks.tcl
+	$(call layout_check,flow/report_clocks.tcl,$<,$(FUNC_SDC),$(FLOW)/cts,$(FLOW)/cts/clocks.log)
 
-$(FLOW)/final/patch_%.txt: $(FLOW)/final/$(TOP).odb flow/report_patch.tcl flow/settings/views.tcl
-	@test -n "$(PATCH_REACH)" || { echo "patch-report: no reach line in $(SPARES)"; exit 1; }
-	FLOW_CORNER=$* FLOW_SPEF=$(FLOW)/final/spef/$(TOP).$*.spef FLOW_REACH=$(PATCH_REACH) \
-	  FLOW_SPARES_USED=$(FLOW)/final/used_spares.txt \
-	  $(call layout_check,flow/report_patch.tcl,$<,$(FUNC_SDC),$(FLOW)/final,$(FLOW)/final/patch_$*.log)
+# EARLIER RELEASES
+# Each release is built from its own commit, which make release takes from
+# the repository's history into build/release-NAME/tree and builds there with
+# its own scripts, so no change of this tree reaches it. Release 1.2 builds
+# release 1.1 in the same way inside its tree, so the sub-make is given this
+# repository's history through GIT_DIR. make release RELEASE=1.2 builds both
+# revisions' final layouts and their views and compares them with the
+# checksums recorded from that release's closing run; RELEASE_GOAL=signoff
+# runs that release's whole make signoff, with its own configurations.
+RELEASE ?= 1.2
+RELEASE_COMMIT_1.2 := 98f758f1fe4c5b4f7d93a1ec62732e9f57bbd530
+RELEASE_COMMIT_1.1 := f1eb89a1ff5ce3f03920dfb518f4231d49bb8514
+RELEASE_COMMIT_1.0 := f0cdac2a386b88c6f119c2ac5b054c0917d8bf63
+RELEASE_DIR = build/release-$(RELEASE)
+RELEASE_TREE = $(RELEASE_DIR)/tree
+RELEASE_GOAL ?= gds views
+RELEASE_SUMS = release/$(RELEASE).sha256
 
-.PHONY: patch-report
-patch-report: $(PATCH_REPORTS)
-	@grep -h '^patch: PASS' $(FLOW)/final/patch_*.log
+$(RELEASE_DIR)/commit.txt: FORCE
+	@test -n "$(RELEASE_COMMIT_$(RELEASE))" || { echo "release: no commit for release $(RELEASE)"; exit 1; }
+	@mkdir -p $(RELEASE_DIR)
+	@if [ "$$(cat $@ 2>/dev/null)" != "$(RELEASE_COMMIT_$(RELEASE))" ]; then \
+	  rm -rf $(RELEASE_TREE) && mkdir -p $(RELEASE_TREE) && \
+	  git archive $(RELEASE_COMMIT_$(RELEASE)) | tar -x -C $(RELEASE_TREE) && echo $(RELEASE_COMMIT_$(RELEASE)) > $@; fi
 
+.PHONY: release
+release: $(RELEASE_DIR)/commit.txt
+ifeq ($(RELEASE_GOAL),signoff)
+	GIT_DIR=$(CURDIR)/.git $(MAKE) -C $(RELEASE_TREE) signoff
+else
+	GIT_DIR=$(CURDIR)/.git $(MAKE) -C $(RELEASE_TREE) REVISION=a $(RELEASE_GOAL)
+	GIT_DIR=$(CURDIR)/.git $(MAKE) -C $(RELEASE_TREE) REVISION=b $(RELEASE_GOAL)
+endif
+	@if [ -f $(RELEASE_SUMS) ]; then cd $(RELEASE_TREE) && sha256sum -c $(CURDIR)/$(RELEASE_SUMS); \
+	else echo "release: no checksums recorded for release $(RELEASE)"; fi
 $(FLOW)/final/clocks.txt: $(FLOW)/final/$(TOP).odb flow/report_clocks.tcl
 	FLOW_SPEF=$(FLOW)/final/spef/$(TOP).CORNER.spef $(call layout_check,flow/report_clocks.tcl,$<,$(FUNC_SDC),$(FLOW)/final,$(FLOW)/final/clocks.log)
 
@@ -259,17 +287,28 @@ $(VIEWS)/pin_order.txt: flow/pin_order.txt
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-# The abstract and the pin order of the changed layout against release 1.1's,
-# which its own tree writes, byte for byte.
-BASE_VIEWS := $(BASE_TREE)/build/views$(REVISION_SUFFIX)
+# The abstract and the pin order against release 1.2's, which are kept in
+# release/1.2 as its closing run wrote them: every pin's direction, use,
+# layers and shapes, the outline and the obstructions must be the same, and
+# every other difference, such as a pin's antenna figures, is named.
+REFERENCE_VIEWS := release/1.2/views$(REVISION_SUFFIX)
 
-.PHONY: compare-views
-compare-views: $(VIEWS)/$(TOP).lef $(VIEWS)/pin_order.txt $(BASE)/commit.txt
-	$(MAKE) -C $(BASE_TREE) REVISION=$(REVISION) $(BASE_VIEWS:$(BASE_TREE)/%=%)/$(TOP).lef $(BASE_VIEWS:$(BASE_TREE)/%=%)/pin_order.txt
-	@status=0; for file in $(TOP).lef pin_order.txt; do \
-	  if cmp -s $(VIEWS)/$$file $(BASE_VIEWS)/$$file; then echo "views: SAME $$file as release 1.1"; \
-	  else echo "views: DIFFERENT $$file from release 1.1"; diff $(BASE_VIEWS)/$$file $(VIEWS)/$$file | head -20; status=1; fi; \
-	done; exit $$status
+.PHONY: compare-views compare-views-fault
+compare-views: $(VIEWS)/$(TOP).lef $(VIEWS)/pin_order.txt scripts/compare_lef.py
+	@status=0; python3 scripts/compare_lef.py $(REFERENCE_VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).lef || status=1; \
+	if cmp -s $(REFERENCE_VIEWS)/pin_order.txt $(VIEWS)/pin_order.txt; then echo "views: SAME pin_order.txt as release 1.2"; \
+	else echo "views: DIFFERENT pin_order.txt from release 1.2"; diff $(REFERENCE_VIEWS)/pin_order.txt $(VIEWS)/pin_order.txt | head -20; status=1; fi; \
+	exit $$status
+
+# A copy of the abstract with one west pin a track north must fail, on that pin.
+compare-views-fault: $(VIEWS)/$(TOP).lef scripts/compare_lef.py tests/cases/lef_pin_moved.py
+	@mkdir -p $(VIEWS)/faults
+	@python3 tests/cases/lef_pin_moved.py $(VIEWS)/$(TOP).lef $(VIEWS)/faults/lef_pin_moved.lef > $(VIEWS)/faults/lef_pin_moved.log
+	@if python3 scripts/compare_lef.py $(REFERENCE_VIEWS)/$(TOP).lef $(VIEWS)/faults/lef_pin_moved.lef > $(VIEWS)/faults/lef_pin_moved.txt; then \
+	  cat $(VIEWS)/faults/lef_pin_moved.txt; echo "compare-views-fault: the moved pin passed"; exit 1; fi
+	@pin=$$(sed -n 's/^lef_pin_moved: moved //p' $(VIEWS)/faults/lef_pin_moved.log); \
+	grep "^lef: FAIL" $(VIEWS)/faults/lef_pin_moved.txt; \
+	grep -q "^lef: MOVED pin $$pin " $(VIEWS)/faults/lef_pin_moved.txt || { echo "compare-views-fault: the check did not name pin $$pin"; exit 1; }
 
 # CHECK OF THE VIEWS
 # The timer reads each mode's committed constraints with the helper and the
@@ -398,14 +437,14 @@ signoff-run: $(FLOW)/final/$(TOP).gds $(SYNTH)/$(TOP).v
 signoff:
 	@passed=0; failed=0; \
 	step() { if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: step failed: $$*"; fi; }; \
-	step $(MAKE) base; \
 	step $(MAKE) REVISION=a gds views; \
 	step $(MAKE) REVISION=a views-fault; \
 	step $(MAKE) REVISION=a compare-views; \
+	step $(MAKE) REVISION=a compare-views-fault; \
 	step $(MAKE) REVISION=a signoff-run; \
-	step $(MAKE) REVISION=a patch-report; \
-	step $(MAKE) REVISION=a compare-masks; \
-	step $(MAKE) REVISION=a compare-masks-fault; \
+	step $(MAKE) REVISION=a power-table; \
+	step $(MAKE) REVISION=a power-low; \
+	step $(MAKE) REVISION=a clock-tree; \
 	step $(MAKE) REVISION=a equiv; \
 	step $(MAKE) REVISION=a scan-sim; \
 	step $(MAKE) REVISION=a reset-sim; \
@@ -420,11 +459,12 @@ signoff:
 	step $(MAKE) REVISION=b gds views; \
 	step $(MAKE) REVISION=b views-fault; \
 	step $(MAKE) REVISION=b compare-views; \
+	step $(MAKE) REVISION=b compare-views-fault; \
 	step $(MAKE) REVISION=b check-floorplan-fault; \
 	step $(MAKE) REVISION=b signoff-run; \
-	step $(MAKE) REVISION=b patch-report; \
-	step $(MAKE) REVISION=b compare-masks; \
-	step $(MAKE) REVISION=b compare-masks-fault; \
+	step $(MAKE) REVISION=b power-table; \
+	step $(MAKE) REVISION=b power-low; \
+	step $(MAKE) REVISION=b clock-tree; \
 	step $(MAKE) REVISION=b equiv; \
 	step $(MAKE) REVISION=b scan-sim; \
 	step $(MAKE) REVISION=b reset-sim; \
@@ -433,11 +473,59 @@ signoff:
 	step $(MAKE) REVISION=b check-spares; \
 	step $(MAKE) REVISION=b check-spares-fault; \
 	step $(MAKE) REVISION=b spare-inventory; \
+	step $(MAKE) status-mutants; \
+	step $(MAKE) status-gap-fault; \
+	step $(MAKE) status-limit-fault; \
+	step $(MAKE) power-checks; \
+	step $(MAKE) power-checks-fault; \
 	step $(MAKE) compare-pins; \
 	step $(MAKE) compare-pins-fault; \
 	step $(MAKE) compare-builds-fault; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# POWER
+# make power-table writes the power of a sign-off report folder by class, by
+# unit and by clock gate (scripts/power_table.py). By default it reads this
+# revision's sign-off run and final netlist; POWER_REPORT, POWER_NETLIST,
+# POWER_SOURCE and POWER_RECORD name another run, such as release 1.2's.
+SIGNOFF_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
+POWER_REPORT ?= build/signoff/$(SIGNOFF_NAME)
+POWER_NETLIST ?= $(FINAL)/$(TOP).v
+POWER_SOURCE ?= the sign-off run of revision $(if $(REVISION_SUFFIX),B,A) in this tree
+POWER_RECORD ?= $(FLOW)/reports/power.rst
+POWER_TITLE ?= Power of revision $(if $(REVISION_SUFFIX),B,A) on the bench workload
+# The low-occupancy run: the bench's short windows of 1 to 255 hits, from a
+# sign-off configuration that differs from the revision's in its name and
+# its [power] workload alone, and whose power check alone is run.
+LOW_WORKLOAD := +test=short
+POWER_ROOT ?= .
+LOW_CONFIG = build/power_low/$(SIGNOFF_NAME)_low.toml
+LOW_REPORT = build/power_low/$(SIGNOFF_NAME)
+LOW_RECORD ?= $(FLOW)/reports/power_low.rst
+POWER_COMMAND ?=
+
+# $(call power_table,REPORT,NETLIST,SOURCE,TITLE,RECORD,COMMAND)
+power_table = mkdir -p $(dir $(5)) && python3 scripts/power_table.py $(1) --netlist $(2) $(addprefix --lib ,$(SLOW_LIBS)) \
+  --source "$(3)" --title "$(4)" --command "$(6)" -o $(5)
+
+.PHONY: power-table power-low clock-tree
+power-table: scripts/power_table.py scripts/cell_mix.py
+	@test -f $(POWER_REPORT)/report.json || { echo "power-table: no sign-off report in $(POWER_REPORT)"; exit 1; }
+	@$(call power_table,$(POWER_REPORT),$(POWER_NETLIST),$(POWER_SOURCE),$(POWER_TITLE),$(POWER_RECORD),$(or $(POWER_COMMAND),make$(if $(REVISION_SUFFIX), REVISION=b) power-table))
+
+power-low: scripts/power_table.py scripts/cell_mix.py
+	@mkdir -p build/power_low
+	@awk '/^\[/ { table = 1 } !table && /^name = / { next } /^workload = / { print "workload = \"$(LOW_WORKLOAD)\""; next } { print } \
+	  NR == 1 { print "name = \"$(SIGNOFF_NAME)-low\"" }' $(POWER_ROOT)/$(SIGNOFF_CONFIG) > $(LOW_CONFIG)
+	@grep -q '^workload = "$(LOW_WORKLOAD)"' $(LOW_CONFIG) || { echo "power-low: $(SIGNOFF_CONFIG) has no [power] workload"; exit 1; }
+	cd $(POWER_ROOT) && signoff run $(abspath $(LOW_CONFIG)) --only power --out $(abspath $(LOW_REPORT))
+	@$(call power_table,$(LOW_REPORT),$(POWER_ROOT)/$(FINAL)/$(TOP).v,$(POWER_SOURCE) with $(LOW_WORKLOAD),Power of revision $(if $(REVISION_SUFFIX),B,A) on the low-occupancy run ($(LOW_WORKLOAD)),$(LOW_RECORD),$(or $(POWER_COMMAND),make$(if $(REVISION_SUFFIX), REVISION=b) power-low))
+
+# The clock trees of the final layout against release 1.2's, which
+# release/1.2 keeps as flow/report_clocks.tcl wrote them on its final layouts.
+clock-tree: $(FLOW)/final/clocks.txt scripts/compare_clocks.py
+	@python3 scripts/compare_clocks.py $(REFERENCE_VIEWS)/clocks.txt $(FLOW)/final/clocks.txt | tee $(FLOW)/final/clocks_against_1.2.txt
 
 # CHECKS
 CHECKS := $(FLOW)/checks
@@ -470,15 +558,24 @@ ci-flow: $(CHECKS)/constraints_func.txt $(CHECKS)/constraints_shift.txt $(CHECKS
 	@grep -h "^constraints: .*every endpoint\|^layout: .*legal\|^floorplan: PASS" $^
 
 # EQUIVALENCE
-# The final netlist, with the metal change, against the RTL, scan held off.
-$(FLOW)/equiv/result.txt: $(FINAL)/$(TOP).odb $(SYNTH)/$(TOP).v flow/equiv_netlist.tcl
-	@rm -rf $(FLOW)/equiv
-	@mkdir -p $(FLOW)/equiv
-	$(call layout_check,flow/equiv_netlist.tcl,$(FINAL)/$(TOP).odb,,$(FLOW)/equiv,$(FLOW)/equiv/netlist.log)
-	$(call equivalence,$(FLOW)/equiv,$(TOP),$(FLOW)/equiv/netlist_without_scan_outputs.v,$(SYNTH)/stages,$(RTL_FILES))
-	@echo "equivalent" > $@
+# A netlist of the layout against the RTL, scan held off: make equiv proves
+# the final netlist, and make equiv-checked the stitched one before the tree,
+# which CI reaches without routing.
+# $(call equivalence_target,NAME,DATABASE)
+define equivalence_target
+$(FLOW)/$(1)/result.txt: $(2) $(SYNTH)/$(TOP).v flow/equiv_netlist.tcl
+	@rm -rf $(FLOW)/$(1)
+	@mkdir -p $(FLOW)/$(1)
+	$$(call layout_check,flow/equiv_netlist.tcl,$(2),,$(FLOW)/$(1),$(FLOW)/$(1)/netlist.log)
+	$$(call equivalence,$(FLOW)/$(1),$(TOP),$(FLOW)/$(1)/netlist_without_scan_outputs.v,$(SYNTH)/stages,$(RTL_FILES))
+	@echo "equivalent" > $$@
+endef
+$(eval $(call equivalence_target,equiv,$(FINAL)/$(TOP).odb))
+$(eval $(call equivalence_target,equiv_checked,$(CHECKED)))
 
+.PHONY: equiv-checked
 equiv: $(FLOW)/equiv/result.txt
+equiv-checked: $(FLOW)/equiv_checked/result.txt
 
 # EARLY SIGN-OFF
 early: $(CHECKED)
@@ -717,8 +814,9 @@ ci:
 	step $(MAKE) status-gap-fault; \
 	step $(MAKE) status-limit-fault; \
 	step /usr/bin/python3 -m pytest -q tests; \
-	step $(MAKE) equiv; \
-	step $(MAKE) compare-masks; \
+	step $(MAKE) power-checks; \
+	step $(MAKE) power-checks-fault; \
+	step $(MAKE) equiv-checked; \
 	step $(MAKE) early; \
 	step $(MAKE) REVISION=b ci-flow; \
 	step $(MAKE) REVISION=b early; \
@@ -890,56 +988,3 @@ check-axi-clock-fault: $(FLOW)/final/$(TOP).v flow/check_axi_clock.tcl tests/cas
 	@if FLOW_NETLIST=$(FLOW)/checks/axi_on_clk.v $(STA) -no_init -exit flow/check_axi_clock.tcl > $(FLOW)/checks/axi_on_clk.log 2>&1; then \
 	  echo "axi_clock: the check passed a netlist with a clk register at s_axi_rdata[0]"; exit 1; \
 	else grep '^axi_clock:' $(FLOW)/checks/axi_on_clk.log; fi
-
-# MASK COMPARISON
-# A metal-only release against its base GDS, layer by layer: a base layer that
-# differs fails it, and the metal and via layers that differ are the masks to
-# reorder. MASK_BASE and MASK_NEW name the two GDS files of the same top cell.
-MASK_BASE ?= $(BASE_FLOW)/final/$(TOP).gds
-MASK_NEW ?= $(FINAL)/$(TOP).gds
-MASK_REPORT ?= $(FINAL)/masks.txt
-MASK_CHECKS := $(FLOW)/checks/masks
-MASK_LAYERS ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
-MASK_PYTHON ?= $(or $(PYTHON_EXE),python3)
-
-# $(call compare_masks,BASE,NEW,REPORT): the status is left to the caller
-compare_masks = timeout 1200 $(MASK_PYTHON) scripts/compare_masks.py --top $(TOP) --layers $(MASK_LAYERS) $(1) $(2) > $(3) 2>&1
-
-.PHONY: compare-masks compare-masks-fault
-compare-masks: scripts/compare_masks.py $(MASK_BASE) $(MASK_NEW)
-	@test -n "$(MASK_BASE)" -a -n "$(MASK_NEW)" || { echo "compare-masks: give MASK_BASE=GDS and MASK_NEW=GDS"; exit 1; }
-	@mkdir -p $(dir $(MASK_REPORT))
-	@status=0; $(call compare_masks,$(MASK_BASE),$(MASK_NEW),$(MASK_REPORT)) || status=$$?; \
-	cat $(MASK_REPORT); \
-	if [ "$$(tail -n 1 $(MASK_REPORT))" != "masks: PASS" ] || [ $$status -ne 0 ]; then \
-	  echo "compare-masks: no pass, status $$status, report in $(MASK_REPORT)"; exit 1; fi
-
-# A copy of the base with one logic cell a site to the east must fail on Activ
-# and name that cell. A copy with one more Metal2 rectangle must pass with
-# Metal2 as its only mask, which shows that the fault is not failed on the
-# rewrite of the file alone.
-compare-masks-fault: scripts/compare_masks.py tests/cases/mask_cell_moved.py tests/cases/mask_metal_added.py
-	@test -n "$(MASK_BASE)" || { echo "compare-masks-fault: give MASK_BASE=GDS"; exit 1; }
-	@mkdir -p $(MASK_CHECKS)
-	@$(MASK_PYTHON) tests/cases/mask_cell_moved.py $(MASK_BASE) $(MASK_CHECKS)/mask_cell_moved.gds > $(MASK_CHECKS)/mask_cell_moved.log 2>&1 \
-	  || { cat $(MASK_CHECKS)/mask_cell_moved.log; echo "compare-masks-fault: mask_cell_moved wrote no copy"; exit 1; }
-	@cat $(MASK_CHECKS)/mask_cell_moved.log
-	@report=$(MASK_CHECKS)/mask_cell_moved.txt; \
-	moved=$$(sed -n 's/^mask_cell_moved: moved [^ ]* (\([^)]*\)) from \(([^)]*)\) .*/\1 at \2/p' $(MASK_CHECKS)/mask_cell_moved.log); \
-	if [ -z "$$moved" ]; then echo "compare-masks-fault: mask_cell_moved named no cell"; exit 1; fi; \
-	if $(call compare_masks,$(MASK_BASE),$(MASK_CHECKS)/mask_cell_moved.gds,$$report); then \
-	  cat $$report; echo "compare-masks-fault: the moved cell passed"; exit 1; fi; \
-	grep '^masks: DIFFERS\|^masks: MASK\|^masks: FAIL' $$report; \
-	if ! grep '^masks: DIFFERS 1/0 Activ\.drawing (base):' $$report | grep -q -F "removed $$moved" || \
-	   ! tail -n 1 $$report | grep -q '^masks: FAIL on .*Activ\.drawing 1/0'; then \
-	  echo "compare-masks-fault: the check did not fail on Activ at $$moved"; exit 1; fi
-	@$(MASK_PYTHON) tests/cases/mask_metal_added.py $(MASK_BASE) $(MASK_CHECKS)/mask_metal_added.gds > $(MASK_CHECKS)/mask_metal_added.log 2>&1 \
-	  || { cat $(MASK_CHECKS)/mask_metal_added.log; echo "compare-masks-fault: mask_metal_added wrote no copy"; exit 1; }
-	@cat $(MASK_CHECKS)/mask_metal_added.log
-	@report=$(MASK_CHECKS)/mask_metal_added.txt; \
-	if ! $(call compare_masks,$(MASK_BASE),$(MASK_CHECKS)/mask_metal_added.gds,$$report); then \
-	  cat $$report; echo "compare-masks-fault: the added Metal2 rectangle failed"; exit 1; fi; \
-	grep '^masks: DIFFERS\|^masks: MASK\|^masks: PASS' $$report; \
-	if [ "$$(grep -c '^masks: DIFFERS' $$report)" != 1 ] || ! grep -q '^masks: DIFFERS 10/0 Metal2\.drawing (metal): top shapes +1 -0' $$report || \
-	   [ "$$(grep '^masks: MASK' $$report)" != "masks: MASK Metal2: Metal2.drawing 10/0" ] || [ "$$(tail -n 1 $$report)" != "masks: PASS" ]; then \
-	  echo "compare-masks-fault: the added Metal2 rectangle did not pass with Metal2 alone"; exit 1; fi

@@ -45,6 +45,52 @@ foreach clock {clk aclk} {
     }
   }
 }
+# TREE
+# From each clock port through every buffer, inverter and clock gate to the
+# sinks: the buffers by master, the gates, the most buffers and gates on one
+# path, and the routed wire of the tree's nets (zero before routing).
+set block [ord::get_db_block]
+foreach clock {clk aclk} {
+  set masters [dict create]
+  set gates 0
+  set levels 0
+  set wire 0
+  set sinks 0
+  set seen [dict create]
+  set front [list [list [[$block findBTerm $clock] getNet] 0]]
+  while {[llength $front]} {
+    set next {}
+    foreach item $front {
+      lassign $item net depth
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      set wire_object [$net getWire]
+      if {$wire_object ne "NULL"} { set wire [expr {$wire + [$wire_object getLength]}] }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match spare_* [$inst getName]]} continue
+        if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp)} $master]} {
+          if {[string match *gcp* $master]} { incr gates } else { dict incr masters $master }
+          set levels [expr {max($levels, $depth + 1)}]
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [list [$out getNet] [expr {$depth + 1}]] }
+          }
+        } else {
+          incr sinks
+        }
+      }
+    }
+    set front $next
+  }
+  set count [tcl::mathop::+ 0 {*}[dict values $masters]]
+  set by [join [lmap {master number} [dict get $masters] { format "%s %d" [string map {sg13g2_ {}} $master] $number }] ", "]
+  set line [format "%-5s tree  buffers %4d (%s)  gates %3d  levels %2d  sinks %5d  wire %.0f um" \
+    $clock $count $by $gates $levels $sinks [expr {$wire / double([$block getDbUnitsPerMicron])}]]
+  puts "clocks: $line"
+  puts $report $line
+}
 close $report
 
 # TIMER VIEW

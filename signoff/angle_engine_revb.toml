@@ -1,22 +1,20 @@
-include = "signoff/angle_engine.limits.toml"
-name = "angle_engine-eco"
+include = "signoff/angle_engine_revb.limits.toml"
 design = "design.json"
 # aclk is divided by two from the source of clk outside the block, with aligned rising edges
 related_clocks = [["clk", "aclk"]]
 
 [files]
 synth = "build/flow/synth/angle_engine.v"
-def = "build/flow/final/angle_engine.def"
-gds = "build/flow/final/angle_engine.gds"
+def = "build/flow_revb/final/angle_engine.def"
+gds = "build/flow_revb/final/angle_engine.gds"
 
-# Release 1.2 changes release 1.1's layout in metal alone, with spare cells,
-# so every cell, the outline and the pins stay, and so do Metal5 and the
-# layers above it, which carry the supply grid.
+# Revision B carries revision A's placed and stitched database into the
+# narrower outline, so the layout may size, buffer and clone but change no
+# function, no scan chain and no pin's edge or order.
 [frozen]
-start = "build/base/tree/build/flow/final/angle_engine.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1"]
-reason = "the base masks of release 1.1 are ordered, and the change of STATUS is made in Metal1 to Metal4 and their vias"
+start = "build/flow/detail/angle_engine.def"
+keep = ["logic", "ports", "pin_order"]
+reason = "the RTL, the synthesized netlist and the scan chains are frozen at revision A, and revision B redoes the layout from revision A's placement on"
 
 [[mode]]
 name = "func"

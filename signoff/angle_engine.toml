@@ -1,23 +1,12 @@
-include = "signoff/angle_engine_revb.limits.toml"
-name = "angle_engine_revb-eco"
+include = "signoff/angle_engine.limits.toml"
 design = "design.json"
 # aclk is divided by two from the source of clk outside the block, with aligned rising edges
 related_clocks = [["clk", "aclk"]]
 
 [files]
 synth = "build/flow/synth/angle_engine.v"
-def = "build/flow_revb/final/angle_engine.def"
-gds = "build/flow_revb/final/angle_engine.gds"
-
-# Release 1.2 changes release 1.1's layout in metal alone, with spare cells,
-# so every cell, the outline and the pins stay, and so do Metal5 and the
-# layers above it, which carry the supply grid.
-[frozen]
-start = "build/base/tree/build/flow_revb/final/angle_engine.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1"]
-reason = "the base masks of release 1.1 are ordered, and the change of STATUS is made in Metal1 to Metal4 and their vias"
-
+def = "build/flow/final/angle_engine.def"
+gds = "build/flow/final/angle_engine.gds"
 
 [[mode]]
 name = "func"
