@@ -399,8 +399,8 @@ The spares stage (``flow/spares.tcl``) runs after the scan stitch and before the
 
 Every spare is named ``spare_gNN_TYPE_K``, with NN the group and TYPE its cell without the ``sg13g2_`` prefix (for instance ``spare_g07_nand2_1_0``), and its ties drive nets ``spare_gNN_lo_K`` and ``spare_gNN_hi_K``. A change finds them by query of that prefix. ``make spare-inventory`` lists the free spares of a layout database by type, region and place, and the run record of each release holds that table. ``make check-spares`` fails when a group lacks a cell, when a spare input floats, sits on a rail or on a net that no tie of the spares drives, or when a spare output drives anything, and ``make check-spares-fault`` shows it failing on faulty copies of both revisions.
 
-Power
------
+Supply grid
+-----------
 
 The grid uses Metal1 followpins, Metal5 straps and TopMetal1 stripes. The Metal5 straps cross every SRAM to reach its upright Metal4 supply pins. The block's supply pins are the TopMetal1 stripes, which the chip reaches from TopMetal2 above, and TopMetal2 is left to the chip. Static IR drop must stay within 3% of the supply on each rail, with the bench workload's activity, at the typical corner. The block is flat, so the whole 3% is its own share, and flat timing across a hierarchy does not apply.
 
@@ -447,3 +447,138 @@ The new paths run from ``clk`` registers to ``clk`` registers in one cycle of 7.
 The change is meant to alter Metal1 to Metal4 and Via1 to Via3 only. The new nets are routed on Metal2 to Metal4, so Metal5, TopMetal1 and their vias, which carry the supply grid, should stay as they are, and every layer below Metal1, the contact layer included, must. The sign-off's frozen check judges the layout database: each configuration's ``[frozen]`` table starts from that revision's final DEF of release 1.1, keeps the base layers, pins, pin order and outline, and lists Metal5, Via4, TopVia1 and TopMetal1 among its layers. ``make compare-masks`` compares the GDS streams, which the mask order takes, layer by layer, lists the masks that differ and fails if any base layer does.
 
 No register is added, so the scan chains keep their order and length. The capture values of ``read_data[2]`` and ``read_data[12]`` change, so test patterns made from release 1.1's netlist do not apply to release 1.2 and are made again from each revision's patched netlist.
+
+Power
+-----
+
+Release 2.0 lowers the block's power on the bench workload by at least 10%, at the same function, clock, outline and pins, in both revisions, and is a full mask set. The figure is the sign-off's ``power_mw`` of the run ``+test=workload`` at the typical corner over the whole run, as in release 1.2: 62.38 mW (A) and 62.41 mW (B) in release 1.2's closing run (commit 98f758f), so the bar is 56.1 mW in each revision.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The tables below are written by ``scripts/power_table.py`` from release 1.2's sign-off power reports and final netlists of that closing run (``make power-table`` with the report folder and netlist named; the generated records are ``runs/power/release-1.2-a.rst`` and ``runs/power/release-1.2-b.rst``, which also hold every clock gate's enable rate and sinks). A register, clock gate or SRAM counts to the unit that its name gives, and a logic cell to the units whose registers its fan-in cone reaches, in equal shares. Cells on the clock nets from the clock ports to the sinks are the clock tree. The enable rate of a gate is its ``GCLK`` pulses over its ``CLK`` pulses in the workload.
+
+.. list-table:: Release 1.2 on the bench workload, mW
+   :header-rows: 1
+
+   * - Class
+     - Revision A
+     - Revision B
+   * - Total (``power_mw``)
+     - 62.380
+     - 62.407
+   * - Clock network
+     - 14.352
+     - 14.405
+   * - Sequential
+     - 31.021
+     - 31.031
+   * - Combinational
+     - 2.650
+     - 2.613
+   * - SRAM macros
+     - 14.356
+     - 14.358
+   * - Internal / switching / leakage
+     - 52.285 / 10.083 / 0.011
+     - 52.190 / 10.205 / 0.011
+
+.. list-table:: Release 1.2, revision A, by unit, mW (lane 0; lanes 1 and 2 are within 0.5 mW of it)
+   :header-rows: 1
+
+   * - Unit
+     - Power
+     - Registers and gates
+   * - Lane stages (angle pipeline, time gate, track sets)
+     - 5.40
+     - 710 registers behind the pipeline gate (enable 0.830), 158 behind the time gate's (0.829), 240 in track sets (0.001)
+   * - Lane bank update
+     - 1.16
+     - 268 registers behind four gates (0.52 to 0.57)
+   * - Lane peak finder
+     - 1.85
+     - 262 registers behind its gate (0.770), 256 behind four row gates (0.191)
+   * - Lane result queue
+     - 0.17
+     - 176 registers behind four gates (0.001 to 0.003)
+   * - Lane SRAM macros (two)
+     - 5.01
+     - clock pins ungated; the Liberty charges a clock edge only with the memory enabled
+   * - Hit input
+     - 1.70
+     - 263 registers, ungated
+   * - Track input
+     - 0.45
+     - 80 registers, ungated
+   * - Result output
+     - 2.37
+     - 431 registers, ungated: 384 FIFO slot registers (2.11 mW) and 32 of ``result_data`` (0.18 mW)
+   * - AXI slave
+     - 0.29
+     - 97 registers on ``aclk``, ungated
+   * - Register file
+     - 3.13
+     - 577 registers, 48 behind the settings gate (0.001): 480 counter registers (2.81 mW) and 32 of ``read_data`` (0.19 mW) ungated
+   * - Clock-tree buffers
+     - 14.14
+     - 1,404 buffers on ``clk`` in 9 levels (699 ``buf_4``, 476 ``buf_8``, 112 ``buf_2``, 63 ``buf_16``, 54 ``buf_1``), 241 mm of wire
+
+Registers are 7,870 ``sdfrbpq`` cells, which draw 5.4 to 6.2 uW each when clocked on every cycle and under 0.1 uW behind a closed gate. 1,619 registers and the six SRAMs are on no gate, and draw 23.4 mW of the registers' 31.0 mW. Each of the tree's leaf buffers drives up to eight sinks and draws about 7 uW, so a gate that stays closed also stops its subtree.
+
+The SRAMs' power is their port A writes and port B reads. The Liberty charges 33.4 pJ for a clock edge with ``A_MEN`` and ``A_WEN`` high and 26.0 pJ for one with ``B_MEN`` and ``B_REN`` high, and nothing with the memory enable low. In lane 0's bank 0, port A writes in 56.3% of the cycles and port B reads in 50.2%. The U2 stage holds a hit in 12.0% of the cycles and a scan word in 38.2%, so most writes are the peak finder's clears, which write zero to each of the 256 words after reading it, whether it holds a count or not. The power tool takes the memory enable and the write enable as independent signals, so it counts a write energy at the product of their duties, 0.563 x 0.563, which gives the 2.4 mW of each macro.
+
+On the low-occupancy run, ``+test=short`` (windows of 1, 10, 100 and 255 hits, sent back to back), release 1.2 draws 47.05 mW (A) and 47.33 mW (B), from the same configurations with that workload and their power check alone (``make power-low``, records ``runs/power/release-1.2-a-low.rst`` and ``runs/power/release-1.2-b-low.rst``).
+
+Changes
+~~~~~~~
+
+Each change keeps the function and the latency at every port and register. The savings are estimates at the bench workload before the layout; the run record of release 2.0 gives the measured figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 14 46
+
+   * - Change
+     - Figure it removes
+     - Expected saving
+     - Cost
+   * - P1. A scan clear writes only a word that is not zero. ``bank_update`` forms the write enable as a hit, a reset fill, or a scan word at U2 whose forwarded value is not zero, and the forward set takes only the writes made.
+     - SRAM macros 14.36 mW: clears are 38% of the cycles of each bank, and a 256-hit window counts at most about 80 pairs in a bank, so most scanned words are zero
+     - 5 to 7 mW on the power tool's product of duties (each macro's write duty from 0.56 to about 0.30 if 70% of the scanned words are zero); linear in the duty, 6 to 7 mW
+     - A 32-input OR and an AND a bank, about 60 um2, 360 um2 in all. Setup: the OR sits between the U2 word select and the SRAM's ``A_MEN`` and ``A_WEN`` and the forward gate's enable, about 1.2 ns at the slow corner in a path that starts at the U1 word register. Hold: none new. Latency: none
+   * - P2. Each event counter of the register file in two parts behind gates of their own: bits 3:0 open on the counter's registered event or a write to it, bits 31:4 on a write, or an event with bits 3:0 all ones. ``read_data`` goes behind a gate that opens on the read pulse.
+     - Register file 3.13 mW: 480 counter and 32 read registers on the free clock (3.00 mW)
+     - 2.6 to 3.0 mW: 420 upper bits that load once in 16 events, the lower bits of the twelve counters other than the three ``PAIRS_IN`` counters, which count in most busy cycles, ``read_data``, and about 60 leaf buffers
+     - 31 gates (956 um2); the increment and write multiplexers stay as they are, so area grows by about 1,000 um2. Setup: the gates' enables come from the event registers and from the write decode, whose request register is on ``clk``; a gate's enable must be set up ahead of its subtree's insertion delay, about 0.4 ns less than a register's data. Hold: the tree's below each gate. Latency: none
+   * - P3. The result FIFO's two slots behind a gate each that opens when a window moves into that slot, and ``result_data`` behind a gate that opens when a beat is loaded.
+     - Result output 2.37 mW: 416 slot and data registers on the free clock (2.29 mW)
+     - 2.3 to 2.6 mW with about 52 leaf buffers
+     - 3 gates (93 um2); the 416 hold multiplexers go, about -6,000 um2. Setup: the slot enable is formed from the lanes' result valid bits and the slot's pending bits, the data enable from the pending bits and ``result_ready``, a few gates from registers and the east input port (``result_ready``, budget 2.86 ns). Latency: none
+   * - Together
+     - 62.4 mW
+     - 10 to 12 mW, to about 51 mW
+     - About -5,000 um2 of logic before repair; the same register count, so the same chains
+
+On the low-occupancy run the windows are short and the scans as many as the windows, so P1 removes more of the clears than on the bench workload, P2 saves as much as there, and P3 a little less, since the FIFO loads more often.
+
+Examined and not made
+~~~~~~~~~~~~~~~~~~~~~
+
+- Registers clocked while they load nothing, at a finer grain. The pipeline gate of each lane opens while any of its 11 stages holds a pair (enable 0.830), and the time gate's likewise. A gate for each stage, opened by that stage's valid bit, would close only on the gaps that the stages' own valid bits leave. On the bench workload the stages are full at one pair a cycle while a window runs, so each stage would be open about as often as the group (the lane's 5.4 mW would fall by under 5%), for 10 more gates a lane and a valid bit at each. It helps the low-occupancy run more and is the next step after the three above.
+- The hit time carried through the pipeline. ``a3_time`` to ``a11_time`` shift 24 bits through nine stages, 216 registers a lane (about 1.2 mW a lane). A ring of nine words written in turn and read nine stages later would clock each word once in nine cycles and save about 3 mW in all, for 27 gates and a 24-bit nine-way select a lane, about 6,000 um2. With P1 to P3 the target is met without it, and its area would take most of what P3 gives back, so it is left for a later release.
+- SRAM reads whose word is forwarded. A hit whose word is in the bank's forward set needs no read, but that is known only at U1 from the compare with the forward set; skipping the read would move the compare to U0, into the SRAM's read enable path. Hits are 12% of each bank's cycles against 38% for scans, and scan reads are all needed, so at most a part of a quarter of the reads could go. A pair that misses the time gate or the angle range is already not read: ``update_count`` enables the read. Not made.
+- Hit writes that the next pair overwrites. In a same-word run each pair writes the word and the next one writes it again; only the last is needed. Hits are 12% of the cycles and such runs a part of them. Not made.
+- Logic toggling behind stages that hold no pair. Stage registers load as a group, so an empty stage takes the data of the one before it and its logic toggles. The whole combinational class is 2.65 mW, so isolating operands could save only a part of that. Not made.
+- The clock tree. The tree builder buffers every gated net below its gate, so each gate is already at the root of its own subtree and a closed gate stops its subtree; P2 and P3 add 34 such subtrees. The registers behind one gate belong to one unit, and the run record gives where each new gate's registers lie. The leaves drive at most eight sinks, which the Liberty's fanout limit sets, and the buffer sizes and the 241 mm of wire follow from that and from the skew target (0.15 ns). Smaller leaf buffers would lower the leaves' power at the cost of slew and skew; the settings are not changed, and ``make clock-tree`` compares the tree's buffers, levels, wire, skew and insertion delay with release 1.2's.
+- Cell sizes and hold buffers on paths with slack. The 226 delay cells draw 0.05 mW, the whole combinational class 2.65 mW and leakage 0.011 mW, so resizing by slack would save little. No repair setting changes.
+
+Physical design and checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan, macros, pins, power grid and every layout setting stay those of release 1.2 (release 1.1's), since none of the changes has a reason to move them, and revision B is derived from revision A as before. The register count does not change, so the chains keep their number and about their lengths. Each new gate is a ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with its test enable on ``scan_en``, so every gate is open in shift, and in capture each gate follows its enable as the existing gates do. Release 2.0 signs off as ``angle_engine`` and ``angle_engine_revb``, from the RTL again; release 1.2 and the releases before it are built from their own commits by ``make release``.
+
+A counter that P2 misclocks drops or doubles a count, and a slot or data gate that opens a cycle late loses a window's results or a beat. The locked bench checks every counter and every result against its model. Besides it, an assertion module bound into the register file holds each counter to the sum of its events and writes on every cycle, one bound into the result output holds each slot and ``result_data`` to what an ungated copy would hold, and one bound into each bank update holds that a skipped clear finds a zero word and that the word the SRAM then holds is zero. Each assertion is shown failing once on a faulty copy of the RTL, and the sign-off's mutants are drawn from the changed RTL.
+
+A net that runs farther than the spare reach of 230 um, such as one that joins registers of distant units, is driven by the group's ``sg13g2_buf_4`` rather than an ``sg13g2_inv_1``; release 1.2's pending net ran 573 um (A) and 663 um (B) from an ``inv_1``. ``make spare-reach REACH="230 600"`` gives the ``inv_1``'s delay over 600 um on release 2.0's layout for the record.
+
+The ``STATUS`` assertions of ``tb/status_gap_check.sv`` are bound into the register file, which only the RTL has, so they run in the RTL make targets and not in the sign-off's bench on the netlists; that stays an open item.
