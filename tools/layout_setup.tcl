@@ -6,8 +6,3 @@ set_signoff_parts -noise_cures 0
 # Estimates on placed and globally routed wires then foretell the kit's
 # extraction, so the trees are balanced on the capacitance that sign-off reads.
 set_extraction_rules_file $::extraction_rules
-
-# Routing layers of single nets, which the layout tool's routers keep to.
-proc hold_net_layers {layers nets} {
-  set_net_routing -layers $layers $nets
-}
