@@ -44,7 +44,9 @@ puts "floorplan: $lanes lanes, standard-cell area [format %.0f $cell_area] um2 w
 set halo $macro_halo
 set pairs [expr {($lanes + 1) / 2}]
 set blocked [expr {2 * $lanes * ($sram_w + 2 * $halo) * ($sram_h + 2 * $halo) + 2 * $pairs * ($sram_w + 2 * $halo) * $row_h}]
-set core_target [expr {$cell_area / $target_utilization + $blocked}]
+# The outline is the one that the synthesized area at the RTL freeze set,
+# which the chip reserves, so a later netlist keeps it and its pins.
+set core_target [expr {$outline_cell_area / $target_utilization + $blocked}]
 set a $aspect_ratio
 set m [expr {($core_margin + $row_h / 2) - fmod($core_margin + $row_h / 2, $row_h)}]
 set die_h [expr {(2 * $m * ($a + 1) + sqrt(4 * $m * $m * ($a + 1) ** 2 - 4 * $a * (4 * $m * $m - $core_target))) / (2 * $a)}]

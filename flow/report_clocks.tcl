@@ -91,6 +91,45 @@ foreach clock {clk aclk} {
   puts "clocks: $line"
   puts $report $line
 }
+# GATES
+# Where the sinks behind each clock gate lie, through its subtree.
+foreach inst [$block getInsts] {
+  if {![string match *gcp* [[$inst getMaster] getName]]} continue
+  set front {}
+  foreach out [$inst getITerms] {
+    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend front [$out getNet] }
+  }
+  set boxes {}
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set sink [$iterm getInst]
+        if {[regexp {^sg13g2_(buf|inv)} [[$sink getMaster] getName]]} {
+          foreach out [$sink getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+          }
+        } else {
+          lappend boxes [[$sink getBBox] xMin] [[$sink getBBox] yMin]
+        }
+      }
+    }
+    set front $next
+  }
+  if {![llength $boxes]} {
+    set line [format "gate  %-60s sinks     0" [string map {\\ {}} [$inst getName]]]
+  } else {
+    set xs {}
+    set ys {}
+    foreach {x y} $boxes { lappend xs $x; lappend ys $y }
+    set unit [expr {double([$block getDbUnitsPerMicron])}]
+    set line [format "gate  %-60s sinks %5d  box %.0f %.0f %.0f %.0f um" [string map {\\ {}} [$inst getName]] [llength $xs] \
+      [expr {[tcl::mathfunc::min {*}$xs] / $unit}] [expr {[tcl::mathfunc::min {*}$ys] / $unit}] \
+      [expr {[tcl::mathfunc::max {*}$xs] / $unit}] [expr {[tcl::mathfunc::max {*}$ys] / $unit}]]
+  }
+  puts $report $line
+}
 close $report
 
 # TIMER VIEW

@@ -1,5 +1,6 @@
 # OUTLINE
 set target_utilization 0.50        ;# standard cells over the core area free of macros and halos
+set outline_cell_area 765880.0     ;# um2 with scan registers at the RTL freeze, which set the locked outline
 set aspect_ratio 1.4               ;# die width over height, long side east-west
 set core_margin 10.0               ;# die edge to core, room for the pins; rounded up to rows and sites
 set revb_strip_share 0.10          ;# revision B gives up this share of the free area at the east edge
