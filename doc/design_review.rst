@@ -1,7 +1,7 @@
 Design review
 =============
 
-These are the findings of the review of the plan, made before design work from the requirements and the plan alone. Each row gives a failing case, how serious it is, what the design does about it and the test or run that covers it. Rows 16 to 19 come from a second reading of the plan. Every covering test named below has been run on the design and passes: the bench runs and the layout items in the closing run of both revisions at commit f0cdac2 (run record "Closure of both revisions"), whose RTL is that of the freeze. Rows 20 to 31 review the change of release 1.2 (``STATUS`` bit 2 and ``REVISION``, made in metal). Their covering runs are the bench runs ``status`` and ``status_reset``, the two assertions bound into the register file, the ``STATUS`` prediction on every read, and the project checks and sign-off items of the closing run of release 1.2 (run record "Release 1.2"). The cases marked as holding were checked on the changed RTL by a short simulation of our own, with a model of bits 1 and 2 built from the ports and compared on every cycle and every ``STATUS`` read, and by release 1.1's final databases and sign-off timing reports.
+These are the findings of the review of the plan, made before design work from the requirements and the plan alone. Each row gives a failing case, how serious it is, what the design does about it and the test or run that covers it. Rows 16 to 19 come from a second reading of the plan. Every covering test named in rows 1 to 19 has been run on the design and passes: the bench runs and the layout items in the closing run of both revisions at commit f0cdac2 (run record "Closure of both revisions"), whose RTL is that of the freeze. Rows 20 to 31 review the change of release 1.2 (``STATUS`` bit 2 and ``REVISION``, made in metal). Their covering runs are the bench runs ``status`` and ``status_reset``, the two assertions bound into the register file, the ``STATUS`` prediction on every read, and the project checks and sign-off items of the closing run of release 1.2 (run record "Release 1.2"). The cases marked as holding were checked on the changed RTL by a short simulation of our own, with a model of bits 1 and 2 built from the ports and compared on every cycle and every ``STATUS`` read, and by release 1.1's final databases and sign-off timing reports. Rows 32 on review the power recovery of release 2.0, made from the requirements, the specification and the plan. Their covering items are proposed and have not been run. Their figures come from a copy of the RTL with P1 to P3 made as the plan states them, run through the twelve bench runs in the four-state simulator, from faulty copies of it that each differ in one line, from a first unit bench of ``bank_update``, from a cycle-by-cycle comparison of the changed register file and result output with release 1.2's, and from a synthesis of the copy with ideal clocks. No layout was made for them.
 
 .. list-table::
    :header-rows: 1
@@ -167,3 +167,84 @@ These are the findings of the review of the plan, made before design work from t
      - minor
      - Plan, Results pending in metal: the chains keep their order and length, and test patterns are made again from each patched netlist. The new gates lie between scanned registers, so their faults can be covered. The X cycles are harmless because the AXI slave is closed until both resets have been applied, and the registers have an asynchronous reset (recovery slack +3.68 ns or more in revision A).
      - ``make scan-sim`` and ``make reset-sim`` on each patched netlist. The bench in four states, with the first ``STATUS`` read after reset.
+   * - 32
+     - P1's write enable has three readers besides the SRAM. The plan names the SRAM pins and the forward gate, but the U1 compare also reads it, to choose between ``write_address`` and ``entry0_address`` as the entries will stand in U2. With the compare left on ``u2_hit | u2_scan | clear_write``, a scan that skips words 0 and 1 and then reads word 2, last written by the window's final hit, takes ``entry1_word``. With the forward gate left on that term, the set shifts on a skipped clear and the compare points one entry off. With the skip taken from ``u2_read_word`` instead of the forwarded word, a scan read one edge before the last hit write of its word finds zero, and the count stays in the bank for the window after next.
+     - minor
+     - Plan, Power, Changes: one signal, ``u2_hit | clear_write | (u2_scan & (|word))`` with ``word`` the forwarded U2 word, drives ``A_MEN``, ``A_WEN``, the forward gate and the U1 compare select. As written the change holds. A skipped clear leaves a word that already reads zero, and the two entries remain the last two writes made, and a forward still returns the word's current value. The copy with P1 passes all twelve bench runs. The faulty copies fail 5 of the 12 runs (compare on the old term), 2 (forward gate on the old term) and 1 (skip from the read word, ``+test=cases`` alone). Note that the bench's SRAM model scrambles a colliding read with a pattern that sets bit 0 of each byte, and such a read is therefore never zero there, while the SRAM itself may return zero.
+     - The bank check of row 34 and the unit bench of row 33, each shown failing on the three faulty copies.
+   * - 33
+     - The next window's first hit may reach U0 one cycle after the scan's last read (``READY_ADDRESS`` 238). A hit of word 255 then reads it while its clear is in U1 or U2, and a hit of word 254 reads it on the edge of its clear. These are the clears that P1 decides. Over the twelve bench runs such a hit occurs once (``+test=seam``, lane 0, bank 0), on a word that was zero, and no run forwards a clear that was made to a hit of the next window.
+     - minor
+     - A unit bench of ``bank_update`` with the bench's SRAM model and a reference array that applies each item at U2 in order, in two modes: hits and scans mixed on eight words, and a scan of words 240 to 255 followed from the next cycle by the next window's hits on words 248 to 255. A first version checked about 66,000 items in each of four mixed seeds (about 8,000 clears skipped in each) and about 69,000 in each of six seam seeds (3,208 skipped) on the copy with P1, with no error. With the two modes in turn it fails on each faulty copy of row 32.
+     - The unit bench in CI, with the final SRAM contents compared with the reference.
+   * - 34
+     - The planned bank check. Its first half, that a skipped clear finds a zero word, holds by construction, because the skip is defined by the word being zero. Only the second half can fail, and a module bound into ``bank_update`` cannot see the SRAM beside it.
+     - minor
+     - The check keeps a shadow of the bank from the port-A writes made, the fill included. For each item at U2 it requires the forwarded word to equal the shadow word, and for a skipped clear a shadow word of zero. A first version passed all twelve runs on the copy with P1 and caught the three faulty copies of row 32 in 1, 7 and 3 runs.
+     - The shadow check bound into each bank update in the RTL make targets, shown failing on the faulty copies.
+   * - 35
+     - The checks that sign-off sees. The plan's three assertion modules are bound into units. Like the ``STATUS`` cover check, they run in the project's RTL targets alone, and not in the sign-off's bench, gate-level runs or mutants. A mutant that restores the unconditional clear writes zero over a zero word. No port result changes and no run can catch it, and it is not one of the RAM pin changes while idle that the sign-off sets aside.
+     - minor
+     - The checks that need no state of their own go into the CHECKS sections of the RTL, where ``lane`` and ``peak_finder`` keep theirs. In ``bank_update`` a scan item at U2 writes exactly when its forwarded word is not zero, and a hit or a fill always writes. In ``register_file`` bits 31:4 change only on a write to the counter or on its event with bits 3:0 at 15. In ``result_output`` a slot changes only when a window moves into it, and ``result_data`` only on a beat load. They add no cell and run in the mutant runs.
+     - The sign-off's mutants drawn from the changed RTL, with no survivor on the changed lines or a written reason for one.
+   * - 36
+     - A bank swap, the reset fill, and ``rst_n`` in mid-scan with P1.
+     - none, holds
+     - holds: each bank has its own forward set, which only its own port-A writes enter. The fill writes each word through ``clear_write`` whatever the word holds, and a reset in mid-scan leaves uncleared words that the fill then zeroes. A fill word left out would show in the results, because the SRAM model powers up with a pseudo-random pattern. ``u2_read_word`` has no reset and is unknown in a bank until its first read, but ``u2_scan`` is cleared by the reset and masks it in the skip term. The copy with P1 passed ``reset_core``, ``reset_axi``, ``reset_both`` and ``status_reset`` in four states.
+     - ``+test=reset_core`` and ``+test=reset_both``, and the bench on both netlists from the sign-off's random starts.
+   * - 37
+     - A counter write in the cycle of its own event, with a carry out of bits 3:0, or with ``WSTRB[0]`` low. The specification keeps the written value and loses the event, whatever the strobes. Two slips that the plan's wording allows pass all twelve bench runs: bits 3:0 opened and selected by a write only when byte 0 is strobed, which counts the event, and bits 31:4 giving the carry priority over the write. In the twelve runs a counter write meets its event once (``+test=axi``), with byte 0 written and no carry, and the bench cannot tell a lost event from one counted a cycle early. A third slip, choosing the write by address alone inside the gate as the settings do, fails ``+test=axi`` alone.
+     - minor
+     - Plan, Power, Changes: a write pulse to the counter's address opens both gates and wins in both parts whatever its strobes, and the data multiplexers keep ``write_pulse``. As written the change holds. A cycle-by-cycle comparison of the changed ``register_file`` with release 1.2's, under dense events, writes with random strobes near a wrap of bits 3:0, and reads, found no difference in 5 seeds of 200,000 cycles. Each seed had about 9,000 writes meeting their event, 550 of them with a carry and 4,600 without byte 0. Each of the three slips differed on most cycles.
+     - The comparison of ``register_file`` and ``result_output`` with release 1.2's as a make target in CI, or an equivalence proof of the two units against release 1.2's netlist with the gates read as enables. The register file check holds this rule.
+   * - 38
+     - An enable that opens a cycle late or closes a cycle early, in same-bin runs, back-to-back windows and a stall at the result port.
+     - none, holds
+     - holds: each new enable is the load condition of the present RTL (``window_move`` with the slot select, ``beat_load``, ``read_pulse``, the registered event or the write pulse), formed in the cycle of the load. The copy passes all twelve runs, and the comparison of row 37 found no difference with ``result_ready`` low one cycle in four. Faulty copies with the ``result_data`` gate a cycle late, the data gate without ``result_ready``, a slot gate a cycle late, the read gate a cycle late, or the carry enable from the unregistered event fail all twelve runs. A slot gate without the slot select fails ``+test=stall`` and ``+test=random`` alone. Same-bin runs are hit writes, which P1 leaves as they are.
+     - ``+test=stall``, ``+test=workload`` and ``+test=axi``, the result output check, and the comparison of row 37.
+   * - 39
+     - ``rst_n`` and ``aresetn`` in mid-window with P2 and P3.
+     - none, holds
+     - holds: both parts of a counter keep their asynchronous reset from the ``clk`` domain reset, which acts whatever the gate does. The enables come from registers that this reset clears (``counter_event``, the slot pending bits, ``result_valid``) or from AXI requests that change on ``aclk`` edges alone, and no gate opens after a reset without a load. The slots and ``result_data`` have no reset, and nothing reads them before a window moves in. The reset runs pass on the copy.
+     - ``+test=reset_core``, ``+test=reset_axi``, ``+test=reset_both`` and ``+test=status_reset``, and the reset simulation on both netlists.
+   * - 40
+     - Scan shift and capture through the new gates. ``result_output`` has no ``scan_en`` port today, because it holds no gate. A new gate whose test enable were tied low would stop its registers in shift and cut the chains through them.
+     - minor
+     - Plan, Power, Physical design and checks: P3 adds the ``scan_en`` port to ``result_output`` and ``angle_engine`` connects it, as in the copy. With the test enable on ``scan_en`` each new gate is open in shift, and the 416 FIFO and data registers and the 512 register file registers shift as now. In capture each gate follows its enable, and patterns are made again from the new netlists. The register count does not change.
+     - The scan shift simulation through each chain on both revisions' netlists, and shift hold at the fast corner.
+   * - 41
+     - Setup of the new enables at the slow corner. A gate's ``GATE`` is timed against its own ``CLK``, which arrives before the registers' by the gate's delay and its subtree (``sg13g2_slgcp_1`` takes about 0.3 ns from ``CLK`` to ``GCLK`` at slow into a few leaf buffers, about 0.5 ns with them). ``result_ready`` arrives 2.86 ns after the mean clock arrival, which leaves 4.07 ns inside the block for a register and about 0.5 ns less for the data gate. P1 also adds two paths that the plan does not list, the skip term into the U1 compare select (``u2_newest``, ``u2_older``) and into ``A_MEN``, whose setup is about 0.3 to 0.9 ns at slow for the usual slews, unlike the negative setup of ``A_DIN``.
+     - none, holds
+     - holds: in a synthesis of the copy with ideal clocks and wires estimated by fanout, the worst paths had these slacks. Forward gate +2.73 ns (+4.69 before), ``A_MEN`` +2.38 ns (+4.39), ``u2_newest`` +2.85 ns (+4.12), the data gate from ``result_ready`` +3.22 ns, the slot gates +4.63 ns, the counter gates +3.13 ns from the AXI write address, and the read gate +5.98 ns. About 2 ns or more remain after the gate's earlier clock, before the layout's wires. The P1 path starts at the forward select registers and reaches the gate at 3.9 ns, beyond the plan's 1.2 ns for the OR alone.
+     - Sign-off setup at slow in ``func``, and the release 2.0 run record's table of the new enables' slack in both revisions.
+   * - 42
+     - P2 rebuilds the block's worst setup endpoints. The counters' carry chains end at the worst registers of the closing runs at slow (``counter[255]`` at +0.689 ns in revision A, and ``counter[383]`` at +0.526 ns in revision B in release 1.1, the worst endpoint of that revision). P2 splits the chain at bit 4 and puts an AND of bits 3:0 and the event at the head of the upper part, and the plan's setup note covers the gate enables alone. In the synthesis of row 41 the worst counter endpoint went from -0.53 to -0.69 ns with ideal clocks before repair, and to -0.99 ns with bits 31:4 written as a plain increment.
+     - minor
+     - Plan, Power, Changes: the counters' carry path is a setup item of P2, and the run record gives the counters' worst endpoints before and after in both revisions. Revision B has the smaller margin.
+     - Sign-off setup at slow in both revisions, and the run record's counter endpoints against release 1.2.
+   * - 43
+     - Hold at the fast corner, which release 1.2 meets by +0.061 ns (A) and +0.055 ns (B). P1 adds hold paths into ``A_MEN`` and ``A_WEN`` from the word and forward registers, where the plan says none are new. P2 makes the carry from bits 3:0 into bits 31:4 a path between two small gated subtrees.
+     - none, holds
+     - holds: ``A_MEN`` needs 0.18 ns of hold at fast, and each new path runs through the forward select and the OR tree, which is longer than the existing paths from ``u2_hit`` and ``u2_scan``. The carry path and the paths from the slots to ``result_data`` join registers of one unit, whose subtrees the tree builder balances, and hold repair pads what remains. The plan's hold note for P1 should say that the new paths are longer than the existing ones.
+     - Sign-off hold at fast in ``func`` and ``shift``, and ``make clock-tree`` against release 1.2.
+   * - 44
+     - Small gated nets and the east port registers. Bits 3:0 of each counter make a gated net of four sinks, fifteen in all, where the smallest gated net of the block now has 37. The tree builder may leave a clock net of ten sinks or fewer without a buffer, and the sign-off's clock check asks for a built tree, a clock-pin slew of 150 ps or less at typical, and port registers within 2% of the period or 300 ps of the mean arrival. P3 puts the 32 ``result_data`` port registers behind a gate while ``result_valid`` and ``result_last`` stay on the free clock.
+     - minor
+     - The clock tree stage reports each gated net's sinks, levels and clock-pin slew, and buffers a net that the builder left bare. The east port registers are held to the mean arrival in both revisions (port skew 0.082 ns in A and 0.071 ns in B in release 1.2).
+     - The sign-off's clocks item, and ``make clock-tree`` listing the 34 new gated nets.
+   * - 45
+     - Whether ``+test=workload`` still exercises what it did, and whether the plan's premises hold on it. The run keeps its length and throughput on the copy (``FIGURE cycles`` 3885 at 1.000000 pairs per lane per cycle), and the power figure covers the same cycles. Three premises differ from the run:
+
+       - Scanned words are zero in 91.6 to 93.9% of each bank's scans, not 70%. The write duty falls from 0.53 to 0.58 to 0.17 to 0.23.
+       - ``GATE_MISS`` counts in 44 to 48% of all cycles, because a hit aimed at one lane misses the gate in the others, against 22 to 26% for ``PAIRS_IN`` and 13% for ``ANGLE_MISS``.
+       - ``result_ready`` stays high and no counter is written during traffic. The slot and data gates open 14 and 84 times in 4,691 cycles, and the write side of the P2 gates takes no part in the figure.
+
+       These rates come from the run in the four-state simulator, whose random draws differ from the sign-off's (lane 0, bank 0 writes in 52.5% of the cycles there, against the plan's 56.3%).
+     - minor
+     - Plan, Power: the three figures corrected. Bits 3:0 of the fifteen counters are closed 83% of the time on average, near the plan's twelve closed counters, so the P2 estimate stands, and the P1 estimate rises (row 46). The P1 saving rests on sparse histograms, which the plan should say. The low-occupancy run gains more, and a denser workload would gain less.
+     - ``make power-table`` and ``make power-low`` on release 2.0, with each new gate's enable rate and each bank's write duty on ``+test=workload`` and ``+test=short``.
+   * - 46
+     - The power tool's product of duties. ``A_MEN`` and ``A_WEN`` are one net in the SRAM wrapper, and a bank writes at duty d, while the tool charges the 33.4 pJ write at d squared.
+     - none, holds
+     - holds: the model shows less saving in mW than the macros give, because d0 squared less d1 squared is below d0 less d1 whenever d0 + d1 < 1. On the run's duties the six macros' write power falls from 8.83 to 1.24 mW on the model (7.6 mW saved), and from 15.65 to 5.70 mW at linear duty (9.9 mW saved). The model counts the reads at the square too and puts the macros at 14.4 mW against about 26.6 mW. As a share of the total the saving is about the same either way (12.2% of 62.4 mW on the model, 13.3% of about 74.6 mW at linear duty), so the model does not make P1 look larger than it is. The bar is judged on the tool's figure, where P1 to P3 give about 13 mW against the 6.3 mW needed.
+     - The sign-off's power figure of release 2.0, with the record giving each macro's write and read duty and both estimates.
