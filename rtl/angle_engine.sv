@@ -182,6 +182,7 @@ module angle_engine #(
   ) u_result_output (
     .clk                 (clk),
     .rst_n               (core_reset_n),
+    .scan_en             (scan_en),
     .lane_result_valid   (lane_result_valid),
     .lane_result_active  (lane_result_active),
     .lane_result_beat0   (lane_result_beat0),

@@ -116,8 +116,10 @@ module bank_update (
   end
 
   // PORT A
-  // Hits write the merged word, scans and the reset fill write zero.
-  assign write_enable = u2_hit | u2_scan | clear_write;
+  // Hits write the merged word and the reset fill writes zero. A scan
+  // clears only a word that is not zero already, and the forward set takes
+  // only the writes made, so it still holds the newest value of each word.
+  assign write_enable = u2_hit | (u2_scan & (|word)) | clear_write;
   assign write_address = clear_write ? clear_address : u2_address;
   assign write_data = u2_hit ? merged : 32'd0;
 
@@ -129,5 +131,9 @@ module bank_update (
     entry1_address <= entry0_address;
     entry1_word <= entry0_word;
   end
+
+  // CHECKS
+  clear_only_nonzero : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (u2_scan && !u2_hit && !clear_write) |-> (write_enable == (|word)));
 
 endmodule

@@ -56,6 +56,7 @@ module register_file #(
   logic                      read_pulse;
   logic                      config_write;
   logic                      config_clk;
+  logic                      read_clk;
   logic [31:0]               write_mask;
 
   logic [COUNTERS-1:0]       counter_event;
@@ -145,22 +146,58 @@ module register_file #(
     end
   end
 
+  // Bits 3:0 are clocked on their counter's events and writes, bits 31:4
+  // only on writes and on the events that carry out of bits 3:0.
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
+    logic        counter_write;
+    logic        low_clk;
+    logic        high_clk;
+    logic [3:0]  low_q;
+    logic [27:0] high_q;
+
     if (index < 3) begin : g_block
       assign counter_address[index] = WINDOWS + 10'(index);
     end else begin : g_lane
       assign counter_address[index] = LANE_BASE + 10'(index - 3);
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign counter_write = write_pulse & (write_address == counter_address[index]);
+
+    clock_gate u_gate_low (
+      .clk       (clk),
+      .enable    (counter_write | counter_event[index]),
+      .scan_en   (scan_en),
+      .gated_clk (low_clk)
+    );
+
+    clock_gate u_gate_high (
+      .clk       (clk),
+      .enable    (counter_write | (counter_event[index] & (&low_q))),
+      .scan_en   (scan_en),
+      .gated_clk (high_clk)
+    );
+
+    always_ff @(posedge low_clk or negedge rst_n) begin
       if (!rst_n) begin
-        counter[index] <= '0;
-      end else if (write_pulse && write_address == counter_address[index]) begin
-        counter[index] <= (write_data & write_mask) | (counter[index] & ~write_mask);
+        low_q <= '0;
+      end else if (counter_write) begin
+        low_q <= (write_data[3:0] & write_mask[3:0]) | (low_q & ~write_mask[3:0]);
       end else begin
-        counter[index] <= counter[index] + {31'd0, counter_event[index]};
+        low_q <= low_q + 4'd1;
       end
     end
+
+    always_ff @(posedge high_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        high_q <= '0;
+      end else if (counter_write) begin
+        high_q <= (write_data[31:4] & write_mask[31:4]) | (high_q & ~write_mask[31:4]);
+      end else begin
+        high_q <= high_q + 28'd1;
+      end
+    end
+
+    assign counter[index] = {high_q, low_q};
   end
 
   // RESULTS PENDING
@@ -189,10 +226,15 @@ module register_file #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pulse) begin
-      read_data <= read_value;
-    end
+  clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (read_pulse),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= read_value;
   end
 
 endmodule

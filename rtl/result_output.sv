@@ -4,6 +4,7 @@ module result_output #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   input  logic [LANES-1:0]       lane_result_valid,
   input  logic [LANES-1:0]       lane_result_active,
@@ -39,17 +40,32 @@ module result_output #(
   logic                        read_final;
   logic                        beat_load;
   logic                        last_sent;
+  logic                        data_clk;
 
   // LANE RESULTS INTO THE FIFO
   // result_take is registered, so a window is not taken again in the
   // cycle before the lanes drop their valid bits.
   assign window_move = (&lane_result_valid) & ~result_take & ~(|slot_pending[write_slot]);
 
-  always_ff @(posedge clk) begin
-    if (window_move) begin
-      slot_beat0[write_slot] <= lane_result_beat0;
-      slot_beat1[write_slot] <= lane_result_beat1;
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    logic                   slot_clk;
+    logic [LANES-1:0][31:0] beat0_q;
+    logic [LANES-1:0][31:0] beat1_q;
+
+    clock_gate u_gate_slot (
+      .clk       (clk),
+      .enable    (window_move & (write_slot == 1'(slot))),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      beat0_q <= lane_result_beat0;
+      beat1_q <= lane_result_beat1;
     end
+
+    assign slot_beat0[slot] = beat0_q;
+    assign slot_beat1[slot] = beat1_q;
   end
 
   // NEXT BEAT
@@ -106,10 +122,15 @@ module result_output #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_load) begin
-      result_data <= read_word;
-    end
+  clock_gate u_gate_data (
+    .clk       (clk),
+    .enable    (beat_load),
+    .scan_en   (scan_en),
+    .gated_clk (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    result_data <= read_word;
   end
 
   // OUTSTANDING WINDOWS
