@@ -5,6 +5,9 @@
 POWER_CHECK := tb/power_checks.sv
 POWER_CHECKS := build/power_checks
 POWER_FAULT_CASES := $(filter-out tests/cases/power_mutant_% tests/cases/power_equivalent_%,$(sort $(wildcard tests/cases/power_*.sed)))
+POWER_MUTANTS := build/power_mutants
+POWER_EQUIVALENT_CASES := $(sort $(wildcard tests/cases/power_equivalent_*.sed))
+POWER_MUTANT_CASES := $(filter-out $(POWER_EQUIVALENT_CASES),$(sort $(wildcard tests/cases/power_*.sed)))
 POWER_UNITS := $(shell echo $$((2 + 2 * $(BLOCK_LANES))))
 POWER_FAILURE := ^BENCH FAIL\|^ERROR:
 POWER_SECONDS ?= 300
@@ -28,7 +31,7 @@ power_copy = rm -rf $(2); mkdir -p $(2); changed=0; \
     changed=$$((changed + $$(diff $$file $(2)/$$(basename $$file) | grep -c '^>'))); \
   done
 
-.PHONY: power-checks power-checks-fault
+.PHONY: power-checks power-checks-fault power-mutants
 
 # Every bench run on the RTL with the power checks and the cover check.
 power-checks: $(POWER_CHECK) $(STATUS_CHECK)
@@ -62,3 +65,44 @@ power-checks-fault: $(POWER_CHECK) $(POWER_FAULT_CASES)
 	  else echo "power-checks-fault: $$fault failed $$run, but not on $$expect, see $$log"; $(call power_why,$$log); status=1; fi; \
 	done; \
 	echo "power-checks-fault: $$([ $$status = 0 ] && echo PASS || echo FAIL)"; exit $$status
+
+# POWER MUTANTS
+# The unchanged copy must pass every bench run. Each fault and mutant case
+# must then fail one of them, tried in the order of design.json, and each
+# equivalent case must pass them all, so that the checks are seen to accept
+# a design that differs from this one only in what they cannot observe.
+power-mutants: $(POWER_CHECK) $(POWER_MUTANT_CASES) $(POWER_EQUIVALENT_CASES)
+	@test -n "$(BENCH_RUNS)" || { echo "power-mutants: no bench runs in $(DESIGN_JSON)"; exit 1; }
+	@test -n "$(POWER_MUTANT_CASES)" || { echo "power-mutants: no tests/cases/power_*.sed"; exit 1; }
+	@rm -rf $(POWER_MUTANTS); mkdir -p $(POWER_MUTANTS)/base
+	@cp $(RTL_FILES) $(POWER_MUTANTS)/base/
+	@status=0; caught=0; for run in $(BENCH_RUNS); do \
+	  args=$$(echo $$run | tr ',' ' '); name=$$(echo $$run | tr -c 'a-z0-9_\n' '_'); \
+	  log=$(POWER_MUTANTS)/base/$$name.log; \
+	  if $(call power_run,$(POWER_MUTANTS)/base,$$args,$$log); then echo "power-mutants: unchanged, $$run PASS"; \
+	  else echo "power-mutants: unchanged, $$run FAIL, see $$log"; $(call power_why,$$log); status=1; fi; \
+	done; \
+	for case in $(POWER_MUTANT_CASES); do \
+	  mutant=$$(basename $$case .sed); dir=$(POWER_MUTANTS)/$$mutant; \
+	  $(call power_copy,$$case,$$dir); \
+	  if [ "$$changed" != 1 ]; then echo "power-mutants: $$mutant changed $$changed lines, not one"; status=1; continue; fi; \
+	  caught_by=; for run in $(BENCH_RUNS); do \
+	    args=$$(echo $$run | tr ',' ' '); name=$$(echo $$run | tr -c 'a-z0-9_\n' '_'); log=$$dir/$$name.log; \
+	    if ! $(call power_run,$$dir,$$args,$$log); then caught_by=$$run; break; fi; \
+	  done; \
+	  if [ -n "$$caught_by" ]; then echo "power-mutants: $$mutant caught by $$caught_by: $$($(call power_why,$$log))"; caught=$$((caught + 1)); \
+	  else echo "power-mutants: $$mutant SURVIVED"; status=1; fi; \
+	done; \
+	for case in $(POWER_EQUIVALENT_CASES); do \
+	  mutant=$$(basename $$case .sed); dir=$(POWER_MUTANTS)/$$mutant; \
+	  $(call power_copy,$$case,$$dir); \
+	  if [ "$$changed" != 1 ]; then echo "power-mutants: $$mutant changed $$changed lines, not one"; status=1; continue; fi; \
+	  failed=; for run in $(BENCH_RUNS); do \
+	    args=$$(echo $$run | tr ',' ' '); name=$$(echo $$run | tr -c 'a-z0-9_\n' '_'); log=$$dir/$$name.log; \
+	    if ! $(call power_run,$$dir,$$args,$$log); then failed=$$run; break; fi; \
+	  done; \
+	  if [ -z "$$failed" ]; then echo "power-mutants: $$mutant equivalent, passes every run"; \
+	  else echo "power-mutants: $$mutant is held equivalent but fails $$failed: $$($(call power_why,$$log))"; status=1; fi; \
+	done; \
+	echo "power-mutants: $$caught of $(words $(POWER_MUTANT_CASES)) cases caught, $(words $(POWER_EQUIVALENT_CASES)) equivalent: $$([ $$status = 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status

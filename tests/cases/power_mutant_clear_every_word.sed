@@ -1,0 +1,1 @@
+s/(u2_scan & (|word))/u2_scan/

@@ -1,0 +1,1 @@
+s/\.enable    (beat_load)/.enable    (beat_load \& read_beat)/

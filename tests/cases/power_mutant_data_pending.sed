@@ -1,0 +1,1 @@
+s/\.enable    (beat_load)/.enable    (|read_pending)/

@@ -1,0 +1,1 @@
+s/(counter_event\[index\] & (&low_q))/(counter_event[index])/

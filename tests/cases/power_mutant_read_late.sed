@@ -1,0 +1,1 @@
+s/\.enable    (read_pulse)/.enable    (read_seen)/
