@@ -63,3 +63,8 @@ reason = "registers are whole 32-bit words, so address bits 1:0 are ignored, and
 
 [power]
 workload = "test=workload"
+
+[[extra_bench]]
+top = "register_access_tb"
+files = ["tb/sram_model.sv", "tb/register_access_tb.sv"]
+plusargs = ["+seed=1"]
