@@ -1,0 +1,1 @@
+s/\.enable    (counter_write | counter_event\[index\]),/.enable    (counter_event[index]),/
