@@ -478,6 +478,7 @@ signoff:
 	step $(MAKE) status-limit-fault; \
 	step $(MAKE) power-checks; \
 	step $(MAKE) power-checks-fault; \
+	step $(MAKE) power-mutants; \
 	step $(MAKE) compare-pins; \
 	step $(MAKE) compare-pins-fault; \
 	step $(MAKE) compare-builds-fault; \
@@ -816,6 +817,7 @@ ci:
 	step /usr/bin/python3 -m pytest -q tests; \
 	step $(MAKE) power-checks; \
 	step $(MAKE) power-checks-fault; \
+	step $(MAKE) power-mutants; \
 	step $(MAKE) equiv-checked; \
 	step $(MAKE) early; \
 	step $(MAKE) REVISION=b ci-flow; \
@@ -988,3 +990,5 @@ check-axi-clock-fault: $(FLOW)/final/$(TOP).v flow/check_axi_clock.tcl tests/cas
 	@if FLOW_NETLIST=$(FLOW)/checks/axi_on_clk.v $(STA) -no_init -exit flow/check_axi_clock.tcl > $(FLOW)/checks/axi_on_clk.log 2>&1; then \
 	  echo "axi_clock: the check passed a netlist with a clk register at s_axi_rdata[0]"; exit 1; \
 	else grep '^axi_clock:' $(FLOW)/checks/axi_on_clk.log; fi
+
+include tests/power.mk

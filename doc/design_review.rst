@@ -171,22 +171,22 @@ These are the findings of the review of the plan, made before design work from t
      - P1's write enable has three readers besides the SRAM. The plan names the SRAM pins and the forward gate, but the U1 compare also reads it, to choose between ``write_address`` and ``entry0_address`` as the entries will stand in U2. With the compare left on ``u2_hit | u2_scan | clear_write``, a scan that skips words 0 and 1 and then reads word 2, last written by the window's final hit, takes ``entry1_word``. With the forward gate left on that term, the set shifts on a skipped clear and the compare points one entry off. With the skip taken from ``u2_read_word`` instead of the forwarded word, a scan read one edge before the last hit write of its word finds zero, and the count stays in the bank for the window after next.
      - minor
      - Plan, Power, Changes: one signal, ``u2_hit | clear_write | (u2_scan & (|word))`` with ``word`` the forwarded U2 word, drives ``A_MEN``, ``A_WEN``, the forward gate and the U1 compare select. As written the change holds. A skipped clear leaves a word that already reads zero, and the two entries remain the last two writes made, and a forward still returns the word's current value. The copy with P1 passes all twelve bench runs. The faulty copies fail 5 of the 12 runs (compare on the old term), 2 (forward gate on the old term) and 1 (skip from the read word, ``+test=cases`` alone). Note that the bench's SRAM model scrambles a colliding read with a pattern that sets bit 0 of each byte, and such a read is therefore never zero there, while the SRAM itself may return zero.
-     - The bank check of row 34 and the unit bench of row 33, each shown failing on the three faulty copies.
+     - The RTL is built so. The bank checks of ``tb/power_checks.sv`` (``POWER word``, ``POWER clear`` and ``POWER skip``) in every bench run (``make power-checks``), with the cases ``power_clear_low_byte``, ``power_mutant_clear_every_word``, ``power_mutant_clear_inverted``, ``power_mutant_clear_read_word`` and ``power_mutant_forward_scans`` caught (``make power-checks-fault``, ``make power-mutants``).
    * - 33
      - The next window's first hit may reach U0 one cycle after the scan's last read (``READY_ADDRESS`` 238). A hit of word 255 then reads it while its clear is in U1 or U2, and a hit of word 254 reads it on the edge of its clear. These are the clears that P1 decides. Over the twelve bench runs such a hit occurs once (``+test=seam``, lane 0, bank 0), on a word that was zero, and no run forwards a clear that was made to a hit of the next window.
      - minor
      - A unit bench of ``bank_update`` with the bench's SRAM model and a reference array that applies each item at U2 in order, in two modes: hits and scans mixed on eight words, and a scan of words 240 to 255 followed from the next cycle by the next window's hits on words 248 to 255. A first version checked about 66,000 items in each of four mixed seeds (about 8,000 clears skipped in each) and about 69,000 in each of six seam seeds (3,208 skipped) on the copy with P1, with no error. With the two modes in turn it fails on each faulty copy of row 32.
-     - The unit bench in CI, with the final SRAM contents compared with the reference.
+     - Not made: no unit bench of ``bank_update`` was added, so the seam case rests on its one occurrence in ``+test=seam`` and on the reference bank of ``POWER word`` in every run. Listed in ``tb/pending``.
    * - 34
      - The planned bank check. Its first half, that a skipped clear finds a zero word, holds by construction, because the skip is defined by the word being zero. Only the second half can fail, and a module bound into ``bank_update`` cannot see the SRAM beside it.
      - minor
      - The check keeps a shadow of the bank from the port-A writes made, the fill included. For each item at U2 it requires the forwarded word to equal the shadow word, and for a skipped clear a shadow word of zero. A first version passed all twelve runs on the copy with P1 and caught the three faulty copies of row 32 in 1, 7 and 3 runs.
-     - The shadow check bound into each bank update in the RTL make targets, shown failing on the faulty copies.
+     - ``POWER word`` keeps a reference bank from every logical write and compares the U2 word of every hit and scan, and ``POWER clear`` and ``POWER skip`` hold each clear to its word, bound into each bank update in ``make power-checks``, with the faulty copies caught by ``make power-mutants``.
    * - 35
      - The checks that sign-off sees. The plan's three assertion modules are bound into units. Like the ``STATUS`` cover check, they run in the project's RTL targets alone, and not in the sign-off's bench, gate-level runs or mutants. A mutant that restores the unconditional clear writes zero over a zero word. No port result changes and no run can catch it, and it is not one of the RAM pin changes while idle that the sign-off sets aside.
      - minor
      - The checks that need no state of their own go into the CHECKS sections of the RTL, where ``lane`` and ``peak_finder`` keep theirs. In ``bank_update`` a scan item at U2 writes exactly when its forwarded word is not zero, and a hit or a fill always writes. In ``register_file`` bits 31:4 change only on a write to the counter or on its event with bits 3:0 at 15. In ``result_output`` a slot changes only when a window moves into it, and ``result_data`` only on a beat load. They add no cell and run in the mutant runs.
-     - The sign-off's mutants drawn from the changed RTL, with no survivor on the changed lines or a written reason for one.
+     - The bank update's CHECKS section holds ``clear_only_nonzero``: a scan item at U2 writes exactly when its word is not zero. With the clear made unconditional (``power_mutant_clear_every_word``) the assertion fails in ``+test=workload``. The counter and FIFO rules are seen at the ports by the bench and by the register access bench (``tb/register_access_tb.sv``, an extra bench of both sign-off configurations), so no assertion was added there. The sign-off's mutants are drawn from the changed RTL.
    * - 36
      - A bank swap, the reset fill, and ``rst_n`` in mid-scan with P1.
      - none, holds
@@ -196,7 +196,7 @@ These are the findings of the review of the plan, made before design work from t
      - A counter write in the cycle of its own event, with a carry out of bits 3:0, or with ``WSTRB[0]`` low. The specification keeps the written value and loses the event, whatever the strobes. Two slips that the plan's wording allows pass all twelve bench runs: bits 3:0 opened and selected by a write only when byte 0 is strobed, which counts the event, and bits 31:4 giving the carry priority over the write. In the twelve runs a counter write meets its event once (``+test=axi``), with byte 0 written and no carry, and the bench cannot tell a lost event from one counted a cycle early. A third slip, choosing the write by address alone inside the gate as the settings do, fails ``+test=axi`` alone.
      - minor
      - Plan, Power, Changes: a write pulse to the counter's address opens both gates and wins in both parts whatever its strobes, and the data multiplexers keep ``write_pulse``. As written the change holds. A cycle-by-cycle comparison of the changed ``register_file`` with release 1.2's, under dense events, writes with random strobes near a wrap of bits 3:0, and reads, found no difference in 5 seeds of 200,000 cycles. Each seed had about 9,000 writes meeting their event, 550 of them with a carry and 4,600 without byte 0. Each of the three slips differed on most cycles.
-     - The comparison of ``register_file`` and ``result_output`` with release 1.2's as a make target in CI, or an equivalence proof of the two units against release 1.2's netlist with the gates read as enables. The register file check holds this rule.
+     - The RTL is built so: both gates open on the write pulse to the counter's address and the write wins in both parts. ``POWER counter`` holds every counter to a reference count on every cycle of every run, and the register access bench writes every counter with every strobe pattern. The comparison with release 1.2's units was not made a target.
    * - 38
      - An enable that opens a cycle late or closes a cycle early, in same-bin runs, back-to-back windows and a stall at the result port.
      - none, holds
@@ -221,7 +221,7 @@ These are the findings of the review of the plan, made before design work from t
      - P2 rebuilds the block's worst setup endpoints. The counters' carry chains end at the worst registers of the closing runs at slow (``counter[255]`` at +0.689 ns in revision A, and ``counter[383]`` at +0.526 ns in revision B in release 1.1, the worst endpoint of that revision). P2 splits the chain at bit 4 and puts an AND of bits 3:0 and the event at the head of the upper part, and the plan's setup note covers the gate enables alone. In the synthesis of row 41 the worst counter endpoint went from -0.53 to -0.69 ns with ideal clocks before repair, and to -0.99 ns with bits 31:4 written as a plain increment.
      - minor
      - Plan, Power, Changes: the counters' carry path is a setup item of P2, and the run record gives the counters' worst endpoints before and after in both revisions. Revision B has the smaller margin.
-     - Sign-off setup at slow in both revisions, and the run record's counter endpoints against release 1.2.
+     - Sign-off setup at slow in both revisions, and the run record "Release 2.0" with the five worst endpoints of each revision and corner.
    * - 43
      - Hold at the fast corner, which release 1.2 meets by +0.061 ns (A) and +0.055 ns (B). P1 adds hold paths into ``A_MEN`` and ``A_WEN`` from the word and forward registers, where the plan says none are new. P2 makes the carry from bits 3:0 into bits 31:4 a path between two small gated subtrees.
      - none, holds
@@ -231,7 +231,7 @@ These are the findings of the review of the plan, made before design work from t
      - Small gated nets and the east port registers. Bits 3:0 of each counter make a gated net of four sinks, fifteen in all, where the smallest gated net of the block now has 37. The tree builder may leave a clock net of ten sinks or fewer without a buffer, and the sign-off's clock check asks for a built tree, a clock-pin slew of 150 ps or less at typical, and port registers within 2% of the period or 300 ps of the mean arrival. P3 puts the 32 ``result_data`` port registers behind a gate while ``result_valid`` and ``result_last`` stay on the free clock.
      - minor
      - The clock tree stage reports each gated net's sinks, levels and clock-pin slew, and buffers a net that the builder left bare. The east port registers are held to the mean arrival in both revisions (port skew 0.082 ns in A and 0.071 ns in B in release 1.2).
-     - The sign-off's clocks item, and ``make clock-tree`` listing the 34 new gated nets.
+     - The sign-off's clocks item (clock-pin slew, built tree, port-register skew), and the clock report's gate lines, which give each gate's sinks and where they lie.
    * - 45
      - Whether ``+test=workload`` still exercises what it did, and whether the plan's premises hold on it. The run keeps its length and throughput on the copy (``FIGURE cycles`` 3885 at 1.000000 pairs per lane per cycle), and the power figure covers the same cycles. Three premises differ from the run:
 

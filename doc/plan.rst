@@ -543,13 +543,13 @@ Each change keeps the function and the latency at every port and register. The s
      - Expected saving
      - Cost
    * - P1. A scan clear writes only a word that is not zero. ``bank_update`` forms the write enable as a hit, a reset fill, or a scan word at U2 whose forwarded value is not zero, and the forward set takes only the writes made.
-     - SRAM macros 14.36 mW: clears are 38% of the cycles of each bank, and a 256-hit window counts at most about 80 pairs in a bank, so most scanned words are zero
-     - 5 to 7 mW on the power tool's product of duties (each macro's write duty from 0.56 to about 0.30 if 70% of the scanned words are zero); linear in the duty, 6 to 7 mW
-     - A 32-input OR and an AND a bank, about 60 um2, 360 um2 in all. Setup: the OR sits between the U2 word select and the SRAM's ``A_MEN`` and ``A_WEN`` and the forward gate's enable, about 1.2 ns at the slow corner in a path that starts at the U1 word register. Hold: none new. Latency: none
+     - SRAM macros 14.36 mW: clears are 38% of the cycles of each bank, and a 256-hit window counts at most about 80 pairs in a bank, so most scanned words are zero (92 to 94% in the bench workload, review row 45). The saving rests on sparse histograms, so a denser workload gains less
+     - 5 to 7 mW on the power tool's product of duties at 70% zero words (each macro's write duty from 0.56 to about 0.30), and 7.6 mW at the measured 92 to 94%; 9.9 mW linear in the duty
+     - A 32-input OR and an AND a bank, about 60 um2, 360 um2 in all. One write enable drives ``A_MEN``, ``A_WEN``, the forward gate and the U1 compare select. Setup: the OR sits between the U2 word select and those four, a path from the forward select registers that reached about 3.9 ns in synthesis with ideal clocks (review row 41). Hold: the new paths into ``A_MEN`` run through the forward select and the OR, so they are longer than the existing ones from ``u2_hit`` and ``u2_scan``. Latency: none
    * - P2. Each event counter of the register file in two parts behind gates of their own: bits 3:0 open on the counter's registered event or a write to it, bits 31:4 on a write, or an event with bits 3:0 all ones. ``read_data`` goes behind a gate that opens on the read pulse.
      - Register file 3.13 mW: 480 counter and 32 read registers on the free clock (3.00 mW)
-     - 2.6 to 3.0 mW: 420 upper bits that load once in 16 events, the lower bits of the twelve counters other than the three ``PAIRS_IN`` counters, which count in most busy cycles, ``read_data``, and about 60 leaf buffers
-     - 31 gates (956 um2); the increment and write multiplexers stay as they are, so area grows by about 1,000 um2. Setup: the gates' enables come from the event registers and from the write decode, whose request register is on ``clk``; a gate's enable must be set up ahead of its subtree's insertion delay, about 0.4 ns less than a register's data. Hold: the tree's below each gate. Latency: none
+     - 2.6 to 3.0 mW: 420 upper bits that load once in 16 events, the lower bits of the counters in the cycles without their event (``GATE_MISS`` counts in 44 to 48% of the cycles, ``PAIRS_IN`` in 22 to 26%, the others less), ``read_data``, and about 60 leaf buffers
+     - 31 gates (956 um2); the increment and write multiplexers stay as they are, so area grows by about 1,000 um2. A write pulse to the counter's address opens both gates and wins in both parts whatever its strobes, as the specification keeps the written value. Setup: the gates' enables come from the event registers and from the write decode, whose request register is on ``clk``; a gate's enable must be set up ahead of its subtree's insertion delay, about 0.4 ns less than a register's data. The carry chains, split at bit 4, were the block's worst setup endpoints in release 1.2 (review row 42). Hold: the tree's below each gate. Latency: none
    * - P3. The result FIFO's two slots behind a gate each that opens when a window moves into that slot, and ``result_data`` behind a gate that opens when a beat is loaded.
      - Result output 2.37 mW: 416 slot and data registers on the free clock (2.29 mW)
      - 2.3 to 2.6 mW with about 52 leaf buffers
