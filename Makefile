@@ -618,8 +618,7 @@ check-spares:
 	for database in $(SPARE_DATABASES); do \
 	  stage=$$(basename $$(dirname $$database)); log=$(SPARE_CHECKS)/$$stage.txt; \
 	  if [ ! -f $$database ]; then echo "spares: FAIL no database $$database"; status=1; continue; fi; \
-	  used=; if [ $$database = $(FINAL)/$(TOP).odb ]; then used=$(FINAL)/used_spares.txt; fi; \
-	  FLOW_SPARES=$(SPARES) FLOW_SPARES_USED=$$used $(call layout_try,scripts/check_spares.tcl,$$database,$$log) || status=1; \
+	  FLOW_SPARES=$(SPARES) $(call layout_try,scripts/check_spares.tcl,$$database,$$log) || status=1; \
 	  grep -q '^spares: ' $$log || tail -5 $$log; \
 	  grep '^spares: ' $$log | sed "s|^|$$stage: |"; \
 	  tail -n 1 $$log | grep -q '^spares: PASS' || status=1; \
