@@ -154,6 +154,7 @@ $(FLOW)/cts/clocks.txt: $(FLOW)/cts/$(TOP).odb flow/report_clocks.tcl
 # checksums recorded from that release's closing run; RELEASE_GOAL=signoff
 # runs that release's whole make signoff, with its own configurations.
 RELEASE ?= 1.2
+RELEASE_COMMIT_2.0 := 14664e67d6f65833c85ebf93c0bb14f51373dc34
 RELEASE_COMMIT_1.2 := 98f758f1fe4c5b4f7d93a1ec62732e9f57bbd530
 RELEASE_COMMIT_1.1 := f1eb89a1ff5ce3f03920dfb518f4231d49bb8514
 RELEASE_COMMIT_1.0 := f0cdac2a386b88c6f119c2ac5b054c0917d8bf63

@@ -275,10 +275,23 @@ For the chip:
 - Each revision uses nine spares: four ``inv_1``, two ``nor2_1``, an ``xnor2_1``, a ``mux2_1`` and an ``a21oi_1``, in two groups. ``make spare-inventory`` lists the 615 free spares left in each revision, besides the tie cells.
 - Test patterns from release 1.1's netlist do not apply, because two read registers capture other values. The chains keep their order and length, and patterns are made again from each revision's release 1.2 netlist.
 
+Release 2.0
+-----------
+
+Release 2.0 is a full mask set: every layer of both revisions is new, since the netlist and the placement change. Its RTL changes only how registers are clocked and when the SRAMs are cleared, so software sees no difference. Every register, field, reset value and latency of the interface specification is release 1.2's, and ``REVISION`` still reads 1.
+
+For the chip:
+
+- Power on the bench workload is 45.3 mW (A) and 45.4 mW (B) at the typical corner, against 62.4 mW in release 1.2, of which 11.2 mW is the clock network, 24.8 mW the registers, 6.8 mW the six SRAMs and 11 uW leakage. On the low-occupancy run (windows of 1 to 255 hits) it is 29.6 mW (A) and 29.7 mW (B), against 47.0 and 47.3 mW (run record "Release 2.0"). The saving at the SRAMs rests on sparse histograms, so a window that fills most histogram words draws more, up to release 1.2's SRAM power of about 14.4 mW.
+- The outline, the pins, their layers, shapes and order are release 1.2's, so the chip's floorplan does not change. The abstract differs from release 1.2's only in the antenna figures of its pins, which ``make compare-views`` names pin by pin.
+- The netlist, SPEF, Liberty models, SDC, LEF and GDS of release 2.0 replace release 1.2's (``make views`` and ``make REVISION=b views``). Insertion at the registers grew by 0.13 ns at slow in revision A (mean 1.727 ns) and by 0.02 ns in revision B, so the chip's tree is balanced again to the new models.
+- The scan chains keep their number and lengths. Test patterns are made from release 2.0's netlists.
+- IR drop is 0.12% (A) and 0.13% (B) at the higher of the two rails, fed at the TopMetal1 pins.
+
 Figures of the closing run
 --------------------------
 
-These figures come from the closing run of release 1.1, ``make signoff`` at commit f1eb89a (run record "Release 1.1"), in which both revisions gave ``SIGNOFF PASS``. Release 1.2's closing run at commit 98f758f gave the same figures within 2 ps and 0.01 mW, with setup at slow in ``func`` at +0.714 ns in revision A (run record "Release 1.2"). They move with every layout, and the views, not this table, are what the chip is timed with.
+Release 2.0's figures are in the run record "Release 2.0" and in its views; the table below is release 1.1's. These figures come from the closing run of release 1.1, ``make signoff`` at commit f1eb89a (run record "Release 1.1"), in which both revisions gave ``SIGNOFF PASS``. Release 1.2's closing run at commit 98f758f gave the same figures within 2 ps and 0.01 mW, with setup at slow in ``func`` at +0.714 ns in revision A (run record "Release 1.2"). They move with every layout, and the views, not this table, are what the chip is timed with.
 
 .. list-table::
    :header-rows: 1
@@ -354,6 +367,6 @@ Not checked
 - The SRAMs' insides, which are black boxes in DRC and LVS.
 - IR drop above the TopMetal1 pins, and any dynamic drop.
 - Skew between ``clk`` and ``aclk`` at the block's pins.
-- Hold at the fast corner has 61 ps of margin in revision A and 55 ps in revision B, so the chip's hold margin on the block's inputs is small.
+- Hold at the fast corner has 39 ps of margin in revision A and 63 ps in revision B in release 2.0, so the chip's hold margin on the block's inputs is small.
 - The wire bounds of ``rst_n``, ``aresetn`` and ``scan_in`` against the timing models, and the models in shift mode.
 - The views were not read into a chip top. The model check compares each corner's model with flat timing of the block alone.

@@ -582,3 +582,8 @@ A counter that P2 misclocks drops or doubles a count, and a slot or data gate th
 A net that runs farther than the spare reach of 230 um, such as one that joins registers of distant units, is driven by the group's ``sg13g2_buf_4`` rather than an ``sg13g2_inv_1``; release 1.2's pending net ran 573 um (A) and 663 um (B) from an ``inv_1``. ``make spare-reach REACH="230 600"`` gives the ``inv_1``'s delay over 600 um on release 2.0's layout for the record.
 
 The ``STATUS`` assertions of ``tb/status_gap_check.sv`` are bound into the register file, which only the RTL has, so they run in the RTL make targets and not in the sign-off's bench on the netlists; that stays an open item.
+
+Result
+~~~~~~
+
+Release 2.0's closing run (commit 14664e6, run record "Release 2.0") gives 45.32 mW (A) and 45.38 mW (B) on the bench workload, 27.3% below release 1.2, and 29.57 and 29.73 mW on the low-occupancy run, 37% below. P1 took 7.6 mW off the SRAM macros and 1.0 mW off the bank updates, P2 2.8 mW off the register file and P3 2.3 mW off the result output, and the clock tree drew 3.3 mW less, mostly in the subtrees behind the new gates. The standard-cell area is 841,664 um2 (A) and 842,780 um2 (B), below release 1.2's, and the outline, pins and layout settings are release 1.2's.

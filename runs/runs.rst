@@ -181,3 +181,30 @@ fill.
      - incremental, not reported
      - 0
      - 849,268
+   * - First layout of release 2.0, revision A, die from the netlist's area
+     - 2d5f86d with the changed RTL
+     - sign-off, all but ``record``
+     - +0.858
+     - 0
+     - +0.024
+     - 0
+     - 0
+     - 836,840
+   * - Closing run of release 2.0, revision A
+     - 14664e6
+     - sign-off, pass
+     - +0.660
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - 841,664
+   * - Closing run of release 2.0, revision B
+     - 14664e6
+     - sign-off, pass
+     - +0.709
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 842,780

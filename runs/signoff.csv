@@ -2,19 +2,19 @@ name,figure,value
 angle_engine,bench_cycles,3885
 angle_engine,bench_pairs_per_lane_cycle,1
 angle_engine,bench_short_window_cycles,256
-angle_engine,cell_area_um2,850925
+angle_engine,cell_area_um2,841664
 angle_engine,core_area_um2,2.17942e+06
 angle_engine,die_area_um2,2.24469e+06
 angle_engine,excepted_endpoints,2088
 angle_engine,exceptions,14
-angle_engine,hold_slack_ns,0.060996
+angle_engine,hold_slack_ns,0.039357
 angle_engine,max_delays_ns,7.142
 angle_engine,period_ns,7.142
-angle_engine,power_mw,62.3773
-angle_engine,setup_slack_ns,0.71535
-angle_engine,synth_cells,35930
-angle_engine,timed_endpoints,34018
-angle_engine,wire_length_um,2.32714e+06
+angle_engine,power_mw,45.3243
+angle_engine,setup_slack_ns,0.659815
+angle_engine,synth_cells,35245
+angle_engine,timed_endpoints,34086
+angle_engine,wire_length_um,2.2329e+06
 angle_engine-eco,bench_cycles,3885
 angle_engine-eco,bench_pairs_per_lane_cycle,1
 angle_engine-eco,bench_short_window_cycles,256
@@ -34,19 +34,19 @@ angle_engine-eco,wire_length_um,2.32887e+06
 angle_engine_revb,bench_cycles,3885
 angle_engine_revb,bench_pairs_per_lane_cycle,1
 angle_engine_revb,bench_short_window_cycles,256
-angle_engine_revb,cell_area_um2,849268
+angle_engine_revb,cell_area_um2,842780
 angle_engine_revb,core_area_um2,2.02541e+06
 angle_engine_revb,die_area_um2,2.08788e+06
 angle_engine_revb,excepted_endpoints,2088
 angle_engine_revb,exceptions,14
-angle_engine_revb,hold_slack_ns,0.0553
+angle_engine_revb,hold_slack_ns,0.06285
 angle_engine_revb,max_delays_ns,7.142
 angle_engine_revb,period_ns,7.142
-angle_engine_revb,power_mw,62.4062
-angle_engine_revb,setup_slack_ns,0.52595
-angle_engine_revb,synth_cells,35930
-angle_engine_revb,timed_endpoints,34018
-angle_engine_revb,wire_length_um,2.37449e+06
+angle_engine_revb,power_mw,45.3792
+angle_engine_revb,setup_slack_ns,0.708637
+angle_engine_revb,synth_cells,35245
+angle_engine_revb,timed_endpoints,34086
+angle_engine_revb,wire_length_um,2.25983e+06
 angle_engine_revb-eco,bench_cycles,3885
 angle_engine_revb-eco,bench_pairs_per_lane_cycle,1
 angle_engine_revb-eco,bench_short_window_cycles,256
