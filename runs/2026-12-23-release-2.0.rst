@@ -1,7 +1,7 @@
 Release 2.0
 ===========
 
-Release 2.0 lowers the block's power on the bench workload from 62.4 mW to 45.3 mW in both revisions (27%), at the same function, clock, outline and pins, and is a full mask set. The release layouts are built from commit 14664e6. The closing run was ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of that commit with an empty build folder, standing beside the lock folder so that ``lock`` was judged. It took 69 minutes, gave ``SIGNOFF PASS`` on both revisions (29 checks passed in revision A and 30 in revision B, with ``lock`` judged and ``record`` writing ``runs/signoff.csv``), and all 45 of its steps passed. A working build of the same content gave the same final DEF and GDS of both revisions byte for byte (``make compare-builds``), so the figures of that build below are the closing run's. RELEASE_RUNS
+Release 2.0 lowers the block's power on the bench workload from 62.4 mW to 45.3 mW in both revisions (27%), at the same function, clock, outline and pins, and is a full mask set. The release layouts are built from commit 14664e6. The closing run was ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of that commit with an empty build folder, standing beside the lock folder so that ``lock`` was judged. It took 69 minutes, gave ``SIGNOFF PASS`` on both revisions (29 checks passed in revision A and 30 in revision B, with ``lock`` judged and ``record`` writing ``runs/signoff.csv``), and all 45 of its steps passed. A working build of the same content gave the same final DEF and GDS of both revisions byte for byte (``make compare-builds``), so the figures of that build below are the closing run's. The release runs of the sign-off command, ``signoff run signoff/NAME.toml --release`` in the closing clone after the closing run, gave ``SIGNOFF PASS`` on both revisions (30 passed in A and 31 in B, ``record`` against the closing run's figures included); a release run does not count the register access bench, and the mutant bars held on the locked bench alone.
 
 Release 1.2's figures below come from its closing run at commit 98f758f (run record "Release 1.2"), and its power tables from that run's reports, written again by ``scripts/power_table.py`` into ``runs/power``.
 
