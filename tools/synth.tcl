@@ -1,11 +1,13 @@
 lassign $argv out top sdc
 
 # Words NAME=VALUE among the files set parameters of the top, for a unit
-# synthesized alone.
+# synthesized alone; words +define+NAME=VALUE are the design file's defines.
 set files {}
 set parameters {}
 foreach word [lrange $argv 3 end] {
-  if {[string match *=* $word]} {
+  if {[string match +define+* $word]} {
+    lappend parameters -define [string range $word 8 end]
+  } elseif {[string match *=* $word]} {
     lappend parameters -parameter $word
   } else {
     lappend files $word
