@@ -1,4 +1,26 @@
-DESIGN_JSON ?= design.json
+# FOUR-LANE DERIVATIVE
+# LANES=4 builds level angle_engine_4lane: the same RTL with four lanes, which
+# reach the top through its design file's define. It has one outline and one
+# grade, 140 MHz, at which it is laid out, in folders of its own
+# (build/flow_4lane, build/views_4lane), and takes the settings that differ
+# from the base block's from flow/settings/4lane.tcl.
+LANES ?= 3
+ifeq ($(filter 3 4,$(LANES)),)
+$(error LANES is $(LANES), not 3 or 4)
+endif
+export FLOW_LANES := $(LANES)
+LANES_SUFFIX := $(if $(filter 4,$(LANES)),_4lane)
+ifneq ($(LANES_SUFFIX),)
+ifneq ($(filter b,$(REVISION)),)
+$(error the four-lane derivative has one outline, and no revision b)
+endif
+ifneq ($(filter 160,$(GRADE)),)
+$(error the four-lane derivative has one grade, 140 MHz)
+endif
+GRADE := 140
+endif
+DESIGN_JSON ?= $(if $(LANES_SUFFIX),designs/angle_engine$(LANES_SUFFIX).json,design.json)
+DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("defines") or []))' 2>/dev/null)
 TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])' 2>/dev/null)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 FUNC_SDC := constraints/func.sdc
@@ -13,7 +35,7 @@ $(error REVISION is $(REVISION), not a or b)
 endif
 export FLOW_REVISION := $(REVISION)
 REVISION_SUFFIX := $(if $(filter b,$(REVISION)),_revb)
-FLOW := build/flow$(REVISION_SUFFIX)
+FLOW := build/flow$(REVISION_SUFFIX)$(LANES_SUFFIX)
 SYNTH = $(if $(REVISION_SUFFIX),build/flow,$(FLOW))/synth
 
 # SPEED GRADES
@@ -24,10 +46,14 @@ GRADE ?= 160
 ifeq ($(filter 140 160,$(GRADE)),)
 $(error GRADE is $(GRADE), not 140 or 160)
 endif
-GRADE_SUFFIX := $(if $(filter 140,$(GRADE)),_140)
-GRADE_SDC := $(if $(GRADE_SUFFIX),constraints/grade_$(GRADE).sdc)
+# The derivative's one grade needs no suffix, and its layout reads the grade
+# file too.
+GRADE_SUFFIX := $(if $(LANES_SUFFIX),,$(if $(filter 140,$(GRADE)),_140))
+GRADE_SDC := $(if $(LANES_SUFFIX)$(GRADE_SUFFIX),constraints/grade_$(GRADE).sdc)
 GRADE_DESIGN := $(if $(GRADE_SUFFIX),designs/$(TOP)_$(GRADE).json)
-SIGNOFF_CONFIG ?= signoff/angle_engine$(REVISION_SUFFIX)$(if $(GRADE_SUFFIX),,_160).toml
+SIGNOFF_CONFIG ?= signoff/angle_engine$(REVISION_SUFFIX)$(LANES_SUFFIX)$(if $(GRADE_SUFFIX)$(LANES_SUFFIX),,_160).toml
+LAYOUT_SDC := $(if $(LANES_SUFFIX),"$(GRADE_SDC) $(FUNC_SDC)",$(FUNC_SDC))
+LANES_SETTINGS := $(if $(LANES_SUFFIX),flow/settings/4lane.tcl)
 
 include tools/flow.mk
 
@@ -42,12 +68,18 @@ endif
 # SYNTHESIS
 # Revision b takes revision a's netlist and never synthesizes on its own.
 ifeq ($(REVISION_SUFFIX),)
+# The synthesis tool reads one SDC, so the derivative's grade file and the
+# functional constraints are joined into one.
+SYNTH_SDC := $(if $(LANES_SUFFIX),$(SYNTH)/constraints.sdc,$(FUNC_SDC))
+SYNTH_WORDS := $(addprefix +define+,$(DEFINES)) $(RTL_FILES)
+
 $(SYNTH)/inputs.sha: FORCE
-	@scripts/stamp.sh $@ tools/synth.tcl $(FUNC_SDC) $(GRADE_TABLE) $(RTL_FILES) $(TOP)
+	@scripts/stamp.sh $@ tools/synth.tcl $(GRADE_SDC) $(FUNC_SDC) $(GRADE_TABLE) $(SYNTH_WORDS) $(TOP)
 
 $(SYNTH)/$(TOP).v: $(SYNTH)/inputs.sha
 	@mkdir -p $(SYNTH)
-	$(call synthesize,$(SYNTH),$(TOP),$(FUNC_SDC),$(RTL_FILES))
+	$(if $(LANES_SUFFIX),cat $(GRADE_SDC) $(FUNC_SDC) > $(SYNTH_SDC))
+	$(call synthesize,$(SYNTH),$(TOP),$(SYNTH_SDC),$(SYNTH_WORDS))
 else
 $(SYNTH)/$(TOP).v: FORCE
 	$(MAKE) REVISION=a synth
@@ -61,7 +93,7 @@ endif
 UNITS := build/units
 UNIT_SDC := constraints/units.sdc
 UNIT_RECORD := runs/unit-sizes.rst
-BLOCK_LANES := $(shell sed -n 's/^ *parameter int LANES = \([0-9]*\).*/\1/p' rtl/angle_engine.sv)
+BLOCK_LANES := $(shell sed -n 's/^`define ANGLE_ENGINE_LANES \([0-9]*\)$$/\1/p' rtl/angle_engine.sv)
 MORE_LANES := $(shell echo $$(($(BLOCK_LANES) + 1)) $$(($(BLOCK_LANES) + 2)))
 
 # $(call unit,NAME,TOP,SDC,PARAMETERS)
@@ -89,7 +121,7 @@ $(foreach lanes,$(MORE_LANES),\
 unit-sizes: $(UNIT_NETLISTS) build/flow/synth/$(TOP).v scripts/unit_sizes.py
 	python3 scripts/unit_sizes.py --units $(UNITS) --block build/flow/synth --lanes $(BLOCK_LANES) -o $(UNIT_RECORD)
 
-COMMON := flow/open.tcl flow/settings/common.tcl $(FUNC_SDC) constraints/shift.sdc $(GRADE_TABLE) $(FLOW_TOOL_SETUP)
+COMMON := flow/open.tcl flow/settings/common.tcl flow/settings/lanes.tcl $(LANES_SETTINGS) $(GRADE_SDC) $(FUNC_SDC) constraints/shift.sdc $(GRADE_TABLE) $(FLOW_TOOL_SETUP)
 
 # LAYOUT STAGES
 # Each stage starts from the database of the one before and reruns when the
@@ -102,7 +134,7 @@ $(FLOW)/$(1)/inputs.sha: FORCE $(2)
 
 $(FLOW)/$(1)/$(TOP).odb: $(FLOW)/$(1)/inputs.sha
 	@mkdir -p $(FLOW)/$(1)
-	$$(call layout,$(1),$(2),$(FUNC_SDC),$(FLOW)/$(1))
+	$$(call layout,$(1),$(2),$(LAYOUT_SDC),$(FLOW)/$(1))
 endef
 
 # Spare groups are placed after the stitch and before the tree, so that they
@@ -155,7 +187,7 @@ gds: $(FLOW)/final/$(TOP).gds $(FLOW)/final/layout.png $(FLOW)/final/clocks.txt 
 
 # Skew and insertion delay of every register and SRAM clock pin, at both corners.
 $(FLOW)/cts/clocks.txt: $(FLOW)/cts/$(TOP).odb flow/report_clocks.tcl flow/sram_clock_nets.tcl
-	$(call layout_check,flow/report_clocks.tcl,$<,$(FUNC_SDC),$(FLOW)/cts,$(FLOW)/cts/clocks.log)
+	$(call layout_check,flow/report_clocks.tcl,$<,$(LAYOUT_SDC),$(FLOW)/cts,$(FLOW)/cts/clocks.log)
 
 # FAR CLOCK PINS
 # The ECO stage's far-register criterion on the final layout. Release 2.0's
@@ -163,7 +195,7 @@ $(FLOW)/cts/clocks.txt: $(FLOW)/cts/$(TOP).odb flow/report_clocks.tcl flow/sram_
 # register and must fail on it.
 .PHONY: clock-wires clock-wires-fault
 clock-wires: $(FLOW)/final/$(TOP).odb flow/check_clock_wires.tcl
-	FLOW_SPEF=$(FLOW)/final/spef/$(TOP).CORNER.spef $(call layout_check,flow/check_clock_wires.tcl,$<,$(FUNC_SDC),$(FLOW)/final,$(FLOW)/final/clock_wires.txt)
+	FLOW_SPEF=$(FLOW)/final/spef/$(TOP).CORNER.spef $(call layout_check,flow/check_clock_wires.tcl,$<,$(LAYOUT_SDC),$(FLOW)/final,$(FLOW)/final/clock_wires.txt)
 	@tail -n 1 $(FLOW)/final/clock_wires.txt
 
 CLOCK_WIRES_FAULT := build/release-2.0/tree/build/flow/final
@@ -187,7 +219,7 @@ SRAM_CLOCK_INPUTS := flow/sram_clock_nets.tcl flow/settings/cts.tcl
 
 .PHONY: sram-clocks sram-clocks-fault sram-timing clock-skew
 sram-clocks: $(FINAL_LAYOUT)/$(TOP).odb flow/check_sram_clocks.tcl $(SRAM_CLOCK_INPUTS)
-	FLOW_SPEF=$(FINAL_LAYOUT)/spef/$(TOP).CORNER.spef $(call layout_check,flow/check_sram_clocks.tcl,$<,$(FUNC_SDC),$(FINAL_LAYOUT),$(FINAL_LAYOUT)/sram_clocks.txt)
+	FLOW_SPEF=$(FINAL_LAYOUT)/spef/$(TOP).CORNER.spef $(call layout_check,flow/check_sram_clocks.tcl,$<,$(LAYOUT_SDC),$(FINAL_LAYOUT),$(FINAL_LAYOUT)/sram_clocks.txt)
 	@tail -n 1 $(FINAL_LAYOUT)/sram_clocks.txt
 
 SRAM_CLOCKS_FAULT := build/release-3.0/tree/build/flow$(REVISION_SUFFIX)/final
@@ -208,7 +240,7 @@ sram-clocks-fault: flow/check_sram_clocks.tcl $(SRAM_CLOCK_INPUTS)
 # Worst setup at slow and hold at fast of each SRAM's read, write side and
 # read request, with the lead of its clock pins.
 $(FINAL_LAYOUT)/sram_timing.txt: $(FINAL_LAYOUT)/$(TOP).odb flow/report_sram_timing.tcl $(SRAM_CLOCK_INPUTS)
-	FLOW_SPEF=$(FINAL_LAYOUT)/spef/$(TOP).CORNER.spef FLOW_REPORT=$@ $(call layout_check,flow/report_sram_timing.tcl,$<,$(FUNC_SDC),$(FINAL_LAYOUT),$(FINAL_LAYOUT)/sram_timing.log)
+	FLOW_SPEF=$(FINAL_LAYOUT)/spef/$(TOP).CORNER.spef FLOW_REPORT=$@ $(call layout_check,flow/report_sram_timing.tcl,$<,$(LAYOUT_SDC),$(FINAL_LAYOUT),$(FINAL_LAYOUT)/sram_timing.log)
 
 sram-timing: $(FINAL_LAYOUT)/sram_timing.txt
 	@cat $<
@@ -219,7 +251,7 @@ sram-timing: $(FINAL_LAYOUT)/sram_timing.txt
 SIGNOFF_SINKS = build/signoff/$(SIGNOFF_NAME)/timing/func/slow_1p08V_125C/sta.tsv
 $(FINAL_LAYOUT)/clock_skew.txt: $(FINAL_LAYOUT)/$(TOP).odb flow/report_clock_skew.tcl $(SRAM_CLOCK_INPUTS) FORCE
 	FLOW_SPEF=$(FINAL_LAYOUT)/spef/$(TOP).CORNER.spef FLOW_REPORT=$@ FLOW_SIGNOFF_SINKS=$(SIGNOFF_SINKS) \
-	  $(call layout_check,flow/report_clock_skew.tcl,$<,$(FUNC_SDC),$(FINAL_LAYOUT),$(FINAL_LAYOUT)/clock_skew.log)
+	  $(call layout_check,flow/report_clock_skew.tcl,$<,$(LAYOUT_SDC),$(FINAL_LAYOUT),$(FINAL_LAYOUT)/clock_skew.log)
 
 clock-skew: $(FINAL_LAYOUT)/clock_skew.txt
 	@cat $<
@@ -229,7 +261,7 @@ clock-skew: $(FINAL_LAYOUT)/clock_skew.txt
 # class in cell and wire delay, on the placed, routed and final databases,
 # and on the final database at the 140 MHz grade too.
 $(FLOW)/%/classes.txt: $(FLOW)/%/$(TOP).odb flow/report_classes.tcl
-	FLOW_REPORT=$@ $(call layout_check,flow/report_classes.tcl,$<,$(FUNC_SDC),$(FLOW)/$*,$(FLOW)/$*/classes.log)
+	FLOW_REPORT=$@ $(call layout_check,flow/report_classes.tcl,$<,$(LAYOUT_SDC),$(FLOW)/$*,$(FLOW)/$*/classes.log)
 
 $(FLOW)/final/classes_140.txt: $(FLOW)/final/$(TOP).odb flow/report_classes.tcl constraints/grade_140.sdc $(GRADE_TABLE)
 	FLOW_REPORT=$@ $(call layout_check,flow/report_classes.tcl,$<,"constraints/grade_140.sdc $(FUNC_SDC)",$(FLOW)/final,$(FLOW)/final/classes_140.log)
@@ -276,7 +308,7 @@ endif
 	@if [ -f $(RELEASE_SUMS) ]; then cd $(RELEASE_TREE) && sha256sum -c $(CURDIR)/$(RELEASE_SUMS); \
 	else echo "release: no checksums recorded for release $(RELEASE)"; fi
 $(FLOW)/final/clocks.txt: $(FLOW)/final/$(TOP).odb flow/report_clocks.tcl flow/sram_clock_nets.tcl
-	FLOW_SPEF=$(FLOW)/final/spef/$(TOP).CORNER.spef $(call layout_check,flow/report_clocks.tcl,$<,$(FUNC_SDC),$(FLOW)/final,$(FLOW)/final/clocks.log)
+	FLOW_SPEF=$(FLOW)/final/spef/$(TOP).CORNER.spef $(call layout_check,flow/report_clocks.tcl,$<,$(LAYOUT_SDC),$(FLOW)/final,$(FLOW)/final/clocks.log)
 
 # GDS
 # The final DEF with the kit's cell and SRAM layouts, through KLayout and the
@@ -304,7 +336,7 @@ picture: $(FLOW)/final/layout_small.png
 # corner, netlist, parasitics, GDS, stand-alone constraints of each mode and
 # the pin order, with a check of them all. Each grade has its own folder, in
 # which only the constraints and the timing models differ.
-VIEWS := build/views$(GRADE_SUFFIX)$(REVISION_SUFFIX)
+VIEWS := build/views$(GRADE_SUFFIX)$(REVISION_SUFFIX)$(LANES_SUFFIX)
 FINAL := $(FLOW)/final
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift
@@ -926,7 +958,7 @@ spare-reach: flow/spare_reach.tcl
 	@for file in $(REACH_INPUTS); do test -f $$file || { echo "spare-reach: no $$file"; exit 1; }; done
 	@mkdir -p $(REACH_OUT)
 	@FLOW_PLAN=$(PLAN) FLOW_REACH="$(REACH)" FLOW_SPEF=$(FINAL)/spef/$(TOP).CORNER.spef \
-	  $(call layout_check,flow/spare_reach.tcl,$(FINAL)/$(TOP).odb,$(FUNC_SDC),$(REACH_OUT),$(REACH_OUT)/spare_reach.log)
+	  $(call layout_check,flow/spare_reach.tcl,$(FINAL)/$(TOP).odb,$(LAYOUT_SDC),$(REACH_OUT),$(REACH_OUT)/spare_reach.log)
 	@grep '^spare_reach:' $(REACH_OUT)/spare_reach.log
 
 # A copy of the plan record with the SRAM halo widened to 40 um must fail,
@@ -937,7 +969,7 @@ spare-reach-fault: flow/spare_reach.tcl tests/cases/plan_halo_widened.sed
 	sed -f tests/cases/plan_halo_widened.sed $(PLAN) > $$copy; \
 	if cmp -s $(PLAN) $$copy; then echo "spare-reach-fault: the case changed nothing in $(PLAN)"; exit 1; fi; \
 	if ( FLOW_PLAN=$$copy FLOW_REACH=200 FLOW_SPEF=$(FINAL)/spef/$(TOP).CORNER.spef \
-	  $(call layout_check,flow/spare_reach.tcl,$(FINAL)/$(TOP).odb,$(FUNC_SDC),$(REACH_OUT)/faults,$$log) ) > /dev/null; then \
+	  $(call layout_check,flow/spare_reach.tcl,$(FINAL)/$(TOP).odb,$(LAYOUT_SDC),$(REACH_OUT)/faults,$$log) ) > /dev/null; then \
 	  echo "spare-reach-fault: the widened halo passed"; exit 1; fi; \
 	grep -h "spare_reach: [0-9]* registers lie in no region" $$log
 

@@ -96,7 +96,9 @@ proc add_shift_mode {} {
   }
   set_propagated_clock [all_clocks]
   set_mode shift
-  read_sdc $::shift_sdc
+  foreach sdc $::shift_sdc {
+    read_sdc $sdc
+  }
   set_propagated_clock [all_clocks]
   set ::shift_scenes {}
   foreach corner $::timing_corners {

@@ -1,6 +1,11 @@
 // Time-assisted Cherenkov angle engine with LANES histogram lanes.
+// The lane count comes from the design file's define ANGLE_ENGINE_LANES, so
+// that the four-lane derivative is the same RTL; three is the default.
+`ifndef ANGLE_ENGINE_LANES
+`define ANGLE_ENGINE_LANES 3
+`endif
 module angle_engine #(
-  parameter int LANES = 3
+  parameter int LANES = `ANGLE_ENGINE_LANES
 ) (
   input  logic        clk,
   input  logic        aclk,

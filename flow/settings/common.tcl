@@ -15,7 +15,7 @@ set rc_script $platform/setRC.tcl
 set extraction_rules $platform/IHP_rcx_patterns.rules               ;# the same rules as sign-off reads from the kit
 
 set top angle_engine
-set shift_sdc constraints/shift.sdc
+set shift_sdc constraints/shift.sdc      ;# the shift mode's constraints, a grade file ahead where one is read
 set threads 8
 set site CoreSite
 
@@ -34,3 +34,6 @@ set layer_adjustment {Metal1 0.9 Metal2 0.45 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # TopMetal1 tracks, as in the platform, for the grid's stripes.
 set supply_track {1.46 2.28}
+
+# The four-lane derivative's own values.
+source flow/settings/lanes.tcl

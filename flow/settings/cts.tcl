@@ -28,3 +28,6 @@ set setup_margin 0.10
 set hold_margin 0.08
 set sram_hold_uncertainty 0.10     ;# ns at the SRAM clock pins, twice the SDC's
 set max_displacement 60            ;# um
+
+# The four-lane derivative's own values.
+source flow/settings/lanes.tcl

@@ -8,3 +8,6 @@ set corner_reach 40.0              ;# um west of the SRAM rows' east ends
 
 # EDGE BANDS
 set edge_band_density 40.0         ;# percent in a band that faces no SRAM row; revision A placed 22%
+
+# The four-lane derivative's own values.
+source flow/settings/lanes.tcl

@@ -11,3 +11,6 @@ set route_iterations 64
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set diode_cell sg13g2_antennanp
 set antenna_margin 10
+
+# The four-lane derivative's own values.
+source flow/settings/lanes.tcl

@@ -17,3 +17,6 @@ set revb_clearance 10.0            ;# least room between the east SRAM halo and 
 # hold the track registers and the last lane's neighbors.
 set band_lane_weight 1.0
 set band_edge_weight 0.1
+
+# The four-lane derivative's own values.
+source flow/settings/lanes.tcl

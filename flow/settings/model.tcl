@@ -18,3 +18,6 @@ set model_tolerance 0.010
 # model's pin alone, which moves every port by up to 9.3 ps, so it is timed
 # as a second figure and not judged.
 set clock_port_transition {slow 0.10 typ 0.07 fast 0.05}
+
+# The four-lane derivative's own values.
+source flow/settings/lanes.tcl

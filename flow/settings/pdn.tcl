@@ -8,3 +8,6 @@ set sram_strap_pitch 12.0
 set sram_strap_offset 3.0
 set sram_supply_pins {VDD! VDD VDDARRAY! VDD VSS! VSS}
 set sram_grid_halo 1.0                             ;# inside the placement halo, so the rails beside an SRAM keep their vias
+
+# The four-lane derivative's own values.
+source flow/settings/lanes.tcl

@@ -21,3 +21,6 @@ set antenna_rounds 3
 # DETAILED ROUTE
 set route_iterations 64
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}   ;# no decap, which breaks M1.b
+
+# The four-lane derivative's own values.
+source flow/settings/lanes.tcl

@@ -26,3 +26,6 @@ set reset_ports {rst_n aresetn}
 # Registers are taken in strips from north to south, alternately west to east
 # and back, and the snake is cut into chains of equal length.
 set strip_height 30.0
+
+# The four-lane derivative's own values.
+source flow/settings/lanes.tcl

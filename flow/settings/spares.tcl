@@ -43,3 +43,6 @@ set spare_columns {
 # REACH
 set spare_reach_step 10.0          ;# um between the row places sampled
 set spare_search_limit 300.0       ;# um from the target point to the farthest place tried
+
+# The four-lane derivative's own values.
+source flow/settings/lanes.tcl

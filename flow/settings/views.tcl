@@ -26,3 +26,6 @@ set area_tolerance 0.00001
 # arrival (1.2 ps apart for aclk in revision B), so the check allows this much
 # between the hand-off's reference pin and the timer's own choice.
 set reference_tolerance 0.010
+
+# The four-lane derivative's own values.
+source flow/settings/lanes.tcl

@@ -1,0 +1,13 @@
+# FOUR-LANE DERIVATIVE
+# The values in which level angle_engine_4lane differs from the base block,
+# each with its reason in the plan, section Four-lane derivative.
+
+# SESSION
+# The derivative is laid out at its one grade, 140 MHz, so its shift mode
+# reads the grade file too.
+set shift_sdc {constraints/grade_140.sdc constraints/shift.sdc}
+
+# OUTLINE
+# The synthesized cell area at four lanes with scan registers, which set the
+# locked die-area band at 50% utilization and 1.4:1.
+set outline_cell_area 1002815.0
