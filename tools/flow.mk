@@ -47,7 +47,7 @@ comma := ,
 space := $(empty) $(empty)
 LIB_LIST = $(subst $(space),$(comma)$(space),$(strip $(patsubst %,'%',$(SLOW_LIBS))))
 equivalence = set -e; dir=$$(realpath $(1)); mkdir -p $$dir/in; \
-  $(GATESYN) ref --top $(2) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) $(SCAN_OUTPUTS) -o $$dir/in/ref.v $(5) > $$dir/ref.log 2>&1; \
+  $(GATESYN) ref --top $(2) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) $(foreach define,$(DEFINES),-D $(define)) $(SCAN_OUTPUTS) -o $$dir/in/ref.v $(5) > $$dir/ref.log 2>&1; \
   cp $(3) $$dir/in/net.v; \
   cp -r $(4) $$dir/in/stages; \
   printf '%s\n' "input_paths:" \
@@ -79,6 +79,7 @@ STDCELL_VERILOG ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 CELL_MODELS = $(STDCELL_VERILOG)/sg13g2_udp.v -v $(STDCELL_VERILOG)/sg13g2_stdcell.v
 
 # $(call simulate,TOP,FILES,PLUSARGS,LOG): a four-state run from X with the
-# kit's cell models and their timing off; the status is left to the caller.
+# kit's cell models and their timing off, and the design file's defines; the
+# status is left to the caller.
 # The RTL needs the models too, for its clock gate cells.
-simulate = $(POPPY) sim -nospecify --threads 4 --top $(1) $(CELL_MODELS) $(2) $(3) > $(4) 2>&1
+simulate = $(POPPY) sim -nospecify --threads 4 --top $(1) $(foreach define,$(DEFINES),+define+$(define)) $(CELL_MODELS) $(2) $(3) > $(4) 2>&1
