@@ -57,7 +57,7 @@ LANES_SETTINGS := $(if $(LANES_SUFFIX),flow/settings/4lane.tcl)
 
 include tools/flow.mk
 
-.PHONY: synth floorplan place cts groute route gds signoff ci ci-flow equiv early reports check-floorplan-fault FORCE
+.PHONY: synth floorplan place cts groute route gds signoff ci ci-base ci-4lane ci-flow equiv early reports check-floorplan-fault FORCE
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -267,7 +267,7 @@ $(FLOW)/final/classes_140.txt: $(FLOW)/final/$(TOP).odb flow/report_classes.tcl 
 	FLOW_REPORT=$@ $(call layout_check,flow/report_classes.tcl,$<,"constraints/grade_140.sdc $(FUNC_SDC)",$(FLOW)/final,$(FLOW)/final/classes_140.log)
 
 .PHONY: timing-classes
-timing-classes: $(FLOW)/detail/classes.txt $(FLOW)/route/classes.txt $(FLOW)/final/classes.txt $(FLOW)/final/classes_140.txt
+timing-classes: $(FLOW)/detail/classes.txt $(FLOW)/route/classes.txt $(FLOW)/final/classes.txt $(if $(LANES_SUFFIX),,$(FLOW)/final/classes_140.txt)
 
 # EARLIER RELEASES
 # Each release is built from its own commit, which make release takes from
@@ -577,13 +577,16 @@ model-fault: $(MODEL_CHECKS) $(MODEL_FAULT_CASES) $(FINAL)/$(TOP).odb $(addprefi
 	test $$failed -eq 0 -a $(words $(MODEL_FAULT_CASES)) -gt 0
 
 # SIGN-OFF
-# One revision's whole run takes about half an hour; its report is under
-# build/signoff, by configuration name, so GRADE=140 runs apart from 160.
-# make signoff rebuilds both revisions from the sources, runs the whole
-# sign-off on each at both grades, one after the other, and the project's own
-# checks that the command does not make.
-.PHONY: signoff-run signoff
+# One configuration's whole run takes about half an hour; its report is under
+# build/signoff, by configuration name. make signoff rebuilds the three
+# layouts from the sources (revision A first, since revision B starts from its
+# placement), then runs three sequences side by side, each with its log in
+# build/signoff-logs: revision A at both grades, revision B at both grades
+# with the checks across both revisions, and the four-lane derivative with
+# the RTL checks that read no layout. It ends with the count of each.
+.PHONY: signoff-run signoff signoff-a signoff-b signoff-4lane
 SIGNOFF_FLAGS ?=
+SIGNOFF_LOGS := build/signoff-logs
 signoff-run: $(FLOW)/final/$(TOP).gds $(SYNTH)/$(TOP).v
 ifneq ($(GRADE_DESIGN),)
 	@python3 -c 'import json, sys; grade, block = (json.load(open(name)) for name in sys.argv[1:]); grade.pop("clocks"); block.pop("clocks"); sys.exit(grade != block)' \
@@ -592,66 +595,114 @@ endif
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 signoff:
+	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS)
+	@status=0; \
+	$(MAKE) --no-print-directory REVISION=a gds || status=1; \
+	$(MAKE) --no-print-directory REVISION=b gds > $(SIGNOFF_LOGS)/gds_b.log 2>&1 & b=$$!; \
+	$(MAKE) --no-print-directory LANES=4 gds || status=1; \
+	wait $$b || status=1; cat $(SIGNOFF_LOGS)/gds_b.log; \
+	if [ $$status != 0 ]; then echo "signoff: a layout failed"; exit 1; fi; \
+	for part in a b 4lane; do \
+	  $(MAKE) --no-print-directory signoff-$$part SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" > $(SIGNOFF_LOGS)/$$part.log 2>&1 & \
+	done; \
+	wait; \
+	for part in a b 4lane; do cat $(SIGNOFF_LOGS)/$$part.log; done; \
+	for part in a b 4lane; do tail -n 1 $(SIGNOFF_LOGS)/$$part.log; done; \
+	for part in a b 4lane; do tail -n 1 $(SIGNOFF_LOGS)/$$part.log | grep -q "^signoff-$$part: [0-9]* passed, 0 failed$$" || status=1; done; \
+	exit $$status
+
+signoff-a:
 	@passed=0; failed=0; \
-	step() { if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: step failed: $$*"; fi; }; \
-	step $(MAKE) REVISION=a gds views; \
-	step $(MAKE) REVISION=a views-fault; \
-	step $(MAKE) REVISION=a compare-views; \
-	step $(MAKE) REVISION=a compare-views-fault; \
-	step $(MAKE) REVISION=a signoff-run; \
-	step $(MAKE) REVISION=a power-table; \
-	step $(MAKE) REVISION=a GRADE=140 views; \
-	step $(MAKE) REVISION=a GRADE=140 signoff-run; \
-	step $(MAKE) REVISION=a GRADE=140 power-table; \
-	step $(MAKE) REVISION=a power-low; \
-	step $(MAKE) REVISION=a clock-tree; \
-	step $(MAKE) REVISION=a sram-clocks; \
-	step $(MAKE) REVISION=a sram-clocks-fault; \
-	step $(MAKE) REVISION=a timing-classes; \
-	step $(MAKE) REVISION=a equiv; \
-	step $(MAKE) REVISION=a scan-sim; \
-	step $(MAKE) REVISION=a reset-sim; \
-	step $(MAKE) REVISION=a bench-4state; \
-	step $(MAKE) REVISION=a check-axi-clock; \
-	step $(MAKE) REVISION=a ci-flow; \
-	step $(MAKE) REVISION=a check-floorplan-fault; \
-	step $(MAKE) REVISION=a check-constraints-fault; \
-	step $(MAKE) REVISION=a check-spares; \
-	step $(MAKE) REVISION=a check-spares-fault; \
-	step $(MAKE) REVISION=a spare-inventory; \
-	step $(MAKE) REVISION=b gds views; \
-	step $(MAKE) REVISION=b views-fault; \
-	step $(MAKE) REVISION=b compare-views; \
-	step $(MAKE) REVISION=b compare-views-fault; \
-	step $(MAKE) REVISION=b check-floorplan-fault; \
-	step $(MAKE) REVISION=b signoff-run; \
-	step $(MAKE) REVISION=b power-table; \
-	step $(MAKE) REVISION=b GRADE=140 views; \
-	step $(MAKE) REVISION=b GRADE=140 signoff-run; \
-	step $(MAKE) REVISION=b GRADE=140 power-table; \
-	step $(MAKE) REVISION=b power-low; \
-	step $(MAKE) REVISION=b clock-tree; \
-	step $(MAKE) REVISION=b sram-clocks; \
-	step $(MAKE) REVISION=b sram-clocks-fault; \
-	step $(MAKE) REVISION=b timing-classes; \
-	step $(MAKE) REVISION=b equiv; \
-	step $(MAKE) REVISION=b scan-sim; \
-	step $(MAKE) REVISION=b reset-sim; \
-	step $(MAKE) REVISION=b check-axi-clock; \
-	step $(MAKE) REVISION=b ci-flow; \
-	step $(MAKE) REVISION=b check-spares; \
-	step $(MAKE) REVISION=b check-spares-fault; \
-	step $(MAKE) REVISION=b spare-inventory; \
-	step $(MAKE) status-mutants; \
-	step $(MAKE) status-gap-fault; \
-	step $(MAKE) status-limit-fault; \
-	step $(MAKE) power-checks; \
-	step $(MAKE) power-checks-fault; \
-	step $(MAKE) power-mutants; \
-	step $(MAKE) compare-pins; \
-	step $(MAKE) compare-pins-fault; \
-	step $(MAKE) compare-builds-fault; \
-	echo "signoff: $$passed passed, $$failed failed"; \
+	step() { if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff-a: step failed: $$*"; fi; }; \
+	step $(MAKE) --no-print-directory REVISION=a gds views; \
+	step $(MAKE) --no-print-directory REVISION=a views-fault; \
+	step $(MAKE) --no-print-directory REVISION=a compare-views; \
+	step $(MAKE) --no-print-directory REVISION=a compare-views-fault; \
+	step $(MAKE) --no-print-directory REVISION=a signoff-run; \
+	step $(MAKE) --no-print-directory REVISION=a power-table; \
+	step $(MAKE) --no-print-directory REVISION=a GRADE=140 views; \
+	step $(MAKE) --no-print-directory REVISION=a GRADE=140 signoff-run; \
+	step $(MAKE) --no-print-directory REVISION=a GRADE=140 power-table; \
+	step $(MAKE) --no-print-directory REVISION=a power-low; \
+	step $(MAKE) --no-print-directory REVISION=a clock-tree; \
+	step $(MAKE) --no-print-directory REVISION=a sram-clocks; \
+	step $(MAKE) --no-print-directory REVISION=a timing-classes; \
+	step $(MAKE) --no-print-directory REVISION=a equiv; \
+	step $(MAKE) --no-print-directory REVISION=a scan-sim; \
+	step $(MAKE) --no-print-directory REVISION=a reset-sim; \
+	step $(MAKE) --no-print-directory REVISION=a bench-4state; \
+	step $(MAKE) --no-print-directory REVISION=a check-axi-clock; \
+	step $(MAKE) --no-print-directory REVISION=a ci-flow; \
+	step $(MAKE) --no-print-directory REVISION=a check-floorplan-fault; \
+	step $(MAKE) --no-print-directory REVISION=a check-constraints-fault; \
+	step $(MAKE) --no-print-directory REVISION=a check-spares; \
+	step $(MAKE) --no-print-directory REVISION=a check-spares-fault; \
+	step $(MAKE) --no-print-directory REVISION=a spare-inventory; \
+	echo "signoff-a: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-b:
+	@passed=0; failed=0; \
+	step() { if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff-b: step failed: $$*"; fi; }; \
+	step $(MAKE) --no-print-directory REVISION=b gds views; \
+	step $(MAKE) --no-print-directory REVISION=b views-fault; \
+	step $(MAKE) --no-print-directory REVISION=b compare-views; \
+	step $(MAKE) --no-print-directory REVISION=b compare-views-fault; \
+	step $(MAKE) --no-print-directory REVISION=b check-floorplan-fault; \
+	step $(MAKE) --no-print-directory REVISION=b signoff-run; \
+	step $(MAKE) --no-print-directory REVISION=b power-table; \
+	step $(MAKE) --no-print-directory REVISION=b GRADE=140 views; \
+	step $(MAKE) --no-print-directory REVISION=b GRADE=140 signoff-run; \
+	step $(MAKE) --no-print-directory REVISION=b GRADE=140 power-table; \
+	step $(MAKE) --no-print-directory REVISION=b power-low; \
+	step $(MAKE) --no-print-directory REVISION=b clock-tree; \
+	step $(MAKE) --no-print-directory REVISION=b sram-clocks; \
+	step $(MAKE) --no-print-directory REVISION=b timing-classes; \
+	step $(MAKE) --no-print-directory REVISION=b equiv; \
+	step $(MAKE) --no-print-directory REVISION=b scan-sim; \
+	step $(MAKE) --no-print-directory REVISION=b reset-sim; \
+	step $(MAKE) --no-print-directory REVISION=b check-axi-clock; \
+	step $(MAKE) --no-print-directory REVISION=b ci-flow; \
+	step $(MAKE) --no-print-directory REVISION=b check-spares; \
+	step $(MAKE) --no-print-directory REVISION=b check-spares-fault; \
+	step $(MAKE) --no-print-directory REVISION=b spare-inventory; \
+	step $(MAKE) --no-print-directory compare-pins; \
+	step $(MAKE) --no-print-directory compare-pins-fault; \
+	step $(MAKE) --no-print-directory compare-builds-fault; \
+	echo "signoff-b: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Release 3.0's layouts, which the SRAM clock faults of both revisions read,
+# are built once in this sequence, so that no two sequences build them.
+signoff-4lane:
+	@passed=0; failed=0; \
+	step() { if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff-4lane: step failed: $$*"; fi; }; \
+	step $(MAKE) --no-print-directory LANES=4 gds views; \
+	step $(MAKE) --no-print-directory LANES=4 signoff-run; \
+	step $(MAKE) --no-print-directory LANES=4 power-table; \
+	step $(MAKE) --no-print-directory LANES=4 clock-skew; \
+	step $(MAKE) --no-print-directory LANES=4 sram-clocks; \
+	step $(MAKE) --no-print-directory LANES=4 sram-timing; \
+	step $(MAKE) --no-print-directory LANES=4 timing-classes; \
+	step $(MAKE) --no-print-directory LANES=4 equiv; \
+	step $(MAKE) --no-print-directory LANES=4 scan-sim; \
+	step $(MAKE) --no-print-directory LANES=4 reset-sim; \
+	step $(MAKE) --no-print-directory LANES=4 bench-4state; \
+	step $(MAKE) --no-print-directory LANES=4 check-axi-clock; \
+	step $(MAKE) --no-print-directory LANES=4 ci-flow; \
+	step $(MAKE) --no-print-directory LANES=4 check-spares; \
+	step $(MAKE) --no-print-directory LANES=4 spare-inventory; \
+	step $(MAKE) --no-print-directory release RELEASE=3.0; \
+	step $(MAKE) --no-print-directory REVISION=a sram-clocks-fault; \
+	step $(MAKE) --no-print-directory REVISION=b sram-clocks-fault; \
+	step $(MAKE) --no-print-directory sram-chain-fault; \
+	step $(MAKE) --no-print-directory status-mutants; \
+	step $(MAKE) --no-print-directory status-gap-fault; \
+	step $(MAKE) --no-print-directory status-limit-fault; \
+	step $(MAKE) --no-print-directory power-checks; \
+	step $(MAKE) --no-print-directory power-checks-fault; \
+	step $(MAKE) --no-print-directory power-mutants; \
+	echo "signoff-4lane: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # POWER
@@ -901,7 +952,7 @@ REPORTS := $(FLOW)/reports
 
 $(REPORTS)/%.log: $(PLACED) constraints/%.sdc flow/report_place.tcl
 	@mkdir -p $(REPORTS)
-	FLOW_PLAN=$(PLAN) $(call layout_check,flow/report_place.tcl,$(PLACED),constraints/$*.sdc,$(REPORTS),$@)
+	FLOW_PLAN=$(PLAN) $(call layout_check,flow/report_place.tcl,$(PLACED),$(if $(GRADE_SDC),"$(GRADE_SDC) constraints/$*.sdc",constraints/$*.sdc),$(REPORTS),$@)
 
 $(REPORTS)/placement.png: $(PLACED) flow/picture.tcl
 	@mkdir -p $(REPORTS)
@@ -978,6 +1029,13 @@ spare-reach-fault: flow/spare_reach.tcl tests/cases/plan_halo_widened.sed
 # equivalence proof and the early sign-off of the stitched layout. Every step
 # runs, and the target fails if any of them failed.
 ci:
+	@mkdir -p build/ci-logs; \
+	$(MAKE) --no-print-directory ci-4lane > build/ci-logs/4lane.log 2>&1 & lanes=$$!; \
+	$(MAKE) --no-print-directory ci-base; base=$$?; \
+	wait $$lanes; lanes=$$?; cat build/ci-logs/4lane.log; \
+	test $$base -eq 0 -a $$lanes -eq 0
+
+ci-base:
 	@passed=0; failed=0; \
 	step() { if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: step failed: $$*"; fi; }; \
 	step $(MAKE) ci-flow; \
@@ -997,11 +1055,23 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# The four-lane derivative's part, which runs beside the base block's.
+ci-4lane:
+	@passed=0; failed=0; \
+	step() { if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci-4lane: step failed: $$*"; fi; }; \
+	step signoff run signoff/angle_engine_4lane.toml --only lock,design,bench,coverage,mutants; \
+	step $(MAKE) LANES=4 ci-flow; \
+	step $(MAKE) LANES=4 check-spares; \
+	step $(MAKE) LANES=4 equiv-checked; \
+	step $(MAKE) LANES=4 early; \
+	echo "ci-4lane: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
 # NETLIST SIMULATION
 # Scan shift and four-state reset runs of a netlist with stitched chains.
 # NETLIST defaults to the latest layout stage that has one, in the order the
 # stages are defined above, from the scan stitch on.
-NETSIM := build/netsim$(REVISION_SUFFIX)
+NETSIM := build/netsim$(REVISION_SUFFIX)$(LANES_SUFFIX)
 CHAIN_COUNT := $(shell sed -n 's/^set chain_count //p' flow/settings/scan.tcl)
 NETLIST ?= $(FLOW)/final/$(TOP).v
 NETLIST_NAME = $(notdir $(patsubst %/,%,$(dir $(NETLIST))))

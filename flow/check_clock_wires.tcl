@@ -5,7 +5,7 @@ source flow/settings/eco.tcl
 # A fault case is run without constraints of its own, and slews do not
 # depend on them.
 set ::clock_tree_built 1
-read_sdc [expr {$::env(FLOW_SDC) ne "" ? $::env(FLOW_SDC) : "constraints/func.sdc"}]
+foreach sdc [expr {$::env(FLOW_SDC) ne "" ? $::env(FLOW_SDC) : "constraints/func.sdc"}] { read_sdc $sdc }
 set_propagated_clock [all_clocks]
 foreach corner $timing_corners {
   read_spef -corner $corner [string map [list CORNER $corner] $::env(FLOW_SPEF)]

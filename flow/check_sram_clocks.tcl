@@ -15,7 +15,7 @@ source flow/sram_clock_nets.tcl
 # A fault case is run without constraints of its own, and the figures do not
 # depend on the port budgets.
 set ::clock_tree_built 1
-read_sdc [expr {$::env(FLOW_SDC) ne "" ? $::env(FLOW_SDC) : "constraints/func.sdc"}]
+foreach sdc [expr {$::env(FLOW_SDC) ne "" ? $::env(FLOW_SDC) : "constraints/func.sdc"}] { read_sdc $sdc }
 set_propagated_clock [all_clocks]
 set spef [string map {CORNER slow} [expr {[info exists ::env(FLOW_SPEF)] ? $::env(FLOW_SPEF) : ""}]]
 if {![file readable $spef] || [catch {read_spef -corner slow $spef} message]} { give_up "cannot read the parasitics $spef" }

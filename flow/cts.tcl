@@ -32,15 +32,44 @@ estimate_parasitics -placement
 set_max_transition $test_tree_slew [current_design]
 repair_design
 puts "cts: scan_en drives [llength [get_pins -of_objects [get_nets scan_en] -filter {direction == input}]] pins after buffering"
-read_sdc $::env(FLOW_SDC)
+foreach sdc $::env(FLOW_SDC) { read_sdc $sdc }
+
+# CLOCK GATES BESIDE THEIR SINKS
+# The placer leaves a clock gate by its enable logic, and the gate then drives
+# the root of its subtree over a long wire, which every register behind it
+# adds to the skew. With gate_placement at sinks, each gate moves to the mean
+# of the clock pins that it drives before the trees are built.
+if {$gate_placement eq "sinks"} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach gate [get_cells -hierarchical -filter "ref_name == $clock_gate_cell"] {
+    set output [get_pins -of_objects $gate -filter "direction == output"]
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+      set box [[sta::sta_to_db_inst [get_property $pin instance]] getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr count
+    }
+    if {$count == 0} continue
+    set inst [sta::sta_to_db_inst $gate]
+    $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  detailed_placement
+  puts "cts: $moved clock gates moved beside their sinks"
+}
 
 # CLOCK TREES
-build_clock_trees $cluster_size $max_skew
+build_clock_trees $cluster_size $max_skew $tree_inverters
 report_cts
 
 # Port budgets count from the registers' mean clock arrival, which exists only now.
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+foreach sdc $::env(FLOW_SDC) { read_sdc $sdc }
 set_propagated_clock [all_clocks]
 
 # TREE BALANCE
@@ -451,7 +480,7 @@ foreach instance [$block getInsts] {
 }
 puts "cts: $distribution buffers in the SRAM clock distributions"
 
-read_sdc $::env(FLOW_SDC)
+foreach sdc $::env(FLOW_SDC) { read_sdc $sdc }
 set_propagated_clock [all_clocks]
 
 # REPAIR

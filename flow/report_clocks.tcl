@@ -3,7 +3,7 @@ source flow/open.tcl
 source flow/sram_clock_nets.tcl
 
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+foreach sdc $::env(FLOW_SDC) { read_sdc $sdc }
 set_propagated_clock [all_clocks]
 if {[info exists ::env(FLOW_SPEF)] && $::env(FLOW_SPEF) ne ""} {
   foreach corner $timing_corners {

@@ -2,7 +2,7 @@ source flow/open.tcl
 source $::env(FLOW_PLAN)
 
 set block [ord::get_db_block]
-set mode [file rootname [file tail $::env(FLOW_SDC)]]
+set mode [file rootname [file tail [lindex $::env(FLOW_SDC) end]]]
 set out $::env(FLOW_OUT)
 estimate_parasitics -placement
 

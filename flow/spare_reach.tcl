@@ -25,7 +25,7 @@ foreach corner {slow typ} {
   read_spef -corner $corner [string map [list CORNER $corner] $::env(FLOW_SPEF)]
 }
 set clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+foreach sdc $::env(FLOW_SDC) { read_sdc $sdc }
 set_propagated_clock [all_clocks]
 source $::env(FLOW_PLAN)
 

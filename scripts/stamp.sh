@@ -8,11 +8,13 @@ for item in "$@"; do
   else
     printf '%s\n' "$item"
   fi
-done > "$out.new"
+done > "$out.new.$$"
 # The stamp is rewritten only when a name or a content changes, so make reruns
 # a stage on content and never on a date alone.
-if cmp -s "$out.new" "$out"; then
-  rm -f "$out.new"
+# Each call writes a file of its own first, so that makes run side by side
+# may stamp the same stage.
+if cmp -s "$out.new.$$" "$out"; then
+  rm -f "$out.new.$$"
 else
-  mv "$out.new" "$out"
+  mv "$out.new.$$" "$out"
 fi

@@ -11,3 +11,12 @@ set shift_sdc {constraints/grade_140.sdc constraints/shift.sdc}
 # The synthesized cell area at four lanes with scan registers, which set the
 # locked die-area band at 50% utilization and 1.4:1.
 set outline_cell_area 1002815.0
+
+# CLOCK TREE
+# Each clock gate goes beside the registers it drives before the trees are
+# built, so that no gated subtree starts across an SRAM stack. At four lanes
+# the tree builder mixed inverters into the clk tree, where the SRAM clock
+# distribution found no buffer-driven net to tap, so the tree is built of
+# buffers alone, as the base block's is.
+set gate_placement sinks
+set tree_inverters 0

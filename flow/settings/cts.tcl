@@ -3,6 +3,9 @@ set port_buffer sg13g2_buf_4
 set test_tree_slew 0.5             ;# ns at slow on the scan_en and test_mode trees
 
 # CLOCK TREE
+set clock_gate_cell sg13g2_slgcp_1
+set tree_inverters 1              ;# 0 builds the clock trees of buffers alone
+set gate_placement placer          ;# placer, or sinks to move each clock gate beside the registers it drives
 set cluster_size 8                 ;# the library's fanout limit binds clock nets too
 set max_skew 0.15                  ;# ns, about 2.4% of the clk period
 set balance_buffer sg13g2_buf_2
