@@ -193,10 +193,15 @@ def test_case_files_current(tmp_path, monkeypatch):
         assert (tmp_path / name).read_text() == (committed / name).read_text(), name
 
 
-def test_stream_lanes_match_rtl():
+def block_lanes():
     source = (ROOT / "rtl" / "angle_engine.sv").read_text()
-    built = re.search(r"parameter\s+int\s+LANES\s*=\s*(\d+)", source)
-    assert built and int(built.group(1)) == make_cases.LANES
+    default = re.search(r"^`define\s+ANGLE_ENGINE_LANES\s+(\d+)\s*$", source, re.MULTILINE)
+    assert default, "rtl/angle_engine.sv sets no default for ANGLE_ENGINE_LANES"
+    return int(default.group(1))
+
+
+def test_stream_lanes_match_rtl():
+    assert block_lanes() == make_cases.LANES
 
 
 @pytest.mark.parametrize("lanes", [4, 5])
