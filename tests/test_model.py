@@ -208,7 +208,9 @@ def test_stream_lanes_match_rtl():
 def test_stream_for_other_lane_counts(tmp_path, monkeypatch, lanes):
     monkeypatch.setattr(sys, "argv", ["make_cases.py", str(tmp_path), "--lanes", str(lanes)])
     make_cases.main()
-    sizes = (tmp_path / "case_sizes.hex").read_text().splitlines()[1:]
+    heading, *sizes = (tmp_path / f"case_sizes_{lanes}lane.hex").read_text().splitlines()
     assert int(sizes[1], 16) == lanes
-    counters = (tmp_path / "stream_counters.hex").read_text().splitlines()[1:]
+    assert ("--lanes" in heading) == (lanes not in make_cases.STREAM_LANES)
+    counters = (tmp_path / f"stream_counters_{lanes}lane.hex").read_text().splitlines()[1:]
     assert len(counters) == 1 + 4 * lanes
+    assert not (tmp_path / "case_sizes.hex").exists()
