@@ -2896,6 +2896,14 @@ module angle_engine_tb;
   logic [31:0] stream_setting [0:3];
   logic [31:0] stream_counter [0:31];
 
+  // The block's own three lanes keep the plain file names, and the stream
+  // for any other lane count carries it in the name, as the generator writes it.
+  function automatic string stream_file(string name);
+    if (lanes == 3)
+      return $sformatf("tests/cases/%s.hex", name);
+    return $sformatf("tests/cases/%s_%0dlane.hex", name, lanes);
+  endfunction
+
   task automatic test_cases();
     int cases;
     logic [63:0] record [16];
@@ -2906,16 +2914,18 @@ module angle_engine_tb;
     int first;
     logic [31:0] value;
 
-    $readmemh("tests/cases/case_sizes.hex", case_size);
+    // A missing file leaves the sizes at zero in any simulator.
+    case_size = '{default: '0};
+    $readmemh(stream_file("case_sizes"), case_size);
     $readmemh("tests/cases/pair_cases.hex", pair_case);
-    $readmemh("tests/cases/stream_hits.hex", stream_hit);
-    $readmemh("tests/cases/stream_tracks.hex", stream_track);
-    $readmemh("tests/cases/stream_results.hex", stream_result);
-    $readmemh("tests/cases/stream_settings.hex", stream_setting);
-    $readmemh("tests/cases/stream_counters.hex", stream_counter);
+    $readmemh(stream_file("stream_hits"), stream_hit);
+    $readmemh(stream_file("stream_tracks"), stream_track);
+    $readmemh(stream_file("stream_results"), stream_result);
+    $readmemh(stream_file("stream_settings"), stream_setting);
+    $readmemh(stream_file("stream_counters"), stream_counter);
     cases = int'(case_size[0]);
     if ($isunknown(case_size[0]) || cases == 0 || cases > 127) begin
-      fail("reference cases could not be read");
+      fail($sformatf("reference cases for %0d lanes could not be read from %s", lanes, stream_file("case_sizes")));
       return;
     end
 
