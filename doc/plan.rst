@@ -846,3 +846,200 @@ Result
 
 Release 3.1's closing run (commit a884947, run record "Release 3.1") built one or two repeaters a macro, each from a ``buf_8`` or ``buf_16`` tree net on the pins' own side. Every SRAM clock pin sees 0.062 to 0.082 ns at slow, no distribution wire is longer than 190 um, and each macro's two pins arrive within 1 ps of each other. The leads on the final layouts are 0.281 to 0.394 ns, and the reads keep +0.345 ns or more. Both revisions pass sign-off at both grades, with hold at fast of +0.085 ns (A) and +0.077 ns (B) in both modes. The tree stage's first form, with the chain starting beside the tapped net's driver, found no tap on lane 0 bank 0's side of revision A, as review row 57 foresaw; starting at the tapped net's nearest pin mended it.
 
+Four-lane derivative
+--------------------
+
+The derivative ``angle_engine_4lane`` is the block's RTL with ``LANES = 4``, which its design file (``designs/angle_engine_4lane.json``) sets through the define ``ANGLE_ENGINE_LANES=4``. It holds eight SRAMs, two banks a lane, and takes 560 M pairs/s at 140 MHz. Its function, ports, modes, port budgets and port sides are those of the base block. It has one outline and one grade, ``clk`` at 7.142 ns and ``aclk`` at 14.284 ns, at which it is laid out. ``make LANES=4`` runs the same stage scripts into ``build/flow_4lane`` and reads the values that differ from ``flow/settings/4lane.tcl``. Its sign-off limits are those of the base block at 140 MHz, with a die-area band for the new outline.
+
+The derivative's measured figures below come from the stages of ``make LANES=4`` through detailed placement, on the files of commit eac2741. Figures marked as estimates are measured by ``make signoff-4lane``, which takes the derivative to GDS and runs sign-off and the project's checks on it.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Four lanes
+     - From
+   * - Standard cells
+     - 46,748 (46,756 with the SRAMs)
+     - synthesis; four thirds of the base block's 35,105 is 46,807
+   * - Registers
+     - 10,321
+     - the base block's 7,870 and one lane's 2,451; four thirds is 10,493
+   * - Standard-cell area with scan registers
+     - 1,002,815 um2
+     - synthesis, flops counted as their scan twins; four thirds of the base block's 761,453 um2 is 1,015,271 um2
+   * - Free area
+     - 2,011,029 um2
+     - twice the cell area, rounded up to whole rows and sites
+   * - SRAMs, halos and row edges
+     - 848,895 um2
+     - 8 x 712.83 x 146.97 um, and half a row at each edge of the two stacks
+   * - Core
+     - 2006.88 x 1425.06 um
+     - free and blocked area, with the die at 1.4:1, in 377 rows of 3.78 um
+   * - Die
+     - 2027.04 x 1447.74 um, 2,934,646 um2
+     - core and a margin of 10.08 um (x) and 11.34 um (y) for the pins, 34,646 um2 above the locked band's floor of 2,900,000 um2 and 60,354 um2 below its ceiling
+   * - Utilization, floorplan check
+     - 50.7%
+     - cell area over the rows (2,013,318 um2) less the bank channels (35,566 um2)
+
+The derivative is 0.1% under four thirds of the base block in cells, 1.6% in registers and 1.2% in area. A fourth lane adds the lane itself and its shares of the hit input, the register file and the result output (run record "Synthesis by unit"), while the track input, the AXI slave, the resets and the block-wide counters do not grow. The base netlist is synthesized against 6.25 ns and the derivative's against 7.142 ns, each at the grade at which it is laid out.
+
+Release 3.1's revision A places 1.26 cells for each synthesized cell (44,084 against 35,105). At that ratio the derivative comes to about 58,700 placed cells, an estimate, and its detailed placement already holds 54,098 with its 902 spares, before the port buffers, the tree and the hold repair. That leaves about 5,300 cells under the limit of 64,000.
+
+Floorplan
+~~~~~~~~~
+
+The four SRAM rows form two stacks. In each stack a row with its pins north (``MX``) stands above a row with its pins south (``R0``), and the two meet at their pinless edges, two halos (10 um) apart. The four pin edges then face three logic bands: lane 0 faces band 0, lanes 1 and 2 face band 1 from above and below, and lane 3 faces band 2. Bank 0 stands west (x 226.56 to 929.39 um) and bank 1 east (x 989.28 to 1692.11 um), with a channel of 50 um between their halos. The floorplan stage gives band 1 the height of two lanes and each outer band that of 1.1 lanes (``band_lane_weight``, ``band_edge_weight``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Holds
+     - Cells by unit size over rows
+   * - Band 0, y 1217.16 to 1436.40 um
+     - Lane 0, track port registers
+     - 213,700 over 439,988 um2, 48.6%
+   * - Band 1, y 526.32 to 923.22 um
+     - Lanes 1 and 2, hit port registers at its west end
+     - 439,100 over 791,138 um2, 55.5%
+   * - Band 2, y 11.34 to 232.38 um
+     - Lane 3, AXI slave, resets
+     - 217,200 over 441,033 um2, 49.3%, and 66.9% with the register file
+   * - West column, 211.5 um wide
+     - Hit broadcast to bands 0 and 2, north-south nets
+     - repeaters, with 62,080 um2 of rows beside each stack
+   * - Bank channel, 50 um wide
+     - North-south nets
+     - no cells, since the legalizer takes its 30% limit as a full blockage
+   * - East column, 319.7 um wide
+     - Result FIFO and east port
+     - 51,100 over 187,934 um2 (both stacks), 27.2%
+
+The unit sizes are those of the run record "Synthesis by unit" (RTL of commit 02d7a69) at four lanes, with 14.5 um2 for each register's scan twin: a lane 208,200 um2, the hit input 22,700, the track input 5,500, the result output 51,100, the register file 78,000 and the AXI slave 8,000. Their sum is within 0.4% of the derivative's synthesized area. The needs in the table are estimates, which the band report of the derivative's first full run measures.
+
+The hit port registers stand in band 1 at mid-height of the west edge, beside the first stages of lanes 1 and 2. The broadcast runs from there up the west column to band 0 and down to band 2, 51 nets each way (data, valid, last and tag), against about 440 vertical tracks on each of Metal2 and Metal4 in the column. In the detailed placement 162 nets cross the upper stack and 158 the lower, against about 880 such tracks in the west column, 208 in the channel and 1,330 in the east column.
+
+The south end is tight. The register file (78,000 um2) fits neither beside the lower stack in the west column (62,080 um2 of rows) nor in band 2 beside lane 3 under the placement's 60% density (47,400 um2 of room). Band 2 and that column segment together hold lane 3, the AXI slave, the resets and the register file at 58.7%, with about 6,600 um2 to spare before the tree and the repairs. The east column, which in the base block also contains revision B's strip, holds the result output at 27%. A west share of 0.60 (west column 319.7 um, east column 211.5 um) would bring the south end to 55.2% and the east column to 41%, and a heavier weight for band 2 would also help. We keep the base values until the first routed layout shows whether band 2 overflows.
+
+The detailed placement holds band 0 at 50.4%, band 1 at 58.7%, band 2 at 46.5% and both columns at 53% (legal cell area over rows). It keeps band 2 low partly by placing lane 3's first stages north of the upper stack. Lane 3's A1 registers have their mean at y 1109 um, and 25,200 um2 of its angle pipeline stands in band 0, about 900 um from its banks. As in the base block's first placement, we judge this by the walls' net count, the global route's overflow and timing, which shows +0.50 ns of setup at this stage with ideal clocks.
+
+Pins
+~~~~
+
+The pins use the pin order file and pin script of the base block, which place them from the data flow. Hits enter on the west at mid-height, where band 1 holds two of the four lanes. Tracks enter from the north over the bank channel of the north row, the shortest way through the upper stack to lanes 1 to 3. Results leave on the east at mid-height beside the FIFO. The AXI port, clocks, resets and scan ports enter from the south under the west column and the west end of band 2, where the AXI slave and the register file stand (``clk`` at x 239.04 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side, layer and pitch
+     - Ports
+     - Pins along the edge
+   * - West, Metal3, 2.10 um
+     - ``hit_data[47:0]``, ``hit_last``, ``hit_valid``, ``hit_ready``
+     - 51 of 689 places, y 671.58 to 776.58 um, 7% of 1447.74 um
+   * - North, Metal2, 1.92 um
+     - ``track_data[63:0]``, ``track_last``, ``track_valid``, ``track_ready``
+     - 67 of 1,055 places, x 896.16 to 1022.88 um, 6% of 2027.04 um
+   * - East, Metal3, 2.10 um
+     - ``result_data[31:0]``, ``result_last``, ``result_valid``, ``result_ready``
+     - 35 of 689 places, y 688.38 to 759.78 um, 5%
+   * - South, Metal2, 1.92 um
+     - 112 ``s_axi_`` pins, ``aclk``, ``clk``, ``aresetn``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 134 of 1,055 places, x 20.16 to 275.52 um, 13%
+
+Supply grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid script draws the grid of the base block on the new outline: Metal1 followpins of 0.44 um, TopMetal1 stripes of 2.2 um every 75.6 um for each net (26 of ``VDD`` across the core), and Metal5 straps of 2 um every 12 um over each of the eight SRAMs. The grid stage finds both nets connected.
+
+We estimate the power at four thirds of release 3.1's revision A at 140 MHz on the bench workload, 60.2 mW at typical, or 50.2 mA from 1.20 V against 37.7 mA. That is on the high side, because the shared units grow by less than a third. The die grows by 31%, and the power density stays near that of the base block (20.5 against 20.1 mW/mm2). The drop is set by the current that each stretch of rail and each via stack carries between stripes of the same pitch, and therefore follows the density rather than the total. We expect about 0.10% on the worse rail (release 3.1 at 140 MHz: 0.09% in revision A, 0.12% in revision B), and under 0.17% even if it grew with the whole current, against 3% (36 mV). The whole 3% is the block's share, as it is flat, and the drop is taken from the TopMetal1 pins as ideal supplies. Power and drop are estimates, measured by sign-off's power and IR checks.
+
+Hit broadcast
+~~~~~~~~~~~~~
+
+The hit port leaves 35% of the cycle (7.142 - 4.64 = 2.50 ns). A hit therefore goes into the port register H0 at the west pins (``head_data``, with ``skid_data`` and ``hit_ready`` in ``hit_input``), the broadcast takes the next cycle to each lane's broadcast register H1 (``lane_hit_data``), and stage A1 of the lane starts from H1. At slow each path has the period less the 0.21 ns of setup uncertainty, the capture register's setup and the 5% derate on the clock branches that launch and capture do not share:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget at slow
+     - What uses it
+   * - ``hit_`` inputs to H0 and ``hit_ready``
+     - 7.142 - 4.64 - 0.21 = 2.29 ns, less about 0.3 ns of setup and 0.08 ns of derate on a clock arrival of 1.6 ns, which leaves about 1.9 ns
+     - Port buffer, up to 105 um of pin span, the head and skid select or the admission logic. Release 3.1 at 140 MHz: +0.55 ns (``hit_ready``), +0.88 ns (``head_data``)
+   * - ``hit_ready`` to its pin
+     - 2.29 ns, less clock to output and 0.08 ns of derate
+     - Port buffer. Release 3.1: +0.98 ns
+   * - H0 to H1 of each lane
+     - 7.142 - 0.21 = 6.93 ns, less about 0.7 ns of clock to output and setup and up to 0.16 ns of derate, which leaves about 6.1 ns
+     - Buffered wire of about 0.9 mm to bands 0 and 2, about 0.55 ns at the 0.12 ns per 200 um repeater hop of ``flow/settings/cts.tcl``
+   * - H1 to A1
+     - 6.93 ns, less 0.32 ns of setup and 0.16 ns of derate, which leaves 6.45 ns
+     - The 24-bit ``t - t0`` with the tag's ``t0`` select, 5.69 ns of cells on the worst path (section Speed grade), which leaves 0.76 ns for the wire from H1 and the margin. Release 3.1: +1.17 ns
+
+H1 must therefore stand beside its lane's A1 logic, and the distance from the port rides on the H0 to H1 cycle, which has about ten times the time that its wire needs. In the detailed placement the head registers stand within 200 um of the west edge, and each lane's broadcast registers have their mean within 200 um of that of its A1 registers. We expect the hit port to keep about +0.5 ns and the broadcast into A1 about +1.0 ns at slow, as in the base block. These are estimates, measured by ``make LANES=4 timing-classes``.
+
+Clock gates and skew
+~~~~~~~~~~~~~~~~~~~~
+
+Revision A's register clock skew is 0.409 ns at slow in release 3.1, where the derivative's target is 0.25 ns. It comes from one gated subtree (run record "Release 3.1", section Clock skew). The 64 registers of lane 1's ``g_set[0]`` stand south of the lane 0 and lane 1 SRAM stack, while their clock gate ``u_gate_beat0`` stands north of it, where the placer put it near its enable logic, which the track port feeds from the north edge. The gate drives its subtree's root over a long wire round the stack, and each register behind it arrives late (``id_q[6]`` at 1.929 ns against 1.512 ns for the earliest register, flow timing). The registers below the SRAM taps span 0.158 ns, and revision B's whole tree 0.182 ns.
+
+For the derivative the tree stage moves each of the 119 clock gates (19 in each lane and 43 in the register file and the result output, against 92 in the base block) to the mean position of the clock pins that it drives, and legalizes it, before the trees are built (``gate_placement`` set to ``sinks`` for ``flow/cts.tcl``). Each gated subtree then starts beside its sinks. The base block keeps the placer's positions, because its layouts must stay release 3.1's byte for byte. With the far subtree gone, the skew should come to the spread of the rest of the tree, 0.16 to 0.20 ns at slow, for a third more registers on a die 14% wider and taller. The ECO stage's clock-wire rule stays, and we expect under 120 ps of clock-pin slew at typical against 150 ps (release 3.1: 70.8 and 79.1 ps). Both are estimates, measured by ``make LANES=4 clock-skew`` and sign-off's clock checks.
+
+The rule helps where a gate's registers lie on one side of a stack. In the detailed placement 13 of the 119 gates have registers on both sides of a stack, among them the angle pipeline gates of all four lanes (710 registers each) and the beat 0 gates of lanes 1 and 3, and for 8 of them the mean position falls on an SRAM. Such a gate goes to the nearest legal site, at the edge of the stack, and part of its subtree is reached round the stack. These are the subtrees to watch in the tree report. If one of them sets the skew, its gate is split in two in the layout, one copy for each side of the stack on the same enable, which changes no function.
+
+SRAM clocks
+~~~~~~~~~~~
+
+The eight macros take the distribution of section SRAM clock distribution unchanged. A chain of ``sg13g2_buf_4`` repeaters runs from a ``buf_8`` or ``buf_16`` tree net, at most 200 um of path apart, to a last repeater 11 um outside the pin edge between ``A_CLK`` and ``B_CLK``, under the limits of 0.15 ns of transition at every SRAM clock pin at slow and 300 um of wire from any driver. Each row's pins face its lane's band, where the tree's upper nets run. We expect one or two repeaters a macro, no wire over about 200 um and 0.06 to 0.08 ns at the pins (release 3.1: 0.062 to 0.082 ns and 190 um). Rows 0 and 3 face the outer bands, as lane 0 bank 0 of revision A does, whose tap was found once the chain started from the tapped net's nearest pin.
+
+Each macro keeps the lead of 0.30 ns ahead of the mean of its read-word registers at slow. At 7.142 ns the read needs no lead. Release 3.1's reads less their leads kept +0.037 to +0.119 ns at 6.25 ns, which is +0.93 ns or more at 7.142 ns. We keep 0.30 ns so that the base block and the derivative share one schedule and one check. It gives each read about +1.2 ns and takes 0.3 ns from the write side and the read request, which kept +1.545 and +1.955 ns at 140 MHz in release 3.1 with their leads, and only a lead above about 1.7 ns would bind. The final leads are estimates, measured by ``make LANES=4 sram-clocks`` and ``sram-timing``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane, bank
+     - Row, orientation and clock pins (um)
+     - Lead at slow
+   * - Lane 0, bank 0
+     - Row 0, ``MX``, north edge at y 1212.16, x 563 and 593
+     - 0.30 ns at the tree stage, 0.28 to 0.40 ns expected on the final layout
+   * - Lane 0, bank 1
+     - Row 0, ``MX``, north edge at y 1212.16, x 1326 and 1355
+     - as lane 0, bank 0
+   * - Lane 1, bank 0
+     - Row 1, ``R0``, south edge at y 928.22, x 563 and 593
+     - as lane 0, bank 0
+   * - Lane 1, bank 1
+     - Row 1, ``R0``, south edge at y 928.22, x 1326 and 1355
+     - as lane 0, bank 0
+   * - Lane 2, bank 0
+     - Row 2, ``MX``, north edge at y 521.32, x 563 and 593
+     - as lane 0, bank 0
+   * - Lane 2, bank 1
+     - Row 2, ``MX``, north edge at y 521.32, x 1326 and 1355
+     - as lane 0, bank 0
+   * - Lane 3, bank 0
+     - Row 3, ``R0``, south edge at y 237.38, x 563 and 593
+     - as lane 0, bank 0
+   * - Lane 3, bank 1
+     - Row 3, ``R0``, south edge at y 237.38, x 1326 and 1355
+     - as lane 0, bank 0
+
+Settings that differ
+~~~~~~~~~~~~~~~~~~~~
+
+The derivative's values stand in ``flow/settings/4lane.tcl``, which is read after each settings file:
+
+- ``outline_cell_area``, 1,002,815 um2 against the base block's 765,880 um2 at its RTL freeze. The floorplan stage derives the outline above from it, and it set the locked die-area band.
+- ``shift_sdc``, with ``constraints/grade_140.sdc`` read ahead of ``constraints/shift.sdc``. The derivative is laid out at 140 MHz, and shift mode takes its bound on the reset wires (one ``clk`` period) from the grade file, as the derivative's sign-off configuration does.
+- ``gate_placement``, ``sinks`` against the base block's ``placer``, for the clock gates beside their sinks. This value is still to be added to the file.
+
+The other settings keep their base values, among them the halo, the channel, the band weights, the column shares, the pins, the grid, the tree, the repair margins (0.10 ns of setup, 0.08, 0.08 and 0.06 ns of hold), the SRAM lead and its limits, and the clock-wire rule, each for the reason that its section gives. The column shares and the band weights are the open point under Floorplan.
