@@ -12,6 +12,17 @@ set shift_sdc {constraints/grade_140.sdc constraints/shift.sdc}
 # locked die-area band at 50% utilization and 1.4:1.
 set outline_cell_area 1002815.0
 
+# SRAM ROWS
+# The south stack's bank channel carries lane 3's nets and the settings from
+# the register file between bands 1 and 2. At 50 um between halos its mouths
+# came out over their global-route reserve at the corners of both banks, so
+# the channel is 90 um. No revision B strip is kept east, so the west
+# column, which holds the hit port, the register file and the AXI slave,
+# takes 60% of the width beside the rows, and the east column the FIFO and
+# the result port.
+set bank_channel 90.0
+set west_share 0.60
+
 # CLOCK TREE
 # Each clock gate goes beside the registers it drives before the trees are
 # built, so that no gated subtree starts across an SRAM stack. At four lanes
