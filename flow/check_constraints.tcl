@@ -14,8 +14,11 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks} {
   }]
 }
 
-set sdc $::env(FLOW_CHECK_SDC)
-source $sdc
+# FLOW_CHECK_SDC may list a grade file ahead of the mode's constraints.
+foreach file $::env(FLOW_CHECK_SDC) {
+  source $file
+}
+set sdc [lindex $::env(FLOW_CHECK_SDC) end]
 source $rc_script
 estimate_parasitics -placement
 

@@ -9,7 +9,8 @@ dict for {layer adjustment} $layer_adjustment {
 # CHANNEL MOUTHS
 # North-south nets leave the channel between the banks where it meets a band,
 # and a full channel there overflows the global route. Logic is held to a
-# lower density in each channel and for a short way into the bands.
+# lower density in each channel and for a short way into the bands, and
+# where channel_mouth_overhang is set, beside the channel over the banks' ends.
 set block [ord::get_db_block]
 set rows {}
 foreach inst [$block getInsts] {
@@ -19,8 +20,8 @@ foreach inst [$block getInsts] {
 }
 dict for {y banks} $rows {
   lassign [lsort -integer -index 0 $banks] west east
-  set x0 [lindex $west 1]
-  set x1 [lindex $east 0]
+  set x0 [expr {[lindex $west 1] - [dbu $channel_mouth_overhang]}]
+  set x1 [expr {[lindex $east 0] + [dbu $channel_mouth_overhang]}]
   set y1 [lindex $west 2]
   set blockage [odb::dbBlockage_create $block $x0 [expr {$y - [dbu $channel_mouth]}] $x1 [expr {$y1 + [dbu $channel_mouth]}]]
   $blockage setMaxDensity $channel_density

@@ -31,3 +31,35 @@ set west_share 0.60
 # buffers alone, as the base block's is.
 set gate_placement sinks
 set tree_inverters 0
+
+# CHANNEL MOUTHS
+# Through tries 5 to 9 the last gcells over the global-route reserve stood in
+# band 1 just west of the south stack's channel mouth, over the end of lane
+# 2's bank 0 pin edge, where the cells that the mouth keeps out crowd. The
+# mouth's lower density reaches 30 um over the ends of both banks.
+set channel_mouth_overhang 30.0
+
+# GRID
+# The TopMetal1 stripes of the two nets stand 37.8 um apart, and their via
+# stacks down to the rails take Metal2 to Metal4 out of the gcells below
+# them. At the base block's offset a stripe fell on the midpoint of every
+# macro's clock pins, where the last SRAM clock repeater stands and its
+# wide-spaced net turns into both pins, and those gcells came out one track
+# over (tries 10 and 12). Half a stripe spacing further east, the midpoints
+# lie between stripes.
+set stripe_offset 32.5
+
+# BANDS
+# Band 1 holds lanes 1 and 2 and was the fullest at placement (58.7% against
+# 50.4% and 46.5% in the outer bands), with the route stage's last overflow at
+# lane 2's bank 0 pin edge. The outer bands get no extra height, since the
+# register file and the AXI slave stand in the wider west column.
+set band_edge_weight 0.0
+
+# GLOBAL ROUTE
+# Gcells over the SRAMs' pin edges, where Metal4 and Metal5 are the layers
+# that pass, came out one track over their reserve at the route stage: over
+# lane 2's bank 0 corner (horizontal) and at the clock pins of lanes 0 and 1
+# bank 0 (vertical), where the SRAM clock nets take twice the spacing. As in
+# the base block, the two layers keep less in reserve there, half of its.
+set route_layer_adjustment {Metal4 0.05 Metal5 0.05}
