@@ -277,7 +277,8 @@ timing-classes: $(FLOW)/detail/classes.txt $(FLOW)/route/classes.txt $(FLOW)/fin
 # repository's history through GIT_DIR. make release RELEASE=1.2 builds both
 # revisions' final layouts and their views and compares them with the
 # checksums recorded from that release's closing run; RELEASE_GOAL=signoff
-# runs that release's whole make signoff, with its own configurations.
+# runs that release's whole make signoff, with its own configurations. From
+# release 4.0 on, the four-lane derivative is built as well.
 RELEASE ?= 2.0
 RELEASE_COMMIT_3.1 := a884947becb22983fb391e1051138a75e81685ac
 RELEASE_COMMIT_3.0 := e44aae856c442b1de702919d530855c91bab3b2b
@@ -304,6 +305,8 @@ ifeq ($(RELEASE_GOAL),signoff)
 else
 	GIT_DIR=$(CURDIR)/.git $(MAKE) -C $(RELEASE_TREE) REVISION=a $(RELEASE_GOAL)
 	GIT_DIR=$(CURDIR)/.git $(MAKE) -C $(RELEASE_TREE) REVISION=b $(RELEASE_GOAL)
+	@if [ -f $(RELEASE_TREE)/designs/angle_engine_4lane.json ]; then \
+	  GIT_DIR=$(CURDIR)/.git $(MAKE) -C $(RELEASE_TREE) LANES=4 $(RELEASE_GOAL); fi
 endif
 	@if [ -f $(RELEASE_SUMS) ]; then cd $(RELEASE_TREE) && sha256sum -c $(CURDIR)/$(RELEASE_SUMS); \
 	else echo "release: no checksums recorded for release $(RELEASE)"; fi
@@ -713,9 +716,10 @@ signoff-4lane:
 SIGNOFF_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
 POWER_REPORT ?= build/signoff/$(SIGNOFF_NAME)
 POWER_NETLIST ?= $(FINAL)/$(TOP).v
-POWER_SOURCE ?= the sign-off run of revision $(if $(REVISION_SUFFIX),B,A)$(if $(GRADE_SUFFIX), at $(GRADE) MHz) in this tree
+LEVEL_NAME := $(if $(LANES_SUFFIX),the four-lane derivative,revision $(if $(REVISION_SUFFIX),B,A))
+POWER_SOURCE ?= the sign-off run of $(LEVEL_NAME)$(if $(GRADE_SUFFIX), at $(GRADE) MHz) in this tree
 POWER_RECORD ?= $(FLOW)/reports/power$(GRADE_SUFFIX).rst
-POWER_TITLE ?= Power of revision $(if $(REVISION_SUFFIX),B,A)$(if $(GRADE_SUFFIX), at $(GRADE) MHz) on the bench workload
+POWER_TITLE ?= Power of $(LEVEL_NAME)$(if $(GRADE_SUFFIX), at $(GRADE) MHz) on the bench workload
 # The low-occupancy run: the bench's short windows of 1 to 255 hits, from a
 # sign-off configuration that differs from the revision's in its name and
 # its [power] workload alone, and whose power check alone is run.
@@ -733,7 +737,7 @@ power_table = mkdir -p $(dir $(5)) && python3 scripts/power_table.py $(1) --netl
 .PHONY: power-table power-low clock-tree
 power-table: scripts/power_table.py scripts/cell_mix.py
 	@test -f $(POWER_REPORT)/report.json || { echo "power-table: no sign-off report in $(POWER_REPORT)"; exit 1; }
-	@$(call power_table,$(POWER_REPORT),$(POWER_NETLIST),$(POWER_SOURCE),$(POWER_TITLE),$(POWER_RECORD),$(or $(POWER_COMMAND),make$(if $(REVISION_SUFFIX), REVISION=b)$(if $(GRADE_SUFFIX), GRADE=$(GRADE)) power-table))
+	@$(call power_table,$(POWER_REPORT),$(POWER_NETLIST),$(POWER_SOURCE),$(POWER_TITLE),$(POWER_RECORD),$(or $(POWER_COMMAND),make$(if $(REVISION_SUFFIX), REVISION=b)$(if $(LANES_SUFFIX), LANES=4)$(if $(GRADE_SUFFIX), GRADE=$(GRADE)) power-table))
 
 power-low: scripts/power_table.py scripts/cell_mix.py
 	@mkdir -p build/power_low
@@ -755,9 +759,9 @@ clock-tree: $(FLOW)/final/clocks.txt scripts/compare_clocks.py
 # CHECKS
 CHECKS := $(FLOW)/checks
 
-$(CHECKS)/constraints_%.txt: $(CHECKED) constraints/%.sdc flow/check_constraints.tcl
+$(CHECKS)/constraints_%.txt: $(CHECKED) constraints/%.sdc $(GRADE_SDC) flow/check_constraints.tcl
 	@mkdir -p $(CHECKS)
-	FLOW_CHECK_SDC=constraints/$*.sdc $(call layout_check,flow/check_constraints.tcl,$(CHECKED),,$(CHECKS),$@)
+	FLOW_CHECK_SDC="$(GRADE_SDC) constraints/$*.sdc" $(call layout_check,flow/check_constraints.tcl,$(CHECKED),,$(CHECKS),$@)
 
 $(CHECKS)/layout.txt: $(CHECKED) flow/check_layout.tcl
 	@mkdir -p $(CHECKS)
