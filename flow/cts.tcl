@@ -271,6 +271,16 @@ proc path_stages {length} {
   expr {$length <= $::sram_repeater_spacing / 4 ? 1 : int(ceil($length / $::sram_repeater_spacing)) + 1}
 }
 
+# Offsets of the repeaters along the path: a lone one at the end, else the
+# first at the tap and the rest evenly spaced up to the end.
+proc repeater_offsets {length stages} {
+  set offsets {}
+  for {set k 0} {$k < $stages} {incr k} {
+    lappend offsets [expr {$stages == 1 ? $length : $k * $length / ($stages - 1)}]
+  }
+  return $offsets
+}
+
 # CHAINS
 proc remove_chain {prefix} {
   set block [ord::get_db_block]
@@ -288,9 +298,10 @@ proc build_chain {prefix tap points pins} {
   set master [[ord::get_db] findMaster $::sram_lead_buffer]
   set length [path_length $points]
   set stages [path_stages $length]
+  set offsets [repeater_offsets $length $stages]
   set from [sta::sta_to_db_net $tap]
   for {set k 0} {$k < $stages} {incr k} {
-    set at [expr {$stages == 1 ? $length : $k * $length / ($stages - 1)}]
+    set at [lindex $offsets $k]
     lassign [path_point $points $at] x y
     set buffer [odb::dbInst_create $block $master ${prefix}_clock_lead_$k]
     $buffer setLocation [dbu $x] [dbu $y]
@@ -308,6 +319,33 @@ proc build_chain {prefix tap points pins} {
   return $stages
 }
 
+# PLANNED WIRE
+# Each driver of a chain with the wire it is planned to drive, in um: along
+# the path from the tap to the first repeater and from each repeater to the
+# next, the length that spaces them, and from the last repeater to both pins
+# over the box of the three. Placement and routing may still lengthen it;
+# make sram-clocks judges the routed wire of the final layout. Pads go in at
+# the chain's end and add none.
+proc planned_wires {prefix tap points end pins} {
+  set length [path_length $points]
+  set offsets [repeater_offsets $length [path_stages $length]]
+  set wires [list [list "tap $tap" [lindex $offsets 0]]]
+  for {set k 1} {$k < [llength $offsets]} {incr k} {
+    lappend wires [list ${prefix}_clock_lead_[expr {$k - 1}] [expr {[lindex $offsets $k] - [lindex $offsets $k-1]}]]
+  }
+
+  set xs [list [lindex $end 0]]
+  set ys [list [lindex $end 1]]
+  foreach pin $pins {
+    lassign [pin_centre $pin] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  lappend wires [list ${prefix}_clock_lead_[expr {[llength $offsets] - 1}] $spread]
+  return $wires
+}
+
 set block [ord::get_db_block]
 grid_setup
 set candidates {}
@@ -318,6 +356,7 @@ foreach net [tap_candidates] {
 }
 puts "cts: [llength $candidates] tap candidates on the clk tree"
 set stage_delay $sram_repeater_delay
+set refused {}
 
 foreach sram [get_cells -hierarchical -filter "ref_name == $sram_master"] {
   set registers [read_registers $sram]
@@ -400,6 +439,21 @@ foreach sram [get_cells -hierarchical -filter "ref_name == $sram_master"] {
   puts [format "cts: %s taps %s after %d tries, %d repeaters over %.0f um, pins at %.3f ns against target %.3f" \
     $prefix $tap_name $tries $stages $length $arrival $target]
 
+  # WIRE LIMIT
+  set longest ""
+  foreach wire [planned_wires $prefix $tap_name $points $end $pins] {
+    lassign $wire driver planned
+    if {$planned > $sram_clock_wire_limit} {
+      set refusal [format "%s: %s drives %.0f um of planned wire, limit %.0f um" \
+        [get_full_name $sram] $driver $planned $sram_clock_wire_limit]
+      puts "cts: REFUSED $refusal"
+      lappend refused $refusal
+    }
+    if {$longest eq "" || $planned > [lindex $longest 1]} { set longest $wire }
+  }
+  puts [format "cts: %s plans at most %.0f um of wire from %s, limit %.0f um" \
+    [get_full_name $sram] [lindex $longest 1] [lindex $longest 0] $sram_clock_wire_limit]
+
   # PAD UP TO THE TARGET
   # Pads stand beside the pins and take both of them, so that they stay one net.
   set stage 0
@@ -435,6 +489,13 @@ foreach sram [get_cells -hierarchical -filter "ref_name == $sram_master"] {
       [get_full_name $pin] [lindex $before [lsearch $pins $pin]] [arrival_at $pin clk slow] \
       $stages $stage [llength $registers] $reference $target]
   }
+}
+
+# Every chain is planned and reported before the stage stops, so that one
+# run names all that are over the limit.
+if {[llength $refused]} {
+  set count [llength $refused]
+  error "cts: $count SRAM clock chain [expr {$count == 1 ? "driver" : "drivers"}] over the wire limit: [join $refused {; }]"
 }
 
 # DISTRIBUTION NETS
