@@ -2,6 +2,13 @@ set timing_corners {slow fast}
 source flow/open.tcl
 source flow/settings/cts.tcl
 
+# A fault case named in FLOW_FAULT_CASE changes settings for one run outside
+# the layout; no stage target sets it.
+if {[info exists ::env(FLOW_FAULT_CASE)] && $::env(FLOW_FAULT_CASE) ne ""} {
+  source $::env(FLOW_FAULT_CASE)
+  puts "cts: settings changed by the fault case $::env(FLOW_FAULT_CASE)"
+}
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
 dict for {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
