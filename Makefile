@@ -237,6 +237,31 @@ sram-clocks-fault: flow/check_sram_clocks.tcl $(SRAM_CLOCK_INPUTS)
 	  || { echo "sram-clocks-fault: the check did not name the clock pins of $(SRAM_CLOCKS_FAULT_MACRO)"; exit 1; }
 	@echo "sram-clocks-fault: release 3.0's slow SRAM clock edges found"
 
+# SRAM CHAIN REFUSAL
+# The tree stage on the current revision's placed database, in a folder of
+# its own, with the wire limit lowered below the repeater spacing by a fault
+# case. It must stop on the limit and name the chain of SRAM_CHAIN_FAULT_MACRO,
+# whose repeaters stand over 100 um apart in both revisions.
+SRAM_CHAIN_FAULT := build/sram_chain_fault$(REVISION_SUFFIX)$(LANES_SUFFIX)
+SRAM_CHAIN_FAULT_CASE := tests/cases/sram_wire_limit_lowered.tcl
+SRAM_CHAIN_FAULT_MACRO ?= g_lane[0].u_lane.u_bank0.u_macro
+SRAM_CHAIN_FAULT_NAME = $(subst [,\[,$(subst ],\],$(SRAM_CHAIN_FAULT_MACRO)))
+
+.PHONY: sram-chain-fault
+sram-chain-fault: $(PLACED) flow/cts.tcl flow/settings/cts.tcl $(SRAM_CHAIN_FAULT_CASE)
+	@rm -rf $(SRAM_CHAIN_FAULT); mkdir -p $(SRAM_CHAIN_FAULT)
+	@if ( FLOW_FAULT_CASE=$(SRAM_CHAIN_FAULT_CASE) $(call layout,cts,$(PLACED),$(LAYOUT_SDC),$(SRAM_CHAIN_FAULT)) ) > /dev/null; then \
+	  echo "sram-chain-fault: the tree stage built every chain under the lowered limit"; exit 1; fi
+	@grep -q "^cts: settings changed by the fault case $(SRAM_CHAIN_FAULT_CASE)" $(SRAM_CHAIN_FAULT)/log.txt \
+	  || { tail -n 5 $(SRAM_CHAIN_FAULT)/log.txt; echo "sram-chain-fault: the tree stage stopped before it read the fault case"; exit 1; }
+	@grep "^cts: REFUSED " $(SRAM_CHAIN_FAULT)/log.txt \
+	  || { tail -n 5 $(SRAM_CHAIN_FAULT)/log.txt; echo "sram-chain-fault: the tree stage stopped, but refused no chain"; exit 1; }
+	@grep -q "cts: [0-9]* SRAM clock chain drivers* over the wire limit" $(SRAM_CHAIN_FAULT)/log.txt && test ! -f $(SRAM_CHAIN_FAULT)/$(TOP).odb \
+	  || { echo "sram-chain-fault: the tree stage did not stop on its refusal"; exit 1; }
+	@grep -q "^cts: REFUSED $(SRAM_CHAIN_FAULT_NAME): " $(SRAM_CHAIN_FAULT)/log.txt \
+	  || { echo "sram-chain-fault: the tree stage did not refuse the chain of $(SRAM_CHAIN_FAULT_MACRO)"; exit 1; }
+	@echo "sram-chain-fault: the tree stage refused the chain of $(SRAM_CHAIN_FAULT_MACRO)"
+
 # Worst setup at slow and hold at fast of each SRAM's read, write side and
 # read request, with the lead of its clock pins.
 $(FINAL_LAYOUT)/sram_timing.txt: $(FINAL_LAYOUT)/$(TOP).odb flow/report_sram_timing.tcl $(SRAM_CLOCK_INPUTS)
