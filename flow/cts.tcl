@@ -39,7 +39,7 @@ estimate_parasitics -placement
 set_max_transition $test_tree_slew [current_design]
 repair_design
 puts "cts: scan_en drives [llength [get_pins -of_objects [get_nets scan_en] -filter {direction == input}]] pins after buffering"
-read_sdc $::env(FLOW_SDC)
+foreach sdc $::env(FLOW_SDC) { read_sdc $sdc }
 
 # CLOCK TREES
 build_clock_trees $cluster_size $max_skew
@@ -47,7 +47,7 @@ report_cts
 
 # Port budgets count from the registers' mean clock arrival, which exists only now.
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+foreach sdc $::env(FLOW_SDC) { read_sdc $sdc }
 set_propagated_clock [all_clocks]
 
 # TREE BALANCE
@@ -519,7 +519,7 @@ foreach instance [$block getInsts] {
 }
 puts "cts: $distribution buffers in the SRAM clock distributions"
 
-read_sdc $::env(FLOW_SDC)
+foreach sdc $::env(FLOW_SDC) { read_sdc $sdc }
 set_propagated_clock [all_clocks]
 
 # REPAIR
