@@ -451,14 +451,14 @@ foreach sram [get_cells -hierarchical -filter "ref_name == $sram_master"] {
   foreach wire [planned_wires $prefix $tap_name $points $end $pins] {
     lassign $wire driver planned
     if {$planned > $sram_clock_wire_limit} {
-      set refusal [format "%s: %s drives %.0f um of planned wire, limit %.0f um" \
+      set refusal [format "%s: %s drives %.1f um of planned wire, limit %.1f um" \
         [get_full_name $sram] $driver $planned $sram_clock_wire_limit]
       puts "cts: REFUSED $refusal"
       lappend refused $refusal
     }
     if {$longest eq "" || $planned > [lindex $longest 1]} { set longest $wire }
   }
-  puts [format "cts: %s plans at most %.0f um of wire from %s, limit %.0f um" \
+  puts [format "cts: %s plans at most %.1f um of wire from %s, limit %.1f um" \
     [get_full_name $sram] [lindex $longest 1] [lindex $longest 0] $sram_clock_wire_limit]
 
   # PAD UP TO THE TARGET
