@@ -241,10 +241,11 @@ sram-clocks-fault: flow/check_sram_clocks.tcl $(SRAM_CLOCK_INPUTS)
 # The tree stage on the current revision's placed database, in a folder of
 # its own, with the wire limit lowered below the repeater spacing by a fault
 # case. It must stop on the limit and name the chain of SRAM_CHAIN_FAULT_MACRO,
-# whose repeaters stand over 100 um apart in both revisions.
+# whose repeaters stand over 100 um apart: lane 0 bank 0 in both revisions,
+# lane 2 bank 0 at four lanes.
 SRAM_CHAIN_FAULT := build/sram_chain_fault$(REVISION_SUFFIX)$(LANES_SUFFIX)
 SRAM_CHAIN_FAULT_CASE := tests/cases/sram_wire_limit_lowered.tcl
-SRAM_CHAIN_FAULT_MACRO ?= g_lane[0].u_lane.u_bank0.u_macro
+SRAM_CHAIN_FAULT_MACRO ?= g_lane[$(if $(LANES_SUFFIX),2,0)].u_lane.u_bank0.u_macro
 SRAM_CHAIN_FAULT_NAME = $(subst [,\[,$(subst ],\],$(SRAM_CHAIN_FAULT_MACRO)))
 
 .PHONY: sram-chain-fault
