@@ -851,7 +851,7 @@ Four-lane derivative
 
 The derivative ``angle_engine_4lane`` is the block's RTL with ``LANES = 4``, which its design file (``designs/angle_engine_4lane.json``) sets through the define ``ANGLE_ENGINE_LANES=4``. It holds eight SRAMs, two banks a lane, and takes 560 M pairs/s at 140 MHz. Its function, ports, modes, port budgets and port sides are those of the base block. It has one outline and one grade, ``clk`` at 7.142 ns and ``aclk`` at 14.284 ns, at which it is laid out. ``make LANES=4`` runs the same stage scripts into ``build/flow_4lane`` and reads the values that differ from ``flow/settings/4lane.tcl``. Its sign-off limits are those of the base block at 140 MHz, with a die-area band for the new outline.
 
-The derivative's measured figures below come from the stages of ``make LANES=4`` through detailed placement, on the files of commit eac2741. Figures marked as estimates are measured by ``make signoff-4lane``, which takes the derivative to GDS and runs sign-off and the project's checks on it.
+The derivative's measured figures below come from the stages of ``make LANES=4`` through detailed placement, on the files of commit eac2741, except where section Floorplan after the first routes gives those of the floorplan that was routed. Figures marked as estimates are measured by ``make signoff-4lane``, which takes the derivative to GDS and runs sign-off and the project's checks on it.
 
 Size and outline
 ~~~~~~~~~~~~~~~~
@@ -894,7 +894,7 @@ Release 3.1's revision A places 1.26 cells for each synthesized cell (44,084 aga
 Floorplan
 ~~~~~~~~~
 
-The four SRAM rows form two stacks. In each stack a row with its pins north (``MX``) stands above a row with its pins south (``R0``), and the two meet at their pinless edges, two halos (10 um) apart. The four pin edges then face three logic bands: lane 0 faces band 0, lanes 1 and 2 face band 1 from above and below, and lane 3 faces band 2. Bank 0 stands west (x 226.56 to 929.39 um) and bank 1 east (x 989.28 to 1692.11 um), with a channel of 50 um between their halos. The floorplan stage gives band 1 the height of two lanes and each outer band that of 1.1 lanes (``band_lane_weight``, ``band_edge_weight``).
+The four SRAM rows form two stacks. In each stack a row with its pins north (``MX``) stands above a row with its pins south (``R0``), and the two meet at their pinless edges, two halos (10 um) apart. The four pin edges then face three logic bands: lane 0 faces band 0, lanes 1 and 2 face band 1 from above and below, and lane 3 faces band 2. In the first floorplan, which the table below describes, bank 0 stood west (x 226.56 to 929.39 um) and bank 1 east (x 989.28 to 1692.11 um), with a channel of 50 um between their halos, and the floorplan stage gave band 1 the height of two lanes and each outer band that of 1.1 lanes (``band_lane_weight``, ``band_edge_weight``). Section Floorplan after the first routes gives the floorplan that was routed.
 
 .. list-table::
    :header-rows: 1
@@ -929,6 +929,45 @@ The south end is tight. The register file (78,000 um2) fits neither beside the l
 
 The detailed placement holds band 0 at 50.4%, band 1 at 58.7%, band 2 at 46.5% and both columns at 53% (legal cell area over rows). It keeps band 2 low partly by placing lane 3's first stages north of the upper stack. Lane 3's A1 registers have their mean at y 1109 um, and 25,200 um2 of its angle pipeline stands in band 0, about 900 um from its banks. As in the base block's first placement, we judge this by the walls' net count, the global route's overflow and timing, which shows +0.50 ns of setup at this stage with ideal clocks.
 
+Floorplan after the first routes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first floorplan placed and built its trees, but the route stage's global route left three to eight gcells one to three tracks over their reserve, with free tracks left (run record "Four-lane derivative", section Floorplan tries). Each lay at a mouth of the south stack's bank channel, over the end of a bank 0 pin edge, or where a TopMetal1 stripe met a macro's clock pins. We changed the floorplan as follows, each in ``flow/settings/4lane.tcl``:
+
+- The bank channel is 90 um (80 um between halos), since the south stack's channel carries lane 3's nets and the settings from the register file between bands 1 and 2.
+- The west column takes 60% of the width beside the rows (301.7 um), and the east column 199.5 um. The derivative keeps no revision B strip, and the west column holds the hit port, the register file and the AXI slave, which the south end needed (see above).
+- Band 1 gets the height of its two lanes alone (``band_edge_weight`` 0), since it was the fullest band at placement.
+- The mouth's lower density reaches 30 um over the ends of both banks (``channel_mouth_overhang``), where the cells that the mouth keeps out had crowded the pin edges.
+- Metal4 and Metal5 keep 5% in reserve rather than 10%, as the base block does at its SRAM corners, for the gcells over the pin edges.
+- The TopMetal1 stripes move 18.9 um east (``stripe_offset`` 32.5 um), half the spacing of the two nets' stripes. At the base block's offset a stripe's via stacks fell on the midpoint of every macro's clock pins, where the last SRAM clock repeater stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Extent
+     - Cells over rows at detailed placement
+   * - Band 0
+     - y 1228.50 to 1436.40 um
+     - 51.3%
+   * - Band 1
+     - y 518.76 to 934.56 um
+     - 56.9%
+   * - Band 2
+     - y 11.34 to 224.82 um
+     - 49.2%
+   * - West column
+     - x 10.08 to 311.81 um
+     - 54.9%
+   * - Bank channel
+     - x 1024.64 to 1104.64 um, between halos
+     - 25.3%
+   * - East column
+     - x 1817.47 to 2016.96 um
+     - 56.6%
+
+Bank 0 stands at x 316.81 to 1019.64 um and bank 1 at x 1109.64 to 1812.47 um. The die, the core and the utilization are unchanged, and 166 and 172 nets cross the two stacks. With these changes the global route has no gcell over its reserve, and the router finishes without a violation.
+
 Pins
 ~~~~
 
@@ -956,7 +995,7 @@ The pins use the pin order file and pin script of the base block, which place th
 Supply grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The grid script draws the grid of the base block on the new outline: Metal1 followpins of 0.44 um, TopMetal1 stripes of 2.2 um every 75.6 um for each net (26 of ``VDD`` across the core), and Metal5 straps of 2 um every 12 um over each of the eight SRAMs. The grid stage finds both nets connected.
+The grid script draws the grid of the base block on the new outline: Metal1 followpins of 0.44 um, TopMetal1 stripes of 2.2 um every 75.6 um for each net (26 of ``VDD`` across the core), and Metal5 straps of 2 um every 12 um over each of the eight SRAMs. The stripes start 32.5 um into the core, against 13.6 um in the base block (section Floorplan after the first routes). The grid stage finds both nets connected.
 
 We estimate the power at four thirds of release 3.1's revision A at 140 MHz on the bench workload, 60.2 mW at typical, or 50.2 mA from 1.20 V against 37.7 mA. That is on the high side, because the shared units grow by less than a third. The die grows by 31%, and the power density stays near that of the base block (20.5 against 20.1 mW/mm2). The drop is set by the current that each stretch of rail and each via stack carries between stripes of the same pitch, and therefore follows the density rather than the total. We expect about 0.10% on the worse rail (release 3.1 at 140 MHz: 0.09% in revision A, 0.12% in revision B), and under 0.17% even if it grew with the whole current, against 3% (36 mV). The whole 3% is the block's share, as it is flat, and the drop is taken from the TopMetal1 pins as ideal supplies. Power and drop are estimates, measured by sign-off's power and IR checks.
 
@@ -1006,31 +1045,31 @@ Each macro keeps the lead of 0.30 ns ahead of the mean of its read-word register
    :header-rows: 1
 
    * - Lane, bank
-     - Row, orientation and clock pins (um)
+     - Row, orientation and clock pins ``B_CLK`` and ``A_CLK`` (um), final layout
      - Lead at slow
    * - Lane 0, bank 0
-     - Row 0, ``MX``, north edge at y 1212.16, x 563 and 593
+     - Row 0, ``MX``, north edge at y 1223.50, x 653.52 and 682.90
      - 0.30 ns at the tree stage, 0.28 to 0.40 ns expected on the final layout
    * - Lane 0, bank 1
-     - Row 0, ``MX``, north edge at y 1212.16, x 1326 and 1355
+     - Row 0, ``MX``, north edge at y 1223.50, x 1446.48 and 1475.87
      - as lane 0, bank 0
    * - Lane 1, bank 0
-     - Row 1, ``R0``, south edge at y 928.22, x 563 and 593
+     - Row 1, ``R0``, south edge at y 939.56, x 653.52 and 682.90
      - as lane 0, bank 0
    * - Lane 1, bank 1
-     - Row 1, ``R0``, south edge at y 928.22, x 1326 and 1355
+     - Row 1, ``R0``, south edge at y 939.56, x 1446.48 and 1475.87
      - as lane 0, bank 0
    * - Lane 2, bank 0
-     - Row 2, ``MX``, north edge at y 521.32, x 563 and 593
+     - Row 2, ``MX``, north edge at y 513.76, x 653.52 and 682.90
      - as lane 0, bank 0
    * - Lane 2, bank 1
-     - Row 2, ``MX``, north edge at y 521.32, x 1326 and 1355
+     - Row 2, ``MX``, north edge at y 513.76, x 1446.48 and 1475.87
      - as lane 0, bank 0
    * - Lane 3, bank 0
-     - Row 3, ``R0``, south edge at y 237.38, x 563 and 593
+     - Row 3, ``R0``, south edge at y 229.82, x 653.52 and 682.90
      - as lane 0, bank 0
    * - Lane 3, bank 1
-     - Row 3, ``R0``, south edge at y 237.38, x 1326 and 1355
+     - Row 3, ``R0``, south edge at y 229.82, x 1446.48 and 1475.87
      - as lane 0, bank 0
 
 Settings that differ
@@ -1040,6 +1079,8 @@ The derivative's values stand in ``flow/settings/4lane.tcl``, which is read afte
 
 - ``outline_cell_area``, 1,002,815 um2 against the base block's 765,880 um2 at its RTL freeze. The floorplan stage derives the outline above from it, and it set the locked die-area band.
 - ``shift_sdc``, with ``constraints/grade_140.sdc`` read ahead of ``constraints/shift.sdc``. The derivative is laid out at 140 MHz, and shift mode takes its bound on the reset wires (one ``clk`` period) from the grade file, as the derivative's sign-off configuration does.
-- ``gate_placement``, ``sinks`` against the base block's ``placer``, for the clock gates beside their sinks. This value is still to be added to the file.
+- ``gate_placement``, ``sinks`` against the base block's ``placer``, for the clock gates beside their sinks.
+- ``tree_inverters``, 0 against the base block's 1. At four lanes the tree builder mixed inverters into the ``clk`` tree, where the SRAM clock distribution, which taps only buffer-driven nets, found no tap. The tree is built of buffers alone, as the base block's is.
+- ``bank_channel`` 90 um, ``west_share`` 0.60, ``band_edge_weight`` 0, ``channel_mouth_overhang`` 30 um, the Metal4 and Metal5 reserve of 5%, and ``stripe_offset`` 32.5 um, for the reasons of section Floorplan after the first routes.
 
-The other settings keep their base values, among them the halo, the channel, the band weights, the column shares, the pins, the grid, the tree, the repair margins (0.10 ns of setup, 0.08, 0.08 and 0.06 ns of hold), the SRAM lead and its limits, and the clock-wire rule, each for the reason that its section gives. The column shares and the band weights are the open point under Floorplan.
+The other settings keep their base values, among them the halo, the pins, the repair margins (0.10 ns of setup, 0.08, 0.08 and 0.06 ns of hold), the SRAM lead and its limits, and the clock-wire rule, each for the reason that its section gives.
