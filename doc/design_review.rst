@@ -1,7 +1,7 @@
 Design review
 =============
 
-These are the findings of the review of the plan, made before design work from the requirements and the plan alone. Each row gives a failing case, how serious it is, what the design does about it and the test or run that covers it. Rows 16 to 19 come from a second reading of the plan. Every covering test named in rows 1 to 19 has been run on the design and passes: the bench runs and the layout items in the closing run of both revisions at commit f0cdac2 (run record "Closure of both revisions"), whose RTL is that of the freeze. Rows 20 to 31 review the change of release 1.2 (``STATUS`` bit 2 and ``REVISION``, made in metal). Their covering runs are the bench runs ``status`` and ``status_reset``, the two assertions bound into the register file, the ``STATUS`` prediction on every read, and the project checks and sign-off items of the closing run of release 1.2 (run record "Release 1.2"). The cases marked as holding were checked on the changed RTL by a short simulation of our own, with a model of bits 1 and 2 built from the ports and compared on every cycle and every ``STATUS`` read, and by release 1.1's final databases and sign-off timing reports. Rows 32 on review the power recovery of release 2.0, made from the requirements, the specification and the plan. Their covering items are proposed and have not been run. Their figures come from a copy of the RTL with P1 to P3 made as the plan states them, run through the twelve bench runs in the four-state simulator, from faulty copies of it that each differ in one line, from a first unit bench of ``bank_update``, from a cycle-by-cycle comparison of the changed register file and result output with release 1.2's, and from a synthesis of the copy with ideal clocks. No layout was made for them. Rows 47 to 56 review the 160 MHz grade of release 3.0, made from the requirements, the specification and the plan's section Speed grade before any layout change, with figures from read-only timing of the baseline layouts at 6.25 ns and from trials of the planned schedule and tree settings on copies of their databases in memory. The Fix column gives what the design does about each. Rows 57 to 65 review the SRAM clock distribution of release 3.1, made from the plan's section SRAM clock distribution before any layout change, with figures from read-only timing of release 3.0's final layouts, its sign-off reports and the Liberty. The Fix column gives what the flow does about each, with figures from the first layouts of release 3.1.
+These are the findings of the review of the plan, made before design work from the requirements and the plan alone. Each row gives a failing case, how serious it is, what the design does about it and the test or run that covers it. Rows 16 to 19 come from a second reading of the plan. Every covering test named in rows 1 to 19 has been run on the design and passes: the bench runs and the layout items in the closing run of both revisions at commit f0cdac2 (run record "Closure of both revisions"), whose RTL is that of the freeze. Rows 20 to 31 review the change of release 1.2 (``STATUS`` bit 2 and ``REVISION``, made in metal). Their covering runs are the bench runs ``status`` and ``status_reset``, the two assertions bound into the register file, the ``STATUS`` prediction on every read, and the project checks and sign-off items of the closing run of release 1.2 (run record "Release 1.2"). The cases marked as holding were checked on the changed RTL by a short simulation of our own, with a model of bits 1 and 2 built from the ports and compared on every cycle and every ``STATUS`` read, and by release 1.1's final databases and sign-off timing reports. Rows 32 on review the power recovery of release 2.0, made from the requirements, the specification and the plan. Their covering items are proposed and have not been run. Their figures come from a copy of the RTL with P1 to P3 made as the plan states them, run through the twelve bench runs in the four-state simulator, from faulty copies of it that each differ in one line, from a first unit bench of ``bank_update``, from a cycle-by-cycle comparison of the changed register file and result output with release 1.2's, and from a synthesis of the copy with ideal clocks. No layout was made for them. Rows 47 to 56 review the 160 MHz grade of release 3.0, made from the requirements, the specification and the plan's section Speed grade before any layout change, with figures from read-only timing of the baseline layouts at 6.25 ns and from trials of the planned schedule and tree settings on copies of their databases in memory. The Fix column gives what the design does about each. Rows 57 to 65 review the SRAM clock distribution of release 3.1, made from the plan's section SRAM clock distribution before any layout change, with figures from read-only timing of release 3.0's final layouts, its sign-off reports and the Liberty. The Fix column gives what the flow does about each, with figures from the first layouts of release 3.1. Rows 66 to 77 review the plan's section Four-lane derivative, with its subsection Floorplan after the first routes. Their figures come from the derivative's first layout, made with the layout scripts and settings of commit f8f796a, which commit ca9b663 keeps, from its band report, and from read-only timing of a copy of its final database with its extracted parasitics at slow, fast and typical.
 
 .. list-table::
    :header-rows: 1
@@ -343,3 +343,63 @@ These are the findings of the review of the plan, made before design work from t
      - minor
      - Made: the plan gives the band that the checks need, at least 0.15 ns and at most about 1.1 ns at slow on the final layout, with 0.30 ns as the tree stage's target. The first layouts of release 3.1 read 0.281 to 0.394 ns (A) and 0.303 to 0.366 ns (B).
      - The tree report's ``sram ... pin`` lead figures on both final layouts.
+   * - 66
+     - Register clock skew of ``clk`` at slow, against the target of 0.25 ns and the expected 0.16 to 0.20 ns. ``make LANES=4 clock-skew`` reads 0.253 ns over 10,220 registers, from 1.659 ns (``g_lane[2].u_lane.u_histogram_update.clearing``, ungated) to 1.912 ns (``g_lane[1].u_lane.u_track_sets.g_set[1].id_q[5]``). The latest 64 registers are those of lane 1's ``g_set[1]`` behind ``u_gate_beat0``, at 1.896 to 1.912 ns. Their clock pins span x 124 to 1845 um and y 885 to 1285 um, on both sides of the lane 0 and lane 1 stack, and the gate, moved to their mean, was legalized at 1066.6, 914.8 um in band 1 below the channel's south mouth. Its root buffer (``clkbuf_0__000559_``, ``sg13g2_buf_8``, at 1.465 ns) drives 1,592 um of wire, followed by a ``buf_2`` and a ``buf_4`` leaf. The ``u_gate_beat0`` of lane 1's ``g_set[0]`` gives 1.841 to 1.860 ns. Without the ``g_set[1]`` subtree the spread is 0.202 ns. At fast the whole tree spans 0.118 ns. The split that section Clock gates and skew provides for such a gate was not made, and no check judges the 0.25 ns target.
+     - serious
+     - open: both ``u_gate_beat0`` gates of lane 1's track sets are to be split into one copy for each side of the stack on the same enable, or the 64 registers of each set held on one side, and ``make LANES=4 clock-skew`` should fail above 0.25 ns. The rest of the tree alone comes to 0.202 ns, the top of the expected range.
+     - ``make LANES=4 clock-skew`` on the final layout, and sign-off's ``clocks`` group (``clock_skew_ns``) of ``signoff run signoff/angle_engine_4lane.toml``.
+   * - 67
+     - The hit port's input budget at slow. The plan takes 2.29 ns less about 0.3 ns of setup and 0.08 ns of derate on a clock arrival of 1.6 ns, which leaves about 1.9 ns. The port delay counts from the reference register nearest the mean arrival (1.782 ns), ``g_lane[2].u_lane.u_peak_finder.p2_column[19]``, whose late arrival of 1.839 ns launches the input, while ``u_hit_input.head_data[47]`` captures at its early arrival of 1.669 ns. An input path gets no common-path credit, so the derate is 0.170 ns, 5% on each side of the whole arrival. With 0.349 ns of setup the budget is 7.142 - 4.64 - 0.21 - 0.349 - 0.170 = 1.77 ns, 0.13 ns under the plan's figure. On ``hit_ready``'s output path the derate is 0.148 ns (launch at 1.868 ns late, reference at 1.664 ns early, 0.056 ns of common-path credit), not 0.08 ns.
+     - minor
+     - open: the port rows of section Hit broadcast should count 10% of the clock arrival, about 0.17 ns, which leaves about 1.77 ns for the inputs. The slack holds on the first layout at +0.814 ns (``hit_valid`` into ``hit_ready``'s register), +1.171 ns (``head_data[47]``) and +1.104 ns at the ``hit_ready`` pin, against about +0.5 ns expected.
+     - ``make LANES=4 timing-classes`` (classes ``hit_port`` and ``hit_out``) and sign-off's ``slack`` group (``setup/func/slow_1p08V_125C``).
+   * - 68
+     - Port budgets in ``func`` and ``shift`` and the hit broadcast, setup at slow and hold at fast. In ``func`` the worst setup is +0.786 ns (lane 3 ``a11_angle[4]`` into ``t1_low[23]``) and the worst hold +0.083 ns (``s_axi_bready`` into ``s_axi_bvalid``). At slow the track port keeps +1.336 ns in and +2.249 ns out, the result port +3.298 ns out and +1.496 ns in, and the AXI port +5.100 ns in and +6.070 ns out. Outside the AXI port every port hold at fast is +0.118 ns or more. In ``shift``, read after the 140 MHz grade file, setup is +1.329 ns (``rst_n`` to ``RESET_B`` under its bound of 7.142 ns) and hold +0.083 ns. H0 to H1 keeps +5.02 ns, and H1 into A1 +0.99 ns (lane 1) to +1.15 ns (lane 2). Each lane's H1 registers have their mean 27 to 140 um from that of its A1 registers, in the west column and band 1.
+     - none, holds
+     - holds: the uncertainty (0.21 and 0.05 ns) and the 5% derates are those of the limits, the broadcast into A1 keeps the expected +1.0 ns, and hold at fast stays above the 0.08 ns repair margin in both modes.
+     - Sign-off's ``slack`` and ``sdc`` groups in both modes, and ``make LANES=4 timing-classes``.
+   * - 69
+     - Register clock-pin slew at typical, and the arrival of registers on port paths. With the typical Liberty and extraction, the worst register clock-pin slew is 63.3 ps (``g_lane[3].u_lane.u_histogram_update.u_bank_update0.u2_read_word[30]``), and 101.0 ps on the same pin at slow, against 150 ps and the expected 120 ps. The registers on port paths lie within 0.116 ns of the mean at slow (``g_lane[1].u_lane.u_track_sets.g_set[1].scale_q[9]``, reached from ``scan_in[1]``) and within 0.054 ns at fast, against 0.30 ns. The ``aclk`` registers span 0.013 ns.
+     - none, holds
+     - holds.
+     - Sign-off's ``clocks`` group (``clock_slew_ps``, ``port_skew_ns``) and the slew line of the tree report.
+   * - 70
+     - The SRAM clock distribution of the eight macros and their leads. ``make LANES=4 sram-clocks`` passes, with the 16 pins at 0.063 to 0.078 ns at slow, 20 distribution nets of at most 161 um (lane 2 bank 0) and no spread between the two pins of a macro. The leads are 0.294 ns (lane 3 bank 1) to 0.379 ns (lane 2 bank 0). Read setup at slow keeps +1.232 to +1.310 ns, the write side +1.080 ns or more and the read request +2.156 ns or more. Hold at fast keeps +0.166 ns on the write side, +0.172 ns on the request and +1.620 ns on the read.
+     - none, holds
+     - holds: the pins are within 0.15 ns, the wires within 300 um and the leads within the expected 0.28 to 0.40 ns and the checks' band of 0.15 to 1.1 ns, and each read keeps about +1.2 ns as the plan states.
+     - ``make LANES=4 sram-clocks`` and ``make LANES=4 sram-timing`` on the final layout, and sign-off's ``slack`` group.
+   * - 71
+     - Two figures of section SRAM clocks. The plan expects one or two repeaters a macro. Lane 0 bank 0 has three ``sg13g2_buf_4`` (152, 145 and 47 um of wire, from ``clknet_leaf_3_clk``) and lane 2 bank 0 has four (156, 158, 161 and 43 um, from ``clknet_leaf_1_clk``, which hangs on the level-1 net ``clknet_1_0__f_clk``), so the longest chain feeds row 2, which faces band 1 rather than an outer band. Three macros also take a ``buf_2`` pad. The plan also says that only a lead above about 1.7 ns would bind. Lane 2 bank 0's write side keeps +1.080 ns with a 0.379 ns lead, so it would bind at about 0.379 + 1.080 - 0.10 = 1.36 ns.
+     - minor
+     - open: the section should give one to four repeaters and a bound of about 1.3 ns set by the write side. Both stay within the limits, and 1.36 ns lies above the 1.1 ns that the checks allow, so the layout needs no change.
+     - The tree stage's per-macro lines, ``make LANES=4 sram-clocks`` and ``make LANES=4 sram-timing``.
+   * - 72
+     - The utilization after the first routes, which the plan gives as unchanged at 50.7%. With the 90 um channel and the 30 um mouth overhang, each of the four channel-mouth blockages is 150.13 x 176.97 um. The floorplan check's formula on the routed floorplan's placed database counts 60,238 um2 of keep-outs, against 35,566 um2 on the first floorplan, so the free area is 1,953,080 um2 and the utilization 51.3%, 0.6 points above the plan's figure.
+     - minor
+     - open: the table should give 51.3%, which is within the check's 2 points of 50%, and the floorplan check should be run again on this floorplan.
+     - The floorplan check of ``make LANES=4 ci-flow``.
+   * - 73
+     - The north pins in section Pins. The table gives ``track_*`` at x 896.16 to 1022.88 um, centred at 959.5 um on the first floorplan's channel (934.39 to 984.28 um between halos). On the routed floorplan that span would end over bank 0 of row 0, which reaches x 1019.63 um. The placed database holds the 67 pins on Metal2 at 1.92 um from x 1001.28 to 1128.00 um, centred at 1064.64 um on the routed channel. The other sides match the table (west 51 pins at y 671.58 to 776.58 um, east 35 at y 688.38 to 759.78 um, south 134 at x 20.16 to 275.52 um with ``clk`` at 239.04 um).
+     - minor
+     - open: the table should give x 1001.28 to 1128.00 um. The pin script already follows the channel.
+     - The pin-side check of the floorplan check in ``make LANES=4 ci-flow``.
+   * - 74
+     - The plan says that the global route of the routed floorplan has no gcell over its reserve. The global-route stage of the first layout ends with 2 gcell edges one track over (Metal1 and Metal3, 23 of 22 and 22 of 21 tracks) at x 979.2 to 986.4 um and y 518.4 to 540.0 um. They stand in band 1 just west of the mouth blockage, which begins at x 989.63 um, over the end of lane 2's bank 0 pin edge (y 513.76 um), which is the place of the earlier tries' overflow moved 30 um west. The detailed router went from 23,060 violations to none in four passes.
+     - minor
+     - open: the section should give the two edges. A later change that adds cells at that corner would need a longer overhang or a lower density in band 1 west of each mouth.
+     - The global-route stage's overflow and the router's violation count in the runs table, and sign-off's ``drc`` group.
+   * - 75
+     - Units in the west column. Section Floorplan after the first routes widens the west column to 301.7 um because it holds the hit port, the register file and the AXI slave. At detailed placement the 749 cells named in ``u_register_file`` (46,287 um2) stand in band 2 at x 348 to 1215 um, and ``u_axi_slave`` (6,164 um2) in band 2 at x 182 to 799 um, none of them in the column. ``u_hit_input`` has 16,649 um2 in band 1 and 2,350 um2 in the column. The column holds lanes 1 to 3 (46,703 um2 of named cells) and unnamed logic instead. On the final layout band 2 stands at 52.5%, while band 1 reaches 59.9% and the east column, narrowed to 199.5 um, 59.4% beside the stacks, against the placement's density of 60%.
+     - minor
+     - open: the section should say where these units stand. Band 1 and the east column have little room left, which an ECO there must check in the band report.
+     - The band report of ``make LANES=4 reports``.
+   * - 76
+     - Die, core, bands and cell count of the routed floorplan. The die is 2027.04 x 1447.74 um (ratio 1.400), 2,934,647 um2, which is 34,647 um2 above the locked band's floor and 60,353 um2 below its ceiling. The core of 2006.88 x 1425.06 um is the free area of 2,011,029 um2 and the blocked 848,895 um2. The band report at detailed placement matches the plan's table (51.3, 56.9 and 49.2% in the bands, 54.9, 25.3 and 56.6% in the columns and the channel) and its 166 and 172 nets across the stacks. The final layout holds about 58,600 logic cells (1,113,194 um2), against the plan's estimate of 58,700 and the 64,000 of the limits.
+     - none, holds
+     - holds. Sign-off's size check reads the 46,756 synthesized cells against 1.5 times 64,000.
+     - Sign-off's ``goals`` group (``die_area_um2``) and its size check, and the band report of ``make LANES=4 reports``.
+   * - 77
+     - The power and IR estimate. Four thirds of release 3.1's revision A at 140 MHz (45.176 mW) is 60.23 mW, or 50.2 mA from 1.20 V, and over 2.935 mm2 that is 20.5 mW/mm2 against 20.1 mW/mm2 on the base block's 2.245 mm2. The clock tree grows with the registers, with 1,773 ``clk`` buffers and 314,187 um of wire against release 3.1's 1,377 and 233,765 um (1.29 and 1.34 times) for 1.32 times the sinks. A drop that grew with the whole current would reach 0.12% x 60.23 / 45.25 = 0.16%, against 3% (36 mV).
+     - none, holds
+     - holds, as an estimate. No limit reads the power, so the run record must compare it with the estimate.
+     - Sign-off's ``power`` and ``ir`` groups of ``signoff run signoff/angle_engine_4lane.toml``, and ``make LANES=4 power-table``.
