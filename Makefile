@@ -217,7 +217,7 @@ clock-wires-fault: flow/check_clock_wires.tcl
 FINAL_LAYOUT ?= $(FLOW)/final
 SRAM_CLOCK_INPUTS := flow/sram_clock_nets.tcl flow/settings/cts.tcl
 
-.PHONY: sram-clocks sram-clocks-fault sram-timing clock-skew
+.PHONY: sram-clocks sram-clocks-fault sram-timing clock-skew clock-skew-fault
 sram-clocks: $(FINAL_LAYOUT)/$(TOP).odb flow/check_sram_clocks.tcl $(SRAM_CLOCK_INPUTS)
 	FLOW_SPEF=$(FINAL_LAYOUT)/spef/$(TOP).CORNER.spef $(call layout_check,flow/check_sram_clocks.tcl,$<,$(LAYOUT_SDC),$(FINAL_LAYOUT),$(FINAL_LAYOUT)/sram_clocks.txt)
 	@tail -n 1 $(FINAL_LAYOUT)/sram_clocks.txt
@@ -274,6 +274,8 @@ sram-timing: $(FINAL_LAYOUT)/sram_timing.txt
 # The earliest and latest register clock pins of clk at slow and their
 # branches, against the nets that the SRAM clock buffers tap. Sign-off's own
 # earliest and latest sinks are named beside them when its report is there.
+# Where the level's settings give clock_skew_limit, as the four-lane
+# derivative's do, make clock-skew fails on a spread above it.
 SIGNOFF_SINKS = build/signoff/$(SIGNOFF_NAME)/timing/func/slow_1p08V_125C/sta.tsv
 $(FINAL_LAYOUT)/clock_skew.txt: $(FINAL_LAYOUT)/$(TOP).odb flow/report_clock_skew.tcl $(SRAM_CLOCK_INPUTS) FORCE
 	FLOW_SPEF=$(FINAL_LAYOUT)/spef/$(TOP).CORNER.spef FLOW_REPORT=$@ FLOW_SIGNOFF_SINKS=$(SIGNOFF_SINKS) \
@@ -281,6 +283,19 @@ $(FINAL_LAYOUT)/clock_skew.txt: $(FINAL_LAYOUT)/$(TOP).odb flow/report_clock_ske
 
 clock-skew: $(FINAL_LAYOUT)/clock_skew.txt
 	@cat $<
+	@tail -n 1 $< | grep -q "^clock-skew: \(PASS\|no limit\)"
+
+# The check with a limit of 0.10 ns, below any spread of these trees, must
+# fail and name the spread against that limit.
+CLOCK_SKEW_FAULT := build/clock_skew_fault$(REVISION_SUFFIX)$(LANES_SUFFIX)
+clock-skew-fault: $(FINAL_LAYOUT)/$(TOP).odb flow/report_clock_skew.tcl $(SRAM_CLOCK_INPUTS)
+	@rm -rf $(CLOCK_SKEW_FAULT); mkdir -p $(CLOCK_SKEW_FAULT)
+	@FLOW_CLOCK_SKEW_LIMIT=0.10 FLOW_SPEF=$(FINAL_LAYOUT)/spef/$(TOP).CORNER.spef FLOW_REPORT=$(CLOCK_SKEW_FAULT)/report.txt \
+	  $(call layout_check,flow/report_clock_skew.tcl,$<,$(LAYOUT_SDC),$(CLOCK_SKEW_FAULT),$(CLOCK_SKEW_FAULT)/log.txt)
+	@if tail -n 1 $(CLOCK_SKEW_FAULT)/report.txt | grep -q "^clock-skew: \(PASS\|no limit\)"; then \
+	  echo "clock-skew-fault: the check passed a limit of 0.10 ns"; exit 1; fi
+	@tail -n 1 $(CLOCK_SKEW_FAULT)/report.txt | grep "^clock-skew: FAIL spread [0-9.]* ns against a limit of 0.100 ns" \
+	  || { echo "clock-skew-fault: the check did not end in a verdict on the limit, see $(CLOCK_SKEW_FAULT)/report.txt"; exit 1; }
 
 # TIMING BY PATH CLASS
 # Setup at slow and hold at fast by path class, with the worst path of each
@@ -710,6 +725,7 @@ signoff-4lane:
 	step $(MAKE) --no-print-directory LANES=4 signoff-run; \
 	step $(MAKE) --no-print-directory LANES=4 power-table; \
 	step $(MAKE) --no-print-directory LANES=4 clock-skew; \
+	step $(MAKE) --no-print-directory LANES=4 clock-skew-fault; \
 	step $(MAKE) --no-print-directory LANES=4 sram-clocks; \
 	step $(MAKE) --no-print-directory LANES=4 sram-timing; \
 	step $(MAKE) --no-print-directory LANES=4 timing-classes; \

@@ -935,7 +935,7 @@ Floorplan after the first routes
 The first floorplan placed and built its trees, but the route stage's global route left three to eight gcells one to three tracks over their reserve, with free tracks left (run record "Four-lane derivative", section Floorplan tries). Each lay at a mouth of the south stack's bank channel, over the end of a bank 0 pin edge, or where a TopMetal1 stripe met a macro's clock pins. We changed the floorplan as follows, each in ``flow/settings/4lane.tcl``:
 
 - The bank channel is 90 um (80 um between halos), since the south stack's channel carries lane 3's nets and the settings from the register file between bands 1 and 2.
-- The west column takes 60% of the width beside the rows (301.7 um), and the east column 199.5 um. The derivative keeps no revision B strip, and the west column holds the hit port, the register file and the AXI slave, which the south end needed (see above).
+- The west column takes 60% of the width beside the rows (301.7 um), and the east column 199.5 um. The derivative keeps no revision B strip, and the west column was widened for the hit port, the register file and the AXI slave, which the south end needed (see above). The placer keeps the register file and the AXI slave in band 2 all the same, and on the first routed layout band 1 reaches 59.9% and the east column 59.4% beside the stacks (review row 75).
 - Band 1 gets the height of its two lanes alone (``band_edge_weight`` 0), since it was the fullest band at placement.
 - The mouth's lower density reaches 30 um over the ends of both banks (``channel_mouth_overhang``), where the cells that the mouth keeps out had crowded the pin edges.
 - Metal4 and Metal5 keep 5% in reserve rather than 10%, as the base block does at its SRAM corners, for the gcells over the pin edges.
@@ -966,7 +966,7 @@ The first floorplan placed and built its trees, but the route stage's global rou
      - x 1817.47 to 2016.96 um
      - 56.6%
 
-Bank 0 stands at x 316.81 to 1019.64 um and bank 1 at x 1109.64 to 1812.47 um. The die, the core and the utilization are unchanged, and 166 and 172 nets cross the two stacks. With these changes the global route has no gcell over its reserve, and the router finishes without a violation.
+Bank 0 stands at x 316.81 to 1019.64 um and bank 1 at x 1109.64 to 1812.47 um. The die and the core are unchanged. The wider channel's mouths keep 60,238 um2 of rows out against 35,566 um2, so the floorplan check's utilization is 51.3% against 50.7% (review row 72). 166 and 172 nets cross the two stacks. With these changes the route stage's global route has no gcell over its reserve, and the router finishes without a violation. The global route of the stage before it, which repair follows, still leaves two gcells one track over, with free tracks, west of lane 2 bank 0's mouth (review row 74).
 
 Pins
 ~~~~
@@ -984,7 +984,7 @@ The pins use the pin order file and pin script of the base block, which place th
      - 51 of 689 places, y 671.58 to 776.58 um, 7% of 1447.74 um
    * - North, Metal2, 1.92 um
      - ``track_data[63:0]``, ``track_last``, ``track_valid``, ``track_ready``
-     - 67 of 1,055 places, x 896.16 to 1022.88 um, 6% of 2027.04 um
+     - 67 of 1,055 places, x 1001.28 to 1128.00 um on the routed floorplan (x 896.16 to 1022.88 um on the first), 6% of 2027.04 um
    * - East, Metal3, 2.10 um
      - ``result_data[31:0]``, ``result_last``, ``result_valid``, ``result_ready``
      - 35 of 689 places, y 688.38 to 759.78 um, 5%
@@ -1011,7 +1011,7 @@ The hit port leaves 35% of the cycle (7.142 - 4.64 = 2.50 ns). A hit therefore g
      - Budget at slow
      - What uses it
    * - ``hit_`` inputs to H0 and ``hit_ready``
-     - 7.142 - 4.64 - 0.21 = 2.29 ns, less about 0.3 ns of setup and 0.08 ns of derate on a clock arrival of 1.6 ns, which leaves about 1.9 ns
+     - 7.142 - 4.64 - 0.21 = 2.29 ns, less about 0.35 ns of setup and 0.17 ns between the reference register's late arrival and the capture register's early one, since an input path shares no clock branch with its reference, which leaves about 1.77 ns (review row 67)
      - Port buffer, up to 105 um of pin span, the head and skid select or the admission logic. Release 3.1 at 140 MHz: +0.55 ns (``hit_ready``), +0.88 ns (``head_data``)
    * - ``hit_ready`` to its pin
      - 2.29 ns, less clock to output and 0.08 ns of derate
@@ -1037,9 +1037,9 @@ The rule helps where a gate's registers lie on one side of a stack. In the detai
 SRAM clocks
 ~~~~~~~~~~~
 
-The eight macros take the distribution of section SRAM clock distribution unchanged. A chain of ``sg13g2_buf_4`` repeaters runs from a ``buf_8`` or ``buf_16`` tree net, at most 200 um of path apart, to a last repeater 11 um outside the pin edge between ``A_CLK`` and ``B_CLK``, under the limits of 0.15 ns of transition at every SRAM clock pin at slow and 300 um of wire from any driver. Each row's pins face its lane's band, where the tree's upper nets run. We expect one or two repeaters a macro, no wire over about 200 um and 0.06 to 0.08 ns at the pins (release 3.1: 0.062 to 0.082 ns and 190 um). Rows 0 and 3 face the outer bands, as lane 0 bank 0 of revision A does, whose tap was found once the chain started from the tapped net's nearest pin.
+The eight macros take the distribution of section SRAM clock distribution unchanged. A chain of ``sg13g2_buf_4`` repeaters runs from a ``buf_8`` or ``buf_16`` tree net, at most 200 um of path apart, to a last repeater 11 um outside the pin edge between ``A_CLK`` and ``B_CLK``, under the limits of 0.15 ns of transition at every SRAM clock pin at slow and 300 um of wire from any driver. Each row's pins face its lane's band, where the tree's upper nets run. We expected one or two repeaters a macro, no wire over about 200 um and 0.06 to 0.08 ns at the pins (release 3.1: 0.062 to 0.082 ns and 190 um). The first routed layout has three repeaters at lane 0 bank 0 and four at lane 2 bank 0, whose taps lie further away, with pins at 0.063 to 0.078 ns and no wire over 161 um (review row 71). Rows 0 and 3 face the outer bands, as lane 0 bank 0 of revision A does, whose tap was found once the chain started from the tapped net's nearest pin.
 
-Each macro keeps the lead of 0.30 ns ahead of the mean of its read-word registers at slow. At 7.142 ns the read needs no lead. Release 3.1's reads less their leads kept +0.037 to +0.119 ns at 6.25 ns, which is +0.93 ns or more at 7.142 ns. We keep 0.30 ns so that the base block and the derivative share one schedule and one check. It gives each read about +1.2 ns and takes 0.3 ns from the write side and the read request, which kept +1.545 and +1.955 ns at 140 MHz in release 3.1 with their leads, and only a lead above about 1.7 ns would bind. The final leads are estimates, measured by ``make LANES=4 sram-clocks`` and ``sram-timing``.
+Each macro keeps the lead of 0.30 ns ahead of the mean of its read-word registers at slow. At 7.142 ns the read needs no lead. Release 3.1's reads less their leads kept +0.037 to +0.119 ns at 6.25 ns, which is +0.93 ns or more at 7.142 ns. We keep 0.30 ns so that the base block and the derivative share one schedule and one check. It gives each read about +1.2 ns and takes 0.3 ns from the write side and the read request, which kept +1.545 and +1.955 ns at 140 MHz in release 3.1 with their leads, and only a lead above about 1.7 ns would bind. On the first routed layout the tightest is lane 2 bank 0's write side, +1.080 ns at a lead of 0.379 ns, which would bind at about 1.36 ns (review row 71). The final leads are estimates, measured by ``make LANES=4 sram-clocks`` and ``sram-timing``.
 
 .. list-table::
    :header-rows: 1

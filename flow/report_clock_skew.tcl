@@ -1,5 +1,6 @@
 set timing_corners {slow}
 source flow/open.tcl
+source flow/settings/cts.tcl
 source flow/sram_clock_nets.tcl
 
 set ::clock_tree_built 1
@@ -159,5 +160,21 @@ if {$sinks ne "" && [file readable $sinks]} {
     set tap [expr {[dict exists $pin_taps $name] ? [tap_text [dict get $pin_taps $name]] : ""}]
     puts $report [format "sign-off %-8s %s  %.3f ns (flow %s), %s" $label $name $time $flow $tap]
   }
+}
+
+# LIMIT
+# A level whose settings give clock_skew_limit is judged against it, and
+# make clock-skew fails on the verdict; FLOW_CLOCK_SKEW_LIMIT replaces the
+# limit for the check's fault run.
+if {[info exists ::env(FLOW_CLOCK_SKEW_LIMIT)]} {
+  set clock_skew_limit $::env(FLOW_CLOCK_SKEW_LIMIT)
+}
+set spread [expr {$latest_time - $earliest_time}]
+puts $report ""
+if {$clock_skew_limit eq ""} {
+  puts $report [format "clock-skew: no limit, spread %.3f ns" $spread]
+} else {
+  puts $report [format "clock-skew: %s spread %.3f ns against a limit of %.3f ns, %s to %s" \
+    [expr {$spread > $clock_skew_limit ? "FAIL" : "PASS"}] $spread $clock_skew_limit $earliest $latest]
 }
 close $report
