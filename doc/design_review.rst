@@ -346,7 +346,7 @@ These are the findings of the review of the plan, made before design work from t
    * - 66
      - Register clock skew of ``clk`` at slow, against the target of 0.25 ns and the expected 0.16 to 0.20 ns. ``make LANES=4 clock-skew`` reads 0.253 ns over 10,220 registers, from 1.659 ns (``g_lane[2].u_lane.u_histogram_update.clearing``, ungated) to 1.912 ns (``g_lane[1].u_lane.u_track_sets.g_set[1].id_q[5]``). The latest 64 registers are those of lane 1's ``g_set[1]`` behind ``u_gate_beat0``, at 1.896 to 1.912 ns. Their clock pins span x 124 to 1845 um and y 885 to 1285 um, on both sides of the lane 0 and lane 1 stack, and the gate, moved to their mean, was legalized at 1066.6, 914.8 um in band 1 below the channel's south mouth. Its root buffer (``clkbuf_0__000559_``, ``sg13g2_buf_8``, at 1.465 ns) drives 1,592 um of wire, followed by a ``buf_2`` and a ``buf_4`` leaf. The ``u_gate_beat0`` of lane 1's ``g_set[0]`` gives 1.841 to 1.860 ns. Without the ``g_set[1]`` subtree the spread is 0.202 ns. At fast the whole tree spans 0.118 ns. The split that section Clock gates and skew provides for such a gate was not made, and no check judges the 0.25 ns target.
      - serious
-     - open: both ``u_gate_beat0`` gates of lane 1's track sets are to be split into one copy for each side of the stack on the same enable, or the 64 registers of each set held on one side, and ``make LANES=4 clock-skew`` should fail above 0.25 ns. The rest of the tree alone comes to 0.202 ns, the top of the expected range.
+     - Made in part, and the target stays missed: ``make LANES=4 clock-skew`` now fails above 0.25 ns (``clock_skew_limit``), and ``make LANES=4 clock-skew-fault`` shows it fail. Splitting every gate whose registers span over 1,200 um (15 copies) brought the spread to 0.225 ns, but the equivalence proof of the final netlist against the RTL then ended undecided, twice, so the copies were not kept. The tree builder's own gate copies, evening the built tree, sizing up the late subtree's buffers and feeding long-rooted gates from a level higher left 0.253 to 0.324 ns. The final layout keeps the gates beside their sinks and reads the figure of the run record "Four-lane derivative", listed in ``tb/pending`` (``4lane-skew``).
      - ``make LANES=4 clock-skew`` on the final layout, and sign-off's ``clocks`` group (``clock_skew_ns``) of ``signoff run signoff/angle_engine_4lane.toml``.
    * - 67
      - The hit port's input budget at slow. The plan takes 2.29 ns less about 0.3 ns of setup and 0.08 ns of derate on a clock arrival of 1.6 ns, which leaves about 1.9 ns. The port delay counts from the reference register nearest the mean arrival (1.782 ns), ``g_lane[2].u_lane.u_peak_finder.p2_column[19]``, whose late arrival of 1.839 ns launches the input, while ``u_hit_input.head_data[47]`` captures at its early arrival of 1.669 ns. An input path gets no common-path credit, so the derate is 0.170 ns, 5% on each side of the whole arrival. With 0.349 ns of setup the budget is 7.142 - 4.64 - 0.21 - 0.349 - 0.170 = 1.77 ns, 0.13 ns under the plan's figure. On ``hit_ready``'s output path the derate is 0.148 ns (launch at 1.868 ns late, reference at 1.664 ns early, 0.056 ns of common-path credit), not 0.08 ns.

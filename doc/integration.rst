@@ -354,6 +354,49 @@ Both revisions carry 39 groups of spare cells, 858 cells in all, for a later cha
 - A metal-only change takes a free spare of its region, disconnects the inputs it needs from the group's tie nets, connects them and its output to the changed nets, and reroutes the touched nets. A flip-flop also needs a clock from the nearest leaf net of its tree and a reset, and stays off the scan chains unless a chain is rerouted through it.
 - ``make spare-inventory`` lists the free spares of a layout by type, region and place. The run record "Release 1.1" holds that list for both revisions.
 
+Four-lane derivative
+--------------------
+
+Release 4.0 adds ``angle_engine_4lane``, the same block with four lanes and eight SRAMs, for the sectors that need 560 M pairs/s at 140 MHz. It is a block of its own, with one outline and one grade, and release 3.1's revisions stay as they are. Function, ports, registers and the software view are those of the base block, and ``STATUS`` reads 4 in its ``LANES`` field. The derivative is built and checked by ``make LANES=4``, with its views in ``build/views_4lane``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Four-lane derivative
+   * - Die
+     - 2027.04 x 1447.74 um (2.935 mm2), origin at the south-west corner, long side east-west
+   * - Core
+     - 2006.88 x 1425.06 um, with margins of 10.08 um (x) and 11.34 um (y)
+   * - SRAMs
+     - Eight, in two stacks of two rows, bank 0 at x 316.81 um and bank 1 at x 1109.64 um
+   * - Utilization
+     - 51.3% by the floorplan check, as defined under Outlines
+   * - Layers
+     - Signals on Metal1 to Metal5, supplies up to TopMetal1 (26 ``VDD`` and 27 ``VSS`` stripes, 2.2 um wide, 37.8 um apart)
+
+Pins keep the base block's sides, layers, pitches and order (``flow/pin_order.txt``), placed on the new edges. The west pins (hits) span y 671.58 to 776.58 um, the east pins (results) y 688.38 to 759.78 um, the north pins (tracks) x 1001.28 to 1128.00 um and the south pins (AXI, clocks, resets, scan) x 20.16 to 275.52 um, with ``clk`` at x 239.04 um and ``aclk`` at x 237.12 um. The pins differ in position from the base block's, so the derivative needs a chip floorplan of its own.
+
+Clocks, resets, modes and port budgets are those of the 140 MHz grade (section Port budgets), and the chip must drive ``clk`` and ``aclk`` with the edges of section Clocks and resets. Clock insertion at the registers, from the timing models:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` min and max
+     - ``aclk`` min and max
+   * - slow
+     - 1.257, 1.730 ns
+     - 1.692, 1.718 ns
+   * - typical
+     - 0.811, 1.105 ns
+     - 1.052, 1.068 ns
+   * - fast
+     - 0.549, 0.747 ns
+     - 0.705, 0.717 ns
+
+The views are those of section Hand-off views, for the derivative alone: GDS, abstract, netlist, SPEF and Liberty at three corners, SDC of ``func`` and ``shift``, and the pin order. Each timing model is within 2.6 ps of flat timing on every port at every corner, with the clock ports driven at the chip's tree edge. Inside the block each clock gate stands beside the registers it drives. The figures of the closing run are in the run record "Four-lane derivative".
+
 Release 1.2
 -----------
 

@@ -1032,7 +1032,7 @@ Revision A's register clock skew is 0.409 ns at slow in release 3.1, where the d
 
 For the derivative the tree stage moves each of the 119 clock gates (19 in each lane and 43 in the register file and the result output, against 92 in the base block) to the mean position of the clock pins that it drives, and legalizes it, before the trees are built (``gate_placement`` set to ``sinks`` for ``flow/cts.tcl``). Each gated subtree then starts beside its sinks. The base block keeps the placer's positions, because its layouts must stay release 3.1's byte for byte. With the far subtree gone, the skew should come to the spread of the rest of the tree, 0.16 to 0.20 ns at slow, for a third more registers on a die 14% wider and taller. The ECO stage's clock-wire rule stays, and we expect under 120 ps of clock-pin slew at typical against 150 ps (release 3.1: 70.8 and 79.1 ps). Both are estimates, measured by ``make LANES=4 clock-skew`` and sign-off's clock checks.
 
-The rule helps where a gate's registers lie on one side of a stack. In the detailed placement 13 of the 119 gates have registers on both sides of a stack, among them the angle pipeline gates of all four lanes (710 registers each) and the beat 0 gates of lanes 1 and 3, and for 8 of them the mean position falls on an SRAM. Such a gate goes to the nearest legal site, at the edge of the stack, and part of its subtree is reached round the stack. These are the subtrees to watch in the tree report. If one of them sets the skew, its gate is split in two in the layout, one copy for each side of the stack on the same enable, which changes no function.
+The rule helps where a gate's registers lie on one side of a stack. In the detailed placement 13 of the 119 gates have registers on both sides of a stack, among them the angle pipeline gates of all four lanes (710 registers each) and the beat 0 gates of lanes 1 and 3, and for 8 of them the mean position falls on an SRAM. Such a gate goes to the nearest legal site, at the edge of the stack, and part of its subtree is reached round the stack. These are the subtrees to watch in the tree report. If one of them sets the skew, its gate is split in two in the layout, one copy for each side of the stack on the same enable, which changes no function. On the first routed layout lane 1's ``g_set[1]`` set the skew at 0.253 ns (review row 66). Splitting the gates whose registers span over 1,200 um met 0.25 ns, but the equivalence proof of the final netlist against the RTL then ended undecided, so the split was not kept, and the derivative misses its skew target by a few picoseconds (run record "Four-lane derivative", section Clock skew).
 
 SRAM clocks
 ~~~~~~~~~~~

@@ -45,88 +45,31 @@ foreach sdc $::env(FLOW_SDC) { read_sdc $sdc }
 # The placer leaves a clock gate by its enable logic, and the gate then drives
 # the root of its subtree over a long wire, which every register behind it
 # adds to the skew. With gate_placement at sinks, each gate moves to the mean
-# of the clock pins that it drives before the trees are built. A gate whose
-# pins span more than gate_split_span along the longer side of their box is
-# split first, and its parts again until none does or a part would drive
-# fewer than gate_split_least pins: a copy on the same inputs takes the pins
-# beyond their median, so that each copy drives a short subtree.
-proc gate_sinks {inst} {
-  set sinks {}
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    foreach load [[$iterm getNet] getITerms] {
-      if {![$load isInputSignal]} continue
-      set box [[$load getInst] getBBox]
-      lappend sinks [list $load [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
-    }
-  }
-  return $sinks
-}
-
-proc split_gate {inst span least} {
-  set sinks [gate_sinks $inst]
-  if {[llength $sinks] < 2 * $least} { return "" }
-  set xs [lmap sink $sinks { lindex $sink 1 }]
-  set ys [lmap sink $sinks { lindex $sink 2 }]
-  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {max($dx, $dy) <= [dbu $span]} { return "" }
-  set axis [expr {$dx >= $dy ? 1 : 2}]
-  set far [lrange [lsort -real -index $axis $sinks] [expr {[llength $sinks] / 2}] end]
-  set block [ord::get_db_block]
-  set name [$inst getName]_copy
-  for {set k 1} {[$block findInst $name] ne "NULL"} {incr k} {
-    set name [$inst getName]_copy$k
-  }
-  set copy [odb::dbInst_create $block [$inst getMaster] $name]
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-    [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
-  }
-  set net [odb::dbNet_create $block "[string map {. _ [ _ ] _} $name]_clock"]
-  foreach iterm [$copy getITerms] {
-    if {[$iterm isOutputSignal]} { $iterm connect $net }
-  }
-  foreach sink $far {
-    set load [lindex $sink 0]
-    $load disconnect
-    $load connect $net
-  }
-  return $copy
-}
-
+# of the clock pins that it drives before the trees are built.
 if {$gate_placement eq "sinks"} {
-  set block [ord::get_db_block]
-  set gates [lmap gate [get_cells -hierarchical -filter "ref_name == $clock_gate_cell"] { sta::sta_to_db_inst $gate }]
-  set copies {}
-  if {$gate_split_span > 0} {
-    foreach gate $gates {
-      set parts [list $gate]
-      set queue [list $gate]
-      while {[llength $queue]} {
-        set queue [lassign $queue inst]
-        set copy [split_gate $inst $gate_split_span $gate_split_least]
-        if {$copy ne ""} {
-          lappend parts $copy
-          lappend queue $inst $copy
-        }
-      }
-      if {[llength $parts] > 1} {
-        set copies [concat $copies [lrange $parts 1 end]]
-        puts "cts: [$gate getName] split in [llength $parts], [join [lmap part $parts { llength [gate_sinks $part] }] {, }] clock pins"
+  set moved 0
+  foreach gate [get_cells -hierarchical -filter "ref_name == $clock_gate_cell"] {
+    set inst [sta::sta_to_db_inst $gate]
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        set box [[$load getInst] getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+        incr count
       }
     }
-  }
-  foreach inst [concat $gates $copies] {
-    set sinks [gate_sinks $inst]
-    if {![llength $sinks]} continue
-    set x [expr {round([tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 1 }]] / [llength $sinks])}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 2 }]] / [llength $sinks])}]
-    $inst setLocation $x $y
+    if {$count == 0} continue
+    $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
     $inst setPlacementStatus PLACED
+    incr moved
   }
   detailed_placement
-  puts "cts: [llength [concat $gates $copies]] clock gates moved beside their sinks, [llength $copies] of them copies"
+  puts "cts: $moved clock gates moved beside their sinks"
 }
 
 # CLOCK TREES

@@ -25,16 +25,12 @@ set west_share 0.60
 
 # CLOCK TREE
 # Each clock gate goes beside the registers it drives before the trees are
-# built, so that no gated subtree starts across an SRAM stack. A gate whose
-# registers span more than 1,200 um, such as those of lane 1's g_set[1] from
-# x 124 to 1845 um, whose subtree root drove 1,592 um of wire and set the
-# register skew at 0.253 ns at slow, is split first. At four lanes the tree
-# builder mixed inverters into the clk tree, where the SRAM clock
+# built, so that no gated subtree starts across an SRAM stack. At four lanes
+# the tree builder mixed inverters into the clk tree, where the SRAM clock
 # distribution found no buffer-driven net to tap, so the tree is built of
-# buffers alone, as the base block's is. The register skew is held to the
-# target of 0.25 ns at slow.
+# buffers alone, as the base block's is. The register skew is judged against
+# the target of 0.25 ns at slow.
 set gate_placement sinks
-set gate_split_span 1200
 set tree_inverters 0
 set clock_skew_limit 0.25
 

@@ -7,8 +7,6 @@ set clock_gate_cell sg13g2_slgcp_1
 set tree_inverters 1              ;# 0 builds the clock trees of buffers alone
 set clock_skew_limit {}            ;# ns at slow over the register clock pins of clk, judged by make clock-skew where set
 set gate_placement placer          ;# placer, or sinks to move each clock gate beside the registers it drives
-set gate_split_span 0              ;# um; with sinks, a gate whose registers span more is split, 0 for never
-set gate_split_least 16            ;# registers that each part of a split gate drives at least
 set cluster_size 8                 ;# the library's fanout limit binds clock nets too
 set max_skew 0.15                  ;# ns, about 2.4% of the clk period
 set balance_buffer sg13g2_buf_2
