@@ -1,7 +1,7 @@
 Building and checking
 =====================
 
-The angle engine is built from its RTL to GDS, checked and signed off with make. Both revisions come from one synthesized netlist, and the layout targets take ``REVISION=a`` (the default) or ``REVISION=b``. Each layout is built once, at 160 MHz, and signed off at the 160 and 140 MHz speed grades. The views, sign-off and power targets take ``GRADE=160`` (the default) or ``GRADE=140``, and the layout targets ignore it.
+The angle engine is built from its RTL to GDS, checked and signed off with make. Both revisions come from one synthesized netlist, and the layout targets take ``REVISION=a`` (the default) or ``REVISION=b``. ``LANES=4`` takes every layout, view, check and sign-off target to the four-lane derivative ``angle_engine_4lane`` instead, which is synthesized from ``designs/angle_engine_4lane.json`` and laid out at 140 MHz into ``build/flow_4lane`` with the settings of ``flow/settings/4lane.tcl``, and whose views go to ``build/views_4lane``. It has one outline and one grade, so it takes no ``REVISION`` or ``GRADE``. Each layout is built once, at 160 MHz, and signed off at the 160 and 140 MHz speed grades. The views, sign-off and power targets take ``GRADE=160`` (the default) or ``GRADE=140``, and the layout targets ignore it.
 
 Repository
 ----------
@@ -25,7 +25,7 @@ The SRAM clock pins have targets of their own, each run on the final layout with
 
 The clock tree report (``clocks.txt``) carries the same SRAM pin, macro and distribution lines. ``FINAL_LAYOUT=DIR`` runs these targets on another final folder, such as ``build/release-3.0/tree/build/flow/final``.
 
-``make ci`` is the test command that CI runs. ``make ci-flow`` runs the constraint, layout and floorplan checks of a revision, and ``make early`` the early sign-off of its stitched layout. ``make equiv`` proves the final netlist equal to the RTL with scan held off, and ``make equiv-checked`` does the same for the stitched netlist before the clock tree. ``make signoff-run`` runs the whole sign-off on one revision, which takes about half an hour, with its report under ``build/signoff``. It runs ``angle_engine_160`` (``angle_engine_revb_160`` for revision B), and with ``GRADE=140`` the configuration ``angle_engine`` (``angle_engine_revb``), whose report goes to ``build/signoff/angle_engine``. ``make signoff`` rebuilds both revisions from the sources and runs the whole sign-off on each at both grades, one after the other, together with the project's own checks below.
+``make ci`` is the test command that CI runs. ``make ci-flow`` runs the constraint, layout and floorplan checks of a revision, and ``make early`` the early sign-off of its stitched layout. ``make equiv`` proves the final netlist equal to the RTL with scan held off, and ``make equiv-checked`` does the same for the stitched netlist before the clock tree. ``make signoff-run`` runs the whole sign-off on one revision, which takes about half an hour, with its report under ``build/signoff``. It runs ``angle_engine_160`` (``angle_engine_revb_160`` for revision B), and with ``GRADE=140`` the configuration ``angle_engine`` (``angle_engine_revb``), whose report goes to ``build/signoff/angle_engine``. ``make signoff`` rebuilds both revisions and the derivative from the sources, then runs three sequences side by side, each with its log in ``build/signoff-logs``: revision A at both grades (``make signoff-a``), revision B at both grades with the checks across both revisions (``make signoff-b``), and the derivative with the RTL checks (``make signoff-4lane``), each with the project's own checks below. ``make ci`` runs the derivative's part (``make ci-4lane``) beside the base block's (``make ci-base``).
 
 ``make release RELEASE=N`` builds an earlier release from its own commit (Releases), and ``RELEASE_GOAL=signoff`` runs that release's own ``make signoff`` instead of its layouts and views.
 
@@ -44,13 +44,16 @@ The sign-off command does not make these checks, so ``make signoff`` runs them:
 - ``check-spares`` and ``spare-inventory``: the spare groups of each revision and the table of free spares,
 - ``equiv``: the final netlist proved equal to the RTL,
 - ``power-table``, ``power-low`` and ``clock-tree``: the power and clock-tree reports, with ``power-table`` at both grades,
-- ``sram-clocks``: the slew, wire and spread of the SRAM clock pins of each revision,
+- ``sram-clocks``: the slew, wire and spread of the SRAM clock pins of each revision and of the derivative,
+- ``clock-skew``: the register clock skew of the derivative against its limit of 0.25 ns, which the derivative misses by a few picoseconds (a listed miss in ``tb/pending``),
 - ``status-mutants``, ``power-checks`` and ``power-mutants``: the bound checks and one-line mutants of the ``STATUS`` and power logic,
-- ``views-fault``, ``compare-views-fault``, ``check-floorplan-fault``, ``check-constraints-fault``, ``check-spares-fault``, ``sram-clocks-fault``, ``status-gap-fault``, ``status-limit-fault``, ``power-checks-fault``, ``compare-pins-fault`` and ``compare-builds-fault``: each check on faulty copies.
+- ``views-fault``, ``compare-views-fault``, ``check-floorplan-fault``, ``check-constraints-fault``, ``check-spares-fault``, ``sram-clocks-fault``, ``sram-chain-fault``, ``clock-skew-fault``, ``status-gap-fault``, ``status-limit-fault``, ``power-checks-fault``, ``compare-pins-fault`` and ``compare-builds-fault``: each check on faulty copies.
 
 ``scan-sim`` and ``reset-sim`` take the final netlist unless ``NETLIST`` names another, and check it and the chain list first (``netsim-inputs``). ``make compare-builds OTHER_BUILD=DIR`` compares the final DEF and GDS of both revisions in ``build/`` with those of another build folder, byte for byte.
 
 ``sram-clocks-fault`` takes release 3.0's final layout of the same revision as its faulty input, which ``make release RELEASE=3.0`` builds where it is missing. It passes only if the check fails there on both clock pins of lane 0 bank 0 in revision A, or of lane 2 bank 0 in revision B, whose edges reach 0.30 and 0.41 ns at slow.
+
+``sram-chain-fault`` runs the tree stage on the placed database with the SRAM clock wire limit lowered to 100 um by ``tests/cases/sram_wire_limit_lowered.tcl``, and passes only if the stage refuses the chain of lane 0 bank 0 (lane 2 bank 0 at four lanes). ``clock-skew-fault`` judges the final layout against a limit of 0.10 ns and passes only if the check fails on it.
 
 Each of the checks above was seen failing on a deliberate fault (the ``*-fault`` targets, with their cases in ``tests/cases`` and the Test cases note there). Six fault targets stand outside ``make signoff``:
 
