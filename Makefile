@@ -321,6 +321,7 @@ timing-classes: $(FLOW)/detail/classes.txt $(FLOW)/route/classes.txt $(FLOW)/fin
 # runs that release's whole make signoff, with its own configurations. From
 # release 4.0 on, the four-lane derivative is built as well.
 RELEASE ?= 2.0
+RELEASE_COMMIT_4.0 := a16fe1d6a9731b011b6230446276eff76fd5d88a
 RELEASE_COMMIT_3.1 := a884947becb22983fb391e1051138a75e81685ac
 RELEASE_COMMIT_3.0 := e44aae856c442b1de702919d530855c91bab3b2b
 RELEASE_COMMIT_2.0 := 14664e67d6f65833c85ebf93c0bb14f51373dc34

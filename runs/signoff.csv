@@ -47,6 +47,22 @@ angle_engine_160,setup_slack_ns,0.19001
 angle_engine_160,synth_cells,35105
 angle_engine_160,timed_endpoints,34086
 angle_engine_160,wire_length_um,2.27068e+06
+angle_engine_4lane,bench_cycles,3885
+angle_engine_4lane,bench_pairs_per_lane_cycle,1
+angle_engine_4lane,bench_short_window_cycles,256
+angle_engine_4lane,cell_area_um2,1.1132e+06
+angle_engine_4lane,core_area_um2,2.85992e+06
+angle_engine_4lane,die_area_um2,2.93463e+06
+angle_engine_4lane,excepted_endpoints,2638
+angle_engine_4lane,exceptions,14
+angle_engine_4lane,hold_slack_ns,0.080767
+angle_engine_4lane,max_delays_ns,7.142
+angle_engine_4lane,period_ns,7.142
+angle_engine_4lane,power_mw,57.1462
+angle_engine_4lane,setup_slack_ns,0.783714
+angle_engine_4lane,synth_cells,46748
+angle_engine_4lane,timed_endpoints,44570
+angle_engine_4lane,wire_length_um,3.06026e+06
 angle_engine_revb,bench_cycles,3885
 angle_engine_revb,bench_pairs_per_lane_cycle,1
 angle_engine_revb,bench_short_window_cycles,256
