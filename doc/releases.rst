@@ -1,7 +1,20 @@
 Releases
 ========
 
-Every release of the angle engine can be built again from its own commit. ``make release RELEASE=N`` takes that commit from the repository's history into ``build/release-N/tree``, builds both revisions there with the release's own scripts, and compares the final layouts and views with the checksums of the release's closing run in ``release/N.sha256`` where they were recorded. No change of the current tree reaches an earlier release, and the checkout must hold the repository's history.
+Every release of the angle engine can be built again from its own commit. ``make release RELEASE=N`` takes that commit from the repository's history into ``build/release-N/tree``, builds both revisions there with the release's own scripts (and, from release 4.0 on, the four-lane derivative), and compares the final layouts and views with the checksums of the release's closing run in ``release/N.sha256`` where they were recorded. No change of the current tree reaches an earlier release, and the checkout must hold the repository's history.
+
+Release 4.0
+-----------
+
+Release 4.0 adds the four-lane derivative ``angle_engine_4lane`` beside release 3.1, built from commit a16fe1d. Release 3.1's two revisions are built again by the same scripts with the same netlist, and their final DEF, GDS, abstracts and pin orders are byte for byte release 3.1's. Against release 3.1 it has:
+
+- the derivative: the same RTL with four lanes from its design file's define, eight SRAMs in an outline of its own at 140 MHz (2027.04 x 1447.74 um), laid out by the same stage scripts with the settings of ``flow/settings/4lane.tcl`` (the plan, section Four-lane derivative, reviewed in rows 66 to 77 of the design review),
+- the bench's ``cases`` run reading the model's stream for the lane count that ``STATUS`` reports, with a stream for three and for four lanes,
+- a tree stage that refuses an SRAM clock chain whose planned wire from one driver is over the wire limit (``make sram-chain-fault``), and that can place clock gates beside their registers and build the trees of buffers alone, which only the derivative does,
+- a skew limit that ``make clock-skew`` judges where a level sets one, 0.25 ns for the derivative,
+- ``make signoff`` and ``make ci`` running their sequences side by side.
+
+The closing run, ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit a16fe1d beside the lock folder, took 75 minutes and gave ``SIGNOFF PASS`` on all five configurations. Of the project's 75 steps, 74 passed, and the one that failed is the derivative's skew of 0.253 ns against its target of 0.25 ns, a listed miss. Its figures and every try are in the run record "Four-lane derivative". ``make release RELEASE=4.0`` builds it again from its commit and compares with ``release/4.0.sha256``.
 
 Release 3.1
 -----------

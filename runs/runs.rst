@@ -289,3 +289,48 @@ fill.
      - 0
      - 0
      - 841,914
+   * - Four-lane derivative, try 2 (tree of buffers alone)
+     - 68bfcc6 and the working tree
+     - global route of the route stage, refused
+     - +0.569 (global route, flow)
+     - 0
+     - +0.081 (flow)
+     - 3 gcells one to three tracks over
+     - not run
+     - not measured
+   * - Four-lane derivative, try 13 (channel, bands, mouth, reserves, grid offset)
+     - f8f796a
+     - sign-off, all passed but ``record``
+     - +0.786 (flow), +0.784
+     - 0
+     - +0.083 (flow)
+     - 0
+     - 0
+     - not measured
+   * - Four-lane derivative, try 20 (gates split at 1,200 um), not kept
+     - 14ead6c and the working tree
+     - final layout; equivalence proof undecided
+     - +0.674 (flow)
+     - 0
+     - +0.084 (flow)
+     - 0
+     - 0 (router)
+     - not measured
+   * - Closing run of release 4.0, four-lane derivative
+     - a16fe1d
+     - sign-off, pass; register skew 0.254 ns misses 0.25 ns
+     - +0.784
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 1,113,200
+   * - Closing run of release 4.0, revisions A and B
+     - a16fe1d
+     - sign-off, pass at both grades, layouts byte for byte release 3.1's
+     - as release 3.1
+     - 0
+     - as release 3.1
+     - 0
+     - 0
+     - 843,974 and 841,914
