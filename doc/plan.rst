@@ -1084,3 +1084,8 @@ The derivative's values stand in ``flow/settings/4lane.tcl``, which is read afte
 - ``bank_channel`` 90 um, ``west_share`` 0.60, ``band_edge_weight`` 0, ``channel_mouth_overhang`` 30 um, the Metal4 and Metal5 reserve of 5%, and ``stripe_offset`` 32.5 um, for the reasons of section Floorplan after the first routes.
 
 The other settings keep their base values, among them the halo, the pins, the repair margins (0.10 ns of setup, 0.08, 0.08 and 0.06 ns of hold), the SRAM lead and its limits, and the clock-wire rule, each for the reason that its section gives.
+
+Result
+~~~~~~
+
+The closing run of release 4.0 (commit a16fe1d, run record "Four-lane derivative") signed the derivative off with setup of +0.784 ns (``func``) and +1.347 ns (``shift``) at slow, hold of +0.081 ns at fast, 57.15 mW on the bench workload against the 60.2 mW estimate, 0.07% of IR drop against the estimate of about 0.10%, and 58,605 placed cells against the estimate of about 58,700. The SRAM clock pins see 0.062 to 0.078 ns with leads of 0.294 to 0.379 ns. The register skew is 0.254 ns at slow against the target of 0.25 ns, a miss that section Clock gates and skew explains.
