@@ -788,7 +788,7 @@ power-low: scripts/power_table.py scripts/cell_mix.py
 	  NR == 1 { print "name = \"$(SIGNOFF_NAME)-low\"" }' $(POWER_ROOT)/$(SIGNOFF_CONFIG) > $(LOW_CONFIG)
 	@grep -q '^workload = "$(LOW_WORKLOAD)"' $(LOW_CONFIG) || { echo "power-low: $(SIGNOFF_CONFIG) has no [power] workload"; exit 1; }
 	cd $(POWER_ROOT) && signoff run $(abspath $(LOW_CONFIG)) --only power --out $(abspath $(LOW_REPORT))
-	@$(call power_table,$(LOW_REPORT),$(POWER_ROOT)/$(FINAL)/$(TOP).v,$(POWER_SOURCE) with $(LOW_WORKLOAD),Power of revision $(if $(REVISION_SUFFIX),B,A)$(if $(GRADE_SUFFIX), at $(GRADE) MHz) on the low-occupancy run ($(LOW_WORKLOAD)),$(LOW_RECORD),$(or $(POWER_COMMAND),make$(if $(REVISION_SUFFIX), REVISION=b)$(if $(GRADE_SUFFIX), GRADE=$(GRADE)) power-low))
+	@$(call power_table,$(LOW_REPORT),$(POWER_ROOT)/$(FINAL)/$(TOP).v,$(POWER_SOURCE) with $(LOW_WORKLOAD),Power of $(LEVEL_NAME)$(if $(GRADE_SUFFIX), at $(GRADE) MHz) on the low-occupancy run ($(LOW_WORKLOAD)),$(LOW_RECORD),$(or $(POWER_COMMAND),make$(if $(REVISION_SUFFIX), REVISION=b)$(if $(LANES_SUFFIX), LANES=4)$(if $(GRADE_SUFFIX), GRADE=$(GRADE)) power-low))
 
 # The clock trees of the final layout against release 3.0's, which
 # release/3.0 keeps as flow/report_clocks.tcl writes them, SRAM clock
