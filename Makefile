@@ -50,6 +50,11 @@ endif
 # file too.
 GRADE_SUFFIX := $(if $(LANES_SUFFIX),,$(if $(filter 140,$(GRADE)),_140))
 GRADE_SDC := $(if $(LANES_SUFFIX)$(GRADE_SUFFIX),constraints/grade_$(GRADE).sdc)
+# Synthesis and the layout stages read the grade file only at four lanes. The
+# base block's layout is one for both grades, so its stage stamps leave the
+# grade file out: with it, a GRADE=140 target rewrote them and rebuilt the
+# 160 MHz layout from synthesis, byte for byte the same.
+LAYOUT_GRADE_SDC := $(if $(LANES_SUFFIX),$(GRADE_SDC))
 GRADE_DESIGN := $(if $(GRADE_SUFFIX),designs/$(TOP)_$(GRADE).json)
 SIGNOFF_CONFIG ?= signoff/angle_engine$(REVISION_SUFFIX)$(LANES_SUFFIX)$(if $(GRADE_SUFFIX)$(LANES_SUFFIX),,_160).toml
 LAYOUT_SDC := $(if $(LANES_SUFFIX),"$(GRADE_SDC) $(FUNC_SDC)",$(FUNC_SDC))
@@ -74,7 +79,7 @@ SYNTH_SDC := $(if $(LANES_SUFFIX),$(SYNTH)/constraints.sdc,$(FUNC_SDC))
 SYNTH_WORDS := $(addprefix +define+,$(DEFINES)) $(RTL_FILES)
 
 $(SYNTH)/inputs.sha: FORCE
-	@scripts/stamp.sh $@ tools/synth.tcl $(GRADE_SDC) $(FUNC_SDC) $(GRADE_TABLE) $(SYNTH_WORDS) $(TOP)
+	@scripts/stamp.sh $@ tools/synth.tcl $(LAYOUT_GRADE_SDC) $(FUNC_SDC) $(GRADE_TABLE) $(SYNTH_WORDS) $(TOP)
 
 $(SYNTH)/$(TOP).v: $(SYNTH)/inputs.sha
 	@mkdir -p $(SYNTH)
@@ -121,7 +126,7 @@ $(foreach lanes,$(MORE_LANES),\
 unit-sizes: $(UNIT_NETLISTS) build/flow/synth/$(TOP).v scripts/unit_sizes.py
 	python3 scripts/unit_sizes.py --units $(UNITS) --block build/flow/synth --lanes $(BLOCK_LANES) -o $(UNIT_RECORD)
 
-COMMON := flow/open.tcl flow/settings/common.tcl flow/settings/lanes.tcl $(LANES_SETTINGS) $(GRADE_SDC) $(FUNC_SDC) constraints/shift.sdc $(GRADE_TABLE) $(FLOW_TOOL_SETUP)
+COMMON := flow/open.tcl flow/settings/common.tcl flow/settings/lanes.tcl $(LANES_SETTINGS) $(LAYOUT_GRADE_SDC) $(FUNC_SDC) constraints/shift.sdc $(GRADE_TABLE) $(FLOW_TOOL_SETUP)
 
 # LAYOUT STAGES
 # Each stage starts from the database of the one before and reruns when the
@@ -238,6 +243,11 @@ sram-clocks-fault: flow/check_sram_clocks.tcl $(SRAM_CLOCK_INPUTS)
 	@echo "sram-clocks-fault: release 3.0's slow SRAM clock edges found"
 
 # SRAM CHAIN REFUSAL
+# A fault case reaches the tree stage only through the target below, which
+# names it on the stage's own command line. A value left in the environment
+# is not passed on, since the stage's input stamp does not hold it.
+unexport FLOW_FAULT_CASE
+
 # The tree stage on the current revision's placed database, in a folder of
 # its own, with the wire limit lowered below the repeater spacing by a fault
 # case. It must stop on the limit and name the chain of SRAM_CHAIN_FAULT_MACRO,
@@ -725,6 +735,8 @@ signoff-4lane:
 	step $(MAKE) --no-print-directory LANES=4 gds views; \
 	step $(MAKE) --no-print-directory LANES=4 signoff-run; \
 	step $(MAKE) --no-print-directory LANES=4 power-table; \
+	step $(MAKE) --no-print-directory LANES=4 power-low; \
+	step $(MAKE) --no-print-directory LANES=4 views-fault; \
 	step $(MAKE) --no-print-directory LANES=4 clock-skew; \
 	step $(MAKE) --no-print-directory LANES=4 clock-skew-fault; \
 	step $(MAKE) --no-print-directory LANES=4 sram-clocks; \
@@ -742,6 +754,7 @@ signoff-4lane:
 	step $(MAKE) --no-print-directory REVISION=a sram-clocks-fault; \
 	step $(MAKE) --no-print-directory REVISION=b sram-clocks-fault; \
 	step $(MAKE) --no-print-directory sram-chain-fault; \
+	step $(MAKE) --no-print-directory LANES=4 sram-chain-fault; \
 	step $(MAKE) --no-print-directory status-mutants; \
 	step $(MAKE) --no-print-directory status-gap-fault; \
 	step $(MAKE) --no-print-directory status-limit-fault; \
