@@ -397,6 +397,8 @@ Clocks, resets, modes and port budgets are those of the 140 MHz grade (section P
 
 The views are those of section Hand-off views, for the derivative alone: GDS, abstract, netlist, SPEF and Liberty at three corners, SDC of ``func`` and ``shift``, and the pin order. Each timing model is within 2.6 ps of flat timing on every port at every corner, with the clock ports driven at the chip's tree edge. Inside the block each clock gate stands beside the registers it drives. The figures of the closing run are in the run record "Four-lane derivative".
 
+Power at the typical corner is 57.15 mW on the bench workload and 37.66 mW on the low-occupancy run (windows of 1 to 255 hits), against four thirds of the base block's 45.18 and 29.50 mW at 140 MHz, that is 60.24 and 39.34 mW (run record "Four-lane derivative"). Of the bench figure, 7.51 mW is the eight SRAMs as the power tool charges them; counted by access, as section Release 3.0 explains, they draw more.
+
 Release 1.2
 -----------
 

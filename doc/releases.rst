@@ -14,7 +14,7 @@ Release 4.0 adds the four-lane derivative ``angle_engine_4lane`` beside release 
 - a skew limit that ``make clock-skew`` judges where a level sets one, 0.25 ns for the derivative,
 - ``make signoff`` and ``make ci`` running their sequences side by side.
 
-The closing run, ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit a16fe1d beside the lock folder, took 75 minutes and gave ``SIGNOFF PASS`` on all five configurations. Of the project's 75 steps, 74 passed, and the one that failed is the derivative's skew of 0.253 ns against its target of 0.25 ns, a listed miss. Its figures and every try are in the run record "Four-lane derivative". ``make release RELEASE=4.0`` builds it again from its commit and compares with ``release/4.0.sha256``.
+The closing run, ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit a16fe1d beside the lock folder, took 75 minutes and gave ``SIGNOFF PASS`` on all five configurations. Of the project's 75 steps, 74 passed, and the one that failed is the derivative's skew of 0.253 ns against its target of 0.25 ns, a listed miss. Its figures and every try are in the run record "Four-lane derivative". The release runs (``--release``) passed on all five configurations. ``make release RELEASE=4.0`` builds it again from its commit and compares with ``release/4.0.sha256``, which it matched once after the closing run, and ``make release RELEASE=3.1`` still matched all of ``release/3.1.sha256``. ``.ci/run`` passed from a clean clone of commit ed61f5e with an empty HOME. The later commits change the Makefile and one view fault case alone (run record "Four-lane derivative", section After the release), and a second ``make signoff`` on a clean clone of commit 2126637 gave the same twelve outputs and ``SIGNOFF PASS`` on all five configurations.
 
 Release 3.1
 -----------

@@ -39,11 +39,11 @@ The sign-off command does not make these checks, so ``make signoff`` runs them:
 - ``bench-4state``: every bench run in the four-state simulator,
 - ``check-axi-clock``: every ``s_axi_`` path on ``aclk`` registers,
 - ``compare-pins``: revision B's pins against revision A's,
-- ``compare-views``: the abstract and pin order against release 2.0's,
+- ``compare-views``: the abstract and pin order against release 3.0's, for both revisions (the derivative has no earlier release),
 - ``ci-flow``: the constraint, layout and floorplan checks of each revision,
 - ``check-spares`` and ``spare-inventory``: the spare groups of each revision and the table of free spares,
 - ``equiv``: the final netlist proved equal to the RTL,
-- ``power-table``, ``power-low`` and ``clock-tree``: the power and clock-tree reports, with ``power-table`` at both grades,
+- ``power-table``, ``power-low`` and ``clock-tree``: the power and clock-tree reports, with ``power-table`` at both grades and ``power-low`` at 160 MHz and on the derivative,
 - ``sram-clocks``: the slew, wire and spread of the SRAM clock pins of each revision and of the derivative,
 - ``clock-skew``: the register clock skew of the derivative against its limit of 0.25 ns, which the derivative misses by a few picoseconds (a listed miss in ``tb/pending``),
 - ``status-mutants``, ``power-checks`` and ``power-mutants``: the bound checks and one-line mutants of the ``STATUS`` and power logic,

@@ -404,12 +404,25 @@ CI
 
 ``.ci/run`` on a clean clone of commit ed61f5e with an empty HOME passed in 562 s. The base block's 14 steps and the derivative's five ran side by side; the derivative's are the sign-off's ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants``, the flow through global placement with the floorplan check, ``check-spares``, equivalence of the placed netlist and the early sign-off, and all five passed.
 
+After the release
+-----------------
+
+These runs were made after the release runs, on the closing run's final layouts in the closing clone, with the Makefile of the later commits (no stage, setting or constraint changed):
+
+- ``make LANES=4 views-fault``: the view check failed as expected on 9 of 9 faulty copies of the derivative's views, and the model check on its one case (1 of 1, 106.0 ps apart at slow). The case ``views_input_delay_changed`` had first changed nothing in the derivative's SDC, since it matched the 160 MHz budget of ``track_data[5]`` (2.81 ns) alone; it now sets that delay to 7.0 ns, and fails as expected at both grades of both revisions and at four lanes (``make views-fault`` with ``GRADE=140`` and ``REVISION=b GRADE=140`` on the clean clone below, 9 of 9 and 1 of 1 each, without a rebuild).
+- ``make LANES=4 sram-chain-fault``: the tree stage refused eight chain drivers of five macros under the lowered 100 um limit (106.9 to 155.3 um of planned wire), lane 2 bank 0 among them, and stopped.
+- ``make LANES=4 power-low`` and ``make GRADE=140 power-low``: on the low-occupancy run (``+test=short``, windows of 1 to 255 hits) the derivative draws 37.66 mW at typical, against four thirds of revision A's 29.50 mW at 140 MHz (39.34 mW), 4.3% under (``runs/power/four-lane-derivative-low.rst`` and ``runs/power/release-4.0-a-140-low.rst``).
+
+The first ``make GRADE=140 views-fault`` of revision A rebuilt its layout from synthesis, and the log of the closing run shows the same: its sequence for revision A rebuilt the 160 MHz layout from synthesis twice, at the 140 MHz steps. The stage stamps of the base block held the 140 MHz grade file, which its layout does not read, so every change of grade rewrote them. The rebuilt layouts were byte for byte the same, since the closing run's three-lane outputs matched ``release/3.1.sha256``, so no result changed, but revision B's sequence, which starts from revision A's detailed placement, ran beside a rebuild of it. The stamps now hold the grade file at four lanes only, which leaves every stamp of the 160 MHz and four-lane layouts as it was. ``FLOW_FAULT_CASE`` is no longer passed to the stages from the environment (``unexport``), so only ``sram-chain-fault`` reaches the tree stage with a fault case; run with it exported, a recipe saw an empty value.
+
+A second ``make signoff`` (without ``--record``) on a clean clone of commit 2126637, which holds these Makefile changes, beside the lock folder, took 73 minutes and gave ``SIGNOFF PASS`` on all five configurations (30, 30, 31, 31 and 30 passed). Its project steps: ``signoff-a`` 24 of 24, ``signoff-b`` 25 of 25 and ``signoff-4lane`` 28 of 29, the one failure again ``make LANES=4 clock-skew`` at 0.253 ns. No step of the three sequences ran synthesis or a layout stage. Its twelve outputs matched all twelve lines of ``release/4.0.sha256``, and every sign-off figure line of its three sequences equals the closing run's; the one line more is the derivative's low-occupancy run, 37.663 mW.
+
 Open and unchecked
 ------------------
 
 - The register clock skew misses its 0.25 ns target by a few picoseconds (section Clock skew), and ``make LANES=4 clock-skew`` fails on it as a listed miss.
 - The route stage's global route is clean by one track at a few gcells over the SRAM pin edges.
-- The view fault cases, ``compare-views`` and the low-occupancy power run were not run on the derivative.
+- ``compare-views`` is not run on the derivative, which has no earlier release to compare with.
 - The derivative's views were not read into a chip top, and its pins differ in place from the base block's.
 - Four tries of the skew ran on a settings file that lacked the floorplan's later settings; they are marked above, and two of them were run again.
 - The design review rows were written on the first routed layout, whose figures differ from the final one by the skew tries that were taken out again; the final layout is that of try 13.

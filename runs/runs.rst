@@ -334,3 +334,12 @@ fill.
      - 0
      - 0
      - 843,974 and 841,914
+   * - Second sign-off run after release 4.0, all five configurations (base stage stamps without the grade file)
+     - 2126637
+     - sign-off, pass; no rebuild in the sequences; all twelve outputs match release 4.0's checksums; skew 0.253 ns still missed
+     - as release 4.0
+     - 0
+     - as release 4.0
+     - 0
+     - 0
+     - as release 4.0
