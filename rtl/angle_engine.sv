@@ -1,11 +1,17 @@
 // Time-assisted Cherenkov angle engine with LANES histogram lanes.
 // The lane count comes from the design file's define ANGLE_ENGINE_LANES, so
-// that the four-lane derivative is the same RTL; three is the default.
+// that the four-lane derivative is the same RTL; three is the default. The
+// fine-angle derivative's define ANGLE_ENGINE_BINS sets 128 angle bins.
 `ifndef ANGLE_ENGINE_LANES
 `define ANGLE_ENGINE_LANES 3
 `endif
 module angle_engine #(
-  parameter int LANES = `ANGLE_ENGINE_LANES
+  parameter int LANES = `ANGLE_ENGINE_LANES,
+`ifdef ANGLE_ENGINE_BINS
+  parameter int BINS = `ANGLE_ENGINE_BINS
+`else
+  parameter int BINS = 64
+`endif
 ) (
   input  logic        clk,
   input  logic        aclk,
@@ -205,7 +211,8 @@ module angle_engine #(
   // LANES
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     lane #(
-      .LANE_INDEX (lane)
+      .LANE_INDEX (lane),
+      .BINS       (BINS)
     ) u_lane (
       .clk               (clk),
       .rst_n             (core_reset_n),
@@ -273,7 +280,8 @@ module angle_engine #(
   );
 
   register_file #(
-    .LANES (LANES)
+    .LANES (LANES),
+    .BINS  (BINS)
   ) u_register_file (
     .clk                (clk),
     .rst_n              (core_reset_n),

@@ -1,48 +1,52 @@
 // Read, forward, increment and write-back loop of one histogram bank.
-module bank_update (
+module bank_update #(
+  parameter int BINS = 64
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
 
   input  logic        clear_write,          // zero fill after reset
-  input  logic [7:0]  clear_address,
+  input  logic [$clog2(BINS)+1:0] clear_address,
 
   input  logic        hit_read,             // U0 request of a counted pair
-  input  logic [7:0]  hit_address,
+  input  logic [$clog2(BINS)+1:0] hit_address,
   input  logic [1:0]  hit_byte,
 
   input  logic        scan_read,            // U0 request of the peak finder
-  input  logic [7:0]  scan_address,
+  input  logic [$clog2(BINS)+1:0] scan_address,
 
   output logic        read_enable,
-  output logic [7:0]  read_address,
+  output logic [$clog2(BINS)+1:0] read_address,
   input  logic [31:0] read_data,
   output logic        write_enable,
-  output logic [7:0]  write_address,
+  output logic [$clog2(BINS)+1:0] write_address,
   output logic [31:0] write_data,
 
   output logic [31:0] word,                 // U2 word after forwarding
   output logic        saturated             // U2 pair found its bin at 255
 );
 
+  localparam int ADDRESS_BITS = $clog2(BINS) + 2;
+
   logic        bank_clk;
   logic        forward_clk;
 
   logic        u1_hit;
   logic        u1_scan;
-  logic [7:0]  u1_address;
+  logic [ADDRESS_BITS-1:0] u1_address;
   logic [1:0]  u1_byte;
   logic        u2_hit;
   logic        u2_scan;
-  logic [7:0]  u2_address;
+  logic [ADDRESS_BITS-1:0] u2_address;
   logic [1:0]  u2_byte;
   logic        u2_newest;                   // word is in forward entry 0
   logic        u2_older;                    // word is in forward entry 1
   logic [31:0] u2_read_word;
 
-  logic [7:0]  entry0_address;
+  logic [ADDRESS_BITS-1:0] entry0_address;
   logic [31:0] entry0_word;
-  logic [7:0]  entry1_address;
+  logic [ADDRESS_BITS-1:0] entry1_address;
   logic [31:0] entry1_word;
 
   logic        newest_match;

@@ -1,23 +1,25 @@
 // Histogram update of both banks, with the zero fill after reset.
-module histogram_update (
+module histogram_update #(
+  parameter int BINS = 64
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
 
   input  logic             update_count,
   input  logic             update_tag,
-  input  logic [7:0]       update_address,
+  input  logic [$clog2(BINS)+1:0] update_address,
   input  logic [1:0]       update_byte,
 
   input  logic             scan_read,
   input  logic             scan_bank,
-  input  logic [7:0]       scan_address,
+  input  logic [$clog2(BINS)+1:0] scan_address,
 
   output logic [1:0]       read_enable,
-  output logic [1:0][7:0]  read_address,
+  output logic [1:0][$clog2(BINS)+1:0] read_address,
   input  logic [1:0][31:0] read_data,
   output logic [1:0]       write_enable,
-  output logic [1:0][7:0]  write_address,
+  output logic [1:0][$clog2(BINS)+1:0] write_address,
   output logic [1:0][31:0] write_data,
 
   output logic [1:0][31:0] scan_word,
@@ -25,7 +27,9 @@ module histogram_update (
   output logic             count_saturated
 );
 
-  logic [7:0] clear_address;
+  localparam int ADDRESS_BITS = $clog2(BINS) + 2;
+
+  logic [ADDRESS_BITS-1:0] clear_address;
   logic [1:0] saturated;
 
   // RESET FILL
@@ -33,17 +37,19 @@ module histogram_update (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clearing <= 1'b1;
-      clear_address <= 8'd0;
+      clear_address <= ADDRESS_BITS'(0);
     end else if (clearing) begin
-      clear_address <= clear_address + 8'd1;
-      if (clear_address == 8'd255) begin
+      clear_address <= clear_address + ADDRESS_BITS'(1);
+      if (clear_address == ADDRESS_BITS'(4 * BINS - 1)) begin
         clearing <= 1'b0;
       end
     end
   end
 
   // BANKS
-  bank_update u_bank_update0 (
+  bank_update #(
+    .BINS (BINS)
+  ) u_bank_update0 (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
@@ -64,7 +70,9 @@ module histogram_update (
     .saturated     (saturated[0])
   );
 
-  bank_update u_bank_update1 (
+  bank_update #(
+    .BINS (BINS)
+  ) u_bank_update1 (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),

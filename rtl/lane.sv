@@ -1,6 +1,14 @@
 // One histogram lane: track sets, angle and time pipelines, two banks and the peak finder.
+// The design file's define ANGLE_ENGINE_BINS, given only as 128, selects the
+// 512-word banks; the module is chosen here so that instance names stay.
+`ifdef ANGLE_ENGINE_BINS
+`define ANGLE_ENGINE_BANK sram_2p_512x32
+`else
+`define ANGLE_ENGINE_BANK sram_2p_256x32
+`endif
 module lane #(
-  parameter int LANE_INDEX = 0
+  parameter int LANE_INDEX = 0,
+  parameter int BINS = 64
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -38,6 +46,9 @@ module lane #(
   output logic        count_saturated
 );
 
+  localparam int ANGLE_BITS = $clog2(BINS);
+  localparam int ADDRESS_BITS = ANGLE_BITS + 2;
+
   // Cycles from the lane input to U0, the stage that drives the read address.
   localparam int HIT_DEPTH = 15;
 
@@ -45,7 +56,7 @@ module lane #(
   // three cycles later and still reach U0 after the scan's last read. The
   // hit port decides on the first hit through its ready register, two
   // cycles before the hit leaves the port register.
-  localparam int READY_ADDRESS = 256 - HIT_DEPTH - 3;
+  localparam int READY_ADDRESS = 4 * BINS - HIT_DEPTH - 3;
 
   logic [1:0][15:0] track_xc;
   logic [1:0][15:0] track_yc;
@@ -69,24 +80,24 @@ module lane #(
   logic             update_last;
   logic             update_tag;
   logic             update_count;
-  logic [7:0]       update_address;
+  logic [ADDRESS_BITS-1:0] update_address;
   logic [1:0]       update_byte;
 
   logic             scan_read;
   logic             scan_bank;
-  logic [7:0]       scan_address;
+  logic [ADDRESS_BITS-1:0] scan_address;
   logic [1:0][31:0] scan_word;
 
   logic             peak_write;
-  logic [5:0]       peak_angle_bin;
+  logic [ANGLE_BITS-1:0] peak_angle_bin;
   logic [3:0]       peak_residual_bin;
   logic [11:0]      peak_sum;
 
   logic [1:0]       read_enable;
-  logic [1:0][7:0]  read_address;
+  logic [1:0][ADDRESS_BITS-1:0] read_address;
   logic [1:0][31:0] read_data;
   logic [1:0]       write_enable;
-  logic [1:0][7:0]  write_address;
+  logic [1:0][ADDRESS_BITS-1:0] write_address;
   logic [1:0][31:0] write_data;
 
   // TRACKS
@@ -135,7 +146,9 @@ module lane #(
     .time_base    (time_base)
   );
 
-  time_gate u_time_gate (
+  time_gate #(
+    .BINS (BINS)
+  ) u_time_gate (
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),
@@ -163,7 +176,9 @@ module lane #(
   assign count_pair = update_count;
 
   // HISTOGRAM
-  histogram_update u_histogram_update (
+  histogram_update #(
+    .BINS (BINS)
+  ) u_histogram_update (
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
@@ -185,7 +200,7 @@ module lane #(
     .count_saturated (count_saturated)
   );
 
-  sram_2p_256x32 u_bank0 (
+  `ANGLE_ENGINE_BANK u_bank0 (
     .clk           (clk),
     .scan_en       (scan_en),
     .write_enable  (write_enable[0]),
@@ -196,7 +211,7 @@ module lane #(
     .read_data     (read_data[0])
   );
 
-  sram_2p_256x32 u_bank1 (
+  `ANGLE_ENGINE_BANK u_bank1 (
     .clk           (clk),
     .scan_en       (scan_en),
     .write_enable  (write_enable[1]),
@@ -209,6 +224,7 @@ module lane #(
 
   // PEAK
   peak_finder #(
+    .BINS          (BINS),
     .READY_ADDRESS (READY_ADDRESS)
   ) u_peak_finder (
     .clk                 (clk),
@@ -231,7 +247,8 @@ module lane #(
 
   // RESULTS
   result_queue #(
-    .LANE_INDEX (LANE_INDEX)
+    .LANE_INDEX (LANE_INDEX),
+    .BINS       (BINS)
   ) u_result_queue (
     .clk               (clk),
     .rst_n             (rst_n),

@@ -1,5 +1,6 @@
 // Bank hand-over, histogram scan with clear, and the largest 3x3 cluster of each window.
 module peak_finder #(
+  parameter int BINS = 64,
   parameter int READY_ADDRESS = 242         // scan address from which a bank may take its next window
 ) (
   input  logic             clk,
@@ -14,22 +15,25 @@ module peak_finder #(
 
   output logic             scan_read,        // U0 request
   output logic             scan_bank,
-  output logic [7:0]       scan_address,
+  output logic [$clog2(BINS)+1:0] scan_address,
   input  logic [1:0][31:0] scan_word,        // U2 words after forwarding
 
   output logic             result_write,
-  output logic [5:0]       result_angle_bin,
+  output logic [$clog2(BINS)-1:0] result_angle_bin,
   output logic [3:0]       result_residual_bin,
   output logic [11:0]      result_sum
 );
+
+  localparam int ANGLE_BITS = $clog2(BINS);
+  localparam int ADDRESS_BITS = ANGLE_BITS + 2;
 
   // SCAN CONTROL
   logic [1:0] open_q;                       // window between lane input and U0
   logic [1:0] closed_q;                     // window waiting for the scan
   logic       scan_q;
   logic       scan_bank_q;
-  logic [7:0] scan_address_q;
-  logic       virtual_q;                    // row 64 of a scan, no read
+  logic [ADDRESS_BITS-1:0] scan_address_q;
+  logic       virtual_q;                    // row after the last of a scan, no read
   logic [1:0] virtual_count_q;
 
   logic [1:0] arrive;
@@ -42,7 +46,7 @@ module peak_finder #(
   logic [1:0] closed_next;
   logic       scan_next;
   logic       scan_bank_next;
-  logic [7:0] scan_address_next;
+  logic [ADDRESS_BITS-1:0] scan_address_next;
   logic [1:0] ready_next;
 
   assign arrive = {hit_valid & hit_tag, hit_valid & ~hit_tag};
@@ -56,14 +60,14 @@ module peak_finder #(
   assign closed_next = waiting & ~({start & start_bank, start & ~start_bank});
   assign scan_next = start | (scan_q & ~scan_end);
   assign scan_bank_next = start ? start_bank : scan_bank_q;
-  assign scan_address_next = start ? 8'd0 : scan_address_q + 8'd1;
+  assign scan_address_next = start ? ADDRESS_BITS'(0) : scan_address_q + ADDRESS_BITS'(1);
 
   // A bank is ready three cycles before the first hit may enter the lane,
   // because the hit port decides on that hit in its ready register and
   // then passes it through its port and broadcast registers.
   for (genvar b = 0; b < 2; b++) begin : g_ready
     assign ready_next[b] = ~open_next[b] & ~closed_next[b]
-                         & ~(scan_next & (scan_bank_next == 1'(b)) & (scan_address_next < 8'(READY_ADDRESS)));
+                         & ~(scan_next & (scan_bank_next == 1'(b)) & (scan_address_next < ADDRESS_BITS'(READY_ADDRESS)));
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -72,7 +76,7 @@ module peak_finder #(
       closed_q <= 2'b00;
       scan_q <= 1'b0;
       scan_bank_q <= 1'b0;
-      scan_address_q <= 8'd0;
+      scan_address_q <= ADDRESS_BITS'(0);
       virtual_q <= 1'b0;
       virtual_count_q <= 2'd0;
       bank_ready <= 2'b11;
@@ -85,7 +89,7 @@ module peak_finder #(
         scan_address_q <= scan_address_next;
       end
       // After the last row the scan runs four cycles with no read so that
-      // row 63 gets its lower neighbor; a following scan replaces them.
+      // the last row gets its lower neighbor; a following scan replaces them.
       if (start) begin
         virtual_q <= 1'b0;
       end else if (scan_end) begin
@@ -108,25 +112,25 @@ module peak_finder #(
   // (p1), form column sums (p2), cluster sums (p3) and the best of the item (p4).
   logic        peak_clk;
   logic        item_valid;
-  logic [7:0]  item_address;
+  logic [ADDRESS_BITS-1:0] item_address;
   logic        m1_valid;
   logic        m1_real;
   logic        m1_bank;
-  logic [7:0]  m1_address;
+  logic [ADDRESS_BITS-1:0] m1_address;
   logic        m2_valid;
   logic        m2_real;
   logic        m2_bank;
-  logic [7:0]  m2_address;
+  logic [ADDRESS_BITS-1:0] m2_address;
   logic        p1_valid;
   logic        p1_real;
-  logic [7:0]  p1_address;
+  logic [ADDRESS_BITS-1:0] p1_address;
   logic [31:0] p1_word;
-  logic        pending;                     // row 63 of the last scan still open
+  logic        pending;                     // last row of the last scan still open
   logic        p2_valid;
   logic        p2_consider;
   logic        p2_first;
   logic        p2_final;
-  logic [5:0]  p2_row;
+  logic [ANGLE_BITS-1:0] p2_row;
   logic [1:0]  p2_word;
   logic [3:0][9:0] p2_column;
   logic [9:0]  previous_column2;
@@ -135,21 +139,21 @@ module peak_finder #(
   logic        p3_consider;
   logic        p3_first;
   logic        p3_final;
-  logic [5:0]  p3_row;
+  logic [ANGLE_BITS-1:0] p3_row;
   logic [1:0]  p3_word;
   logic [4:0][12:0] p3_key;                 // {valid, cluster sum}
   logic        p4_valid;
   logic        p4_consider;
   logic        p4_first;
   logic        p4_final;
-  logic [5:0]  p4_row;
+  logic [ANGLE_BITS-1:0] p4_row;
   logic [3:0]  p4_residual;
   logic [11:0] p4_sum;
-  logic [5:0]  best_row;
+  logic [ANGLE_BITS-1:0] best_row;
   logic [3:0]  best_residual;
   logic [11:0] best_sum;
 
-  logic [5:0]  p1_row;
+  logic [ANGLE_BITS-1:0] p1_row;
   logic [1:0]  p1_slice;
   logic [3:0][31:0] row_above;              // two rows up, by word
   logic [3:0][31:0] row_middle;             // one row up, by word
@@ -169,7 +173,7 @@ module peak_finder #(
   logic        take;
 
   assign item_valid = scan_q | virtual_q;
-  assign item_address = scan_q ? scan_address_q : {6'd0, virtual_count_q};
+  assign item_address = scan_q ? scan_address_q : {ANGLE_BITS'(0), virtual_count_q};
 
   clock_gate u_clock_gate (
     .clk       (clk),
@@ -211,16 +215,16 @@ module peak_finder #(
       p1_valid <= m2_valid;
       p1_real <= m2_real;
       if (p1_valid && p1_slice == 2'd3) begin
-        if (p1_row == 6'd63 && p1_real) begin
+        if (p1_row == ANGLE_BITS'(BINS - 1) && p1_real) begin
           pending <= 1'b1;
-        end else if (p1_row == 6'd0) begin
+        end else if (p1_row == ANGLE_BITS'(0)) begin
           pending <= 1'b0;
         end
       end
       p2_valid <= p1_valid;
-      p2_consider <= p1_valid & ((p1_row != 6'd0) | pending);
-      p2_first <= (p1_row == 6'd1) & (p1_slice == 2'd0);
-      p2_final <= p1_valid & (p1_row == 6'd0) & (p1_slice == 2'd3) & pending;
+      p2_consider <= p1_valid & ((p1_row != ANGLE_BITS'(0)) | pending);
+      p2_first <= (p1_row == ANGLE_BITS'(1)) & (p1_slice == 2'd0);
+      p2_final <= p1_valid & (p1_row == ANGLE_BITS'(0)) & (p1_slice == 2'd3) & pending;
       p3_valid <= p2_valid;
       p3_consider <= p2_consider;
       p3_first <= p2_first;
@@ -241,17 +245,17 @@ module peak_finder #(
   end
 
   // P2 COLUMN SUMS
-  // Row 0 has no upper neighbor, and row 63 takes its lower neighbor as
+  // Row 0 has no upper neighbor, and the last row takes its lower neighbor as
   // zero from the four row-0 items that follow it, real or not.
-  assign p1_row = p1_address[7:2];
+  assign p1_row = p1_address[ADDRESS_BITS-1:2];
   assign p1_slice = p1_address[1:0];
   assign above_word = row_above[p1_slice];
   assign middle_word = row_middle[p1_slice];
 
   for (genvar i = 0; i < 4; i++) begin : g_column
-    assign column[i] = ((p1_row == 6'd1) ? 10'd0 : {2'b00, above_word[8*i +: 8]})
+    assign column[i] = ((p1_row == ANGLE_BITS'(1)) ? 10'd0 : {2'b00, above_word[8*i +: 8]})
                      + {2'b00, middle_word[8*i +: 8]}
-                     + ((p1_row == 6'd0) ? 10'd0 : {2'b00, p1_word[8*i +: 8]});
+                     + ((p1_row == ANGLE_BITS'(0)) ? 10'd0 : {2'b00, p1_word[8*i +: 8]});
   end
 
   for (genvar s = 0; s < 4; s++) begin : g_slice
@@ -276,7 +280,7 @@ module peak_finder #(
   end
 
   always_ff @(posedge peak_clk) begin
-    p2_row <= p1_row - 6'd1;
+    p2_row <= p1_row - ANGLE_BITS'(1);
     p2_word <= p1_slice;
     p2_column <= column;
     previous_column2 <= p2_column[2];

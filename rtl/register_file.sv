@@ -1,6 +1,7 @@
 // Control, settings, status and event counters on clk.
 module register_file #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  parameter int BINS = 64
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -45,6 +46,7 @@ module register_file #(
   localparam logic [9:0] LANE_BASE = 10'h040;
 
   localparam logic [3:0] REVISION = 4'd1;
+  localparam logic FINE = (BINS == 128);       // STATUS bit 16
 
   // Counters 0 to 2 belong to the block, then four per lane in the
   // order PAIRS_IN, ANGLE_MISS, GATE_MISS, SATURATED.
@@ -213,7 +215,7 @@ module register_file #(
     read_value = '0;
     case (read_address)
       CONTROL: read_value[0] = run_enable;
-      STATUS: read_value = {16'd0, REVISION, 4'(LANES), 5'd0, results_pending, window_open, clearing};
+      STATUS: read_value = {15'd0, FINE, REVISION, 4'(LANES), 5'd0, results_pending, window_open, clearing};
       ANGLE_MIN: read_value[14:0] = angle_min;
       ANGLE_SHIFT: read_value[3:0] = angle_shift;
       GATE_LOW: read_value[23:0] = gate_low;

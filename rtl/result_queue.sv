@@ -1,6 +1,7 @@
 // Window pair count, the queue of ids and counts awaiting their peak, and the lane result register.
 module result_queue #(
-  parameter int LANE_INDEX = 0
+  parameter int LANE_INDEX = 0,
+  parameter int BINS = 64
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -16,7 +17,7 @@ module result_queue #(
   output logic             release_set,
 
   input  logic             peak_write,
-  input  logic [5:0]       peak_angle_bin,
+  input  logic [$clog2(BINS)-1:0] peak_angle_bin,
   input  logic [3:0]       peak_residual_bin,
   input  logic [11:0]      peak_sum,
 
@@ -28,6 +29,7 @@ module result_queue #(
 );
 
   localparam int DEPTH = 3;
+  localparam int ZERO_BITS = 9 - $clog2(BINS);  // beat 0 bits between the lane and the id
   localparam logic [19:0] PAIRS_LIMIT = 20'hfffff;
 
   logic [19:0] pairs;
@@ -118,7 +120,7 @@ module result_queue #(
   end
 
   always_ff @(posedge result_clk) begin
-    result_beat0 <= {entry_id[read_pointer], 3'b000, 3'(LANE_INDEX), peak_angle_bin, peak_residual_bin};
+    result_beat0 <= {entry_id[read_pointer], ZERO_BITS'(0), 3'(LANE_INDEX), peak_angle_bin, peak_residual_bin};
     result_beat1 <= {peak_sum, entry_pairs[read_pointer]};
   end
 

@@ -1,5 +1,7 @@
 // Linear time model, time gate and binning of each pair.
-module time_gate (
+module time_gate #(
+  parameter int BINS = 64
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
@@ -24,9 +26,11 @@ module time_gate (
   output logic             update_count,     // pair counted, bank read requested
   output logic             update_angle_miss,
   output logic             update_gate_miss,
-  output logic [7:0]       update_address,   // {angle bin, residual bin[3:2]}
+  output logic [$clog2(BINS)+1:0] update_address,   // {angle bin, residual bin[3:2]}
   output logic [1:0]       update_byte       // residual bin[1:0]
 );
+
+  localparam int ANGLE_BITS = $clog2(BINS);
 
   logic        datapath_clk;
 
@@ -37,19 +41,19 @@ module time_gate (
   logic [22:0] t1_high;                     // slope * angle[14:8]
   logic [23:0] t1_time;
   logic        t1_angle_ok;
-  logic [5:0]  t1_angle_bin;
+  logic [ANGLE_BITS-1:0] t1_angle_bin;
   logic        t2_valid;
   logic        t2_last;
   logic        t2_tag;
   logic [23:0] t2_residual;
   logic        t2_angle_ok;
-  logic [5:0]  t2_angle_bin;
+  logic [ANGLE_BITS-1:0] t2_angle_bin;
   logic        t3_valid;
   logic        t3_last;
   logic        t3_tag;
   logic [24:0] t3_gate_offset;              // residual - gate_low, exact
   logic        t3_angle_ok;
-  logic [5:0]  t3_angle_bin;
+  logic [ANGLE_BITS-1:0] t3_angle_bin;
 
   logic signed [15:0] slope;
   logic signed [23:0] low_product;
@@ -93,8 +97,8 @@ module time_gate (
     t1_low <= low_product;
     t1_high <= high_product;
     t1_time <= time_base;
-    t1_angle_ok <= ~angle_offset[15] & ~(|angle_scaled[14:6]);
-    t1_angle_bin <= angle_scaled[5:0];
+    t1_angle_ok <= ~angle_offset[15] & ~(|angle_scaled[14:ANGLE_BITS]);
+    t1_angle_bin <= angle_scaled[ANGLE_BITS-1:0];
   end
 
   // T2 RESIDUAL
