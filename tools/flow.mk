@@ -6,7 +6,8 @@ FLOW_TOOL_SETUP ?= tools/layout_setup.tcl
 
 PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2
 SRAM_DIR ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_sram
-SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+SRAM_MACRO ?= RM_IHPSG13_2P_256x32_c2_bm_bist
+SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM_MACRO)_slow_1p08V_125C.lib
 
 # $(call synthesize,OUT,TOP,SDC,FILES): an SDC reads only below its own
 # folder and the project's (DESIGN_HOME), so that a joined SDC in the build

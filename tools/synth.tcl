@@ -22,11 +22,13 @@ set sram $pdk/ihp-sg13g2/libs.ref/sg13g2_sram
 set_thread_count 8
 
 # LIBRARIES
-# The first Liberty file sets the units, so the SRAM's view comes last.
+# The first Liberty file sets the units, so the SRAM's view comes last. The
+# fine-angle derivative's 512-word SRAM comes through FLOW_SRAM.
+set sram_master [expr {[info exists ::env(FLOW_SRAM)] ? $::env(FLOW_SRAM) : "RM_IHPSG13_2P_256x32_c2_bm_bist"}]
 read_liberty $cells/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $sram/lib/${sram_master}_slow_1p08V_125C.lib
 read_lef -tech $cells/lef/sg13g2_tech.lef
-read_lef $cells/lef/sg13g2_stdcell.lef $sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+read_lef $cells/lef/sg13g2_stdcell.lef $sram/lef/$sram_master.lef
 
 # Scan cells, lockup latches and clock gates are placed by the flow or the RTL
 # alone; the second-drive flop is barred as in the platform.
