@@ -1193,3 +1193,165 @@ Result
 ~~~~~~
 
 The closing run of release 4.1 (commit 29c97f9, run record "Four-lane revision B") signed revision B off with setup of +0.742 ns (``func``) and +1.407 ns (``shift``) at slow, hold of +0.071 ns at fast, a register skew of 0.221 ns against the target of 0.25 ns, 56.69 mW against revision A's 57.15 mW, 0.10% of IR drop and 58,726 placed cells against revision A's 58,605. The SRAM clock pins see 0.062 to 0.073 ns with leads of 0.302 to 0.390 ns, and the pins compare with revision A's as the section requires.
+
+Fine-angle derivative
+---------------------
+
+The derivative ``angle_engine_fine`` is the three-lane block with 128 angle bins by 16 residual bins a lane, for detectors whose rings are sharper than 64 bins can show and whose windows hold 512 hits or more. Its design file (``designs/angle_engine_fine.json``) sets the define ``ANGLE_ENGINE_BINS=128``, which the top passes on as ``BINS``. Each bank is one ``RM_IHPSG13_2P_512x32_c2_bm_bist`` of 685.49 x 219.77 um, with the signal pins on one long edge in Metal2 and the same setup and hold as the 256-word macro, in the new wrapper ``sram_2p_512x32``. Ports, port budgets and sides, clocks, modes, resets, scan and the register map are the base block's, and the derivative has one grade, 140 MHz. ``make BINS=128`` runs the same stage scripts into ``build/flow_fine`` and reads the values that differ from ``flow/settings/fine.tcl``.
+
+Function and RTL
+~~~~~~~~~~~~~~~~
+
+The angle bin grows to 7 bits and the word address to 9 bits, ``{a[6:0], r[3:2]}``. The peak finder scans 512 words, 128 rows of four, and keeps its two rows of 16 bins. A scan with its clear takes 512 cycles, so the window period is max(N, 512) and the bank clear after reset takes 512 cycles, as the interface specification states in its section Fine-angle derivative with the new result word, ``STATUS`` bit 16 and the latency bound. The bin count reaches the address widths, the time gate's range test, the peak finder's rows and ready address (494 against 238), the clear counter, the result word and ``STATUS``. The define selects the wrapper by module name, so that instance names, and with them the base block's and the four-lane netlists, stay the released ones. ``make check-netlists`` compares both with ``release/netlists.sha256``, and ``make check-netlists-fault`` shows the check failing on a netlist with one instance renamed (design review row 20).
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Fine-angle derivative
+     - Base block
+   * - Standard cells, synthesis
+     - 35,428
+     - 35,105
+   * - Registers
+     - 7,933
+     - 7,870
+   * - Standard-cell area with scan registers
+     - 768,072 um2
+     - 761,453 um2 (765,880 um2 at the RTL freeze, which set its outline)
+   * - SRAMs
+     - 6 x 150,650 um2
+     - 6 x 96,267 um2
+   * - Free area at 50%
+     - 1,538,800 um2
+     - 1,540,053 um2
+   * - SRAMs, halos and row edges
+     - 969,332 um2, 6 x 695.49 x 229.77 um and half a row at each edge of the two pairs of rows
+     - 639,366 um2
+   * - Core
+     - 1879.68 x 1334.34 um, 353 rows of 3.78 um
+     - 1752.48 x 1243.62 um
+   * - Die
+     - 1899.84 x 1357.02 um, 2,578,121 um2, ratio 1.400
+     - 1772.64 x 1266.30 um, 2,244,694 um2
+
+The derivative adds 63 registers, 21 a lane: one address bit in each of the time gate's three bin stages and its update address, in each bank's four U1, U2 and forward addresses, in the clear counter, in the peak finder's scan, M1, M2 and P1 addresses, and in its P2 to P4 and best rows. With its wider comparators and counters that is 323 cells and 6,619 um2 more than the base block. The outline follows from the synthesized area at 50% and 1.4:1 with the floorplan stage's own arithmetic. The die area lies 78,121 um2 above the floor of the locked band of 2,500,000 to 2,620,000 um2 and 41,879 um2 below its ceiling. At release 3.1's ratio of 1.26 placed cells for each synthesized cell, the derivative places about 44,600 cells, an estimate, against the limit of 64,000.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan is the base block's three rows of two: lane 0's row with its pins north under band 0, lane 1's row with its pins south and lane 2's row with its pins north facing band 1 from above and below, and band 2, a strip at the south edge. The rows take 689.3 um, 51.7% of the core height against 35.5% in the base block, so the logic bands are thinner and the columns beside the rows wider. The floorplan stage gives the bands height by the lanes that face them, as in the base block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Holds
+     - Cells over rows at detailed placement
+   * - Band 0, y 1126.44 to 1345.68 um
+     - Lane 0, track port registers
+     - 52.4% (base block 51.7%)
+   * - Band 1, y 266.22 to 666.90 um
+     - Lanes 1 and 2, hit port registers at its west end
+     - 56.3% (55.8%)
+   * - Band 2, y 11.34 to 36.45 um
+     - Spares and repeaters under lane 2's row
+     - 26.6% (20.3%)
+   * - West column, 241.8 um wide
+     - AXI slave, register file, hit broadcast, first stages of each lane
+     - 53.2% (48.3%)
+   * - Bank channel, 50 um between halos
+     - North-south nets
+     - 21.5% (29.7%)
+   * - East column, 196.9 um wide
+     - Result output and east port, last stages of each lane
+     - 55.1% (56.2%)
+
+The columns together are 438.7 um wide against 276.8 um in the base block and hold 256,000 um2 of cells against 137,000 um2, since the thinner bands leave part of each lane beside its row. With no revision B strip to keep, the west column takes 55% of the width beside the rows (``west_share``) against the base block's 40%, for the hit port, the register file and the AXI slave. Each wall of two rows is 449.5 um tall, 165.6 um taller than the base block's (twice 219.77 less 136.97 um, design review row 19), and lengthens every net that crosses it by as much. In the detailed placement 121 nets cross the upper wall (rows 0 and 1) and 64 the lower (row 2), against 185 and 102 in the base block, because the wider columns carry part of each lane round the rows' ends. The first global route after the trees has no gcell over its reserve, and uses 20.8% of the routing resources.
+
+Hit broadcast
+~~~~~~~~~~~~~
+
+The hit port leaves 35% of the cycle (7.142 - 4.64 = 2.50 ns), and the pins stand on the west edge at y 626 to 731 um, beside band 1. The hit goes into the port register H0 at the pins, the broadcast takes the next cycle to each lane's register H1, and stage A1 starts from H1, as in section Four-lane derivative, whose budget table holds here unchanged: about 1.77 ns from the ``hit_`` inputs to H0, about 6.1 ns from H0 to H1, and 6.45 ns from H1 to A1 with 5.69 ns of cells on the worst path. Lanes 1 and 2 face band 1 beside the pins. Lane 0's H1 stands in band 0, beyond the upper wall, so its broadcast runs up the west column about 600 um, 165.6 um more than in the base block, which costs about 0.1 ns of the H0 to H1 cycle at the repeater hop of 0.12 ns per 200 um. On the routed layout of try 3 the hit port keeps +0.24 ns and the broadcast +0.27 ns at slow, the broadcast counting the A1 stage behind H1 (worst path from lane 0's ``lane_hit_tag`` into its ``a1_time``).
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+The 512-word macro's clock-to-``DOUT`` at slow is 6.56 to 6.86 ns against 5.25 to 5.43 ns for the 256-word macro, 3.90 ns at typical and 2.39 ns at fast. With the 5% derate the read takes about 7.0 ns of the 7.142 ns period before the register's setup and the 0.21 ns of uncertainty, so without a lead it misses by about 0.45 ns. The read-word register takes ``DOUT`` alone and stands beside the pins, and the SRAM clock distribution of section SRAM clock distribution gives both pins of each macro a lead over the mean arrival of its read-word registers. The tree stage aims at 0.70 ns (``sram_clock_lead``), which leaves the read about 0.3 ns and takes 0.70 ns from the write side and the read request, which kept about +1.5 and +2.0 ns at 140 MHz with the base block's 0.30 ns.
+
+The lead is reached from the tree's upper levels. The registers' clock arrives at about 1.75 ns at slow, so a macro's pins must see theirs at about 1.05 ns, which the nets of levels one to three reach at 0.58 to 0.96 ns. The distribution taps the nearest such net that a chain of ``sg13g2_buf_4`` repeaters, at most 200 um of path apart, can bring to the target, under the limits of 0.15 ns of transition at every SRAM clock pin and 300 um of wire from any driver. On the routed layout five macros have leads of 0.71 to 0.77 ns. Lane 0 bank 0's nearest early net lies 385 um away, and its chain of three repeaters brings the pins to 1.26 ns against the target of 1.06 ns, a lead of 0.54 ns, which leaves its read +0.15 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Lead
+     - Read
+     - Write side
+     - Read request
+     - Hold, fast, least
+   * - Lane 0, bank 0
+     - 0.545
+     - +0.155
+     - +1.064
+     - +1.855
+     - +0.180
+   * - Lane 0, bank 1
+     - 0.761
+     - +0.401
+     - +1.456
+     - +3.100
+     - +0.156
+   * - Lane 1, bank 0
+     - 0.709
+     - +0.306
+     - +1.237
+     - +2.912
+     - +0.187
+   * - Lane 1, bank 1
+     - 0.741
+     - +0.349
+     - +1.184
+     - +3.840
+     - +0.171
+   * - Lane 2, bank 0
+     - 0.730
+     - +0.333
+     - +0.967
+     - +2.763
+     - +0.225
+   * - Lane 2, bank 1
+     - 0.770
+     - +0.346
+     - +0.929
+     - +3.142
+     - +0.182
+
+The table gives ns of setup at slow and the least hold at fast over the read, the write side and the read request, from ``make BINS=128 sram-timing`` on the routed layout of try 3 (run record "Fine-angle derivative"). Every read keeps the plan's 0.10 ns, and the write side and read request keep at least +0.93 ns. Hold at the read-word registers gains from the slower macro (+1.92 ns or more, ``DOUT`` at fast is 2.39 ns). The peak finder reads the word that the read-word register holds, one stage later, and its clear is a write through port A, so both are timed as the read and the write side are; the peak finder's own paths keep +0.83 ns.
+
+Clock gates and skew
+~~~~~~~~~~~~~~~~~~~~
+
+Each clock gate moves beside the registers it drives before the trees are built, and the trees are built of buffers alone, as in the four-lane derivative. On the first tree the register skew was 0.269 ns at slow against the target of 0.25 ns. The latest registers were the track port's in band 0 (1.950 ns), at the end of the longest branch, and the earliest the four behind one counter's clock gate in the register file (1.681 ns), which drives them from beside them and so gives the shortest way through the tree. The tree stage now delays a clock gate whose earliest register leads the mean by more than 0.08 ns with a buffer ahead of its clock pin (``gate_early_limit``). On try 3 that gate got one buffer, and the skew is 0.240 ns, from lane 2's peak finder to the track port, named by ``make BINS=128 clock-skew``.
+
+Supply grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid script draws the base block's grid on the new outline: Metal1 followpins, TopMetal1 stripes of 2.2 um every 75.6 um for each net, and Metal5 straps of 2 um every 12 um over each SRAM, which reach the macro's upright Metal4 supply pins. The straps keep their pitch over the taller macros, and the grid stage finds both nets connected. The power on the bench workload should stay near the base block's 45.18 mW at 140 MHz, since the logic is the same and the macros' access rate is; the 512-word macros draw somewhat more per access. The die grows by 15%, so the power density falls a little, and we expect about 0.09% of IR drop on the worse rail, as in the base block at 140 MHz, against the block's whole share of 3%. Both are estimates, measured by sign-off's power and IR checks.
+
+Settings that differ
+~~~~~~~~~~~~~~~~~~~~
+
+The derivative's values stand in ``flow/settings/fine.tcl``, which is read after each settings file, and its SRAM comes with ``BINS`` through the common settings:
+
+- ``outline_cell_area``, 768,072 um2, the synthesized area with scan registers. The floorplan stage derives the outline above from it, in the locked band.
+- ``shift_sdc``, with the grade file ahead of the shift constraints, as in the four-lane derivative, since the derivative is laid out at 140 MHz.
+- ``west_share`` 0.55, since no revision B strip is kept (section Floorplan).
+- ``gate_placement`` ``sinks``, ``tree_inverters`` 0 and ``clock_skew_limit`` 0.25 ns, as in the four-lane derivative (section Clock gates and skew).
+- ``gate_early_limit`` 0.08 ns, for the early gated subtree of the first tree.
+- ``sram_clock_lead`` 0.70 ns, for the 512-word macro's read (section SRAM read path).
+
+The other settings keep their base values, among them the halo, the bank channel, the pins, the repair margins, the SRAM clock limits and the clock-wire rule.
