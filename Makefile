@@ -13,13 +13,35 @@ $(error LANES is $(LANES), not 3 or 4)
 endif
 export FLOW_LANES := $(LANES)
 LANES_SUFFIX := $(if $(filter 4,$(LANES)),_4lane)
-ifneq ($(LANES_SUFFIX),)
+
+# FINE-ANGLE DERIVATIVE
+# BINS=128 builds level angle_engine_fine: the three-lane RTL with 128 angle
+# bins and 512-word banks, set by its design file's define, at 140 MHz in an
+# outline of its own (build/flow_fine, build/views_fine), with the settings
+# that differ from flow/settings/fine.tcl. It has no revision B.
+BINS ?= 64
+ifeq ($(filter 64 128,$(BINS)),)
+$(error BINS is $(BINS), not 64 or 128)
+endif
+export FLOW_BINS := $(BINS)
+BINS_SUFFIX := $(if $(filter 128,$(BINS)),_fine)
+ifneq ($(BINS_SUFFIX),)
+ifneq ($(LANES_SUFFIX)$(filter b,$(REVISION)),)
+$(error the fine-angle derivative has three lanes and one revision)
+endif
+endif
+SRAM_MACRO := RM_IHPSG13_2P_$(if $(BINS_SUFFIX),512,256)x32_c2_bm_bist
+export FLOW_SRAM := $(SRAM_MACRO)
+
+# A derivative has one grade, 140 MHz, and folders and settings of its own.
+DERIVATIVE := $(LANES_SUFFIX)$(BINS_SUFFIX)
+ifneq ($(DERIVATIVE),)
 ifneq ($(filter 160,$(GRADE)),)
-$(error the four-lane derivative has one grade, 140 MHz)
+$(error the derivatives have one grade, 140 MHz)
 endif
 GRADE := 140
 endif
-DESIGN_JSON ?= $(if $(LANES_SUFFIX),designs/angle_engine$(LANES_SUFFIX).json,design.json)
+DESIGN_JSON ?= $(if $(DERIVATIVE),designs/angle_engine$(DERIVATIVE).json,design.json)
 DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("defines") or []))' 2>/dev/null)
 TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])' 2>/dev/null)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
@@ -35,7 +57,7 @@ $(error REVISION is $(REVISION), not a or b)
 endif
 export FLOW_REVISION := $(REVISION)
 REVISION_SUFFIX := $(if $(filter b,$(REVISION)),_revb)
-FLOW := build/flow$(LANES_SUFFIX)$(REVISION_SUFFIX)
+FLOW := build/flow$(DERIVATIVE)$(REVISION_SUFFIX)
 SYNTH = $(if $(REVISION_SUFFIX),build/flow$(LANES_SUFFIX),$(FLOW))/synth
 
 # SPEED GRADES
@@ -48,17 +70,17 @@ $(error GRADE is $(GRADE), not 140 or 160)
 endif
 # The derivative's one grade needs no suffix, and its layout reads the grade
 # file too.
-GRADE_SUFFIX := $(if $(LANES_SUFFIX),,$(if $(filter 140,$(GRADE)),_140))
-GRADE_SDC := $(if $(LANES_SUFFIX)$(GRADE_SUFFIX),constraints/grade_$(GRADE).sdc)
+GRADE_SUFFIX := $(if $(DERIVATIVE),,$(if $(filter 140,$(GRADE)),_140))
+GRADE_SDC := $(if $(DERIVATIVE)$(GRADE_SUFFIX),constraints/grade_$(GRADE).sdc)
 # Synthesis and the layout stages read the grade file only at four lanes. The
 # base block's layout is one for both grades, so its stage stamps leave the
 # grade file out: with it, a GRADE=140 target rewrote them and rebuilt the
 # 160 MHz layout from synthesis, byte for byte the same.
-LAYOUT_GRADE_SDC := $(if $(LANES_SUFFIX),$(GRADE_SDC))
+LAYOUT_GRADE_SDC := $(if $(DERIVATIVE),$(GRADE_SDC))
 GRADE_DESIGN := $(if $(GRADE_SUFFIX),designs/$(TOP)_$(GRADE).json)
-SIGNOFF_CONFIG ?= signoff/angle_engine$(LANES_SUFFIX)$(REVISION_SUFFIX)$(if $(GRADE_SUFFIX)$(LANES_SUFFIX),,_160).toml
-LAYOUT_SDC := $(if $(LANES_SUFFIX),"$(GRADE_SDC) $(FUNC_SDC)",$(FUNC_SDC))
-LANES_SETTINGS := $(if $(LANES_SUFFIX),flow/settings/4lane.tcl $(if $(REVISION_SUFFIX),flow/settings/4lane_revb.tcl))
+SIGNOFF_CONFIG ?= signoff/angle_engine$(DERIVATIVE)$(REVISION_SUFFIX)$(if $(GRADE_SUFFIX)$(DERIVATIVE),,_160).toml
+LAYOUT_SDC := $(if $(DERIVATIVE),"$(GRADE_SDC) $(FUNC_SDC)",$(FUNC_SDC))
+LANES_SETTINGS := $(if $(LANES_SUFFIX),flow/settings/4lane.tcl $(if $(REVISION_SUFFIX),flow/settings/4lane_revb.tcl))$(if $(BINS_SUFFIX),flow/settings/fine.tcl)
 
 include tools/flow.mk
 
@@ -75,7 +97,7 @@ endif
 ifeq ($(REVISION_SUFFIX),)
 # The synthesis tool reads one SDC, so the derivative's grade file and the
 # functional constraints are joined into one.
-SYNTH_SDC := $(if $(LANES_SUFFIX),$(SYNTH)/constraints.sdc,$(FUNC_SDC))
+SYNTH_SDC := $(if $(DERIVATIVE),$(SYNTH)/constraints.sdc,$(FUNC_SDC))
 SYNTH_WORDS := $(addprefix +define+,$(DEFINES)) $(RTL_FILES)
 
 $(SYNTH)/inputs.sha: FORCE
@@ -83,7 +105,7 @@ $(SYNTH)/inputs.sha: FORCE
 
 $(SYNTH)/$(TOP).v: $(SYNTH)/inputs.sha
 	@mkdir -p $(SYNTH)
-	$(if $(LANES_SUFFIX),cat $(GRADE_SDC) $(FUNC_SDC) > $(SYNTH_SDC))
+	$(if $(DERIVATIVE),cat $(GRADE_SDC) $(FUNC_SDC) > $(SYNTH_SDC))
 	$(call synthesize,$(SYNTH),$(TOP),$(SYNTH_SDC),$(SYNTH_WORDS))
 else
 $(SYNTH)/$(TOP).v: FORCE
@@ -253,7 +275,7 @@ unexport FLOW_FAULT_CASE
 # case. It must stop on the limit and name the chain of SRAM_CHAIN_FAULT_MACRO,
 # whose repeaters stand over 100 um apart: lane 0 bank 0 in both revisions,
 # lane 2 bank 0 at four lanes.
-SRAM_CHAIN_FAULT := build/sram_chain_fault$(LANES_SUFFIX)$(REVISION_SUFFIX)
+SRAM_CHAIN_FAULT := build/sram_chain_fault$(DERIVATIVE)$(REVISION_SUFFIX)
 SRAM_CHAIN_FAULT_CASE := tests/cases/sram_wire_limit_lowered.tcl
 SRAM_CHAIN_FAULT_MACRO ?= g_lane[$(if $(LANES_SUFFIX),2,0)].u_lane.u_bank0.u_macro
 SRAM_CHAIN_FAULT_NAME = $(subst [,\[,$(subst ],\],$(SRAM_CHAIN_FAULT_MACRO)))
@@ -297,7 +319,7 @@ clock-skew: $(FINAL_LAYOUT)/clock_skew.txt
 
 # The check with a limit of 0.10 ns, below any spread of these trees, must
 # fail and name the spread against that limit.
-CLOCK_SKEW_FAULT := build/clock_skew_fault$(LANES_SUFFIX)$(REVISION_SUFFIX)
+CLOCK_SKEW_FAULT := build/clock_skew_fault$(DERIVATIVE)$(REVISION_SUFFIX)
 clock-skew-fault: $(FINAL_LAYOUT)/$(TOP).odb flow/report_clock_skew.tcl $(SRAM_CLOCK_INPUTS)
 	@rm -rf $(CLOCK_SKEW_FAULT); mkdir -p $(CLOCK_SKEW_FAULT)
 	@FLOW_CLOCK_SKEW_LIMIT=0.10 FLOW_SPEF=$(FINAL_LAYOUT)/spef/$(TOP).CORNER.spef FLOW_REPORT=$(CLOCK_SKEW_FAULT)/report.txt \
@@ -318,7 +340,7 @@ $(FLOW)/final/classes_140.txt: $(FLOW)/final/$(TOP).odb flow/report_classes.tcl 
 	FLOW_REPORT=$@ $(call layout_check,flow/report_classes.tcl,$<,"constraints/grade_140.sdc $(FUNC_SDC)",$(FLOW)/final,$(FLOW)/final/classes_140.log)
 
 .PHONY: timing-classes
-timing-classes: $(FLOW)/detail/classes.txt $(FLOW)/route/classes.txt $(FLOW)/final/classes.txt $(if $(LANES_SUFFIX),,$(FLOW)/final/classes_140.txt)
+timing-classes: $(FLOW)/detail/classes.txt $(FLOW)/route/classes.txt $(FLOW)/final/classes.txt $(if $(DERIVATIVE),,$(FLOW)/final/classes_140.txt)
 
 # EARLIER RELEASES
 # Each release is built from its own commit, which make release takes from
@@ -363,17 +385,48 @@ else
 	  GIT_DIR=$(CURDIR)/.git $(MAKE) -C $(RELEASE_TREE) LANES=4 $(RELEASE_GOAL); fi
 	@if [ -f $(RELEASE_TREE)/signoff/angle_engine_4lane_revb.toml ]; then \
 	  GIT_DIR=$(CURDIR)/.git $(MAKE) -C $(RELEASE_TREE) LANES=4 REVISION=b $(RELEASE_GOAL); fi
+	@if [ -f $(RELEASE_TREE)/designs/angle_engine_fine.json ]; then \
+	  GIT_DIR=$(CURDIR)/.git $(MAKE) -C $(RELEASE_TREE) BINS=128 $(RELEASE_GOAL); fi
 endif
 	@if [ -f $(RELEASE_SUMS) ]; then cd $(RELEASE_TREE) && sha256sum -c $(CURDIR)/$(RELEASE_SUMS); \
 	else echo "release: no checksums recorded for release $(RELEASE)"; fi
+	@if [ -f $(RELEASE_TREE)/designs/angle_engine_4lane.json ]; then \
+	  scripts/check_netlists.sh $(RELEASE_TREE) $(NETLIST_SUMS); fi
+
+# RELEASED NETLISTS
+# The three-lane and four-lane synthesized netlists stay the ones released
+# since release 4.0, whatever the fine-angle derivative adds to the RTL. A
+# copy of the three-lane netlist with one instance renamed must fail.
+NETLIST_SUMS := release/netlists.sha256
+NETLIST_FAULT := build/netlist_fault
+
+.PHONY: check-netlists check-netlists-fault
+check-netlists:
+	$(MAKE) --no-print-directory LANES=3 BINS=64 synth
+	$(MAKE) --no-print-directory LANES=4 BINS=64 synth
+	@scripts/check_netlists.sh . $(NETLIST_SUMS)
+
+check-netlists-fault:
+	$(MAKE) --no-print-directory LANES=3 BINS=64 synth
+	$(MAKE) --no-print-directory LANES=4 BINS=64 synth
+	@rm -rf $(NETLIST_FAULT); mkdir -p $(NETLIST_FAULT)/build/flow/synth $(NETLIST_FAULT)/build/flow_4lane/synth
+	@sed '0,/u_bank0\.u_macro/s//u_bank0.u_memory/' build/flow/synth/$(TOP).v > $(NETLIST_FAULT)/build/flow/synth/$(TOP).v
+	@cp build/flow_4lane/synth/$(TOP).v $(NETLIST_FAULT)/build/flow_4lane/synth/
+	@if scripts/check_netlists.sh $(NETLIST_FAULT) $(NETLIST_SUMS) > $(NETLIST_FAULT)/report.txt 2>&1; then \
+	  cat $(NETLIST_FAULT)/report.txt; echo "check-netlists-fault: the changed netlist passed"; exit 1; fi
+	@cat $(NETLIST_FAULT)/report.txt
+	@grep -q "^netlists: CHANGED build/flow/synth/$(TOP).v" $(NETLIST_FAULT)/report.txt \
+	  && grep -q "^netlists: SAME build/flow_4lane/synth/$(TOP).v" $(NETLIST_FAULT)/report.txt \
+	  || { echo "check-netlists-fault: the check did not name the changed netlist alone"; exit 1; }
+	@echo "check-netlists-fault: the changed three-lane netlist found"
 $(FLOW)/final/clocks.txt: $(FLOW)/final/$(TOP).odb flow/report_clocks.tcl flow/sram_clock_nets.tcl
 	FLOW_SPEF=$(FLOW)/final/spef/$(TOP).CORNER.spef $(call layout_check,flow/report_clocks.tcl,$<,$(LAYOUT_SDC),$(FLOW)/final,$(FLOW)/final/clocks.log)
 
 # GDS
 # The final DEF with the kit's cell and SRAM layouts, through KLayout and the
 # platform's layer map.
-PLATFORM_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
-CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+PLATFORM_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM_MACRO).lef
+CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(SRAM_MACRO).gds
 
 $(FLOW)/final/$(TOP).gds: $(FLOW)/final/$(TOP).odb flow/gds.py
 	klayout -zz -r flow/gds.py -rd lyt=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
@@ -395,7 +448,7 @@ picture: $(FLOW)/final/layout_small.png
 # corner, netlist, parasitics, GDS, stand-alone constraints of each mode and
 # the pin order, with a check of them all. Each grade has its own folder, in
 # which only the constraints and the timing models differ.
-VIEWS := build/views$(GRADE_SUFFIX)$(LANES_SUFFIX)$(REVISION_SUFFIX)
+VIEWS := build/views$(GRADE_SUFFIX)$(DERIVATIVE)$(REVISION_SUFFIX)
 FINAL := $(FLOW)/final
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift
@@ -644,7 +697,8 @@ model-fault: $(MODEL_CHECKS) $(MODEL_FAULT_CASES) $(FINAL)/$(TOP).odb $(addprefi
 # both grades with the checks across both revisions, the four-lane derivative
 # with the RTL checks that read no layout, and the derivative's revision B
 # with the checks across its two revisions. It ends with the count of each.
-.PHONY: signoff-run signoff signoff-a signoff-b signoff-4lane signoff-4lane-b
+.PHONY: signoff-run signoff signoff-a signoff-b signoff-4lane signoff-4lane-b signoff-fine
+SIGNOFF_PARTS := a b 4lane 4lane-b fine
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS := build/signoff-logs
 # A whole sign-off run takes up to about 12 GB at its peak, so the four
@@ -664,15 +718,16 @@ signoff:
 	$(MAKE) --no-print-directory REVISION=b gds > $(SIGNOFF_LOGS)/gds_b.log 2>&1 & b=$$!; \
 	$(MAKE) --no-print-directory LANES=4 gds || status=1; \
 	$(MAKE) --no-print-directory LANES=4 REVISION=b gds || status=1; \
+	$(MAKE) --no-print-directory BINS=128 gds || status=1; \
 	wait $$b || status=1; cat $(SIGNOFF_LOGS)/gds_b.log; \
 	if [ $$status != 0 ]; then echo "signoff: a layout failed"; exit 1; fi; \
-	for part in a b 4lane 4lane-b; do \
+	for part in $(SIGNOFF_PARTS); do \
 	  $(MAKE) --no-print-directory signoff-$$part SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" > $(SIGNOFF_LOGS)/$$part.log 2>&1 & \
 	done; \
 	wait; \
-	for part in a b 4lane 4lane-b; do cat $(SIGNOFF_LOGS)/$$part.log; done; \
-	for part in a b 4lane 4lane-b; do tail -n 1 $(SIGNOFF_LOGS)/$$part.log; done; \
-	for part in a b 4lane 4lane-b; do tail -n 1 $(SIGNOFF_LOGS)/$$part.log | grep -q "^signoff-$$part: [0-9]* passed, 0 failed$$" || status=1; done; \
+	for part in $(SIGNOFF_PARTS); do cat $(SIGNOFF_LOGS)/$$part.log; done; \
+	for part in $(SIGNOFF_PARTS); do tail -n 1 $(SIGNOFF_LOGS)/$$part.log; done; \
+	for part in $(SIGNOFF_PARTS); do tail -n 1 $(SIGNOFF_LOGS)/$$part.log | grep -q "^signoff-$$part: [0-9]* passed, 0 failed$$" || status=1; done; \
 	exit $$status
 
 signoff-a:
@@ -801,6 +856,35 @@ signoff-4lane-b:
 	echo "signoff-4lane-b: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# The fine-angle derivative, with the checks of the released netlists and
+# of the forward compare.
+signoff-fine:
+	@passed=0; failed=0; \
+	step() { if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff-fine: step failed: $$*"; fi; }; \
+	step $(MAKE) --no-print-directory BINS=128 gds views; \
+	step $(MAKE) --no-print-directory BINS=128 signoff-run; \
+	step $(MAKE) --no-print-directory BINS=128 power-table; \
+	step $(MAKE) --no-print-directory BINS=128 power-low; \
+	step $(MAKE) --no-print-directory BINS=128 views-fault; \
+	step $(MAKE) --no-print-directory BINS=128 clock-skew; \
+	step $(MAKE) --no-print-directory BINS=128 clock-skew-fault; \
+	step $(MAKE) --no-print-directory BINS=128 sram-clocks; \
+	step $(MAKE) --no-print-directory BINS=128 sram-timing; \
+	step $(MAKE) --no-print-directory BINS=128 timing-classes; \
+	step $(MAKE) --no-print-directory BINS=128 equiv; \
+	step $(MAKE) --no-print-directory BINS=128 scan-sim; \
+	step $(MAKE) --no-print-directory BINS=128 reset-sim; \
+	step $(MAKE) --no-print-directory BINS=128 bench-4state; \
+	step $(MAKE) --no-print-directory BINS=128 check-axi-clock; \
+	step $(MAKE) --no-print-directory BINS=128 ci-flow; \
+	step $(MAKE) --no-print-directory BINS=128 check-spares; \
+	step $(MAKE) --no-print-directory BINS=128 spare-inventory; \
+	step $(MAKE) --no-print-directory BINS=128 sram-chain-fault; \
+	step $(MAKE) --no-print-directory check-netlists; \
+	step $(MAKE) --no-print-directory check-netlists-fault; \
+	echo "signoff-fine: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
 # POWER
 # make power-table writes the power of a sign-off report folder by class, by
 # unit and by clock gate (scripts/power_table.py). By default it reads this
@@ -809,7 +893,7 @@ signoff-4lane-b:
 SIGNOFF_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
 POWER_REPORT ?= build/signoff/$(SIGNOFF_NAME)
 POWER_NETLIST ?= $(FINAL)/$(TOP).v
-LEVEL_NAME := $(if $(LANES_SUFFIX),the four-lane derivative$(if $(REVISION_SUFFIX), in revision B),revision $(if $(REVISION_SUFFIX),B,A))
+LEVEL_NAME := $(if $(BINS_SUFFIX),the fine-angle derivative,$(if $(LANES_SUFFIX),the four-lane derivative$(if $(REVISION_SUFFIX), in revision B),revision $(if $(REVISION_SUFFIX),B,A)))
 POWER_SOURCE ?= the sign-off run of $(LEVEL_NAME)$(if $(GRADE_SUFFIX), at $(GRADE) MHz) in this tree
 POWER_RECORD ?= $(FLOW)/reports/power$(GRADE_SUFFIX).rst
 POWER_TITLE ?= Power of $(LEVEL_NAME)$(if $(GRADE_SUFFIX), at $(GRADE) MHz) on the bench workload
@@ -830,7 +914,7 @@ power_table = mkdir -p $(dir $(5)) && python3 scripts/power_table.py $(1) --netl
 .PHONY: power-table power-low clock-tree
 power-table: scripts/power_table.py scripts/cell_mix.py
 	@test -f $(POWER_REPORT)/report.json || { echo "power-table: no sign-off report in $(POWER_REPORT)"; exit 1; }
-	@$(call power_table,$(POWER_REPORT),$(POWER_NETLIST),$(POWER_SOURCE),$(POWER_TITLE),$(POWER_RECORD),$(or $(POWER_COMMAND),make$(if $(REVISION_SUFFIX), REVISION=b)$(if $(LANES_SUFFIX), LANES=4)$(if $(GRADE_SUFFIX), GRADE=$(GRADE)) power-table))
+	@$(call power_table,$(POWER_REPORT),$(POWER_NETLIST),$(POWER_SOURCE),$(POWER_TITLE),$(POWER_RECORD),$(or $(POWER_COMMAND),make$(if $(REVISION_SUFFIX), REVISION=b)$(if $(LANES_SUFFIX), LANES=4)$(if $(BINS_SUFFIX), BINS=128)$(if $(GRADE_SUFFIX), GRADE=$(GRADE)) power-table))
 
 power-low: scripts/power_table.py scripts/cell_mix.py
 	@mkdir -p build/power_low
@@ -838,7 +922,7 @@ power-low: scripts/power_table.py scripts/cell_mix.py
 	  NR == 1 { print "name = \"$(SIGNOFF_NAME)-low\"" }' $(POWER_ROOT)/$(SIGNOFF_CONFIG) > $(LOW_CONFIG)
 	@grep -q '^workload = "$(LOW_WORKLOAD)"' $(LOW_CONFIG) || { echo "power-low: $(SIGNOFF_CONFIG) has no [power] workload"; exit 1; }
 	cd $(POWER_ROOT) && signoff run $(abspath $(LOW_CONFIG)) --only power --out $(abspath $(LOW_REPORT))
-	@$(call power_table,$(LOW_REPORT),$(POWER_ROOT)/$(FINAL)/$(TOP).v,$(POWER_SOURCE) with $(LOW_WORKLOAD),Power of $(LEVEL_NAME)$(if $(GRADE_SUFFIX), at $(GRADE) MHz) on the low-occupancy run ($(LOW_WORKLOAD)),$(LOW_RECORD),$(or $(POWER_COMMAND),make$(if $(REVISION_SUFFIX), REVISION=b)$(if $(LANES_SUFFIX), LANES=4)$(if $(GRADE_SUFFIX), GRADE=$(GRADE)) power-low))
+	@$(call power_table,$(LOW_REPORT),$(POWER_ROOT)/$(FINAL)/$(TOP).v,$(POWER_SOURCE) with $(LOW_WORKLOAD),Power of $(LEVEL_NAME)$(if $(GRADE_SUFFIX), at $(GRADE) MHz) on the low-occupancy run ($(LOW_WORKLOAD)),$(LOW_RECORD),$(or $(POWER_COMMAND),make$(if $(REVISION_SUFFIX), REVISION=b)$(if $(LANES_SUFFIX), LANES=4)$(if $(BINS_SUFFIX), BINS=128)$(if $(GRADE_SUFFIX), GRADE=$(GRADE)) power-low))
 
 # The clock trees of the final layout against release 3.0's, which
 # release/3.0 keeps as flow/report_clocks.tcl writes them, SRAM clock
@@ -1133,9 +1217,12 @@ spare-reach-fault: flow/spare_reach.tcl tests/cases/plan_halo_widened.sed
 ci:
 	@mkdir -p build/ci-logs; \
 	$(MAKE) --no-print-directory ci-4lane > build/ci-logs/4lane.log 2>&1 & lanes=$$!; \
+	$(MAKE) --no-print-directory ci-fine > build/ci-logs/fine.log 2>&1 & fine=$$!; \
 	$(MAKE) --no-print-directory ci-base; base=$$?; \
 	wait $$lanes; lanes=$$?; cat build/ci-logs/4lane.log; \
-	test $$base -eq 0 -a $$lanes -eq 0
+	wait $$fine; fine=$$?; cat build/ci-logs/fine.log; \
+	$(MAKE) --no-print-directory check-netlists check-netlists-fault; netlists=$$?; \
+	test $$base -eq 0 -a $$lanes -eq 0 -a $$fine -eq 0 -a $$netlists -eq 0
 
 ci-base:
 	@passed=0; failed=0; \
@@ -1174,11 +1261,25 @@ ci-4lane:
 	echo "ci-4lane: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# The fine-angle derivative's part, which runs beside the others. The check
+# that the base block's and the four-lane netlists stay the released ones
+# follows all three parts, which build those netlists.
+ci-fine:
+	@passed=0; failed=0; \
+	step() { if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci-fine: step failed: $$*"; fi; }; \
+	step signoff run signoff/angle_engine_fine.toml --only lock,design,bench,coverage,mutants; \
+	step $(MAKE) BINS=128 ci-flow; \
+	step $(MAKE) BINS=128 check-spares; \
+	step $(MAKE) BINS=128 equiv-checked; \
+	step $(MAKE) BINS=128 early; \
+	echo "ci-fine: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
 # NETLIST SIMULATION
 # Scan shift and four-state reset runs of a netlist with stitched chains.
 # NETLIST defaults to the latest layout stage that has one, in the order the
 # stages are defined above, from the scan stitch on.
-NETSIM := build/netsim$(LANES_SUFFIX)$(REVISION_SUFFIX)
+NETSIM := build/netsim$(DERIVATIVE)$(REVISION_SUFFIX)
 CHAIN_COUNT := $(shell sed -n 's/^set chain_count //p' flow/settings/scan.tcl)
 NETLIST ?= $(FLOW)/final/$(TOP).v
 NETLIST_NAME = $(notdir $(patsubst %/,%,$(dir $(NETLIST))))

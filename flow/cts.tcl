@@ -553,6 +553,57 @@ puts "cts: $distribution buffers in the SRAM clock distributions"
 foreach sdc $::env(FLOW_SDC) { read_sdc $sdc }
 set_propagated_clock [all_clocks]
 
+# EARLY GATED SUBTREES
+# A clock gate that drives a few registers close by gives the shortest way
+# through the tree. Where gate_early_limit is set, a gate whose earliest
+# register leads the mean of the clk registers by more than the limit gets
+# buffers ahead of its clock pin, one at a time while it still does. A
+# buffer adds about as much as the limit, so no gate ends far behind the mean.
+if {$gate_early_limit ne ""} {
+  set mean [mean_clock_arrival clk slow]
+  set gate_pins [dict create]
+  set gate_cells [dict create]
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set net [get_nets -quiet -of_objects $pin]
+    while {$net ne ""} {
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1} break
+      set cell [get_property $driver instance]
+      set ref [get_property $cell ref_name]
+      if {$ref eq $clock_gate_cell} {
+        dict lappend gate_pins [get_full_name $cell] $pin
+        dict set gate_cells [get_full_name $cell] $cell
+        break
+      }
+      if {![regexp {^sg13g2_(buf|inv)} $ref]} break
+      set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+    }
+  }
+  set delayed 0
+  set added 0
+  dict for {name pins} $gate_pins {
+    set cell [dict get $gate_cells $name]
+    set clock_pin [get_pins -of_objects $cell -filter "name == CLK"]
+    set lead [expr {$mean - [tcl::mathfunc::min {*}[lmap pin $pins { arrival_at $pin clk slow }]]}]
+    if {$lead <= $gate_early_limit} continue
+    set box [[sta::sta_to_db_inst $cell] getBBox]
+    set place [list [microns [$box xMin]] [microns [$box yMin]]]
+    set stage 0
+    set first $lead
+    while {$stage < $balance_most && $lead > $gate_early_limit} {
+      set buffer "[string map {. _ [ _ ] _} $name]_early_$stage"
+      insert_buffer -load_pins $clock_pin -buffer_cell $balance_buffer -buffer_name $buffer -net_name $buffer -location $place
+      estimate_parasitics -placement
+      set lead [expr {$mean - [tcl::mathfunc::min {*}[lmap pin $pins { arrival_at $pin clk slow }]]}]
+      incr stage
+    }
+    puts [format "cts: %s leads by %.3f ns, %d buffers ahead of its clock pin, %.3f ns after" $name $first $stage $lead]
+    incr delayed
+    incr added $stage
+  }
+  puts "cts: $added buffers ahead of $delayed early clock gates, mean register arrival [format %.3f [mean_clock_arrival clk slow]] ns"
+}
+
 # REPAIR
 add_shift_mode
 widen_sram_hold $sram_hold_uncertainty

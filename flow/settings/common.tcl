@@ -7,7 +7,9 @@ set sram_dir $pdk/ihp-sg13g2/libs.ref/sg13g2_sram
 # The views that sign-off reads: the platform's cells and the kit's SRAM.
 set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lef $platform/lef/sg13g2_stdcell.lef
-set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
+# The fine-angle derivative's banks are the 512-word SRAM.
+set sram_words [expr {[info exists ::env(FLOW_BINS)] && $::env(FLOW_BINS) eq "128" ? 512 : 256}]
+set sram_master RM_IHPSG13_2P_${sram_words}x32_c2_bm_bist
 set sram_lef $sram_dir/lef/$sram_master.lef
 set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib]
 set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib]

@@ -13,6 +13,7 @@ set balance_buffer sg13g2_buf_2
 set balance_tolerance 0.02         ;# ns
 set balance_step 0.1               ;# ns, a first guess of what one buffer adds
 set balance_most 40
+set gate_early_limit {}             ;# ns ahead of the clk registers' mean at which a clock gate gets delay buffers; empty is off
 
 # SRAM CLOCK SCHEDULE
 set sram_clock_lead 0.30           ;# ns ahead of the read-word registers' mean arrival
