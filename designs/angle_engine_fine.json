@@ -60,6 +60,7 @@
     "plusargs": [
       "+test=workload",
       "+test=short +then=partial",
+      "+test=near_miss",
       "+test=seam",
       "+test=random +seed=1 +epochs=16",
       "+test=axi",
@@ -68,8 +69,7 @@
       "+test=reset_axi",
       "+test=reset_both",
       "+test=cases",
-      "+test=status",
-      "+test=status_reset"
+      "+test=status +then=status_reset"
     ]
   },
   "spec": "doc/interface.rst",

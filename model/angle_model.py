@@ -3,7 +3,6 @@ from dataclasses import dataclass, field
 
 ANGLE_BINS = 64
 RESIDUAL_BINS = 16
-HISTOGRAM_WORDS = 256
 BIN_LIMIT = 255
 R2_LIMIT = 2**30 - 1
 PAIRS_LIMIT = 2**20 - 1
@@ -108,9 +107,9 @@ def time_residual(t, t_expected):
     return to_signed(t - t_expected, 24)
 
 
-def angle_bin(angle, settings):
+def angle_bin(angle, settings, angle_bins=ANGLE_BINS):
     da = angle - settings.angle_min
-    if da < 0 or (da >> settings.angle_shift) >= ANGLE_BINS:
+    if da < 0 or (da >> settings.angle_shift) >= angle_bins:
         return None
     return da >> settings.angle_shift
 
@@ -136,14 +135,14 @@ class Pair:
     residual_bin: int
 
 
-def evaluate_pair(track, hit, settings):
+def evaluate_pair(track, hit, settings, angle_bins=ANGLE_BINS):
     dx, dy = center_offsets(track, hit)
     r2 = radius_squared(dx, dy)
     r = radius(r2)
     angle = emission_angle(r, track.scale)
     t_expected = expected_time(track, angle)
     residual = time_residual(hit.t, t_expected)
-    a = angle_bin(angle, settings)
+    a = angle_bin(angle, settings, angle_bins)
     b = residual_bin(residual, settings)
 
     if a is None:
@@ -166,8 +165,9 @@ def byte_lane(r):
 
 
 class Histogram:
-    def __init__(self):
-        self.words = [0] * HISTOGRAM_WORDS
+    def __init__(self, angle_bins=ANGLE_BINS):
+        self.angle_bins = angle_bins
+        self.words = [0] * (angle_bins * RESIDUAL_BINS // 4)
 
     def get(self, a, r):
         return (self.words[word_address(a, r)] >> (8 * byte_lane(r))) & 0xFF
@@ -186,7 +186,7 @@ class Histogram:
         return False
 
     def clear(self):
-        self.words = [0] * HISTOGRAM_WORDS
+        self.words = [0] * len(self.words)
 
 
 # PEAK FINDER
@@ -195,7 +195,7 @@ def cluster_sum(histogram, a, r):
     total = 0
     for na in range(a - 1, a + 2):
         for nr in range(r - 1, r + 2):
-            if 0 <= na < ANGLE_BINS and 0 <= nr < RESIDUAL_BINS:
+            if 0 <= na < histogram.angle_bins and 0 <= nr < RESIDUAL_BINS:
                 total += histogram.get(na, nr)
     return total
 
@@ -209,7 +209,7 @@ def peak_wins(candidate_sum, candidate_index, best_sum, best_index):
 def find_peak(histogram):
     best = (0, 0, 0)
     best_index = 0
-    for a in range(ANGLE_BINS):
+    for a in range(histogram.angle_bins):
         for r in range(RESIDUAL_BINS):
             total = cluster_sum(histogram, a, r)
             index = RESIDUAL_BINS * a + r
@@ -221,9 +221,10 @@ def find_peak(histogram):
 
 # RESULTS
 
-def result_beats(track_id, lane, peak, pairs):
+def result_beats(track_id, lane, peak, pairs, angle_bins=ANGLE_BINS):
     a, r, total = peak
-    beat0 = (track_id << 16) | (lane << 10) | (a << 4) | r
+    lane_shift = 4 + (angle_bins - 1).bit_length()
+    beat0 = (track_id << 16) | (lane << lane_shift) | (a << 4) | r
     beat1 = (total << 20) | min(pairs, PAIRS_LIMIT)
     return beat0, beat1
 
@@ -265,13 +266,13 @@ def empty_counters(lanes):
     return counters
 
 
-def run_window(settings, group, hits, counters):
+def run_window(settings, group, hits, counters, angle_bins=ANGLE_BINS):
     beats = []
     for lane, track in enumerate(group):
-        histogram = Histogram()
+        histogram = Histogram(angle_bins)
         pairs = 0
         for hit in hits:
-            pair = evaluate_pair(track, hit, settings)
+            pair = evaluate_pair(track, hit, settings, angle_bins)
             if pair.outcome == ANGLE_MISS:
                 counters[f"ANGLE_MISS_{lane}"] += 1
                 continue
@@ -283,14 +284,14 @@ def run_window(settings, group, hits, counters):
             if histogram.increment(pair.angle_bin, pair.residual_bin):
                 counters[f"SATURATED_{lane}"] += 1
 
-        beat0, beat1 = result_beats(track.id, lane, find_peak(histogram), pairs)
+        beat0, beat1 = result_beats(track.id, lane, find_peak(histogram), pairs, angle_bins)
         beats.append((beat0, 0))
         beats.append((beat1, int(lane == len(group) - 1)))
     counters["WINDOWS"] += 1
     return beats
 
 
-def run(settings, groups, windows, lanes):
+def run(settings, groups, windows, lanes, angle_bins=ANGLE_BINS):
     """Return the result beats as (data, last) and the counters after the windows."""
     if len(groups) < len(windows):
         raise ValueError("every window needs its track group")
@@ -301,6 +302,6 @@ def run(settings, groups, windows, lanes):
             raise ValueError(f"a group holds 1 to {lanes} tracks")
         if not hits:
             raise ValueError("a window holds at least one hit")
-        beats.extend(run_window(settings, group, hits, counters))
+        beats.extend(run_window(settings, group, hits, counters, angle_bins))
     counters = {name: value % COUNTER_MODULUS for name, value in counters.items()}
     return beats, counters

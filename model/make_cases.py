@@ -5,6 +5,7 @@ import random
 from pathlib import Path
 
 from angle_model import (
+    ANGLE_BINS,
     ANGLE_MISS,
     COUNTED,
     GATE_MISS,
@@ -27,6 +28,7 @@ from angle_model import (
 
 LANES = 3
 STREAM_LANES = (3, 4)
+FINE_ANGLE_BINS = 128
 WINDOW_HITS = 300
 STREAM_SETTINGS = Settings(angle_min=64, angle_shift=2, gate_low=-64, gate_shift=3)
 COUNTER_NAMES = ("PAIRS_IN", "ANGLE_MISS", "GATE_MISS", "SATURATED")
@@ -45,11 +47,12 @@ def write_hex(path, values, digits, heading):
     path.write_text("\n".join(lines) + "\n")
 
 
-def stream_name(name, lanes):
-    """Name a stream file, plain for the block's own lane count and with the lane count for a derivative."""
-    if lanes == LANES:
-        return f"{name}.hex"
-    return f"{name}_{lanes}lane.hex"
+def stream_name(name, lanes, angle_bins=ANGLE_BINS):
+    """Name a case file, plain for the block itself and marked with what a derivative changes."""
+    suffix = "" if lanes == LANES else f"_{lanes}lane"
+    if angle_bins == FINE_ANGLE_BINS:
+        suffix += "_fine"
+    return f"{name}{suffix}.hex"
 
 
 # PAIR CASES
@@ -63,14 +66,14 @@ def timed_hit(track, x, y, residual):
     return Hit(x, y, t)
 
 
-def pair_record(settings, track, hit, spare=0):
-    pair = evaluate_pair(track, hit, settings)
-    histogram = Histogram()
+def pair_record(settings, track, hit, spare=0, angle_bins=ANGLE_BINS):
+    pair = evaluate_pair(track, hit, settings, angle_bins)
+    histogram = Histogram(angle_bins)
     counted = int(pair.outcome == COUNTED)
     if counted:
         histogram.increment(pair.angle_bin, pair.residual_bin)
     beat0, beat1 = pack_track(track, spare)
-    result0, result1 = result_beats(track.id, 0, find_peak(histogram), counted)
+    result0, result1 = result_beats(track.id, 0, find_peak(histogram), counted, angle_bins)
     return [
         settings.angle_min,
         settings.angle_shift,
@@ -91,7 +94,7 @@ def pair_record(settings, track, hit, spare=0):
     ]
 
 
-def pair_cases():
+def pair_cases(angle_bins=ANGLE_BINS):
     cases = []
     base = STREAM_SETTINGS
 
@@ -99,7 +102,7 @@ def pair_cases():
         track = Track(id=0x1000 + len(cases), **track_fields)
         if callable(hit):
             hit = hit(track)
-        cases.append(pair_record(settings, track, hit, spare))
+        cases.append(pair_record(settings, track, hit, spare, angle_bins))
 
     plain = dict(t0=0x001000, offset=0, slope=0)
     full_scale = dict(scale=0xFFFF, **plain)
@@ -170,9 +173,14 @@ def pair_cases():
     # angle edges
     far = dict(xc=0x1000, yc=0x1000, scale=0xFFFF, t0=0x200000, offset=100, slope=50)
     angle = angle_of(Track(id=0, **far), 256 + 700, 256 + 300)
-    for angle_shift in (0, 2, 7):
-        top = 64 << angle_shift
-        for da in (-1, 0, top - 1, top):
+    # the widest shift that leaves ANGLE_MIN positive for this hit
+    widest = 7 if angle_bins == ANGLE_BINS else 6
+    for angle_shift in (0, 2, widest):
+        top = angle_bins << angle_shift
+        edges = [-1, 0, top - 1, top]
+        if angle_bins != ANGLE_BINS:
+            edges[2:2] = [(ANGLE_BINS << angle_shift) - 1, ANGLE_BINS << angle_shift]
+        for da in edges:
             add(Settings(angle - da, angle_shift, -64, 3), far,
                 lambda track: timed_hit(track, 256 + 700, 256 + 300, 0))
     add(Settings(0, 15, -64, 3), full_scale | dict(xc=0, yc=0), lambda track: timed_hit(track, 4095, 4095, 0))
@@ -201,7 +209,7 @@ def pair_cases():
         x, y = generator.randrange(4096), generator.randrange(4096)
         residual = generator.randrange(-80, 80)
         angle_shift = generator.randrange(4)
-        da = generator.randrange(-20, (64 << angle_shift) + 20)
+        da = generator.randrange(-20, (angle_bins << angle_shift) + 20)
         angle_min = max(0, angle_of(Track(id=0, **fields), x, y) - da)
         add(Settings(angle_min, angle_shift, generator.randrange(-200, 0), 3),
             fields, lambda track, x=x, y=y, residual=residual: timed_hit(track, x, y, residual))
@@ -211,7 +219,7 @@ def pair_cases():
 
 # STREAM
 
-def ring_hit(generator, track, settings, target_angle_bin, target_residual_bin):
+def ring_hit(generator, track, settings, target_angle_bin, target_residual_bin, angle_bins=ANGLE_BINS):
     """Draw a hit whose pair with track lands in the given bin."""
     low = settings.angle_min + (target_angle_bin << settings.angle_shift)
     span = 1 << settings.angle_shift
@@ -226,7 +234,7 @@ def ring_hit(generator, track, settings, target_angle_bin, target_residual_bin):
         residual = settings.gate_low + (target_residual_bin << settings.gate_shift)
         residual += generator.randrange(1 << settings.gate_shift)
         hit = timed_hit(track, x, y, residual)
-        pair = evaluate_pair(track, hit, settings)
+        pair = evaluate_pair(track, hit, settings, angle_bins)
         if (pair.angle_bin, pair.residual_bin) == (target_angle_bin, target_residual_bin):
             return hit
 
@@ -253,23 +261,30 @@ def make_track(generator, track_id, x, y, **fields):
     return Track(**defaults)
 
 
-def random_bins(generator, track, count):
-    return [ring_hit(generator, track, STREAM_SETTINGS, generator.randrange(64), generator.randrange(16))
+def random_bins(generator, track, count, angle_bins=ANGLE_BINS):
+    return [ring_hit(generator, track, STREAM_SETTINGS, generator.randrange(angle_bins), generator.randrange(16),
+                     angle_bins)
             for _ in range(count)]
 
 
-def window_zero(generator, lanes):
+# The fine-angle stream moves some clusters into angle bins 64 to 127 and
+# keeps the rest, so that both halves of its banks are used.
+
+def window_zero(generator, lanes, angle_bins=ANGLE_BINS):
     tracks = [make_track(generator, 0xA000 + lane, 300 + 400 * (lane & 1), 300 + 400 * (lane >> 1))
               for lane in range(lanes)]
     settings = STREAM_SETTINGS
+    high = angle_bins - ANGLE_BINS
 
     # lane 0 saturates bin (30, 7) with identical runs and spread positions
-    same = ring_hit(generator, tracks[0], settings, 30, 7)
-    saturating = [same] * 40 + [ring_hit(generator, tracks[0], settings, 30, 7) for _ in range(222)]
+    same = ring_hit(generator, tracks[0], settings, 30 + high, 7, angle_bins)
+    saturating = [same] * 40 + [ring_hit(generator, tracks[0], settings, 30 + high, 7, angle_bins)
+                                for _ in range(222)]
     others = []
     for lane in range(1, lanes):
-        others += [ring_hit(generator, tracks[lane], settings, 10 + 5 * lane, 3 + lane) for _ in range(6)]
-        others += random_bins(generator, tracks[lane], 2)
+        others += [ring_hit(generator, tracks[lane], settings, 10 + 5 * lane, 3 + lane, angle_bins)
+                   for _ in range(6)]
+        others += random_bins(generator, tracks[lane], 2, angle_bins)
     others += [Hit(0, 0, 0xFFFFFF), Hit(4095, 4095, 0)]
     others += background_fill(generator, saturating + others)
     generator.shuffle(others)
@@ -277,27 +292,30 @@ def window_zero(generator, lanes):
     return tracks, hits
 
 
-def word_runs(generator, track, angle_bin, word):
-    bins = [ring_hit(generator, track, STREAM_SETTINGS, angle_bin, 4 * word + byte) for byte in range(4)]
+def word_runs(generator, track, angle_bin, word, angle_bins=ANGLE_BINS):
+    bins = [ring_hit(generator, track, STREAM_SETTINGS, angle_bin, 4 * word + byte, angle_bins)
+            for byte in range(4)]
     a, b, c, d = bins
     return [a, b, a, b, c, c, c, d, a, d, a, b, c, a, d, d, b, c, d, a]
 
 
-def window_one(generator):
+def window_one(generator, angle_bins=ANGLE_BINS):
     tracks = [
         make_track(generator, 0xB000, 320, 320),
         make_track(generator, 0xB001, 720, 320, offset=-1500, slope=-2500),
     ]
-    hits = [ring_hit(generator, tracks[0], STREAM_SETTINGS, 0, 5) for _ in range(60)]
-    hits += random_bins(generator, tracks[0], 20)
-    runs = word_runs(generator, tracks[1], 20, 1) + word_runs(generator, tracks[1], 41, 3)
-    hits += random_bins(generator, tracks[1], 40)
+    high = angle_bins - ANGLE_BINS
+    hits = [ring_hit(generator, tracks[0], STREAM_SETTINGS, 0, 5, angle_bins) for _ in range(60)]
+    hits += random_bins(generator, tracks[0], 20, angle_bins)
+    runs = word_runs(generator, tracks[1], 20, 1, angle_bins)
+    runs += word_runs(generator, tracks[1], 41 + high, 3, angle_bins)
+    hits += random_bins(generator, tracks[1], 40, angle_bins)
     hits += background_fill(generator, hits + runs)
     generator.shuffle(hits)
     return tracks, hits[:100] + runs + hits[100:]
 
 
-def window_two(generator, lanes):
+def window_two(generator, lanes, angle_bins=ANGLE_BINS):
     tracks = [
         make_track(generator, 0xC000, 310, 310),
         make_track(generator, 0xC001, 710, 310, scale=0),
@@ -305,30 +323,34 @@ def window_two(generator, lanes):
     ]
     tracks += [make_track(generator, 0xC000 + lane, 710 + 400 * (lane - 3), 710) for lane in range(3, lanes)]
 
-    hits = [ring_hit(generator, tracks[0], STREAM_SETTINGS, 63, 10) for _ in range(80)]
-    hits += random_bins(generator, tracks[0], 10)
-    hits += [ring_hit(generator, tracks[2], STREAM_SETTINGS, 33, 15) for _ in range(30)]
-    hits += [ring_hit(generator, tracks[2], STREAM_SETTINGS, 48, 0) for _ in range(40)]
-    hits += random_bins(generator, tracks[2], 30)
+    high = angle_bins - ANGLE_BINS
+    hits = [ring_hit(generator, tracks[0], STREAM_SETTINGS, angle_bins - 1, 10, angle_bins) for _ in range(80)]
+    hits += random_bins(generator, tracks[0], 10, angle_bins)
+    hits += [ring_hit(generator, tracks[2], STREAM_SETTINGS, 33 + high, 15, angle_bins) for _ in range(30)]
+    hits += [ring_hit(generator, tracks[2], STREAM_SETTINGS, 48, 0, angle_bins) for _ in range(40)]
+    hits += random_bins(generator, tracks[2], 30, angle_bins)
     for track in tracks[3:]:
-        hits += random_bins(generator, track, 20)
+        hits += random_bins(generator, track, 20, angle_bins)
     hits += background_fill(generator, hits)
     generator.shuffle(hits)
     return tracks, hits
 
 
-def window_three(generator):
+def window_three(generator, angle_bins=ANGLE_BINS):
     tracks = [
         make_track(generator, 0xD000, 300, 300),
         make_track(generator, 0xD001, 700, 300, t0=0x000020, offset=-32768, slope=-32768, scale=0x3000),
         make_track(generator, 0xD002, 300, 700),
     ]
-    hits = [ring_hit(generator, tracks[0], STREAM_SETTINGS, 50, 12) for _ in range(25)]
-    hits += [ring_hit(generator, tracks[0], STREAM_SETTINGS, 10, 3) for _ in range(25)]
-    hits += [ring_hit(generator, tracks[1], STREAM_SETTINGS, 40, 8) for _ in range(40)]
-    hits += random_bins(generator, tracks[1], 40)
-    hits += [ring_hit(generator, tracks[2], STREAM_SETTINGS, 5, 1) for _ in range(40)]
-    hits += random_bins(generator, tracks[2], 50)
+
+    # two clusters of 25 that tie; on the fine derivative their angle bins differ in bit 6 alone
+    tied = 50 if angle_bins == ANGLE_BINS else 10 + ANGLE_BINS
+    hits = [ring_hit(generator, tracks[0], STREAM_SETTINGS, tied, 12, angle_bins) for _ in range(25)]
+    hits += [ring_hit(generator, tracks[0], STREAM_SETTINGS, 10, 3, angle_bins) for _ in range(25)]
+    hits += [ring_hit(generator, tracks[1], STREAM_SETTINGS, 40, 8, angle_bins) for _ in range(40)]
+    hits += random_bins(generator, tracks[1], 40, angle_bins)
+    hits += [ring_hit(generator, tracks[2], STREAM_SETTINGS, 5, 1, angle_bins) for _ in range(40)]
+    hits += random_bins(generator, tracks[2], 50, angle_bins)
     hits += background_fill(generator, hits)
     generator.shuffle(hits)
     return tracks, hits
@@ -348,10 +370,10 @@ def hit_beats(hits):
     return [(pack_hit(hit), int(index == len(hits) - 1)) for index, hit in enumerate(hits)]
 
 
-def stream(lanes=LANES):
+def stream(lanes=LANES, angle_bins=ANGLE_BINS):
     generator = random.Random(2024)
-    windows = [window_zero(generator, lanes), window_one(generator), window_two(generator, lanes),
-               window_three(generator)]
+    windows = [window_zero(generator, lanes, angle_bins), window_one(generator, angle_bins),
+               window_two(generator, lanes, angle_bins), window_three(generator, angle_bins)]
 
     # group 2 ends on the lane count alone, and group 1 carries an ignored last on beat 0
     tracks = []
@@ -365,31 +387,32 @@ def stream(lanes=LANES):
 
     groups = split_groups(tracks, lanes)
     assert groups == [group for group, _ in windows]
-    results, counters = run(STREAM_SETTINGS, groups, split_windows(hits), lanes)
+    results, counters = run(STREAM_SETTINGS, groups, split_windows(hits), lanes, angle_bins)
     return tracks, hits, results, counters
 
 
-def lane_results(results):
+def lane_results(results, angle_bins=ANGLE_BINS):
     windows, current = [], []
     for (beat0, _), (beat1, last) in zip(results[0::2], results[1::2]):
-        current.append(dict(peak=(beat0 >> 4 & 0x3F, beat0 & 0xF), sum=beat1 >> 20, pairs=beat1 & 0xFFFFF))
+        peak = (beat0 >> 4 & (angle_bins - 1), beat0 & 0xF)
+        current.append(dict(peak=peak, sum=beat1 >> 20, pairs=beat1 & 0xFFFFF))
         if last:
             windows.append(current)
             current = []
     return windows
 
 
-def check_stream(tracks, hits, results, counters, lanes=LANES):
+def check_stream(tracks, hits, results, counters, lanes=LANES, angle_bins=ANGLE_BINS):
     """Fail when a window lost the feature that it is there to exercise."""
     groups = split_groups(tracks, lanes)
-    windows = lane_results(results)
+    windows = lane_results(results, angle_bins)
     assert [len(window) for window in split_windows(hits)] == [WINDOW_HITS] * 4
     assert [len(window) for window in windows] == [len(group) for group in groups]
 
     assert counters["SATURATED_0"] > 0
     assert len(windows[1]) < lanes
     assert windows[1][0]["peak"][0] == 0 and windows[1][0]["sum"] >= 60
-    assert windows[2][0]["peak"][0] == 62 and windows[2][0]["sum"] >= 80
+    assert windows[2][0]["peak"][0] == angle_bins - 2 and windows[2][0]["sum"] >= 80
     assert windows[2][1] == dict(peak=(0, 0), sum=0, pairs=0)
     assert windows[3][0]["peak"] == (9, 2) and windows[3][0]["sum"] == 25
 
@@ -400,12 +423,12 @@ def check_stream(tracks, hits, results, counters, lanes=LANES):
     assert (groups[3][1].offset, groups[3][1].slope) == (-32768, -32768)
 
 
-def write_stream(output, lanes, case_count):
-    tracks, hits, results, counters = stream(lanes)
-    check_stream(tracks, hits, results, counters, lanes)
+def write_stream(output, lanes, case_count, angle_bins=ANGLE_BINS):
+    tracks, hits, results, counters = stream(lanes, angle_bins)
+    check_stream(tracks, hits, results, counters, lanes, angle_bins)
 
     def write(name, values, digits):
-        write_hex(output / stream_name(name, lanes), values, digits, banner(lanes))
+        write_hex(output / stream_name(name, lanes, angle_bins), values, digits, banner(lanes))
 
     settings = STREAM_SETTINGS
     write("stream_settings",
@@ -434,6 +457,12 @@ def main():
 
     for lanes in arguments.lanes:
         write_stream(output, lanes, len(cases))
+
+    # the fine-angle derivative has the block's own three lanes
+    cases = pair_cases(FINE_ANGLE_BINS)
+    write_hex(output / stream_name("pair_cases", LANES, FINE_ANGLE_BINS),
+              [value for case in cases for value in case], 16, banner())
+    write_stream(output, LANES, len(cases), FINE_ANGLE_BINS)
 
 
 if __name__ == "__main__":

@@ -5,7 +5,9 @@ package angle_engine_model_pkg;
   localparam int PAIR_ANGLE_MISS = 1;
   localparam int PAIR_GATE_MISS = 2;
 
-  localparam int BINS = 1024;
+  localparam int ANGLE_BINS = 64;
+  localparam int FINE_ANGLE_BINS = 128;
+  localparam int RESIDUAL_BINS = 16;
   localparam int PAIR_COUNT_MAX = 20'hFFFFF;
 
   typedef struct packed {
@@ -32,7 +34,7 @@ package angle_engine_model_pkg;
     logic [23:0] t_expected;
     logic [23:0] residual;
     logic [1:0]  outcome;
-    logic [5:0]  angle_bin;
+    logic [6:0]  angle_bin;
     logic [3:0]  residual_bin;
   } pair_t;
 
@@ -56,7 +58,8 @@ package angle_engine_model_pkg;
       return root;
     endfunction
 
-    static function automatic pair_t evaluate_pair(track_t track, logic [47:0] hit, settings_t settings);
+    static function automatic pair_t evaluate_pair(track_t track, logic [47:0] hit, settings_t settings,
+                                                   int angle_bins = ANGLE_BINS);
       pair_t pair;
       longint dx;
       longint dy;
@@ -97,13 +100,13 @@ package angle_engine_model_pkg;
       da = angle - longint'(settings.angle_min);
       gate_low = longint'($signed(settings.gate_low));
       dr = residual - gate_low;
-      if (da < 0 || (da >> settings.angle_shift) >= 64) begin
+      if (da < 0 || (da >> settings.angle_shift) >= angle_bins) begin
         pair.outcome = PAIR_ANGLE_MISS;
       end else if (dr < 0 || (dr >> settings.gate_shift) >= 16) begin
         pair.outcome = PAIR_GATE_MISS;
       end else begin
         pair.outcome = PAIR_COUNTED;
-        pair.angle_bin = 6'(da >> settings.angle_shift);
+        pair.angle_bin = 7'(da >> settings.angle_shift);
         pair.residual_bin = 4'(dr >> settings.gate_shift);
       end
       return pair;
@@ -175,12 +178,16 @@ package angle_engine_model_pkg;
     return lane_model::isqrt(value);
   endfunction
 
-  function automatic pair_t evaluate_pair(track_t track, logic [47:0] hit, settings_t settings);
-    return lane_model::evaluate_pair(track, hit, settings);
+  function automatic pair_t evaluate_pair(track_t track, logic [47:0] hit, settings_t settings,
+                                          int angle_bins = ANGLE_BINS);
+    return lane_model::evaluate_pair(track, hit, settings, angle_bins);
   endfunction
 
   // RESULT BEATS
-  function automatic logic [31:0] result_beat0(int angle_bin, int residual_bin, int lane, logic [15:0] id);
+  function automatic logic [31:0] result_beat0(int angle_bin, int residual_bin, int lane, logic [15:0] id,
+                                               int angle_bins = ANGLE_BINS);
+    if (angle_bins == FINE_ANGLE_BINS)
+      return {id, 2'b00, 3'(lane), 7'(angle_bin), 4'(residual_bin)};
     return {id, 3'b000, 3'(lane), 6'(angle_bin), 4'(residual_bin)};
   endfunction
 

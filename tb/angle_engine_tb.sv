@@ -7,6 +7,7 @@ module angle_engine_tb;
   localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
   localparam int MAX_WINDOWS = 4096;
   localparam int RESULT_LATENCY = 640;
+  localparam int FINE_RESULT_LATENCY = 1150;
 
   // RUN SELECTION
   string test_name = "workload";
@@ -197,7 +198,8 @@ module angle_engine_tb;
 
   // MODEL STATE
   int lanes = 4;
-  logic lanes_known = 1'b0;               // LANES is learned from the first STATUS read
+  logic lanes_known = 1'b0;               // LANES and the bin count are learned from the first STATUS read
+  int angle_bins = ANGLE_BINS;            // 128 on the fine-angle derivative, from STATUS bit 16
   logic [31:0] register_value [0:7];
   logic [31:0] model_windows = 0;
   logic [31:0] model_hit_stalls = 0;
@@ -247,12 +249,14 @@ module angle_engine_tb;
   expected_beat_t expected [$];
   logic [31:0] last_window_beats [$];
   logic [32:0] observed_results [$];
-  int histogram [5][BINS];
+  int histogram [5][FINE_ANGLE_BINS * RESIDUAL_BINS];
 
   longint results_checked = 0;
   longint result_ready_low_edge = -1;
   longint latency_checks = 0;
   longint latency_worst = 0;
+  logic   latency_every_window = 1'b0;  // hold windows to the limit with their predecessors still in flight
+  longint every_window_latency_worst = 0;
 
   logic   measuring = 1'b0;
   longint measure_first = -1;
@@ -266,6 +270,16 @@ module angle_engine_tb;
     settings.gate_low = register_value[6][23:0];
     settings.gate_shift = register_value[7][3:0];
     return settings;
+  endfunction
+
+  // A bank holds four bins a word and is scanned one word a cycle, which
+  // sets the bank clear after reset and the window period.
+  function automatic int bank_words();
+    return angle_bins * RESIDUAL_BINS / 4;
+  endfunction
+
+  function automatic int result_latency();
+    return (angle_bins == FINE_ANGLE_BINS) ? FINE_RESULT_LATENCY : RESULT_LATENCY;
   endfunction
 
   function automatic void clear_model();
@@ -305,13 +319,13 @@ module angle_engine_tb;
     best_angle = 0;
     best_residual = 0;
     best_sum = -1;
-    for (int b = 0; b < BINS; b++) begin
+    for (int b = 0; b < angle_bins * RESIDUAL_BINS; b++) begin
       a = b / 16;
       r = b % 16;
       sum = 0;
       for (int na = a - 1; na <= a + 1; na++)
         for (int nr = r - 1; nr <= r + 1; nr++)
-          if (na >= 0 && na < 64 && nr >= 0 && nr < 16)
+          if (na >= 0 && na < angle_bins && nr >= 0 && nr < 16)
             sum += histogram[lane][16 * na + nr];
       if (sum > best_sum) begin
         best_sum = sum;
@@ -335,11 +349,11 @@ module angle_engine_tb;
     settings = current_settings();
     last_window_beats.delete();
     for (int lane = 0; lane < group_size[k]; lane++) begin
-      for (int b = 0; b < BINS; b++)
+      for (int b = 0; b < angle_bins * RESIDUAL_BINS; b++)
         histogram[lane][b] = 0;
       pairs = 0;
       foreach (window_hit[i]) begin
-        pair = evaluate_pair(group_track[k][lane], window_hit[i], settings);
+        pair = evaluate_pair(group_track[k][lane], window_hit[i], settings, angle_bins);
         if (pair.outcome == PAIR_ANGLE_MISS) begin
           model_lane_counter[lane][1]++;
         end else if (pair.outcome == PAIR_GATE_MISS) begin
@@ -360,7 +374,7 @@ module angle_engine_tb;
       beat.lane = lane;
       beat.beat = 0;
       beat.last = 1'b0;
-      beat.data = result_beat0(best_angle, best_residual, lane, group_track[k][lane].id);
+      beat.data = result_beat0(best_angle, best_residual, lane, group_track[k][lane].id, angle_bins);
       expected.push_back(beat);
       last_window_beats.push_back(beat.data);
       beat.beat = 1;
@@ -517,14 +531,17 @@ module angle_engine_tb;
           // the limit holds for a window whose predecessors had all left
           // and whose results met no backpressure
           if (window_last_edge[head.window] > result_ready_low_edge
-              && (head.window == 0 || (window_left_edge[head.window - 1] >= 0
-                                       && window_left_edge[head.window - 1] <= window_last_edge[head.window]))) begin
+              && (latency_every_window || head.window == 0
+                  || (window_left_edge[head.window - 1] >= 0
+                      && window_left_edge[head.window - 1] <= window_last_edge[head.window]))) begin
             latency_checks++;
             if (edge_id - window_last_edge[head.window] > latency_worst)
               latency_worst = edge_id - window_last_edge[head.window];
-            if (edge_id - window_last_edge[head.window] > RESULT_LATENCY)
+            if (latency_every_window && edge_id - window_last_edge[head.window] > every_window_latency_worst)
+              every_window_latency_worst = edge_id - window_last_edge[head.window];
+            if (edge_id - window_last_edge[head.window] > result_latency())
               fail($sformatf("window %0d: last result beat offered %0d cycles after its last hit (limit %0d)",
-                             head.window, edge_id - window_last_edge[head.window], RESULT_LATENCY));
+                             head.window, edge_id - window_last_edge[head.window], result_latency()));
           end
         end
         if (result_ready) begin
@@ -583,8 +600,8 @@ module angle_engine_tb;
     if (word < 12'h020) begin
       if (word == 12'h004) begin
         if (!lanes_known)
-          check_mask = 32'hFFFF_F0FF;
-        return {16'h0, REVISION, lanes_known ? 4'(lanes) : 4'h0, 8'h00};
+          check_mask = 32'hFFFE_F0FF;
+        return {15'h0, angle_bins == FINE_ANGLE_BINS, REVISION, lanes_known ? 4'(lanes) : 4'h0, 8'h00};
       end
       return register_value[word[4:2]] & field_mask(int'(word[4:2]));
     end
@@ -1276,18 +1293,18 @@ module angle_engine_tb;
     release_edge = cycle;
     core_release_edge = release_edge;
     if (direct) begin
-      clear_sure_until = release_edge + 250;
-      clear_over_from = release_edge + 269;
+      clear_sure_until = release_edge + bank_words() - 6;
+      clear_over_from = release_edge + bank_words() + 13;
       axi_core_closed_until = release_edge;
-      stream_closed_until = release_edge + 255;
+      stream_closed_until = release_edge + bank_words() - 1;
       result_quiet_until = release_edge;
       counting_from = release_edge + 1;
       result_hold_exempt_until = release_edge + 1;
     end else begin
-      clear_sure_until = release_edge + 262;
-      clear_over_from = release_edge + 269;
+      clear_sure_until = release_edge + bank_words() + 6;
+      clear_over_from = release_edge + bank_words() + 13;
       axi_core_closed_until = release_edge + 9;
-      stream_closed_until = release_edge + 265;
+      stream_closed_until = release_edge + bank_words() + 9;
       result_quiet_until = release_edge + 10;
       counting_from = release_edge + 11;
       result_hold_exempt_until = release_edge + 11;
@@ -1348,11 +1365,11 @@ module angle_engine_tb;
     release_edge = cycle;
     core_release_edge = release_edge;
     clear_model();
-    clear_sure_until = release_edge + 262;
-    clear_over_from = release_edge + 269;
+    clear_sure_until = release_edge + bank_words() + 6;
+    clear_over_from = release_edge + bank_words() + 13;
     result_hold_exempt_until = release_edge + 11;
     axi_core_closed_until = release_edge + 9;
-    stream_closed_until = release_edge + 265;
+    stream_closed_until = release_edge + bank_words() + 9;
     result_quiet_until = release_edge + 10;
     counting_from = release_edge + 11;
     stream_restart_edge = release_edge + 12;
@@ -1362,8 +1379,12 @@ module angle_engine_tb;
     axi_reset_active = 1'b0;
   endtask
 
+  // The bank clear of the derivative moves the ends of the first clear. Its
+  // STATUS bit 0 is then judged against the bin count read here, so a
+  // wrong bit 16 fails the reads of the clear.
   task automatic bring_up();
     logic [31:0] status;
+    int extra;
     initial_reset();
     read_register(12'h004, status);
     lanes = int'(status[11:8]);
@@ -1371,7 +1392,13 @@ module angle_engine_tb;
       fail($sformatf("STATUS reports %0d lanes", lanes));
       lanes = 4;
     end
+    if (status[16] === 1'b1)
+      angle_bins = FINE_ANGLE_BINS;
     lanes_known = 1'b1;
+    extra = bank_words() - ANGLE_BINS * RESIDUAL_BINS / 4;
+    clear_sure_until += extra;
+    clear_over_from += extra;
+    stream_closed_until += extra;
     wait_clear_done("bring-up");
   endtask
 
@@ -1439,10 +1466,10 @@ module angle_engine_tb;
     int body;
     body = count - 12;
     for (int i = 0; i < 6; i++)
-      plan.push_back(bin_hit(tracks[i % active], (i * 11) % 64, (i * 5) % 16));
+      plan.push_back(bin_hit(tracks[i % active], (i * 11) % angle_bins, (i * 5) % 16));
     while (plan.size() < 6 + body) begin
       lane = $urandom_range(active - 1, 0);
-      a = $urandom_range(63, 0);
+      a = $urandom_range(angle_bins - 1, 0);
       q = $urandom_range(3, 0);
       length = $urandom_range(24, 2);
       kind = $urandom_range(5, 0);
@@ -1468,48 +1495,77 @@ module angle_engine_tb;
           end
         end
         4: repeat (length) plan.push_back(lane_model::aimed_hit(tracks[$urandom_range(active - 1, 0)],
-                                                    bin_angle($urandom_range(63, 0)), bin_residual($urandom_range(15, 0)), 1));
+                                                    bin_angle($urandom_range(angle_bins - 1, 0)),
+                                                    bin_residual($urandom_range(15, 0)), 1));
         default: repeat (length) plan.push_back(random_hit());
       endcase
     end
     while (plan.size() > 6 + body)
       void'(plan.pop_back());
     for (int i = 0; i < 6; i++)
-      plan.push_back(bin_hit(tracks[i % active], (i * 11) % 64, (i * 5) % 16));
+      plan.push_back(bin_hit(tracks[i % active], (i * 11) % angle_bins, (i * 5) % 16));
   endtask
 
   // WORKLOAD
-  task automatic test_workload();
+  // Back-to-back windows of the given sizes from group first on, with
+  // hits accepted over the cycles from the first accepted hit to the last.
+  task automatic workload_windows(int sizes[$], int first, output real pairs_per_lane_cycle, output longint cycles);
     track_t tracks[5];
-    int sizes[$];
-    real pairs_per_lane_cycle;
-    sizes = '{256, 256, 256, 256, 300, 256, 256, 512, 256, 257, 256, 256, 256, 256};
-    set_settings(100, 1, -128, 4);
-    result_ready_percent = 100;
-    foreach (sizes[k]) begin
-      directed_group(k, 16 * k + 1, 1000 + k * 300000, 4096, tracks);
-      send_tracks(tracks, lanes, k % 3 == 2 ? 1 : 0);
-      plan_tracks[k] = tracks;
+    foreach (sizes[i]) begin
+      directed_group(first + i, 16 * (first + i) + 1, 1000 + (first + i) * 300000, 4096, tracks);
+      send_tracks(tracks, lanes, (first + i) % 3 == 2 ? 1 : 0);
+      plan_tracks[first + i] = tracks;
     end
-    foreach (sizes[k]) begin
-      mixed_window(plan_tracks[k], lanes, sizes[k]);
+    foreach (sizes[i]) begin
+      mixed_window(plan_tracks[first + i], lanes, sizes[i]);
       send_plan();
     end
+    measure_first = -1;
+    measure_hits = 0;
     measuring = 1'b1;
     set_run(1'b1);
     wait_idle("workload", 30000);
     measuring = 1'b0;
-    if (measure_hits == 0 || measure_last <= measure_first) begin
+    cycles = measure_last - measure_first + 1;
+    pairs_per_lane_cycle = 0.0;
+    if (measure_hits == 0 || measure_last <= measure_first)
       fail("workload: no hits measured");
-    end else begin
-      pairs_per_lane_cycle = real'(measure_hits) / real'(measure_last - measure_first + 1);
+    else
+      pairs_per_lane_cycle = real'(measure_hits) / real'(cycles);
+  endtask
+
+  // The derivative's windows hold 512 hits or more. Its figure on windows
+  // of 256 hits is printed beside it and only recorded. It is taken over
+  // whole window periods in steady state, so the first window, which finds
+  // both banks free, is left out and the last one only ends the period
+  // before it.
+  task automatic test_workload();
+    int sizes[$];
+    real pairs_per_lane_cycle;
+    longint cycles;
+    int first;
+    sizes = '{256, 256, 256, 256, 300, 256, 256, 512, 256, 257, 256, 256, 256, 256};
+    if (angle_bins == FINE_ANGLE_BINS)
+      sizes = '{512, 512, 512, 512, 600, 512, 512, 1024, 512, 513, 512, 512, 512, 512};
+    set_settings(100, 1, -128, 4);
+    result_ready_percent = 100;
+    workload_windows(sizes, 0, pairs_per_lane_cycle, cycles);
+    if (cycles > 0) begin
       $display("FIGURE pairs_per_lane_cycle %0.6f", pairs_per_lane_cycle);
-      $display("FIGURE cycles %0d", measure_last - measure_first + 1);
+      $display("FIGURE cycles %0d", cycles);
       if (measure_hits < 3000)
         fail($sformatf("workload: only %0d hits measured", measure_hits));
       if (pairs_per_lane_cycle < 1.0)
         fail($sformatf("workload: %0d hits over %0d cycles is %0.6f pairs per lane per cycle, below 1.0",
-                       measure_hits, measure_last - measure_first + 1, pairs_per_lane_cycle));
+                       measure_hits, cycles, pairs_per_lane_cycle));
+    end
+    if (angle_bins == FINE_ANGLE_BINS) begin
+      first = sizes.size();
+      sizes.delete();
+      repeat (15) sizes.push_back(256);
+      workload_windows(sizes, first, pairs_per_lane_cycle, cycles);
+      cycles = window_first_edge[first + 14] - window_first_edge[first + 1];
+      $display("FIGURE pairs_per_lane_cycle_256 %0.6f", real'(13 * 256) / real'(cycles));
     end
     check_counters("after workload");
     check_settings("after workload");
@@ -1520,8 +1576,9 @@ module angle_engine_tb;
     longint spacing;
     for (int k = first_window; k <= last_window; k++) begin
       spacing = window_first_edge[k] - window_first_edge[k - 1];
-      if (spacing != 256)
-        fail($sformatf("%s: window %0d opened %0d cycles after window %0d, expected 256", what, k, spacing, k - 1));
+      if (spacing != bank_words())
+        fail($sformatf("%s: window %0d opened %0d cycles after window %0d, expected %0d",
+                       what, k, spacing, k - 1, bank_words()));
     end
   endtask
 
@@ -1529,10 +1586,15 @@ module angle_engine_tb;
     track_t tracks[5];
     int k;
     int count;
+    int longest;
     int sizes[$];
     int lane_share[5];
     set_settings(100, 1, -128, 4);
     set_run(1'b1);
+
+    // On the derivative every window of this test is held to the latency
+    // limit, although the one before may still be in flight.
+    latency_every_window = (angle_bins == FINE_ANGLE_BINS);
 
     // windows 0 and 1 after reset, one hit each, with both groups loaded first
     for (int i = 0; i < 2; i++) begin
@@ -1557,8 +1619,9 @@ module angle_engine_tb;
     k = windows_done;
 
     // short windows in steady state
-    sizes = '{10, 10, 10, 10, 10, 10, 10, 10, 100, 100, 100, 100, 100, 100, 255, 255, 255, 255, 255, 255,
-              1, 1, 1, 1, 1, 1, 1};
+    longest = bank_words() - 1;
+    sizes = '{10, 10, 10, 10, 10, 10, 10, 10, 100, 100, 100, 100, 100, 100,
+              longest, longest, longest, longest, longest, longest, 1, 1, 1, 1, 1, 1, 1};
     foreach (sizes[i]) begin
       directed_group(k + i, 16 * (k + i) + 1, 5000 + (k + i) * 200000, 4096, tracks);
       send_tracks(tracks, lanes);
@@ -1575,7 +1638,7 @@ module angle_engine_tb;
     wait_idle("short windows");
     check_spacing(k + 4, k + 7, "10-hit windows");
     check_spacing(k + 10, k + 13, "100-hit windows");
-    check_spacing(k + 16, k + 19, "255-hit windows");
+    check_spacing(k + 16, k + 19, $sformatf("%0d-hit windows", longest));
     check_spacing(k + 22, k + 26, "1-hit windows");
     $display("FIGURE short_window_cycles %0d", window_first_edge[k + 7] - window_first_edge[k + 6]);
     k = windows_done;
@@ -1604,6 +1667,10 @@ module angle_engine_tb;
     end
     wait_idle("10-hit windows with groups waiting");
     check_counters("after short windows");
+    if (latency_every_window) begin
+      $display("FIGURE result_latency_cycles %0d", every_window_latency_worst);
+      latency_every_window = 1'b0;
+    end
   endtask
 
   task automatic test_partial();
@@ -1666,7 +1733,7 @@ module angle_engine_tb;
     for (int i = 0; i < 200; i++)
       plan.push_back(bin_hit(tracks[1], 41, 12 + i % 4));
     add_hits(bin_hit(tracks[2], 0, 0), 260);
-    add_hits(bin_hit(tracks[3 % lanes], 63, 15), 270);
+    add_hits(bin_hit(tracks[3 % lanes], angle_bins - 1, 15), 270);
     send_plan();
     k++;
 
@@ -1679,15 +1746,15 @@ module angle_engine_tb;
     send_plan();
     k++;
 
-    // seam: clusters at angle bins 63 and 0 in consecutive back-to-back windows
+    // seam: clusters at the last angle bin and bin 0 in consecutive back-to-back windows
     for (int i = 0; i < 8; i++) begin
       directed_group(k, 40 + 8 * i, 90000 + i * 70000, 64, tracks);
       send_tracks(tracks, lanes);
       for (int j = 0; j < lanes; j++) begin
         if ((i + j) % 2 == 0) begin
-          add_hits(bin_hit(tracks[j], 63, (i * 3 + j) % 16), 30);
-          add_hits(bin_hit(tracks[j], 62, (i * 3 + j) % 16), 12);
-          add_hits(bin_hit(tracks[j], 63, (i * 3 + j + 1) % 16), 9);
+          add_hits(bin_hit(tracks[j], angle_bins - 1, (i * 3 + j) % 16), 30);
+          add_hits(bin_hit(tracks[j], angle_bins - 2, (i * 3 + j) % 16), 12);
+          add_hits(bin_hit(tracks[j], angle_bins - 1, (i * 3 + j + 1) % 16), 9);
         end else begin
           add_hits(bin_hit(tracks[j], 0, (i * 5 + j) % 16), 30);
           add_hits(bin_hit(tracks[j], 1, (i * 5 + j) % 16), 12);
@@ -1695,7 +1762,7 @@ module angle_engine_tb;
         end
       end
       while (plan.size() < 256)
-        plan.push_back(bin_hit(tracks[$urandom_range(lanes - 1, 0)], $urandom_range(63, 0), $urandom_range(15, 0)));
+        plan.push_back(bin_hit(tracks[$urandom_range(lanes - 1, 0)], $urandom_range(angle_bins - 1, 0), $urandom_range(15, 0)));
       send_plan();
       k++;
     end
@@ -1706,7 +1773,7 @@ module angle_engine_tb;
     add_hits(bin_hit(tracks[0], 10, 3), 25);
     add_hits(bin_hit(tracks[0], 50, 12), 25);
     add_hits(bin_hit(tracks[1], 0, 0), 7);
-    add_hits(bin_hit(tracks[1], 63, 15), 7);
+    add_hits(bin_hit(tracks[1], angle_bins - 1, 15), 7);
     add_hits(bin_hit(tracks[2], 33, 8), 5);
     add_hits(bin_hit(tracks[2], 34, 8), 5);
     send_plan();
@@ -1738,13 +1805,109 @@ module angle_engine_tb;
         if (h % 4 == 0)
           plan.push_back(random_hit());
         else
-          plan.push_back(lane_model::aimed_hit(wild[$urandom_range(lanes - 1, 0)], bin_angle($urandom_range(70, 0) - 3),
+          plan.push_back(lane_model::aimed_hit(wild[$urandom_range(lanes - 1, 0)], bin_angle($urandom_range(angle_bins + 6, 0) - 3),
                                    bin_residual($urandom_range(18, 0) - 1), 1));
       end
       send_plan();
     end
     wait_idle("arithmetic extremes");
     check_counters("after seam and histogram tests");
+  endtask
+
+  // NEAR MISSES
+  // Two bins whose word addresses differ in exactly one bit, sent so that
+  // the second reaches U1 with the first as the write in U2 (one apart), as
+  // the newest write of the forward set (two apart, with or without a write
+  // between) or as the older one (three apart). A forward compare that
+  // ignores that bit hands one word's count to the other, which moves the
+  // cluster sums. Variants 4 and 5 put the second bin in another byte.
+  localparam int NEAR_MISS_VARIANTS = 6;
+
+  task automatic near_miss_segment(track_t track, int variant, int word_bit);
+    int a;
+    int r;
+    int other_a;
+    int other_r;
+    logic [47:0] first;
+    logic [47:0] second;
+    logic [47:0] miss;
+    logic [47:0] filler [6];
+    pair_t pair;
+
+    a = $urandom_range(angle_bins - 1, 0);
+    r = $urandom_range(15, 0);
+    other_a = (word_bit >= 2) ? a ^ (1 << (word_bit - 2)) : a;
+    other_r = (word_bit < 2) ? r ^ (4 << word_bit) : r;
+    if (variant >= 4)
+      other_r = (other_r & 12) | ((r + $urandom_range(3, 1)) & 3);
+    first = bin_hit(track, a, r);
+    second = bin_hit(track, other_a, other_r);
+    miss = bin_hit(track, a, -2);
+    for (int i = 0; i < 6; i++)
+      filler[i] = bin_hit(track, (a + 8 + 3 * i) % angle_bins, (r + 5 + i) % 16);
+    pair = evaluate_pair(track, first, current_settings(), angle_bins);
+    if (pair.outcome != PAIR_COUNTED || int'(pair.angle_bin) != a || int'(pair.residual_bin) != r)
+      fail($sformatf("near miss of word bit %0d: the hit aimed at bin (%0d, %0d) lands elsewhere", word_bit, a, r));
+    pair = evaluate_pair(track, second, current_settings(), angle_bins);
+    if (pair.outcome != PAIR_COUNTED || int'(pair.angle_bin) != other_a || int'(pair.residual_bin) != other_r)
+      fail($sformatf("near miss of word bit %0d: the hit aimed at bin (%0d, %0d) lands elsewhere", word_bit, other_a, other_r));
+
+    case (variant % 4)
+      0: repeat (8) begin
+        plan.push_back(first);
+        plan.push_back(second);
+      end
+      1: for (int i = 0; i < 6; i++) begin
+        plan.push_back(first);
+        plan.push_back(filler[i]);
+        plan.push_back(second);
+        plan.push_back(filler[(i + 3) % 6]);
+      end
+      2: repeat (6) begin
+        plan.push_back(first);
+        plan.push_back(miss);
+        plan.push_back(second);
+        plan.push_back(miss);
+      end
+      default: for (int i = 0; i < 5; i++) begin
+        plan.push_back(first);
+        plan.push_back(filler[i]);
+        plan.push_back(miss);
+        plan.push_back(second);
+        plan.push_back(filler[i + 1]);
+        plan.push_back(miss);
+      end
+    endcase
+  endtask
+
+  // Every bit of the word address, each variant on its own lane.
+  task automatic test_near_miss();
+    track_t tracks[5];
+    int k;
+    int address_bits;
+    int windows_per_bit;
+    int variant;
+    set_settings(100, 1, -128, 4);
+    set_run(1'b1);
+    address_bits = $clog2(bank_words());
+    windows_per_bit = (NEAR_MISS_VARIANTS + lanes - 1) / lanes;
+    k = 0;
+    for (int word_bit = 0; word_bit < address_bits; word_bit++) begin
+      for (int w = 0; w < windows_per_bit; w++) begin
+        directed_group(k, 600 + 8 * k, 20000 + k * 90000, 4096, tracks);
+        send_tracks(tracks, lanes);
+        for (int j = 0; j < lanes; j++) begin
+          variant = w * lanes + j;
+          if (variant < NEAR_MISS_VARIANTS)
+            near_miss_segment(tracks[j], variant, word_bit);
+        end
+        send_plan();
+        k++;
+      end
+    end
+    wait_idle("near misses", 30000);
+    $display("near misses on word address bits 0 to %0d in %0d windows", address_bits - 1, k);
+    check_counters("after near misses");
   endtask
 
   // RANDOM TRAFFIC
@@ -1778,7 +1941,7 @@ module angle_engine_tb;
         pick = $urandom_range(9, 0);
         if (pick < 7) begin
           hit = lane_model::aimed_hit(plan_tracks[k + i][$urandom_range(plan_sizes[k + i] - 1, 0)],
-                          bin_angle($urandom_range(65, 0) - 1), bin_residual($urandom_range(16, 0) - 1), 1);
+                          bin_angle($urandom_range(angle_bins + 1, 0) - 1), bin_residual($urandom_range(16, 0) - 1), 1);
           plan.push_back(hit);
           if (pick == 0)
             add_hits(hit, $urandom_range(6, 1));
@@ -2225,7 +2388,7 @@ module angle_engine_tb;
     track_t tracks[5];
     check_settings({what, ", registers after rst_n"});
     read_register(12'h004, status);
-    if (cycle < release_edge + 250 && status[0] !== 1'b1)
+    if (cycle < release_edge + bank_words() - 6 && status[0] !== 1'b1)
       fail($sformatf("%s: STATUS %08h during the bank clear, bit 0 expected set", what, status));
     set_settings(100, 1, -128, 4);
     directed_group(0, 900, 40000, 4096, tracks);
@@ -2239,7 +2402,7 @@ module angle_engine_tb;
     end
     set_run(1'b1);
     wait_idle({what, ", first window after rst_n"});
-    if (window_first_edge[0] >= 0 && window_first_edge[0] <= release_edge + 265)
+    if (window_first_edge[0] >= 0 && window_first_edge[0] <= release_edge + bank_words() + 9)
       fail($sformatf("%s: first hit accepted %0d cycles after rst_n rose, before the bank clear ended",
                      what, window_first_edge[0] - release_edge));
     check_counters({what, ", counters after rst_n"});
@@ -2688,7 +2851,7 @@ module angle_engine_tb;
 
     // the peak finder scans until the first beat is offered
     reads = 0;
-    while (!result_valid && cycle < last_edge + RESULT_LATENCY + 40) begin
+    while (!result_valid && cycle < last_edge + result_latency() + 40) begin
       status_at(next_even_edge(30), 2'b10, {what, ", peak finder scanning"});
       reads++;
     end
@@ -2851,8 +3014,8 @@ module angle_engine_tb;
             fail($sformatf("%s: first STATUS after the reset %08h, expected bits 2:0 at 110", what, value));
           if (i != 1 && value[2:0] !== 3'b001)
             fail($sformatf("%s: first STATUS after the reset %08h, expected bits 2:0 at 001", what, value));
-          if (value[15:8] !== {REVISION, 4'(lanes)})
-            fail($sformatf("%s: first STATUS after the reset %08h, REVISION or LANES wrong", what, value));
+          if (value[16:8] !== {angle_bins == FINE_ANGLE_BINS, REVISION, 4'(lanes)})
+            fail($sformatf("%s: first STATUS after the reset %08h, bit 16, REVISION or LANES wrong", what, value));
         end
       join
       axi_hold_in_reset = 1'b0;
@@ -2896,12 +3059,15 @@ module angle_engine_tb;
   logic [31:0] stream_setting [0:3];
   logic [31:0] stream_counter [0:31];
 
-  // The block's own three lanes keep the plain file names, and the stream
-  // for any other lane count carries it in the name, as the generator writes it.
+  // The block's own three lanes keep the plain file names, and the files of
+  // a derivative carry its lane count or _fine in the name, as the
+  // generator writes them.
   function automatic string stream_file(string name);
-    if (lanes == 3)
-      return $sformatf("tests/cases/%s.hex", name);
-    return $sformatf("tests/cases/%s_%0dlane.hex", name, lanes);
+    string suffix;
+    suffix = (lanes == 3) ? "" : $sformatf("_%0dlane", lanes);
+    if (angle_bins == FINE_ANGLE_BINS)
+      suffix = {suffix, "_fine"};
+    return $sformatf("tests/cases/%s%s.hex", name, suffix);
   endfunction
 
   task automatic test_cases();
@@ -2917,7 +3083,7 @@ module angle_engine_tb;
     // A missing file leaves the sizes at zero in any simulator.
     case_size = '{default: '0};
     $readmemh(stream_file("case_sizes"), case_size);
-    $readmemh("tests/cases/pair_cases.hex", pair_case);
+    $readmemh((angle_bins == FINE_ANGLE_BINS) ? stream_file("pair_cases") : "tests/cases/pair_cases.hex", pair_case);
     $readmemh(stream_file("stream_hits"), stream_hit);
     $readmemh(stream_file("stream_tracks"), stream_track);
     $readmemh(stream_file("stream_results"), stream_result);
@@ -2937,7 +3103,7 @@ module angle_engine_tb;
       settings.angle_shift = record[1][3:0];
       settings.gate_low = record[2][23:0];
       settings.gate_shift = record[3][3:0];
-      pair = evaluate_pair(track_from_beats(record[4], record[5]), record[6][47:0], settings);
+      pair = evaluate_pair(track_from_beats(record[4], record[5]), record[6][47:0], settings, angle_bins);
       if (pair.r != record[7][14:0] || pair.angle != record[8][14:0] || pair.t_expected != record[9][23:0]
           || pair.residual != record[10][23:0] || 64'(pair.outcome) != record[11]
           || 64'(pair.angle_bin) != record[12] || 64'(pair.residual_bin) != record[13])
@@ -3027,6 +3193,7 @@ module angle_engine_tb;
       "random":       test_random();
       "axi":          test_axi();
       "seam":         test_seam();
+      "near_miss":    test_near_miss();
       "stall":        test_stall();
       "reset_core":   test_reset_core();
       "reset_axi":    test_reset_axi();

@@ -21,6 +21,11 @@ module register_access_tb;
 
   localparam logic [31:0] SHARED_VALUE = 32'h3C5A_96E1;
 
+  // The base block clears 256 words a bank after rst_n and the fine-angle
+  // derivative 512. A clear that ends later than this many cycles after the
+  // release belongs to the derivative, whose STATUS bit 16 must read 1.
+  localparam int FINE_CLEAR_CYCLES = 384;
+
   // RUN SETTINGS
   int unsigned seed = 1;
   real period_ns = 7.142;
@@ -352,6 +357,30 @@ module register_access_tb;
     rst_n = 1'b1;
   endtask
 
+  // BIN COUNT
+  // STATUS bits 16:8 must keep the values of the first read, and bit 16
+  // must agree with the length of the bank clear after an rst_n pulse.
+  task automatic check_bin_count(logic [31:0] first_status);
+    logic [31:0] status;
+    realtime release_time;
+    int cycles;
+    int reads_left;
+    pulse_core_reset();
+    release_time = $realtime;
+    reads_left = 400;
+    do begin
+      read_register(12'h004, status);
+      reads_left--;
+    end while (status[0] !== 1'b0 && reads_left > 0);
+    cycles = int'(($realtime - release_time) / period_ns);
+    if (status[0] !== 1'b0)
+      fail($sformatf("STATUS %08h: bank clear not over %0d cycles after rst_n", status, cycles));
+    else if (status[16] !== (cycles > FINE_CLEAR_CYCLES))
+      fail($sformatf("STATUS %08h: bit 16 reads %b after a bank clear of about %0d cycles", status, status[16], cycles));
+    if (status[31:8] !== first_status[31:8] || status[31:17] !== '0)
+      fail($sformatf("STATUS %08h after rst_n, %08h at power-up", status, first_status));
+  endtask
+
   // RUN
   initial begin
     logic [31:0] status;
@@ -406,6 +435,7 @@ module register_access_tb;
       expected[index] = '0;
     check_counters("after rst_n");
 
+    check_bin_count(status);
     finish_run();
   end
 

@@ -7,7 +7,6 @@ module reset_x_tb;
   localparam realtime LEAD = 0.05;             // outputs are sampled this long before an edge
   localparam int CORE_LOW = 16;                // rst_n minimum, clk cycles
   localparam int AXI_LOW = 4;                  // aresetn minimum, aclk cycles
-  localparam int CLEAR_WAIT = 300;             // covers the 256-cycle bank clear and its delays
   localparam int OUTPUTS = 17;
 
   // KNOWN FROM
@@ -25,6 +24,7 @@ module reset_x_tb;
   // core: both from power-up, then rst_n alone, clk domain outputs checked
   // axi:  both from power-up, then aresetn alone, AXI outputs checked
   string run = "both";
+  int clear_wait = 300;                        // covers the bank clear and its delays, +clear_wait to change
 
   // CLOCKS
   logic clk = 1'b0;
@@ -301,6 +301,7 @@ module reset_x_tb;
     bit failed;
 
     void'($value$plusargs("run=%s", run));
+    void'($value$plusargs("clear_wait=%d", clear_wait));
     if (run != "both" && run != "core" && run != "axi")
       $fatal(1, "unknown run '%s'", run);
 
@@ -312,14 +313,14 @@ module reset_x_tb;
     case (run)
       "both": begin
         pulse(1'b1, 1'b1);
-        idle(CLEAR_WAIT);
+        idle(clear_wait);
         axi_write(12'h000, 32'd1);
         axi_read(12'h004);
         idle(20);
 
         // rst_n alone
         pulse(1'b1, 1'b0);
-        idle(CLEAR_WAIT);
+        idle(clear_wait);
         axi_write(12'h000, 32'd1);
         axi_read(12'h000);
         idle(20);
@@ -333,19 +334,19 @@ module reset_x_tb;
       end
       "core": begin
         pulse(1'b1, 1'b1);
-        idle(CLEAR_WAIT);
+        idle(clear_wait);
         axi_write(12'h000, 32'd1);
         idle(20);
         pulse(1'b1, 1'b0);
-        idle(CLEAR_WAIT + 20);
+        idle(clear_wait + 20);
       end
       "axi": begin
         pulse(1'b1, 1'b1);
-        idle(CLEAR_WAIT);
+        idle(clear_wait);
         axi_write(12'h000, 32'd1);
         idle(20);
         pulse(1'b0, 1'b1);
-        idle(CLEAR_WAIT + 20);
+        idle(clear_wait + 20);
       end
     endcase
 

@@ -76,6 +76,18 @@ def test_radius_clamps():
     assert pair.outcome == ANGLE_MISS
 
 
+def test_fine_angle_range():
+    track = make_track(scale=0xFFFF)
+    pair = evaluate_pair(track, Hit(4095, 4095, 0), Settings(0, 8, 0, 0), 128)
+    assert (pair.outcome, pair.angle_bin) == (COUNTED, 127)
+
+    pair = evaluate_pair(track, Hit(4095, 4095, 0), Settings(0, 7, 0, 0), 128)
+    assert pair.outcome == ANGLE_MISS
+
+    pair = evaluate_pair(track, Hit(1, 0, 0), Settings(0, 0, 0, 0), 128)
+    assert (pair.angle, pair.outcome, pair.angle_bin) == (15, COUNTED, 15)
+
+
 def test_angle_miss_before_gate():
     track = make_track(scale=0xFFFF)
     pair = evaluate_pair(track, Hit(1, 0, 5000), Settings(100, 0, 0, 0))
@@ -97,6 +109,11 @@ def test_packing():
 def test_result_beats():
     assert result_beats(0xBEEF, 2, (9, 4, 3), 6) == (0xBEEF0894, 0x00300006)
     assert result_beats(0xBEEF, 2, (9, 4, 3), 2**20 + 5) == (0xBEEF0894, 0x003FFFFF)
+
+
+def test_fine_result_beats():
+    assert result_beats(0xBEEF, 2, (9, 4, 3), 6, 128) == (0xBEEF1094, 0x00300006)
+    assert result_beats(0xBEEF, 2, (127, 15, 2295), 1, 128) == (0xBEEF17FF, 0x8F700001)
 
 
 # HISTOGRAM AND PEAK
@@ -129,6 +146,21 @@ def test_edges_count_as_zero():
     histogram = Histogram()
     histogram.set(63, 15, 9)
     assert find_peak(histogram) == (62, 14, 9)
+
+
+def test_fine_histogram():
+    histogram = Histogram(128)
+    assert len(histogram.words) == 512
+    histogram.set(127, 15, 9)
+    assert histogram.words[511] == 0x09000000
+    assert find_peak(histogram) == (126, 14, 9)
+
+    # bins whose words differ in address bit 8 alone are apart
+    histogram = Histogram(128)
+    histogram.set(5, 6, 4)
+    histogram.set(69, 6, 5)
+    assert word_address(69, 6) == word_address(5, 6) | 0x100
+    assert find_peak(histogram) == (68, 5, 5)
 
 
 def test_empty_histogram():
@@ -185,6 +217,18 @@ def test_group_rule():
 
 # CASE FILES
 
+def test_fine_run():
+    groups = [[make_track(scale=0x1000, id=1)]]
+    windows = [[Hit(127, 0, 0), Hit(127, 0, 0), Hit(60, 0, 0)]]
+    beats, counters = run(Settings(0, 0, 0, 0), groups, windows, 3, 128)
+    assert beats == [(0x000107E0, 0), (0x00200003, 1)]
+    assert counters["PAIRS_IN_0"] == 3
+
+    beats, counters = run(Settings(0, 0, 0, 0), groups, windows, 3)
+    assert beats == [(0x000103B0, 0), (0x00100001, 1)]
+    assert (counters["PAIRS_IN_0"], counters["ANGLE_MISS_0"]) == (1, 2)
+
+
 def test_case_files_current(tmp_path, monkeypatch):
     monkeypatch.setattr(sys, "argv", ["make_cases.py", str(tmp_path)])
     make_cases.main()
@@ -205,12 +249,20 @@ def block_lanes():
     return int(default.group(1))
 
 
-def design_lanes(path):
+def design_define(path, wanted):
     for define in json.loads(path.read_text()).get("defines") or []:
         name, _, value = define.partition("=")
-        if name == "ANGLE_ENGINE_LANES":
+        if name == wanted:
             return int(value)
-    return block_lanes()
+    return None
+
+
+def design_lanes(path):
+    return design_define(path, "ANGLE_ENGINE_LANES") or block_lanes()
+
+
+def design_bins(path):
+    return design_define(path, "ANGLE_ENGINE_BINS") or angle_model.ANGLE_BINS
 
 
 def read_hex(name):
@@ -223,21 +275,50 @@ def test_stream_lanes_match_rtl():
     assert block_lanes() == make_cases.LANES
 
 
+STREAMS = [(lanes, angle_model.ANGLE_BINS) for lanes in make_cases.STREAM_LANES]
+STREAMS.append((make_cases.LANES, make_cases.FINE_ANGLE_BINS))
+
+
 @pytest.mark.parametrize("design", DESIGNS)
 def test_every_design_has_its_stream(design):
     lanes = design_lanes(ROOT / design)
-    assert lanes in make_cases.STREAM_LANES
-    assert (ROOT / "tests" / "cases" / make_cases.stream_name("case_sizes", lanes)).is_file()
+    bins = design_bins(ROOT / design)
+    assert (lanes, bins) in STREAMS
+    assert (ROOT / "tests" / "cases" / make_cases.stream_name("case_sizes", lanes, bins)).is_file()
 
 
-@pytest.mark.parametrize("lanes", make_cases.STREAM_LANES)
-def test_committed_stream_against_model(lanes):
+@pytest.mark.parametrize("angle_bins", [angle_model.ANGLE_BINS, make_cases.FINE_ANGLE_BINS])
+def test_committed_pair_cases_against_model(angle_bins):
+    values = read_hex(make_cases.stream_name("pair_cases", make_cases.LANES, angle_bins))
+    records = [values[index:index + make_cases.PAIR_CASE_LINES]
+               for index in range(0, len(values), make_cases.PAIR_CASE_LINES)]
+    assert len(records) == read_hex(make_cases.stream_name("case_sizes", make_cases.LANES, angle_bins))[0]
+    high = 0
+    for record in records:
+        angle_min, angle_shift, gate_low, gate_shift, beat0, beat1, hit = record[:7]
+        settings = Settings(angle_min, angle_shift, angle_model.to_signed(gate_low, 24), gate_shift)
+        track = unpack_track(beat0, beat1)
+        pair = evaluate_pair(track, unpack_hit(hit), settings, angle_bins)
+        counted = pair.outcome == COUNTED
+        assert record[11] == pair.outcome
+        assert record[12:14] == ([pair.angle_bin, pair.residual_bin] if counted else [0, 0])
+        histogram = Histogram(angle_bins)
+        if counted:
+            histogram.increment(pair.angle_bin, pair.residual_bin)
+        assert record[14:] == list(result_beats(track.id, 0, find_peak(histogram), int(counted), angle_bins))
+        high += counted and pair.angle_bin >= angle_model.ANGLE_BINS
+    assert (high > 0) == (angle_bins > angle_model.ANGLE_BINS)
+
+
+@pytest.mark.parametrize("lanes, angle_bins", STREAMS)
+def test_committed_stream_against_model(lanes, angle_bins):
     def read(name):
-        return read_hex(make_cases.stream_name(name, lanes))
+        return read_hex(make_cases.stream_name(name, lanes, angle_bins))
 
     sizes = read("case_sizes")
     pair_count, stream_lanes, hit_count, track_count, result_count, window_count = sizes
-    assert len(read_hex("pair_cases.hex")) == make_cases.PAIR_CASE_LINES * pair_count
+    assert len(read_hex(make_cases.stream_name("pair_cases", make_cases.LANES, angle_bins))) == \
+        make_cases.PAIR_CASE_LINES * pair_count
     assert stream_lanes == lanes
 
     angle_min, angle_shift, gate_low, gate_shift = read("stream_settings")
@@ -252,11 +333,11 @@ def test_committed_stream_against_model(lanes):
 
     windows = split_windows(hits)
     assert len(windows) == window_count
-    expected_results, expected_counters = run(settings, split_groups(tracks, lanes), windows, lanes)
+    expected_results, expected_counters = run(settings, split_groups(tracks, lanes), windows, lanes, angle_bins)
     assert results == expected_results
     names = ["WINDOWS"] + [f"{name}_{lane}" for lane in range(lanes) for name in make_cases.COUNTER_NAMES]
     assert counters == [expected_counters[name] for name in names]
-    make_cases.check_stream(tracks, hits, results, expected_counters, lanes)
+    make_cases.check_stream(tracks, hits, results, expected_counters, lanes, angle_bins)
 
 
 @pytest.mark.parametrize("lanes", [4, 5])
