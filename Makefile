@@ -882,6 +882,7 @@ signoff-fine:
 	step $(MAKE) --no-print-directory BINS=128 sram-chain-fault; \
 	step $(MAKE) --no-print-directory check-netlists; \
 	step $(MAKE) --no-print-directory check-netlists-fault; \
+	step $(MAKE) --no-print-directory forward-compare-fault; \
 	echo "signoff-fine: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -1297,7 +1298,9 @@ netsim-inputs:
 
 # $(call scan_run,NETLIST,LOG) and $(call reset_run,FILES,RUN,LOG)
 scan_run = $(call simulate,scan_shift_tb,tb/sram_model.sv $(1) tests/scan_shift_tb.sv,$(CHAIN_LENGTHS),$(2))
-reset_run = $(call simulate,reset_x_tb,tb/sram_model.sv $(1) tests/reset_x_tb.sv,+run=$(2),$(3))
+# The fine-angle derivative's bank clear takes 512 cycles, so its runs wait
+# 556 cycles where the base block's wait 300.
+reset_run = $(call simulate,reset_x_tb,tb/sram_model.sv $(1) tests/reset_x_tb.sv,+run=$(2)$(if $(BINS_SUFFIX), +clear_wait=556),$(3))
 RESET_RUNS := both core axi
 
 # SCAN SHIFT
@@ -1442,3 +1445,4 @@ check-axi-clock-fault: $(FLOW)/final/$(TOP).v flow/check_axi_clock.tcl tests/cas
 	else grep '^axi_clock:' $(FLOW)/checks/axi_on_clk.log; fi
 
 include tests/power.mk
+include tests/fine.mk
