@@ -388,3 +388,46 @@ Simulation model of the SRAM
 ----------------------------
 
 Each bank is a two-port 256 x 32 SRAM with a one-cycle read. The lane writes on port A and reads on port B. The SRAM defines no result for a read that meets a write to the same word on the same edge, in any byte, so the testbench's model of it returns a corrupted word in that case, and the design must never use such a read.
+
+Fine-angle derivative
+---------------------
+
+The fine-angle derivative (level ``angle_engine_fine``) is the three-lane block with 128 angle bins by 16 residual bins a lane, for detectors whose rings are sharper than 64 angle bins can show and whose windows hold 512 hits or more. Its design file sets the bin count, and every other part of this specification holds for it, except as listed here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base block
+     - Fine-angle derivative
+   * - Angle range (Lane arithmetic, step 7)
+     - ``da >> ANGLE_SHIFT < 64``
+     - ``da >> ANGLE_SHIFT < 128``
+   * - Histogram of each bank
+     - 64 by 16 bins in 256 words
+     - 128 by 16 bins in 512 words, bin (a, r) in word ``{a[6:0], r[3:2]}``
+   * - Result beat 0
+     - residual bin 3:0, angle bin 9:4, lane 12:10, zero 15:13, ``id`` 31:16
+     - residual bin 3:0, angle bin 10:4, lane 13:11, zero 15:14, ``id`` 31:16
+   * - ``STATUS`` bit 16
+     - reads 0
+     - reads 1
+   * - Window period, N hits
+     - max(N, 256) cycles
+     - max(N, 512) cycles
+   * - Bank clear after reset (``STATUS`` bit 0)
+     - 256 cycles
+     - 512 cycles
+   * - Result latency bound
+     - 640 cycles
+     - 1,150 cycles
+
+Beat 1 is unchanged, since a cluster sum is at most 2,295 in either histogram. The peak finder reads the 512 words in address order, 128 angle rows of four words, and forms the cluster sums over the 128 by 16 histogram, with neighbors outside it counted as zero.
+
+The window period is the derivative's own. Each bank is one two-port SRAM that reads one word a cycle, so a scan of 512 words with its clear takes 512 cycles, and a window cannot hand its bank to the window after next in less. Windows of 512 hits or more therefore follow each other with no idle cycle at the hit port, one pair per lane per cycle, and the first hit of a window of N < 512 hits is accepted 512 cycles after the first hit of the window before it in steady state. On back-to-back windows of 256 hits the derivative counts 0.50 pairs per lane per cycle. Keeping the base block's period would take two SRAMs a bank, or a third bank with a second peak finder in each lane.
+
+With ``result_ready`` held high and no earlier results waiting, the last beat of a window's results is offered at most 1,150 ``clk`` cycles after the window's last hit was accepted. The largest latency measured in the testbench's run of short windows is 1,058 cycles, and the bound keeps 92 cycles above it. A window shorter than 512 hits can wait for the other bank's whole scan and then take its own, and both scans are twice the base block's.
+
+The reset sequence is the one under Resets, with the bank clear of 512 cycles in step 3, so the hit and track ports can open 256 cycles later than in the base block. The minimum low times of ``rst_n`` (16 ``clk`` cycles) and ``aresetn`` (4 ``aclk`` cycles) are unchanged, since neither reset waits for the clear. The cases under Where requests meet hold with 9-bit word addresses: the forward compare of a bank's last two writes uses all nine bits, and a bank may take its next window from scan address 494 on, 18 cycles before its scan ends, as it does from address 238 in the base block.
+
+Each bank of the derivative is a two-port 512 x 32 SRAM with a one-cycle read, modeled as under Simulation model of the SRAM.
