@@ -1,7 +1,7 @@
 Design review
 =============
 
-These are the findings of the review of the plan, made before design work from the requirements and the plan alone. Each row gives a failing case, how serious it is, what the design does about it and the test or run that covers it. Rows 16 to 19 come from a second reading of the plan. Every covering test named in rows 1 to 19 has been run on the design and passes: the bench runs and the layout items in the closing run of both revisions at commit f0cdac2 (run record "Closure of both revisions"), whose RTL is that of the freeze. Rows 20 to 31 review the change of release 1.2 (``STATUS`` bit 2 and ``REVISION``, made in metal). Their covering runs are the bench runs ``status`` and ``status_reset``, the two assertions bound into the register file, the ``STATUS`` prediction on every read, and the project checks and sign-off items of the closing run of release 1.2 (run record "Release 1.2"). The cases marked as holding were checked on the changed RTL by a short simulation of our own, with a model of bits 1 and 2 built from the ports and compared on every cycle and every ``STATUS`` read, and by release 1.1's final databases and sign-off timing reports. Rows 32 on review the power recovery of release 2.0, made from the requirements, the specification and the plan. Their covering items are proposed and have not been run. Their figures come from a copy of the RTL with P1 to P3 made as the plan states them, run through the twelve bench runs in the four-state simulator, from faulty copies of it that each differ in one line, from a first unit bench of ``bank_update``, from a cycle-by-cycle comparison of the changed register file and result output with release 1.2's, and from a synthesis of the copy with ideal clocks. No layout was made for them. Rows 47 to 56 review the 160 MHz grade of release 3.0, made from the requirements, the specification and the plan's section Speed grade before any layout change, with figures from read-only timing of the baseline layouts at 6.25 ns and from trials of the planned schedule and tree settings on copies of their databases in memory. The Fix column gives what the design does about each. Rows 57 to 65 review the SRAM clock distribution of release 3.1, made from the plan's section SRAM clock distribution before any layout change, with figures from read-only timing of release 3.0's final layouts, its sign-off reports and the Liberty. The Fix column gives what the flow does about each, with figures from the first layouts of release 3.1. Rows 66 to 77 review the plan's section Four-lane derivative, with its subsection Floorplan after the first routes. Their figures come from the derivative's first layout, made with the layout scripts and settings of commit f8f796a, which commit ca9b663 keeps, from its band report, and from read-only timing of a copy of its final database with its extracted parasitics at slow, fast and typical. Rows 78 to 87 review the plan's section Four-lane revision B, made by a reviewer with no part in it. Their figures come from the layout of the section's settings (commit 5bfa0fe), its floorplan check and band report, its sign-off run, and read-only timing and measurement of its databases in sessions of their own.
+These are the findings of the review of the plan, made before design work from the requirements and the plan alone. Each row gives a failing case, how serious it is, what the design does about it and the test or run that covers it. Rows 16 to 19 come from a second reading of the plan. Every covering test named in rows 1 to 19 has been run on the design and passes: the bench runs and the layout items in the closing run of both revisions at commit f0cdac2 (run record "Closure of both revisions"), whose RTL is that of the freeze. Rows 20 to 31 review the change of release 1.2 (``STATUS`` bit 2 and ``REVISION``, made in metal). Their covering runs are the bench runs ``status`` and ``status_reset``, the two assertions bound into the register file, the ``STATUS`` prediction on every read, and the project checks and sign-off items of the closing run of release 1.2 (run record "Release 1.2"). The cases marked as holding were checked on the changed RTL by a short simulation of our own, with a model of bits 1 and 2 built from the ports and compared on every cycle and every ``STATUS`` read, and by release 1.1's final databases and sign-off timing reports. Rows 32 on review the power recovery of release 2.0, made from the requirements, the specification and the plan. Their covering items are proposed and have not been run. Their figures come from a copy of the RTL with P1 to P3 made as the plan states them, run through the twelve bench runs in the four-state simulator, from faulty copies of it that each differ in one line, from a first unit bench of ``bank_update``, from a cycle-by-cycle comparison of the changed register file and result output with release 1.2's, and from a synthesis of the copy with ideal clocks. No layout was made for them. Rows 47 to 56 review the 160 MHz grade of release 3.0, made from the requirements, the specification and the plan's section Speed grade before any layout change, with figures from read-only timing of the baseline layouts at 6.25 ns and from trials of the planned schedule and tree settings on copies of their databases in memory. The Fix column gives what the design does about each. Rows 57 to 65 review the SRAM clock distribution of release 3.1, made from the plan's section SRAM clock distribution before any layout change, with figures from read-only timing of release 3.0's final layouts, its sign-off reports and the Liberty. The Fix column gives what the flow does about each, with figures from the first layouts of release 3.1. Rows 66 to 77 review the plan's section Four-lane derivative, with its subsection Floorplan after the first routes. Their figures come from the derivative's first layout, made with the layout scripts and settings of commit f8f796a, which commit ca9b663 keeps, from its band report, and from read-only timing of a copy of its final database with its extracted parasitics at slow, fast and typical. Rows 78 to 87 review the plan's section Four-lane revision B, made by a reviewer with no part in it. Their figures come from the layout of the section's settings (commit 5bfa0fe), its floorplan check and band report, its sign-off run, and read-only timing and measurement of its databases in sessions of their own. Rows 88 to 92 are the findings on the fine-angle derivative of the review "Design review of the angle engine plan", section Fine-angle derivative, where they are rows 16 to 20. Rows 93 to 100 review the plan's section Fine-angle derivative, made by a reviewer with no part in it, from the derivative's layout of try 3 (commit e53cb8e with the settings of the run record "Fine-angle derivative"), its band report, a sign-off timing run of it, the RTL, the settings and the kit's LEF and Liberty of both SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -453,3 +453,68 @@ These are the findings of the review of the plan, made before design work from t
      - minor
      - done: the run record takes its figures from the reports of the closing run, a clean build, and from the tries' own build folders.
      - The closing run's ``make LANES=4 REVISION=b clock-skew`` and ``sram-clocks`` steps.
+   * - 88
+     - The result latency bound grows by 512 cycles, not 256. A window shorter than 512 hits, with bank 0 freed at cycle S, is admitted at S - 16, waits for the other bank's scan from S to S + 512 and takes its own from S + 512 to S + 1024: about 1,040 cycles and the result path, against a plan figure of about 900.
+     - serious
+     - done: the interface specification states 1,150 cycles for the derivative, over the largest latency of 1,058 cycles that the short-window run measured.
+     - Bench run ``test=short +then=partial`` of ``angle_engine_fine``, which holds every result of its short windows to 1,150 cycles, those whose predecessor's results are still in flight included, and prints ``FIGURE result_latency_cycles`` (1,058).
+   * - 89
+     - The window period is max(N, 512), and the sustained run alone would hide it. On back-to-back windows of 256 hits the derivative takes 0.50 pairs per lane per cycle, and on windows of 300 hits 0.59, since a two-port macro reads one word a cycle and a 512-word scan with its clear needs 512 cycles.
+     - serious
+     - done: the plan and the specification state max(N, 512) as the derivative's own period, for windows of 512 hits or more, and name the two memory organizations that would keep 256 cycles (two macros a bank, or a third bank with a second peak finder).
+     - Bench run ``test=workload`` of ``angle_engine_fine``: windows of 512 to 1,024 hits with same-bin and same-word runs, ``FIGURE pairs_per_lane_cycle`` 1.000, and then fifteen windows of 256 hits, ``FIGURE pairs_per_lane_cycle_256`` 0.500, recorded. Run ``test=short`` measures 512 cycles a window for windows of 10, 100, 511 and 1 hits.
+   * - 90
+     - The forward-compare tests could not catch a missing address bit 8. Bin 5 and then bin 69 with the same residual bits give word addresses that differ only in bit 8, a compare of eight bits forwards the wrong word, and the same-bin and same-word runs still pass.
+     - minor
+     - done: the bench's run ``near_miss`` sends two bins whose word addresses differ in exactly one bit, for every bit 0 to 8, one, two and three cycles apart, in six variants.
+     - Bench run ``test=near_miss`` of ``angle_engine_fine``, and ``make forward-compare-fault``, whose copy of the RTL with bit 8 dropped from the forward compares fails that run (window 0, lane 0, beat 0).
+   * - 91
+     - The wall height. A wall of two rows grows by 2 x (219.77 - 136.97) = 165.6 um over the base block's, not 230 um, and every net that crosses it grows by as much.
+     - minor
+     - done: the plan's section Fine-angle derivative gives 165.6 um and counts the nets that cross each wall in the detailed placement, 121 across rows 0 and 1 and 64 across row 2, against 185 and 102 in the base block.
+     - The band report of ``make BINS=128 reports`` (wall crossings), and the route stage, which refuses a global route with overflow; the global route after the trees has no gcell over its reserve.
+   * - 92
+     - The bin-count define reaches the address widths, the peak finder, the clear counter, the wrapper, the result word and the status bit, so the released netlists' identity rests on synthesis.
+     - minor
+     - done: kept as a define, as the lane count was. The define selects the wrapper by module name, so that instance names stay, and ``release/netlists.sha256`` holds the released three-lane and four-lane netlists (``bba1826b...``, ``dc678821...``).
+     - ``make check-netlists`` (after the three parts of ``make ci``, in ``signoff-fine`` and in ``make release`` from release 4.0 on) and ``make check-netlists-fault``, whose copy with one instance renamed fails on the three-lane netlist alone.
+   * - 93
+     - The register skew target of 0.25 ns is met only by the flow's figure. On try 3 ``make BINS=128 clock-skew`` reads 0.240 ns, and sign-off's ``clock_skew_ns`` on the same DEF 0.2675 ns, between the same two registers (lane 2's ``u_peak_finder.p1_word[31]`` at 1.764 ns and ``u_track_input.track_beat[31]`` at 2.032 ns in sign-off's arrivals). The early-gate rule acts once, at the tree stage, on placement estimates, and lane 2's peak finder gate leads sign-off's mean by 0.102 ns. With the late side 0.17 to 0.21 ns after the mean, a gate left 0.08 ns early allows 0.25 to 0.29 ns.
+     - minor
+     - open: a limit of 0.04 ns (try 5) delayed ten gates and moved the latest register to lane 1's angle pipeline, 0.267 ns by the flow; the builder's own limit of 0.10 ns left no tap for lane 0 bank 1 (try 2), and with a lead of 0.60 ns a lead of 0.40 ns and a global route two tracks over (try 4). The plan and the run record give both figures, and ``tb/pending`` lists the miss by sign-off's figure (``fine-skew``).
+     - ``make BINS=128 clock-skew`` and sign-off's ``clocks`` group (``clock_skew_ns``).
+   * - 94
+     - The plan cited rows 19 and 20 of this table for the wall height and the netlist check, which are other findings; the derivative's rows were not in the table.
+     - minor
+     - done: rows 88 to 100 are entered and the plan cites rows 91 and 92.
+     - This table.
+   * - 95
+     - The plan cited a run record "Fine-angle derivative" that did not exist, and its sign-off figures came from a partial run (``slack``, ``electrical``, ``clocks``).
+     - minor
+     - done: the run record "Fine-angle derivative" holds the tries, and the closing run gives the whole sign-off.
+     - The closing run of the derivative (``make signoff``, sequence ``signoff-fine``).
+   * - 96
+     - The hit broadcast in the plan did not match the layout. H0 stands at mean y 869 um (688 to 1017 um), not at the pins (y 626 to 731 um), part of the pin span faces row 1, lane 0's H1 stands at y 1051 to 1164 um, about 300 um from H0 rather than 600 um, and the worst H1 to A1 path carries 6.285 ns of cells against the table's 5.69 ns, which leaves +0.27 ns rather than 0.76 ns.
+     - holding
+     - done: the plan describes the broadcast from the placement and gives the routed figures. The slacks are measured and positive.
+     - ``make BINS=128 timing-classes`` (classes ``hit_port`` and ``hit_broadcast``) and sign-off's ``slack`` group.
+   * - 97
+     - The SRAM clock taps and the stage delay. Lane 2 bank 1 taps the root net (``clknet_0_clk``, four repeaters over 569 um) and lane 1 bank 0 a leaf net, padded twice, not only nets of levels one to three, and the built ``buf_4`` stages take 0.146 to 0.195 ns against the first guess of 0.12 ns that ranks the taps and that the broadcast estimate uses.
+     - holding
+     - done: the plan gives the taps as built and the measured stage delay. ``sram_repeater_delay`` stays 0.12 ns, the base block's value, since the leads come within 0.16 ns of the target on five macros and every read keeps +0.15 ns or more.
+     - ``make BINS=128 sram-clocks`` and ``sram-timing`` on the final layout.
+   * - 98
+     - The cell difference compared two clock grades. The base block's 35,105 cells and 761,453 um2 come from its synthesis at 6.25 ns and the derivative's from 7.142 ns. Against release 2.0's synthesis of the base block at 7.14 ns (35,245 cells, about 760,300 um2 with scan registers) the bins cost 183 cells and about 7,800 um2, not 323 cells and 6,619 um2.
+     - holding
+     - done: the plan gives both comparisons. The outline uses the derivative's own area.
+     - The synthesis logs.
+   * - 99
+     - The 256-word macro's clock-to-``DOUT`` range mixed two Liberty tables. On the rising table that gives the 512-word range of 6.56 to 6.86 ns, the 256-word macro reads 5.25 to 5.57 ns at slow, not 5.25 to 5.43 ns, which is the falling table's top.
+     - holding
+     - done: the plan quotes both macros from the rising table.
+     - The kit's Liberty at slow.
+   * - 100
+     - A TopMetal1 stripe lies over the bank 1 clock pins. With the base block's stripe offset a stripe is centred at x 1346.68 um, 1.7 um from bank 1's clock-pin midpoint (x 1344.99 um), over the last lead repeaters of all three bank 1 macros. That placement overflowed the four-lane derivative's global route.
+     - holding
+     - holds: here the global route of the route stage is clean. Moving the stripes half their spacing, as the four-lane derivative does, stays the fix if a later route overflows there.
+     - The route stage, which refuses a global route with overflow.

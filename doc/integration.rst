@@ -446,6 +446,59 @@ The north, south and west pins keep their positions, layers and shapes exactly, 
 
 The insertion is 0.09 to 0.14 ns later at slow than in revision A, so the chip's tree must be balanced to the model of the revision that it places. The views are the same set as revision A's, and each timing model is within 4.5 ps of flat timing on every port at every corner. Power at the typical corner is 56.69 mW on the bench workload. The figures are those of the run record "Four-lane revision B".
 
+Fine-angle derivative
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 5.0 adds ``angle_engine_fine``, the three-lane block with 128 angle bins by 16 residual bins a lane, for detectors whose rings are sharper than 64 angle bins can show. It holds six ``RM_IHPSG13_2P_512x32_c2_bm_bist`` SRAMs, two a lane, and has one grade, 140 MHz, and one outline. It is built and checked by ``make BINS=128``, with its views in ``build/views_fine``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base block, revision A
+     - Fine-angle derivative
+   * - Die
+     - 1772.64 x 1266.30 um (2.245 mm2)
+     - 1899.84 x 1357.02 um (2.578 mm2), 1.4:1, long side east-west
+   * - Core
+     - 1752.48 x 1243.62 um
+     - 1879.68 x 1334.34 um, margins of 10.08 um (x) and 11.34 um (y)
+   * - SRAMs
+     - 6 x 702.83 x 136.97 um
+     - 6 x 685.49 x 219.77 um, in three rows of two
+   * - Utilization by the floorplan check
+     - 50.5%
+     - 51.2%
+
+The pins come from the same pin order file and pin script as the base block's, on the same sides and layers, at places that follow the larger outline: the hit port on the west at y 626 to 731 um, the track port on the north around x 911 um, the result port on the east around y 645 um, and the AXI port, clocks, resets and scan ports on the south from x 20 um (``clk`` at x 239.04 um). Clocks, resets, modes and port budgets are the base block's at 140 MHz. Clock insertion from the derivative's timing models, over every clock pin of the block, the SRAMs' earlier pins included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` min and max
+     - ``aclk`` min and max
+   * - slow
+     - 0.965, 1.882 ns
+     - 1.783, 1.799 ns
+   * - typical
+     - 0.608, 1.188 ns
+     - 1.103, 1.115 ns
+   * - fast
+     - 0.409, 0.792 ns
+     - 0.740, 0.750 ns
+
+The views are the base block's set (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by mode and the pin order), and each timing model is within 3.0 ps of flat timing on every port at every corner. The figures are those of the run record "Fine-angle derivative".
+
+For software:
+
+- ``STATUS`` bit 16 reads 1 on the derivative and 0 on the base block and the four-lane derivative, so one driver can tell the histograms apart.
+- Result beat 0 carries the residual bin in bits 3:0, the 7-bit angle bin in 10:4, the lane in 13:11, zero in 15:14 and the track ``id`` in 31:16. Beat 1 is unchanged.
+- A pair is in the angle range when ``da >> ANGLE_SHIFT < 128``, so the same ``ANGLE_SHIFT`` covers twice the angle range of the base block, or the same range with half the shift.
+- The window period is max(N, 512) cycles. Windows of 512 hits or more follow each other with no idle cycle, one pair per lane per cycle, 420 M pairs/s at 140 MHz. A window of fewer hits still takes 512 cycles, and back-to-back windows of 256 hits give 0.50 pairs per lane per cycle.
+- The last result beat of a window leaves at most 1,150 cycles after its last hit, with ``result_ready`` high and no earlier results waiting, against 640 in the base block.
+- The bank clear after ``rst_n`` takes 512 cycles (``STATUS`` bit 0), so the ports open about 256 cycles later than in the base block.
+
 Release 1.2
 -----------
 

@@ -1202,7 +1202,7 @@ The derivative ``angle_engine_fine`` is the three-lane block with 128 angle bins
 Function and RTL
 ~~~~~~~~~~~~~~~~
 
-The angle bin grows to 7 bits and the word address to 9 bits, ``{a[6:0], r[3:2]}``. The peak finder scans 512 words, 128 rows of four, and keeps its two rows of 16 bins. A scan with its clear takes 512 cycles, so the window period is max(N, 512) and the bank clear after reset takes 512 cycles, as the interface specification states in its section Fine-angle derivative with the new result word, ``STATUS`` bit 16 and the latency bound. The bin count reaches the address widths, the time gate's range test, the peak finder's rows and ready address (494 against 238), the clear counter, the result word and ``STATUS``. The define selects the wrapper by module name, so that instance names, and with them the base block's and the four-lane netlists, stay the released ones. ``make check-netlists`` compares both with ``release/netlists.sha256``, and ``make check-netlists-fault`` shows the check failing on a netlist with one instance renamed (design review row 20).
+The angle bin grows to 7 bits and the word address to 9 bits, ``{a[6:0], r[3:2]}``. The peak finder scans 512 words, 128 rows of four, and keeps its two rows of 16 bins. A scan with its clear takes 512 cycles, so the window period is max(N, 512) and the bank clear after reset takes 512 cycles, as the interface specification states in its section Fine-angle derivative with the new result word, ``STATUS`` bit 16 and the latency bound. The bin count reaches the address widths, the time gate's range test, the peak finder's rows and ready address (494 against 238), the clear counter, the result word and ``STATUS``. The define selects the wrapper by module name, so that instance names, and with them the base block's and the four-lane netlists, stay the released ones. ``make check-netlists`` compares both with ``release/netlists.sha256``, and ``make check-netlists-fault`` shows the check failing on a netlist with one instance renamed (design review row 92).
 
 Size and outline
 ~~~~~~~~~~~~~~~~
@@ -1238,7 +1238,7 @@ Size and outline
      - 1899.84 x 1357.02 um, 2,578,121 um2, ratio 1.400
      - 1772.64 x 1266.30 um, 2,244,694 um2
 
-The derivative adds 63 registers, 21 a lane: one address bit in each of the time gate's three bin stages and its update address, in each bank's four U1, U2 and forward addresses, in the clear counter, in the peak finder's scan, M1, M2 and P1 addresses, and in its P2 to P4 and best rows. With its wider comparators and counters that is 323 cells and 6,619 um2 more than the base block. The outline follows from the synthesized area at 50% and 1.4:1 with the floorplan stage's own arithmetic. The die area lies 78,121 um2 above the floor of the locked band of 2,500,000 to 2,620,000 um2 and 41,879 um2 below its ceiling. At release 3.1's ratio of 1.26 placed cells for each synthesized cell, the derivative places about 44,600 cells, an estimate, against the limit of 64,000.
+The derivative adds 63 registers, 21 a lane: one address bit in each of the time gate's three bin stages and its update address, in each bank's four U1, U2 and forward addresses, in the clear counter, in the peak finder's scan, M1, M2 and P1 addresses, and in its P2 to P4 and best rows. With its wider comparators and counters that is 323 cells and 6,619 um2 more than the base block, whose figures come from its synthesis at 6.25 ns. Against the base block synthesized at 7.14 ns (release 2.0: 35,245 cells, about 760,300 um2 with scan registers) the bins cost 183 cells and about 7,800 um2 (design review row 98). The outline follows from the synthesized area at 50% and 1.4:1 with the floorplan stage's own arithmetic. The die area lies 78,121 um2 above the floor of the locked band of 2,500,000 to 2,620,000 um2 and 41,879 um2 below its ceiling. At release 3.1's ratio of 1.26 placed cells for each synthesized cell, the derivative places about 44,600 cells, an estimate, against the limit of 64,000.
 
 Floorplan
 ~~~~~~~~~
@@ -1270,19 +1270,19 @@ The floorplan is the base block's three rows of two: lane 0's row with its pins 
      - Result output and east port, last stages of each lane
      - 55.1% (56.2%)
 
-The columns together are 438.7 um wide against 276.8 um in the base block and hold 256,000 um2 of cells against 137,000 um2, since the thinner bands leave part of each lane beside its row. With no revision B strip to keep, the west column takes 55% of the width beside the rows (``west_share``) against the base block's 40%, for the hit port, the register file and the AXI slave. Each wall of two rows is 449.5 um tall, 165.6 um taller than the base block's (twice 219.77 less 136.97 um, design review row 19), and lengthens every net that crosses it by as much. In the detailed placement 121 nets cross the upper wall (rows 0 and 1) and 64 the lower (row 2), against 185 and 102 in the base block, because the wider columns carry part of each lane round the rows' ends. The first global route after the trees has no gcell over its reserve, and uses 20.8% of the routing resources.
+The columns together are 438.7 um wide against 276.8 um in the base block and hold 256,000 um2 of cells against 137,000 um2, since the thinner bands leave part of each lane beside its row. With no revision B strip to keep, the west column takes 55% of the width beside the rows (``west_share``) against the base block's 40%, for the hit port, the register file and the AXI slave. Each wall of two rows is 449.5 um tall, 165.6 um taller than the base block's (twice 219.77 less 136.97 um, design review row 91), and lengthens every net that crosses it by as much. In the detailed placement 121 nets cross the upper wall (rows 0 and 1) and 64 the lower (row 2), against 185 and 102 in the base block, because the wider columns carry part of each lane round the rows' ends. The first global route after the trees has no gcell over its reserve, and uses 20.8% of the routing resources.
 
 Hit broadcast
 ~~~~~~~~~~~~~
 
-The hit port leaves 35% of the cycle (7.142 - 4.64 = 2.50 ns), and the pins stand on the west edge at y 626 to 731 um, beside band 1. The hit goes into the port register H0 at the pins, the broadcast takes the next cycle to each lane's register H1, and stage A1 starts from H1, as in section Four-lane derivative, whose budget table holds here unchanged: about 1.77 ns from the ``hit_`` inputs to H0, about 6.1 ns from H0 to H1, and 6.45 ns from H1 to A1 with 5.69 ns of cells on the worst path. Lanes 1 and 2 face band 1 beside the pins. Lane 0's H1 stands in band 0, beyond the upper wall, so its broadcast runs up the west column about 600 um, 165.6 um more than in the base block, which costs about 0.1 ns of the H0 to H1 cycle at the repeater hop of 0.12 ns per 200 um. On the routed layout of try 3 the hit port keeps +0.24 ns and the broadcast +0.27 ns at slow, the broadcast counting the A1 stage behind H1 (worst path from lane 0's ``lane_hit_tag`` into its ``a1_time``).
+The hit port leaves 35% of the cycle (7.142 - 4.64 = 2.50 ns), and the pins stand on the west edge at y 626 to 731 um, where band 1 ends at y 666.90 um and row 1 begins. The hit goes into the port register H0, the broadcast takes the next cycle to each lane's register H1, and stage A1 starts from H1, with the budgets of the table in section Four-lane derivative: about 1.77 ns from the ``hit_`` inputs to H0, about 6.1 ns from H0 to H1, and 6.45 ns from H1 to A1. In the layout of try 3 the placer puts H0 in the west column at y 688 to 1017 um (mean 869 um), beside row 1, and lane 0's H1 at y 1051 to 1164 um, mostly beside row 0, so lane 0's broadcast runs about 300 um rather than across the whole upper wall. The hit port keeps +0.24 ns at slow. The broadcast class, which counts the A1 stage behind H1, keeps +0.27 ns, on a path from lane 0's ``lane_hit_tag`` into its ``a1_time`` with 6.285 ns of cells, more than the 5.69 ns of the table, which was the worst path of release 3.1 (design review row 96).
 
 SRAM read path
 ~~~~~~~~~~~~~~
 
-The 512-word macro's clock-to-``DOUT`` at slow is 6.56 to 6.86 ns against 5.25 to 5.43 ns for the 256-word macro, 3.90 ns at typical and 2.39 ns at fast. With the 5% derate the read takes about 7.0 ns of the 7.142 ns period before the register's setup and the 0.21 ns of uncertainty, so without a lead it misses by about 0.45 ns. The read-word register takes ``DOUT`` alone and stands beside the pins, and the SRAM clock distribution of section SRAM clock distribution gives both pins of each macro a lead over the mean arrival of its read-word registers. The tree stage aims at 0.70 ns (``sram_clock_lead``), which leaves the read about 0.3 ns and takes 0.70 ns from the write side and the read request, which kept about +1.5 and +2.0 ns at 140 MHz with the base block's 0.30 ns.
+The 512-word macro's clock-to-``DOUT`` at slow is 6.56 to 6.86 ns against 5.25 to 5.57 ns for the 256-word macro (rising outputs in both), 3.90 ns at typical and 2.39 ns at fast. With the 5% derate the read takes about 7.0 ns of the 7.142 ns period before the register's setup and the 0.21 ns of uncertainty, so without a lead it misses by about 0.45 ns. The read-word register takes ``DOUT`` alone and stands beside the pins, and the SRAM clock distribution of section SRAM clock distribution gives both pins of each macro a lead over the mean arrival of its read-word registers. The tree stage aims at 0.70 ns (``sram_clock_lead``), which leaves the read about 0.3 ns and takes 0.70 ns from the write side and the read request, which kept about +1.5 and +2.0 ns at 140 MHz with the base block's 0.30 ns.
 
-The lead is reached from the tree's upper levels. The registers' clock arrives at about 1.75 ns at slow, so a macro's pins must see theirs at about 1.05 ns, which the nets of levels one to three reach at 0.58 to 0.96 ns. The distribution taps the nearest such net that a chain of ``sg13g2_buf_4`` repeaters, at most 200 um of path apart, can bring to the target, under the limits of 0.15 ns of transition at every SRAM clock pin and 300 um of wire from any driver. On the routed layout five macros have leads of 0.71 to 0.77 ns. Lane 0 bank 0's nearest early net lies 385 um away, and its chain of three repeaters brings the pins to 1.26 ns against the target of 1.06 ns, a lead of 0.54 ns, which leaves its read +0.15 ns.
+The lead is reached from the tree's upper levels. The registers' clock arrives at about 1.75 ns at slow, so a macro's pins must see theirs at about 1.05 ns, which the root net and the nets of levels one to three reach at 0.24 to 0.96 ns. The distribution taps the net that a chain of ``sg13g2_buf_4`` repeaters, at most 200 um of path apart, can bring nearest the target, under the limits of 0.15 ns of transition at every SRAM clock pin and 300 um of wire from any driver, and pads the chain where it arrives early. In try 3 lane 2 bank 1 taps the root net through four repeaters over 569 um, lane 1 bank 0 a leaf net through one repeater and two pads, and the other four nets of levels one to three. The built repeaters take 0.146 to 0.195 ns a stage, more than the first guess of 0.12 ns that ranks the taps (design review row 97). Five macros have leads of 0.71 to 0.77 ns on the routed layout. Lane 0 bank 0's nearest early net lies 385 um away, and its chain of three repeaters brings the pins to 1.26 ns against the target of 1.06 ns, a lead of 0.54 ns, which leaves its read +0.15 ns.
 
 .. list-table::
    :header-rows: 1
@@ -1335,7 +1335,9 @@ The table gives ns of setup at slow and the least hold at fast over the read, th
 Clock gates and skew
 ~~~~~~~~~~~~~~~~~~~~
 
-Each clock gate moves beside the registers it drives before the trees are built, and the trees are built of buffers alone, as in the four-lane derivative. On the first tree the register skew was 0.269 ns at slow against the target of 0.25 ns. The latest registers were the track port's in band 0 (1.950 ns), at the end of the longest branch, and the earliest the four behind one counter's clock gate in the register file (1.681 ns), which drives them from beside them and so gives the shortest way through the tree. The tree stage now delays a clock gate whose earliest register leads the mean by more than 0.08 ns with a buffer ahead of its clock pin (``gate_early_limit``). On try 3 that gate got one buffer, and the skew is 0.240 ns, from lane 2's peak finder to the track port, named by ``make BINS=128 clock-skew``.
+Each clock gate moves beside the registers it drives before the trees are built, and the trees are built of buffers alone, as in the four-lane derivative. On the first tree the register skew was 0.269 ns at slow by the flow's timing, against the target of 0.25 ns. The latest registers were the track port's in band 0 (1.950 ns), at the end of the longest branch, and the earliest the four behind one counter's clock gate in the register file (1.681 ns), which drives them from beside them and so gives the shortest way through the tree. The tree stage now delays a clock gate whose earliest register leads the mean by more than 0.08 ns with a buffer ahead of its clock pin (``gate_early_limit``). On try 3 that gate got one buffer, and ``make BINS=128 clock-skew`` reads 0.240 ns, from lane 2's peak finder (``p1_word[31]``) to the track port (``track_beat[31]``).
+
+Sign-off's ``clock_skew_ns`` reads 0.2675 ns on the same layout, between the same two registers (design review row 93). It takes later arrivals than the flow's report, which uses the midpoint of early and late, and the difference grows with the branch. The rule acts once, on the tree stage's placement estimates, and does not bound the late side, which stands 0.17 to 0.21 ns after the mean. A tree builder limit of 0.10 ns left no tap for lane 0 bank 1 (try 2), and with a lead of 0.60 ns its chain of six repeaters reached a lead of 0.40 ns and the route stage's global route came out two tracks over (try 4). A rule limit of 0.04 ns delayed ten gates and made lane 1's angle pipeline the latest, at 0.267 ns by the flow (try 5). The target is therefore met by the project's check and missed by sign-off's figure, which ``tb/pending`` lists (``fine-skew``).
 
 Supply grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,7 +1,7 @@
 Building and checking
 =====================
 
-The angle engine is built from its RTL to GDS, checked and signed off with make. Both revisions come from one synthesized netlist, and the layout targets take ``REVISION=a`` (the default) or ``REVISION=b``. ``LANES=4`` takes every layout, view, check and sign-off target to the four-lane derivative ``angle_engine_4lane`` instead, which is synthesized from ``designs/angle_engine_4lane.json`` and laid out at 140 MHz into ``build/flow_4lane`` with the settings of ``flow/settings/4lane.tcl``, and whose views go to ``build/views_4lane``. It has one grade, so it takes no ``GRADE``. ``LANES=4 REVISION=b`` builds its revision B, ``angle_engine_4lane_revb``, derived from its revision A's placement into ``build/flow_4lane_revb`` with the values of ``flow/settings/4lane_revb.tcl`` as well, and with its views in ``build/views_4lane_revb``. Each layout is built once, at 160 MHz, and signed off at the 160 and 140 MHz speed grades. The views, sign-off and power targets take ``GRADE=160`` (the default) or ``GRADE=140``, and the layout targets ignore it.
+The angle engine is built from its RTL to GDS, checked and signed off with make. Both revisions come from one synthesized netlist, and the layout targets take ``REVISION=a`` (the default) or ``REVISION=b``. ``LANES=4`` takes every layout, view, check and sign-off target to the four-lane derivative ``angle_engine_4lane`` instead, which is synthesized from ``designs/angle_engine_4lane.json`` and laid out at 140 MHz into ``build/flow_4lane`` with the settings of ``flow/settings/4lane.tcl``, and whose views go to ``build/views_4lane``. It has one grade, so it takes no ``GRADE``. ``LANES=4 REVISION=b`` builds its revision B, ``angle_engine_4lane_revb``, derived from its revision A's placement into ``build/flow_4lane_revb`` with the values of ``flow/settings/4lane_revb.tcl`` as well, and with its views in ``build/views_4lane_revb``. ``BINS=128`` takes the same targets to the fine-angle derivative ``angle_engine_fine``, the three-lane block with 128 angle bins and 512-word banks, synthesized from ``designs/angle_engine_fine.json`` and laid out at 140 MHz into ``build/flow_fine`` with the settings of ``flow/settings/fine.tcl``, with its views in ``build/views_fine``. It has one grade and one revision. Each layout of the base block is built once, at 160 MHz, and signed off at the 160 and 140 MHz speed grades. The views, sign-off and power targets take ``GRADE=160`` (the default) or ``GRADE=140``, and the layout targets ignore it.
 
 Repository
 ----------
@@ -25,7 +25,7 @@ The SRAM clock pins have targets of their own, each run on the final layout with
 
 The clock tree report (``clocks.txt``) carries the same SRAM pin, macro and distribution lines. ``FINAL_LAYOUT=DIR`` runs these targets on another final folder, such as ``build/release-3.0/tree/build/flow/final``.
 
-``make ci`` is the test command that CI runs. ``make ci-flow`` runs the constraint, layout and floorplan checks of a revision, and ``make early`` the early sign-off of its stitched layout. ``make equiv`` proves the final netlist equal to the RTL with scan held off, and ``make equiv-checked`` does the same for the stitched netlist before the clock tree. ``make signoff-run`` runs the whole sign-off on one revision, which takes about half an hour, with its report under ``build/signoff``. It runs ``angle_engine_160`` (``angle_engine_revb_160`` for revision B), and with ``GRADE=140`` the configuration ``angle_engine`` (``angle_engine_revb``), whose report goes to ``build/signoff/angle_engine``. ``make signoff`` rebuilds both revisions of the block and of the derivative from the sources, then runs four sequences side by side, each with its log in ``build/signoff-logs``: revision A at both grades (``make signoff-a``), revision B at both grades with the checks across both revisions (``make signoff-b``), the derivative with the RTL checks (``make signoff-4lane``) and the derivative's revision B with the checks across its two revisions (``make signoff-4lane-b``), each with the project's own checks below. The whole sign-off runs take turns in three slots (``SIGNOFF_SLOTS``), since each takes up to about 12 GB. ``make ci`` runs the derivative's part (``make ci-4lane``) beside the base block's (``make ci-base``).
+``make ci`` is the test command that CI runs. ``make ci-flow`` runs the constraint, layout and floorplan checks of a revision, and ``make early`` the early sign-off of its stitched layout. ``make equiv`` proves the final netlist equal to the RTL with scan held off, and ``make equiv-checked`` does the same for the stitched netlist before the clock tree. ``make signoff-run`` runs the whole sign-off on one revision, which takes about half an hour, with its report under ``build/signoff``. It runs ``angle_engine_160`` (``angle_engine_revb_160`` for revision B), and with ``GRADE=140`` the configuration ``angle_engine`` (``angle_engine_revb``), whose report goes to ``build/signoff/angle_engine``. ``make signoff`` rebuilds both revisions of the block and of the four-lane derivative and the fine-angle derivative from the sources, then runs five sequences side by side, each with its log in ``build/signoff-logs``: revision A at both grades (``make signoff-a``), revision B at both grades with the checks across both revisions (``make signoff-b``), the four-lane derivative with the RTL checks (``make signoff-4lane``), its revision B with the checks across its two revisions (``make signoff-4lane-b``) and the fine-angle derivative with the checks of the released netlists and of its forward compare (``make signoff-fine``), each with the project's own checks below. The whole sign-off runs take turns in three slots (``SIGNOFF_SLOTS``), since each takes up to about 12 GB. ``make ci`` runs the four-lane derivative's part (``make ci-4lane``) and the fine-angle derivative's (``make ci-fine``) beside the base block's (``make ci-base``), and then ``make check-netlists``, which compares the three-lane and four-lane synthesized netlists with the released ones in ``release/netlists.sha256``, and its fault case.
 
 ``make release RELEASE=N`` builds an earlier release from its own commit (Releases), and ``RELEASE_GOAL=signoff`` runs that release's own ``make signoff`` instead of its layouts and views.
 
@@ -39,15 +39,16 @@ The sign-off command does not make these checks, so ``make signoff`` runs them:
 - ``bench-4state``: every bench run in the four-state simulator,
 - ``check-axi-clock``: every ``s_axi_`` path on ``aclk`` registers,
 - ``compare-pins``: revision B's pins against revision A's, of the block or, with ``LANES=4``, of the derivative, on the final layouts or with ``PIN_STAGE=checked`` on the placed ones,
-- ``compare-views``: the abstract and pin order against release 3.0's, for both revisions (the derivative has no earlier release),
+- ``compare-views``: the abstract and pin order against release 3.0's, for both revisions (the derivatives have no earlier release),
 - ``ci-flow``: the constraint, layout and floorplan checks of each revision,
 - ``check-spares`` and ``spare-inventory``: the spare groups of each revision and the table of free spares,
 - ``equiv``: the final netlist proved equal to the RTL,
 - ``power-table``, ``power-low`` and ``clock-tree``: the power and clock-tree reports, with ``power-table`` at both grades and ``power-low`` at 160 MHz and on the derivative,
 - ``sram-clocks``: the slew, wire and spread of the SRAM clock pins of each revision and of the derivative,
-- ``clock-skew``: the register clock skew of the derivative against its limit of 0.25 ns, which its revision A misses by a few picoseconds (a listed miss in ``tb/pending``) and its revision B meets,
+- ``clock-skew``: the register clock skew of the derivatives against their limit of 0.25 ns, which the four-lane revision A misses by a few picoseconds (a listed miss in ``tb/pending``) and its revision B and the fine-angle derivative meet; sign-off's own figure for the fine-angle derivative is above it (``tb/pending``),
+- ``check-netlists``: the three-lane and four-lane synthesized netlists against the released checksums, also in ``make release`` from release 4.0 on,
 - ``status-mutants``, ``power-checks`` and ``power-mutants``: the bound checks and one-line mutants of the ``STATUS`` and power logic,
-- ``views-fault``, ``compare-views-fault``, ``check-floorplan-fault``, ``check-constraints-fault``, ``check-spares-fault``, ``sram-clocks-fault``, ``sram-chain-fault``, ``clock-skew-fault``, ``status-gap-fault``, ``status-limit-fault``, ``power-checks-fault``, ``compare-pins-fault`` and ``compare-builds-fault``: each check on faulty copies.
+- ``views-fault``, ``compare-views-fault``, ``check-floorplan-fault``, ``check-constraints-fault``, ``check-spares-fault``, ``sram-clocks-fault``, ``sram-chain-fault``, ``clock-skew-fault``, ``status-gap-fault``, ``status-limit-fault``, ``power-checks-fault``, ``compare-pins-fault``, ``compare-builds-fault``, ``check-netlists-fault`` and ``forward-compare-fault``: each check on faulty copies. ``forward-compare-fault`` runs the fine-angle derivative's near-miss bench run on a copy of the RTL whose forward compares drop address bit 8, and ``check-netlists-fault`` the netlist check on a copy of the three-lane netlist with one instance renamed.
 
 ``scan-sim`` and ``reset-sim`` take the final netlist unless ``NETLIST`` names another, and check it and the chain list first (``netsim-inputs``). ``make compare-builds OTHER_BUILD=DIR`` compares the final DEF and GDS of both revisions in ``build/`` with those of another build folder, byte for byte.
 
