@@ -701,15 +701,18 @@ model-fault: $(MODEL_CHECKS) $(MODEL_FAULT_CASES) $(FINAL)/$(TOP).odb $(addprefi
 SIGNOFF_PARTS := a b 4lane 4lane-b fine
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS := build/signoff-logs
-# A whole sign-off run takes up to about 12 GB at its peak, so the four
-# sequences take turns in three slots for it.
+# A whole sign-off run takes up to about 12 GB at its peak, and a four-lane
+# one up to about 19 GB, so the sequences take turns in three slots for it,
+# a four-lane run in two of them. With one slot each, the two four-lane runs
+# and another met at their peaks and one was killed for memory.
 SIGNOFF_SLOTS ?= 3
+SIGNOFF_WEIGHT := $(if $(LANES_SUFFIX),2,1)
 signoff-run: $(FLOW)/final/$(TOP).gds $(SYNTH)/$(TOP).v
 ifneq ($(GRADE_DESIGN),)
 	@python3 -c 'import json, sys; grade, block = (json.load(open(name)) for name in sys.argv[1:]); grade.pop("clocks"); block.pop("clocks"); sys.exit(grade != block)' \
 	  $(GRADE_DESIGN) $(DESIGN_JSON) || { echo "signoff-run: $(GRADE_DESIGN) differs from $(DESIGN_JSON) in more than its clocks"; exit 1; }
 endif
-	scripts/slot.sh $(SIGNOFF_SLOTS) signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+	scripts/slot.sh $(SIGNOFF_SLOTS) $(SIGNOFF_WEIGHT) signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS)
