@@ -9,6 +9,166 @@ dict for {layer adjustment} $layer_adjustment {
 }
 lassign [split $signal_layers -] bottom_layer top_layer
 
+# LATE ARRIVAL
+# Rising-edge late arrival at a clock pin, in ns, as sign-off takes the skew.
+proc late_arrival_at {pin clock corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    return ""
+  }
+  return $late
+}
+
+# The clk register clock pins, SRAMs left out, by the buffer that drives
+# their net.
+proc register_leaves {} {
+  set leaves [dict create]
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    if {[get_property [get_property $pin instance] ref_name] eq $::sram_master} continue
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    dict lappend leaves [get_full_name [get_property $driver instance]] $pin
+  }
+  return $leaves
+}
+
+# Late arrival of each pin of each leaf: dict leaf -> {earliest latest}, and
+# the leaf, arrival and pin at each of the two ends of the spread.
+proc leaf_spans {leaves} {
+  set spans [dict create]
+  set first {"" 1e9 ""}
+  set last {"" -1e9 ""}
+  dict for {leaf pins} $leaves {
+    set times {}
+    foreach pin $pins {
+      set at [late_arrival_at $pin clk slow]
+      if {$at eq ""} continue
+      lappend times $at
+      if {$at < [lindex $first 1]} { set first [list $leaf $at $pin] }
+      if {$at > [lindex $last 1]} { set last [list $leaf $at $pin] }
+    }
+    if {[llength $times]} {
+      dict set spans $leaf [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    }
+  }
+  return [list $spans $first $last]
+}
+
+proc leaf_slew {pins} {
+  tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max }]
+}
+
+# CLOCK SKEW
+# With eco_skew_limit set, the spread of the clk registers' late arrivals is
+# narrowed from both ends, one step at each end a round:
+# - the latest register's path from the port gets its slowest buffer stage
+#   (arrival at the buffer's output less that at its input, wire included)
+#   one size larger, where a larger one exists;
+# - the earliest register's path, where it passes a clock gate, gets one
+#   buffer ahead of that gate's clock pin, as the tree stage delays early
+#   gates; on a path without a gate its leaf buffer gets one size smaller,
+#   unless that takes a pin of its leaf over eco_skew_slew.
+# A change that cannot be made leaves that end as it is. Returns the number
+# of changes kept.
+proc clock_path {pin} {
+  set path {}
+  set net [get_nets -of_objects $pin]
+  while {$net ne ""} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} break
+    set cell [get_property $driver instance]
+    set ref [get_property $cell ref_name]
+    if {[regexp {^sg13g2_buf} $ref]} {
+      set input [get_pins -of_objects $cell -filter "direction == input"]
+    } elseif {[string match *gcp* $ref]} {
+      set input [get_pins -of_objects $cell -filter "name == CLK"]
+    } else {
+      break
+    }
+    lappend path [list $cell $ref $input $driver]
+    set net [get_nets -quiet -of_objects $input]
+  }
+  return $path
+}
+
+proc repair_clock_skew {limit} {
+  set leaves [register_leaves]
+  set sizes $::eco_skew_buffers
+  set changes 0
+  set delayed [dict create]
+  for {set round 0} {$round < $::eco_skew_rounds} {incr round} {
+    lassign [leaf_spans $leaves] spans first last
+    lassign $first early_leaf early early_pin
+    lassign $last late_leaf late late_pin
+    puts [format "eco: skew round %d, late arrivals %.3f to %.3f ns, spread %.3f ns, from %s to %s" \
+      $round $early $late [expr {$late - $early}] $early_leaf $late_leaf]
+    if {$late - $early <= $limit} break
+    set moved 0
+
+    # Late end: the slowest stage that can grow.
+    set slowest ""
+    set slowest_delay -1
+    foreach stage [clock_path $late_pin] {
+      lassign $stage cell ref input output
+      set size [lsearch $sizes $ref]
+      if {$size < 0 || $size == [llength $sizes] - 1} continue
+      set delay [expr {[late_arrival_at $output clk slow] - [late_arrival_at $input clk slow]}]
+      if {$delay > $slowest_delay} {
+        set slowest $stage
+        set slowest_delay $delay
+      }
+    }
+    if {$slowest ne ""} {
+      lassign $slowest cell ref
+      set larger [lindex $sizes [expr {[lsearch $sizes $ref] + 1}]]
+      replace_cell $cell $larger
+      puts [format "eco: %s to %s, a stage of %.3f ns on the path to the latest register" [get_full_name $cell] $larger $slowest_delay]
+      incr changes
+      incr moved
+    }
+
+    # Early end: a buffer ahead of the gate, else a smaller leaf buffer.
+    set gate ""
+    foreach stage [clock_path $early_pin] {
+      if {[string match *gcp* [lindex $stage 1]]} { set gate $stage; break }
+    }
+    if {$gate ne ""} {
+      lassign $gate cell ref clock_pin
+      set name [get_full_name $cell]
+      set stage [expr {[dict exists $delayed $name] ? [dict get $delayed $name] : 0}]
+      set buffer "[string map {. _ [ _ ] _} $name]_skew_$stage"
+      set box [[sta::sta_to_db_inst $cell] getBBox]
+      insert_buffer -load_pins $clock_pin -buffer_cell $::eco_skew_delay_buffer -buffer_name $buffer -net_name $buffer \
+        -location [list [microns [$box xMin]] [microns [$box yMin]]]
+      dict set delayed $name [expr {$stage + 1}]
+      puts [format "eco: %s behind %s, whose earliest register is at %.3f ns" $buffer $name $early]
+      incr changes
+      incr moved
+    } else {
+      set cell [get_cells $early_leaf]
+      set master [get_property $cell ref_name]
+      set size [lsearch $sizes $master]
+      if {$size > 0} {
+        set smaller [lindex $sizes [expr {$size - 1}]]
+        replace_cell $cell $smaller
+        set slew [leaf_slew [dict get $leaves $early_leaf]]
+        if {$slew > $::eco_skew_slew} {
+          replace_cell $cell $master
+          puts [format "eco: %s kept as %s, %s gives %.3f ns of slew" $early_leaf $master $smaller $slew]
+        } else {
+          puts [format "eco: %s to %s, earliest register at %.3f ns" $early_leaf $smaller $early]
+          incr changes
+          incr moved
+        }
+      }
+    }
+    if {!$moved} break
+  }
+  return $changes
+}
+
 add_shift_mode
 load_extraction $::env(FLOW_OUT)/before
 widen_sram_hold $sram_hold_uncertainty
@@ -27,6 +187,8 @@ if {[shift_hold] < $hold_margin} { incr misses }
 set far_pins [llength [far_clock_pins $clock_wire_slew]]
 puts "eco: $far_pins clock pins whose leaf wire adds over $clock_wire_slew ns of slew"
 if {$far_pins} { incr misses }
+set skew_repair [expr {$eco_skew_limit ne ""}]
+if {$skew_repair} { incr misses }
 if {$misses} {
   set block [ord::get_db_block]
   remove_fillers
@@ -38,6 +200,9 @@ if {$misses} {
   }
   global_route -start_incremental
   puts "eco: [repair_clock_slew $clock_wire_slew $clock_slew_buffer] clock pins buffered for slew"
+  if {$skew_repair} {
+    puts "eco: [repair_clock_skew $eco_skew_limit] clock tree changes for skew"
+  }
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
   repair_shift_hold $hold_margin
@@ -64,7 +229,7 @@ if {$misses} {
   filler_placement $fill_cells
   global_connect
 }
-puts "eco: $misses of the corners and the clock-pin slew missed their margins"
+puts "eco: $misses of the corners and the clock-pin slew missed their margins, or the skew is narrowed"
 puts "eco: [check_antennas -report_file $::env(FLOW_OUT)/antennas.txt] antenna violations"
 
 save_stage

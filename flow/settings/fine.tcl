@@ -37,3 +37,12 @@ set gate_early_limit 0.08
 # read about 0.45 ns short without a lead, so both clock pins of each macro
 # lead the read-word registers by about 0.7 ns.
 set sram_clock_lead 0.70
+
+# CLOCK SKEW AFTER ROUTING
+# The routed tree spreads the clk registers' late arrivals over 0.252 ns at
+# slow by the flow's extraction (0.267 ns by sign-off's), from lane 2's peak
+# finder, whose gate sits on a short branch, to the track port's registers
+# at the end of the longest branch, behind a small buffer with 514 um of wire.
+# The ECO stage narrows the spread to 0.22 ns, which leaves room for the
+# difference between the flow's extraction and sign-off's.
+set eco_skew_limit 0.22
