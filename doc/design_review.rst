@@ -1,7 +1,7 @@
 Design review
 =============
 
-These are the findings of the review of the plan, made before design work from the requirements and the plan alone. Each row gives a failing case, how serious it is, what the design does about it and the test or run that covers it. Rows 16 to 19 come from a second reading of the plan. Every covering test named in rows 1 to 19 has been run on the design and passes: the bench runs and the layout items in the closing run of both revisions at commit f0cdac2 (run record "Closure of both revisions"), whose RTL is that of the freeze. Rows 20 to 31 review the change of release 1.2 (``STATUS`` bit 2 and ``REVISION``, made in metal). Their covering runs are the bench runs ``status`` and ``status_reset``, the two assertions bound into the register file, the ``STATUS`` prediction on every read, and the project checks and sign-off items of the closing run of release 1.2 (run record "Release 1.2"). The cases marked as holding were checked on the changed RTL by a short simulation of our own, with a model of bits 1 and 2 built from the ports and compared on every cycle and every ``STATUS`` read, and by release 1.1's final databases and sign-off timing reports. Rows 32 on review the power recovery of release 2.0, made from the requirements, the specification and the plan. Their covering items are proposed and have not been run. Their figures come from a copy of the RTL with P1 to P3 made as the plan states them, run through the twelve bench runs in the four-state simulator, from faulty copies of it that each differ in one line, from a first unit bench of ``bank_update``, from a cycle-by-cycle comparison of the changed register file and result output with release 1.2's, and from a synthesis of the copy with ideal clocks. No layout was made for them. Rows 47 to 56 review the 160 MHz grade of release 3.0, made from the requirements, the specification and the plan's section Speed grade before any layout change, with figures from read-only timing of the baseline layouts at 6.25 ns and from trials of the planned schedule and tree settings on copies of their databases in memory. The Fix column gives what the design does about each. Rows 57 to 65 review the SRAM clock distribution of release 3.1, made from the plan's section SRAM clock distribution before any layout change, with figures from read-only timing of release 3.0's final layouts, its sign-off reports and the Liberty. The Fix column gives what the flow does about each, with figures from the first layouts of release 3.1. Rows 66 to 77 review the plan's section Four-lane derivative, with its subsection Floorplan after the first routes. Their figures come from the derivative's first layout, made with the layout scripts and settings of commit f8f796a, which commit ca9b663 keeps, from its band report, and from read-only timing of a copy of its final database with its extracted parasitics at slow, fast and typical. Rows 78 to 87 review the plan's section Four-lane revision B, made by a reviewer with no part in it. Their figures come from the layout of the section's settings (commit 5bfa0fe), its floorplan check and band report, its sign-off run, and read-only timing and measurement of its databases in sessions of their own. Rows 88 to 92 are the findings on the fine-angle derivative of the review "Design review of the angle engine plan", section Fine-angle derivative, where they are rows 16 to 20. Rows 93 to 100 review the plan's section Fine-angle derivative, made by a reviewer with no part in it, from the derivative's layout of try 3 (commit e53cb8e with the settings of the run record "Fine-angle derivative"), its band report, a sign-off timing run of it, the RTL, the settings and the kit's LEF and Liberty of both SRAMs.
+These are the findings of the review of the plan, made before design work from the requirements and the plan alone. Each row gives a failing case, how serious it is, what the design does about it and the test or run that covers it. Rows 16 to 19 come from a second reading of the plan. Every covering test named in rows 1 to 19 has been run on the design and passes: the bench runs and the layout items in the closing run of both revisions at commit f0cdac2 (run record "Closure of both revisions"), whose RTL is that of the freeze. Rows 20 to 31 review the change of release 1.2 (``STATUS`` bit 2 and ``REVISION``, made in metal). Their covering runs are the bench runs ``status`` and ``status_reset``, the two assertions bound into the register file, the ``STATUS`` prediction on every read, and the project checks and sign-off items of the closing run of release 1.2 (run record "Release 1.2"). The cases marked as holding were checked on the changed RTL by a short simulation of our own, with a model of bits 1 and 2 built from the ports and compared on every cycle and every ``STATUS`` read, and by release 1.1's final databases and sign-off timing reports. Rows 32 on review the power recovery of release 2.0, made from the requirements, the specification and the plan. Their covering items are proposed and have not been run. Their figures come from a copy of the RTL with P1 to P3 made as the plan states them, run through the twelve bench runs in the four-state simulator, from faulty copies of it that each differ in one line, from a first unit bench of ``bank_update``, from a cycle-by-cycle comparison of the changed register file and result output with release 1.2's, and from a synthesis of the copy with ideal clocks. No layout was made for them. Rows 47 to 56 review the 160 MHz grade of release 3.0, made from the requirements, the specification and the plan's section Speed grade before any layout change, with figures from read-only timing of the baseline layouts at 6.25 ns and from trials of the planned schedule and tree settings on copies of their databases in memory. The Fix column gives what the design does about each. Rows 57 to 65 review the SRAM clock distribution of release 3.1, made from the plan's section SRAM clock distribution before any layout change, with figures from read-only timing of release 3.0's final layouts, its sign-off reports and the Liberty. The Fix column gives what the flow does about each, with figures from the first layouts of release 3.1. Rows 66 to 77 review the plan's section Four-lane derivative, with its subsection Floorplan after the first routes. Their figures come from the derivative's first layout, made with the layout scripts and settings of commit f8f796a, which commit ca9b663 keeps, from its band report, and from read-only timing of a copy of its final database with its extracted parasitics at slow, fast and typical. Rows 78 to 87 review the plan's section Four-lane revision B, made by a reviewer with no part in it. Their figures come from the layout of the section's settings (commit 5bfa0fe), its floorplan check and band report, its sign-off run, and read-only timing and measurement of its databases in sessions of their own. Rows 88 to 92 are the findings on the fine-angle derivative of the review "Design review of the angle engine plan", section Fine-angle derivative, where they are rows 16 to 20. Rows 93 to 100 review the plan's section Fine-angle derivative, made by a reviewer with no part in it, from the derivative's layout of try 3 (commit e53cb8e with the settings of the run record "Fine-angle derivative"), its band report, a sign-off timing run of it, the RTL, the settings and the kit's LEF and Liberty of both SRAMs. Rows 101 to 105 review the ECO stage's skew step of commit 4540dd7, made by a reviewer with no part in it, from the code, the derivative's ECO log, DEF and netlist, and the sign-off timing tables of try 3 and try 6.
 
 .. list-table::
    :header-rows: 1
@@ -481,7 +481,7 @@ These are the findings of the review of the plan, made before design work from t
    * - 93
      - The register skew target of 0.25 ns is met only by the flow's figure. On try 3 ``make BINS=128 clock-skew`` reads 0.240 ns, and sign-off's ``clock_skew_ns`` on the same DEF 0.2675 ns, between the same two registers (lane 2's ``u_peak_finder.p1_word[31]`` at 1.764 ns and ``u_track_input.track_beat[31]`` at 2.032 ns in sign-off's arrivals). The early-gate rule acts once, at the tree stage, on placement estimates, and lane 2's peak finder gate leads sign-off's mean by 0.102 ns. With the late side 0.17 to 0.21 ns after the mean, a gate left 0.08 ns early allows 0.25 to 0.29 ns.
      - minor
-     - open: a limit of 0.04 ns (try 5) delayed ten gates and moved the latest register to lane 1's angle pipeline, 0.267 ns by the flow; the builder's own limit of 0.10 ns left no tap for lane 0 bank 1 (try 2), and with a lead of 0.60 ns a lead of 0.40 ns and a global route two tracks over (try 4). The plan and the run record give both figures, and ``tb/pending`` lists the miss by sign-off's figure (``fine-skew``).
+     - done: a limit of 0.04 ns (try 5) delayed ten gates and moved the latest register to lane 1's angle pipeline, and the builder's own limit of 0.10 ns left no tap for lane 0 bank 1 (tries 2 and 4). The ECO stage now narrows the spread on the extracted wires (``eco_skew_limit`` 0.22 ns, try 6): it grew the track port branch's slowest stage and delayed lane 2's peak finder gate by one buffer, and sign-off's ``clock_skew_ns`` reads 0.1768 ns (the plan, section Clock gates and skew of the derivative).
      - ``make BINS=128 clock-skew`` and sign-off's ``clocks`` group (``clock_skew_ns``).
    * - 94
      - The plan cited rows 19 and 20 of this table for the wall height and the netlist check, which are other findings; the derivative's rows were not in the table.
@@ -518,3 +518,28 @@ These are the findings of the review of the plan, made before design work from t
      - holding
      - holds: here the global route of the route stage is clean. Moving the stripes half their spacing, as the four-lane derivative does, stays the fix if a later route overflows there.
      - The route stage, which refuses a global route with overflow.
+   * - 101
+     - The ECO stage's skew step keeps every change without measuring it. One ``sg13g2_buf_2`` ahead of lane 2's peak finder gate moved its 269 registers by about 0.105 ns at slow. A gate whose subtree also held a register within 0.105 ns of the latest (``u_register_file.g_counter[11]`` spans 1.888 to 1.974 ns) would widen the spread, and a subtree that held both ends could get a buffer in each of the 12 rounds.
+     - serious
+     - open: neither case occurs in the derivative's layout, where one round took the spread to 0.175 ns by the flow and 0.1768 ns by sign-off. Measuring each change and undoing one that does not narrow the spread is the fix. ``tb/pending`` lists it (``eco-skew-step``).
+     - Sign-off's ``clocks`` group and ``make BINS=128 clock-skew`` on the final layout.
+   * - 102
+     - A spread still above ``eco_skew_limit`` after the last round, or with no arrival parsed, is printed but fails nothing.
+     - minor
+     - open: listed with row 101. The final spread is judged by ``make BINS=128 clock-skew`` against 0.25 ns and by sign-off's figure.
+     - ``make BINS=128 clock-skew``, which fails above its limit (``clock-skew-fault``).
+   * - 103
+     - The late end may grow a buffer that the earliest register shares, the root among them, which moves both ends alike and narrows nothing.
+     - minor
+     - open: listed with row 101. In the derivative the grown stage, ``clkbuf_5_5_0_clk``, lies on the track port's branch alone.
+     - The ECO log.
+   * - 104
+     - The grown buffer ``clkbuf_5_5_0_clk`` stands 22.7 um from its routed place, beyond the stage's 20 um displacement limit, and the log names the inserted buffer by its base name, while the instance is ``..._skew_010719``.
+     - minor
+     - open: listed with row 101. The route and sign-off are clean on this layout.
+     - Sign-off's ``drc``, ``lvs`` and ``routing`` groups.
+   * - 105
+     - The step's comment calls the stage delay a delay with its wire, but the arrival at a buffer's output holds its delay under its load, and the wire's delay shows at the next input. The plan said the flow's extraction shows both ends as sign-off does, where the flow reads 0.252 ns against 0.2675 ns.
+     - minor
+     - The plan now gives both figures. The comment is listed with row 101.
+     - This table.

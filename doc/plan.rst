@@ -1337,7 +1337,9 @@ Clock gates and skew
 
 Each clock gate moves beside the registers it drives before the trees are built, and the trees are built of buffers alone, as in the four-lane derivative. On the first tree the register skew was 0.269 ns at slow by the flow's timing, against the target of 0.25 ns. The latest registers were the track port's in band 0 (1.950 ns), at the end of the longest branch, and the earliest the four behind one counter's clock gate in the register file (1.681 ns), which drives them from beside them and so gives the shortest way through the tree. The tree stage now delays a clock gate whose earliest register leads the mean by more than 0.08 ns with a buffer ahead of its clock pin (``gate_early_limit``). On try 3 that gate got one buffer, and ``make BINS=128 clock-skew`` reads 0.240 ns, from lane 2's peak finder (``p1_word[31]``) to the track port (``track_beat[31]``).
 
-Sign-off's ``clock_skew_ns`` reads 0.2675 ns on the same layout, between the same two registers (design review row 93). It takes later arrivals than the flow's report, which uses the midpoint of early and late, and the difference grows with the branch. The rule acts once, on the tree stage's placement estimates, and does not bound the late side, which stands 0.17 to 0.21 ns after the mean. A tree builder limit of 0.10 ns left no tap for lane 0 bank 1 (try 2), and with a lead of 0.60 ns its chain of six repeaters reached a lead of 0.40 ns and the route stage's global route came out two tracks over (try 4). A rule limit of 0.04 ns delayed ten gates and made lane 1's angle pipeline the latest, at 0.267 ns by the flow (try 5). The target is therefore met by the project's check and missed by sign-off's figure, which ``tb/pending`` lists (``fine-skew``).
+Sign-off's ``clock_skew_ns`` reads 0.2675 ns on the same layout, between the same two registers (design review row 93). It takes later arrivals than the flow's report, which uses the midpoint of early and late, and the difference grows with the branch. The rule acts once, on the tree stage's placement estimates, and does not bound the late side, which stands 0.17 to 0.21 ns after the mean. A tree builder limit of 0.10 ns left no tap for lane 0 bank 1 (try 2), and with a lead of 0.60 ns its chain of six repeaters reached a lead of 0.40 ns and the route stage's global route came out two tracks over (try 4). A rule limit of 0.04 ns delayed ten gates and made lane 1's angle pipeline the latest, at 0.267 ns by the flow (try 5).
+
+The skew is therefore narrowed on the routed database, in the ECO stage, where the extracted wires find the same two ends as sign-off, with a spread of 0.252 ns against sign-off's 0.2675 ns (try 6). With ``eco_skew_limit`` set, the stage takes the late arrivals of the clk registers at slow and, a round at a time, grows the slowest buffer stage on the path from the port to the latest register by one size, and puts one buffer ahead of the clock gate on the path to the earliest register, or, on a path without a gate, makes its leaf buffer one size smaller while its pins' slew stays under 0.15 ns. It stops when the spread is within the limit, before the stage's timing repair, so that setup and hold are repaired on the changed tree. The track port's branch has one stage of 0.262 ns, a ``sg13g2_buf_4`` driving 514 um of wire to the next buffer, and lane 2's peak finder hangs from its gate on a short branch. The limit is 0.22 ns by the flow's extraction, which leaves about 0.03 ns for the difference between the flow's late arrivals and sign-off's. The other configurations leave it empty, so their final layouts stay as released.
 
 Supply grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1355,5 +1357,11 @@ The derivative's values stand in ``flow/settings/fine.tcl``, which is read after
 - ``gate_placement`` ``sinks``, ``tree_inverters`` 0 and ``clock_skew_limit`` 0.25 ns, as in the four-lane derivative (section Clock gates and skew).
 - ``gate_early_limit`` 0.08 ns, for the early gated subtree of the first tree.
 - ``sram_clock_lead`` 0.70 ns, for the 512-word macro's read (section SRAM read path).
+- ``eco_skew_limit`` 0.22 ns, the spread of the register clock arrivals that the ECO stage narrows the routed tree to (section Clock gates and skew).
 
 The other settings keep their base values, among them the halo, the bank channel, the pins, the repair margins, the SRAM clock limits and the clock-wire rule.
+
+Result
+~~~~~~
+
+The closing run of release 5.0 (commit 4540dd7, run record "Fine-angle derivative") signed the derivative off with setup of +0.151 ns (``func``) and +1.545 ns (``shift``) at slow and hold of +0.080 ns at fast, every SRAM read at +0.155 ns or more with leads of 0.545 to 0.770 ns, 45.22 mW on the bench workload against the base block's 45.18 mW, 0.078% of IR drop against the estimate of about 0.09%, and 44,210 placed cells against the estimate of about 44,600. The register skew is 0.177 ns by sign-off's figure and 0.166 ns by the project's check, against 0.25 ns, after the ECO stage's skew step (section Clock gates and skew).
