@@ -351,9 +351,10 @@ timing-classes: $(FLOW)/detail/classes.txt $(FLOW)/route/classes.txt $(FLOW)/fin
 # revisions' final layouts and their views and compares them with the
 # checksums recorded from that release's closing run; RELEASE_GOAL=signoff
 # runs that release's whole make signoff, with its own configurations. From
-# release 4.0 on, the four-lane derivative is built as well, and from release
-# 4.1 on its revision B.
+# release 4.0 on, the four-lane derivative is built as well, from release
+# 4.1 on its revision B, and from release 5.0 on the fine-angle derivative.
 RELEASE ?= 2.0
+RELEASE_COMMIT_5.0 := 4540dd7bb54f462c4cce3aaa3a0731412d1e1e93
 RELEASE_COMMIT_4.1 := 29c97f980e55b0c97623a7e03e6cc8f0f3733ae1
 RELEASE_COMMIT_4.0 := a16fe1d6a9731b011b6230446276eff76fd5d88a
 RELEASE_COMMIT_3.1 := a884947becb22983fb391e1051138a75e81685ac

@@ -479,16 +479,16 @@ The pins come from the same pin order file and pin script as the base block's, o
      - ``clk`` min and max
      - ``aclk`` min and max
    * - slow
-     - 0.965, 1.882 ns
+     - 0.965, 1.840 ns
      - 1.783, 1.799 ns
    * - typical
-     - 0.608, 1.188 ns
+     - 0.607, 1.164 ns
      - 1.103, 1.115 ns
    * - fast
-     - 0.409, 0.792 ns
+     - 0.409, 0.789 ns
      - 0.740, 0.750 ns
 
-The views are the base block's set (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by mode and the pin order), and each timing model is within 3.0 ps of flat timing on every port at every corner. The figures are those of the run record "Fine-angle derivative".
+The views are the base block's set (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by mode and the pin order), and each timing model is within 3.0 ps of flat timing on every port at every corner. The figures are those of the closing run of release 5.0 (run record "Fine-angle derivative").
 
 For software:
 

@@ -1,7 +1,21 @@
 Releases
 ========
 
-Every release of the angle engine can be built again from its own commit. ``make release RELEASE=N`` takes that commit from the repository's history into ``build/release-N/tree``, builds both revisions there with the release's own scripts (and, from release 4.0 on, the four-lane derivative, from release 4.1 on in both outlines), and compares the final layouts and views with the checksums of the release's closing run in ``release/N.sha256`` where they were recorded. No change of the current tree reaches an earlier release, and the checkout must hold the repository's history.
+Every release of the angle engine can be built again from its own commit. ``make release RELEASE=N`` takes that commit from the repository's history into ``build/release-N/tree``, builds both revisions there with the release's own scripts (and, from release 4.0 on, the four-lane derivative, from release 4.1 on in both outlines, and from release 5.0 on the fine-angle derivative), and compares the final layouts and views with the checksums of the release's closing run in ``release/N.sha256`` where they were recorded. No change of the current tree reaches an earlier release, and the checkout must hold the repository's history.
+
+Release 5.0
+-----------
+
+Release 5.0 adds the fine-angle derivative ``angle_engine_fine``, built from commit 4540dd7: the three-lane block with 128 angle bins by 16 residual bins a lane, six ``RM_IHPSG13_2P_512x32_c2_bm_bist`` SRAMs and an outline of its own at 140 MHz (1899.84 x 1357.02 um). Release 4.1's six layouts are built again by the same scripts and are byte for byte release 4.1's, and the three-lane and four-lane synthesized netlists are the released ones. Against release 4.1 it has:
+
+- the bin count from the design file's define ``ANGLE_ENGINE_BINS`` (64 unless given), the 512-word wrapper ``sram_2p_512x32``, and ``STATUS`` bit 16, which reads 1 on the derivative (the interface specification, section Fine-angle derivative),
+- the level ``angle_engine_fine`` (``make BINS=128``) with its sign-off configuration and locked limits, and its settings in ``flow/settings/fine.tcl`` (the plan, section Fine-angle derivative, reviewed in rows 88 to 100 of the design review), among them a tree-stage rule that delays early clock gates (``gate_early_limit``), off for the other configurations,
+- the model, the case generator, the bench and the register access bench taking the bin count, the derivative's own case files and runs, among them ``near_miss``, and ``make forward-compare-fault``,
+- ``make check-netlists``, which compares the three-lane and four-lane netlists with ``release/netlists.sha256``, in CI and in ``make release`` from release 4.0 on,
+- a clock skew step in the ECO stage (``eco_skew_limit``), set for the derivative alone, which narrows the spread of the register clock arrivals on the routed tree,
+- ``make signoff`` with five sequences, whose whole sign-off runs take three slots by weight, a four-lane run two of them.
+
+The closing run, ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit 4540dd7 beside the lock folder, took 141 minutes and gave ``SIGNOFF PASS`` on all seven configurations. Of the project's 122 steps, 121 passed, and the one that failed is the four-lane revision A's skew of 0.253 ns, a listed miss. The derivative's register skew is 0.177 ns by sign-off after the ECO stage's skew step, against 0.25 ns. Its figures and every try are in the run record "Fine-angle derivative". The release runs (``--release``) passed on all seven configurations. ``make release RELEASE=5.0`` builds it again from its commit and compares with ``release/5.0.sha256``, which it matched (20 of 20, and both released netlists), and ``make release RELEASE=4.1`` still matched all of ``release/4.1.sha256``.
 
 Release 4.1
 -----------

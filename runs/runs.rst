@@ -388,3 +388,66 @@ fill.
      - 0
      - 0
      - 1,108,678
+   * - Fine-angle derivative, try 1 (base floorplan on its own outline, lead 0.70 ns)
+     - e53cb8e and the working tree
+     - route; sign-off timing only
+     - +0.153
+     - 0
+     - +0.081
+     - 0
+     - 
+     - not measured
+   * - Fine-angle derivative, tries 2 and 4 (tree builder's skew limit 0.10 ns; with a lead of 0.60 ns)
+     - e53cb8e and the working tree
+     - tree stage refused (2); route stage refused (4)
+     - 
+     - 
+     - 
+     - 2 tracks on 2 edges (4)
+     - 
+     - not measured
+   * - Fine-angle derivative, try 3 (early clock gates delayed above 0.08 ns)
+     - e53cb8e and the working tree
+     - sign-off, all passed but ``record``
+     - +0.151
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 846,320
+   * - Fine-angle derivative, try 5 (early gates above 0.04 ns)
+     - e53cb8e in a clone
+     - final; flow skew 0.267 ns
+     - +0.120 (flow)
+     - 0
+     - +0.079 (flow)
+     - 0
+     - 
+     - not measured
+   * - Fine-angle derivative, try 6 (ECO stage narrows the register skew to 0.22 ns)
+     - 4540dd7 and the working tree
+     - sign-off, all passed but ``record``; skew 0.177 ns
+     - +0.151
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 846,439
+   * - First closing run of release 5.0, stopped for try 6
+     - aa4cec0
+     - ``angle_engine_fine`` signed off, the rest stopped
+     - +0.151 (fine-angle derivative)
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 846,320
+   * - Closing run of release 5.0, all seven configurations
+     - 4540dd7
+     - sign-off, ``SIGNOFF PASS`` on all seven
+     - +0.151 (fine-angle derivative)
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 846,439

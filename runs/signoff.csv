@@ -79,6 +79,24 @@ angle_engine_4lane_revb,setup_slack_ns,0.742477
 angle_engine_4lane_revb,synth_cells,46748
 angle_engine_4lane_revb,timed_endpoints,44570
 angle_engine_4lane_revb,wire_length_um,2.95417e+06
+angle_engine_fine,bench_cycles,7769
+angle_engine_fine,bench_pairs_per_lane_cycle,1
+angle_engine_fine,bench_pairs_per_lane_cycle_256,0.5
+angle_engine_fine,bench_result_latency_cycles,1058
+angle_engine_fine,bench_short_window_cycles,512
+angle_engine_fine,cell_area_um2,846439
+angle_engine_fine,core_area_um2,2.50813e+06
+angle_engine_fine,die_area_um2,2.57812e+06
+angle_engine_fine,excepted_endpoints,2100
+angle_engine_fine,exceptions,14
+angle_engine_fine,hold_slack_ns,0.080433
+angle_engine_fine,max_delays_ns,7.142
+angle_engine_fine,period_ns,7.142
+angle_engine_fine,power_mw,45.2248
+angle_engine_fine,setup_slack_ns,0.151474
+angle_engine_fine,synth_cells,35428
+angle_engine_fine,timed_endpoints,34368
+angle_engine_fine,wire_length_um,2.30746e+06
 angle_engine_revb,bench_cycles,3885
 angle_engine_revb,bench_pairs_per_lane_cycle,1
 angle_engine_revb,bench_short_window_cycles,256
