@@ -34,44 +34,35 @@ proc register_leaves {} {
   return $leaves
 }
 
-# Late arrival of each pin of each leaf: dict leaf -> {earliest latest}, and
-# the leaf, arrival and pin at each of the two ends of the spread.
-proc leaf_spans {leaves} {
-  set spans [dict create]
+# Late arrival of each pin of each leaf: the leaf, arrival and pin at each of
+# the two ends of the spread. A tree with no arrival at all stops the stage.
+proc spread_ends {leaves} {
   set first {"" 1e9 ""}
   set last {"" -1e9 ""}
   dict for {leaf pins} $leaves {
-    set times {}
     foreach pin $pins {
       set at [late_arrival_at $pin clk slow]
       if {$at eq ""} continue
-      lappend times $at
       if {$at < [lindex $first 1]} { set first [list $leaf $at $pin] }
       if {$at > [lindex $last 1]} { set last [list $leaf $at $pin] }
     }
-    if {[llength $times]} {
-      dict set spans $leaf [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
-    }
   }
-  return [list $spans $first $last]
+  if {[lindex $first 0] eq ""} {
+    error "eco: no late clock arrival at any clk register"
+  }
+  return [list $first $last]
+}
+
+proc spread_of {ends} {
+  expr {[lindex $ends 1 1] - [lindex $ends 0 1]}
 }
 
 proc leaf_slew {pins} {
   tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max }]
 }
 
-# CLOCK SKEW
-# With eco_skew_limit set, the spread of the clk registers' late arrivals is
-# narrowed from both ends, one step at each end a round:
-# - the latest register's path from the port gets its slowest buffer stage
-#   (arrival at the buffer's output less that at its input, wire included)
-#   one size larger, where a larger one exists;
-# - the earliest register's path, where it passes a clock gate, gets one
-#   buffer ahead of that gate's clock pin, as the tree stage delays early
-#   gates; on a path without a gate its leaf buffer gets one size smaller,
-#   unless that takes a pin of its leaf over eco_skew_slew.
-# A change that cannot be made leaves that end as it is. Returns the number
-# of changes kept.
+# The buffers and clock gates from a clock pin up to the port, each as
+# {cell master input output}.
 proc clock_path {pin} {
   set path {}
   set net [get_nets -of_objects $pin]
@@ -93,25 +84,40 @@ proc clock_path {pin} {
   return $path
 }
 
+# CLOCK SKEW
+# With eco_skew_limit set, the spread of the clk registers' late arrivals is
+# narrowed from both ends, one step at each end a round:
+# - on the latest register's path, the buffer with the largest delay under
+#   its load that the earliest register's path does not share gets one size
+#   larger, where a larger one exists;
+# - the earliest register's path, where it passes a clock gate, gets one
+#   buffer ahead of that gate's clock pin, as the tree stage delays early
+#   gates; on a path without a gate its leaf buffer gets one size smaller,
+#   unless that takes a pin of its leaf over eco_skew_slew.
+# A round whose changes do not narrow the spread is undone, and the step
+# ends there. Returns the number of changes kept.
 proc repair_clock_skew {limit} {
   set leaves [register_leaves]
   set sizes $::eco_skew_buffers
   set changes 0
   set delayed [dict create]
+  set ends [spread_ends $leaves]
   for {set round 0} {$round < $::eco_skew_rounds} {incr round} {
-    lassign [leaf_spans $leaves] spans first last
+    lassign $ends first last
     lassign $first early_leaf early early_pin
     lassign $last late_leaf late late_pin
     puts [format "eco: skew round %d, late arrivals %.3f to %.3f ns, spread %.3f ns, from %s to %s" \
       $round $early $late [expr {$late - $early}] $early_leaf $late_leaf]
     if {$late - $early <= $limit} break
-    set moved 0
+    set undo {}
 
-    # Late end: the slowest stage that can grow.
+    # Late end
+    set early_cells [lmap stage [clock_path $early_pin] { get_full_name [lindex $stage 0] }]
     set slowest ""
     set slowest_delay -1
     foreach stage [clock_path $late_pin] {
       lassign $stage cell ref input output
+      if {[get_full_name $cell] in $early_cells} continue
       set size [lsearch $sizes $ref]
       if {$size < 0 || $size == [llength $sizes] - 1} continue
       set delay [expr {[late_arrival_at $output clk slow] - [late_arrival_at $input clk slow]}]
@@ -124,12 +130,11 @@ proc repair_clock_skew {limit} {
       lassign $slowest cell ref
       set larger [lindex $sizes [expr {[lsearch $sizes $ref] + 1}]]
       replace_cell $cell $larger
-      puts [format "eco: %s to %s, a stage of %.3f ns on the path to the latest register" [get_full_name $cell] $larger $slowest_delay]
-      incr changes
-      incr moved
+      lappend undo [list resize $cell $ref]
+      puts [format "eco: %s to %s, a buffer of %.3f ns on the path to the latest register" [get_full_name $cell] $larger $slowest_delay]
     }
 
-    # Early end: a buffer ahead of the gate, else a smaller leaf buffer.
+    # Early end
     set gate ""
     foreach stage [clock_path $early_pin] {
       if {[string match *gcp* [lindex $stage 1]]} { set gate $stage; break }
@@ -138,14 +143,13 @@ proc repair_clock_skew {limit} {
       lassign $gate cell ref clock_pin
       set name [get_full_name $cell]
       set stage [expr {[dict exists $delayed $name] ? [dict get $delayed $name] : 0}]
-      set buffer "[string map {. _ [ _ ] _} $name]_skew_$stage"
-      set box [[sta::sta_to_db_inst $cell] getBBox]
-      insert_buffer -load_pins $clock_pin -buffer_cell $::eco_skew_delay_buffer -buffer_name $buffer -net_name $buffer \
-        -location [list [microns [$box xMin]] [microns [$box yMin]]]
       dict set delayed $name [expr {$stage + 1}]
-      puts [format "eco: %s behind %s, whose earliest register is at %.3f ns" $buffer $name $early]
-      incr changes
-      incr moved
+      set base "[string map {. _ [ _ ] _} $name]_skew_$stage"
+      set box [[sta::sta_to_db_inst $cell] getBBox]
+      set buffer [insert_buffer -load_pins $clock_pin -buffer_cell $::eco_skew_delay_buffer -buffer_name $base -net_name $base \
+        -location [list [microns [$box xMin]] [microns [$box yMin]]]]
+      lappend undo [list buffer [get_full_name $buffer]]
+      puts [format "eco: %s ahead of %s, whose earliest register is at %.3f ns" [get_full_name $buffer] $name $early]
     } else {
       set cell [get_cells $early_leaf]
       set master [get_property $cell ref_name]
@@ -158,14 +162,34 @@ proc repair_clock_skew {limit} {
           replace_cell $cell $master
           puts [format "eco: %s kept as %s, %s gives %.3f ns of slew" $early_leaf $master $smaller $slew]
         } else {
+          lappend undo [list resize $cell $master]
           puts [format "eco: %s to %s, earliest register at %.3f ns" $early_leaf $smaller $early]
-          incr changes
-          incr moved
         }
       }
     }
-    if {!$moved} break
+    if {![llength $undo]} break
+
+    # A round that does not narrow the spread is taken back.
+    set before [spread_of $ends]
+    set ends [spread_ends $leaves]
+    if {[spread_of $ends] >= $before} {
+      foreach change [lreverse $undo] {
+        if {[lindex $change 0] eq "resize"} {
+          replace_cell [lindex $change 1] [lindex $change 2]
+        } else {
+          set buffer [get_cells -quiet [lindex $change 1]]
+          if {[llength $buffer] == 1} { remove_buffers [get_full_name $buffer] }
+        }
+      }
+      puts [format "eco: round %d undone, its spread %.3f ns against %.3f ns" $round [spread_of $ends] $before]
+      set ends [spread_ends $leaves]
+      break
+    }
+    incr changes [llength $undo]
   }
+  set spread [spread_of $ends]
+  puts [format "eco: skew spread %.3f ns against a limit of %.3f ns, %s" $spread $limit \
+    [expr {$spread <= $limit ? "within it" : "above it"}]]
   return $changes
 }
 
@@ -187,7 +211,10 @@ if {[shift_hold] < $hold_margin} { incr misses }
 set far_pins [llength [far_clock_pins $clock_wire_slew]]
 puts "eco: $far_pins clock pins whose leaf wire adds over $clock_wire_slew ns of slew"
 if {$far_pins} { incr misses }
-set skew_repair [expr {$eco_skew_limit ne ""}]
+set skew_repair 0
+if {$eco_skew_limit ne ""} {
+  set skew_repair [expr {[spread_of [spread_ends [register_leaves]]] > $eco_skew_limit}]
+}
 if {$skew_repair} { incr misses }
 if {$misses} {
   set block [ord::get_db_block]
