@@ -521,25 +521,25 @@ These are the findings of the review of the plan, made before design work from t
    * - 101
      - The ECO stage's skew step keeps every change without measuring it. One ``sg13g2_buf_2`` ahead of lane 2's peak finder gate moved its 269 registers by about 0.105 ns at slow. A gate whose subtree also held a register within 0.105 ns of the latest (``u_register_file.g_counter[11]`` spans 1.888 to 1.974 ns) would widen the spread, and a subtree that held both ends could get a buffer in each of the 12 rounds.
      - serious
-     - open: neither case occurs in the derivative's layout, where one round took the spread to 0.175 ns by the flow and 0.1768 ns by sign-off. Measuring each change and undoing one that does not narrow the spread is the fix. ``tb/pending`` lists it (``eco-skew-step``).
+     - done after the release (commit 341822a): each round is measured and undone if the spread did not shrink. With the size list reversed, a round widened the spread to 0.338 ns and was undone. Neither case occurs in the derivative's layout, which stays byte for byte release 5.0's.
      - Sign-off's ``clocks`` group and ``make BINS=128 clock-skew`` on the final layout.
    * - 102
      - A spread still above ``eco_skew_limit`` after the last round, or with no arrival parsed, is printed but fails nothing.
      - minor
-     - open: listed with row 101. The final spread is judged by ``make BINS=128 clock-skew`` against 0.25 ns and by sign-off's figure.
+     - done after the release: a tree without arrivals stops the stage, and the final spread is printed against the limit. A spread left above it is still not failed by the stage, but by ``make BINS=128 clock-skew`` against 0.25 ns.
      - ``make BINS=128 clock-skew``, which fails above its limit (``clock-skew-fault``).
    * - 103
      - The late end may grow a buffer that the earliest register shares, the root among them, which moves both ends alike and narrows nothing.
      - minor
-     - open: listed with row 101. In the derivative the grown stage, ``clkbuf_5_5_0_clk``, lies on the track port's branch alone.
+     - done after the release: the late end leaves out buffers on the earliest register's path. In the derivative the grown stage, ``clkbuf_5_5_0_clk``, lies on the track port's branch alone.
      - The ECO log.
    * - 104
      - The grown buffer ``clkbuf_5_5_0_clk`` stands 22.7 um from its routed place, beyond the stage's 20 um displacement limit, and the log names the inserted buffer by its base name, while the instance is ``..._skew_010719``.
      - minor
-     - open: listed with row 101. The route and sign-off are clean on this layout.
+     - The log now names the instance (``..._skew_010719``). The displacement stays open in ``tb/pending`` (``eco-skew-step``). The route and sign-off are clean on this layout.
      - Sign-off's ``drc``, ``lvs`` and ``routing`` groups.
    * - 105
      - The step's comment calls the stage delay a delay with its wire, but the arrival at a buffer's output holds its delay under its load, and the wire's delay shows at the next input. The plan said the flow's extraction shows both ends as sign-off does, where the flow reads 0.252 ns against 0.2675 ns.
      - minor
-     - The plan now gives both figures. The comment is listed with row 101.
+     - done: the plan gives both figures, and the comment speaks of the buffer's delay under its load.
      - This table.

@@ -1339,7 +1339,7 @@ Each clock gate moves beside the registers it drives before the trees are built,
 
 Sign-off's ``clock_skew_ns`` reads 0.2675 ns on the same layout, between the same two registers (design review row 93). It takes later arrivals than the flow's report, which uses the midpoint of early and late, and the difference grows with the branch. The rule acts once, on the tree stage's placement estimates, and does not bound the late side, which stands 0.17 to 0.21 ns after the mean. A tree builder limit of 0.10 ns left no tap for lane 0 bank 1 (try 2), and with a lead of 0.60 ns its chain of six repeaters reached a lead of 0.40 ns and the route stage's global route came out two tracks over (try 4). A rule limit of 0.04 ns delayed ten gates and made lane 1's angle pipeline the latest, at 0.267 ns by the flow (try 5).
 
-The skew is therefore narrowed on the routed database, in the ECO stage, where the extracted wires find the same two ends as sign-off, with a spread of 0.252 ns against sign-off's 0.2675 ns (try 6). With ``eco_skew_limit`` set, the stage takes the late arrivals of the clk registers at slow and, a round at a time, grows the slowest buffer stage on the path from the port to the latest register by one size, and puts one buffer ahead of the clock gate on the path to the earliest register, or, on a path without a gate, makes its leaf buffer one size smaller while its pins' slew stays under 0.15 ns. It stops when the spread is within the limit, before the stage's timing repair, so that setup and hold are repaired on the changed tree. The track port's branch has one stage of 0.262 ns, a ``sg13g2_buf_4`` driving 514 um of wire to the next buffer, and lane 2's peak finder hangs from its gate on a short branch. The limit is 0.22 ns by the flow's extraction, which leaves about 0.03 ns for the difference between the flow's late arrivals and sign-off's. The other configurations leave it empty, so their final layouts stay as released.
+The skew is therefore narrowed on the routed database, in the ECO stage, where the extracted wires find the same two ends as sign-off, with a spread of 0.252 ns against sign-off's 0.2675 ns (try 6). With ``eco_skew_limit`` set, the stage takes the late arrivals of the clk registers at slow and, a round at a time, grows the slowest buffer stage on the path from the port to the latest register by one size, and puts one buffer ahead of the clock gate on the path to the earliest register, or, on a path without a gate, makes its leaf buffer one size smaller while its pins' slew stays under 0.15 ns. The late end leaves out buffers that the earliest register's path shares. A round that does not narrow the spread is undone and ends the step, and the stage prints the final spread against the limit. It stops when the spread is within the limit, before the stage's timing repair, so that setup and hold are repaired on the changed tree. The track port's branch has one stage of 0.262 ns, a ``sg13g2_buf_4`` driving 514 um of wire to the next buffer, and lane 2's peak finder hangs from its gate on a short branch. The limit is 0.22 ns by the flow's extraction, which leaves about 0.03 ns for the difference between the flow's late arrivals and sign-off's. The other configurations leave it empty, so their final layouts stay as released.
 
 Supply grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~

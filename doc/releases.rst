@@ -15,7 +15,7 @@ Release 5.0 adds the fine-angle derivative ``angle_engine_fine``, built from com
 - a clock skew step in the ECO stage (``eco_skew_limit``), set for the derivative alone, which narrows the spread of the register clock arrivals on the routed tree,
 - ``make signoff`` with five sequences, whose whole sign-off runs take three slots by weight, a four-lane run two of them.
 
-The closing run, ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit 4540dd7 beside the lock folder, took 141 minutes and gave ``SIGNOFF PASS`` on all seven configurations. Of the project's 122 steps, 121 passed, and the one that failed is the four-lane revision A's skew of 0.253 ns, a listed miss. The derivative's register skew is 0.177 ns by sign-off after the ECO stage's skew step, against 0.25 ns. Its figures and every try are in the run record "Fine-angle derivative". The release runs (``--release``) passed on all seven configurations. ``make release RELEASE=5.0`` builds it again from its commit and compares with ``release/5.0.sha256``, which it matched (20 of 20, and both released netlists), and ``make release RELEASE=4.1`` still matched all of ``release/4.1.sha256``.
+The closing run, ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit 4540dd7 beside the lock folder, took 141 minutes and gave ``SIGNOFF PASS`` on all seven configurations. Of the project's 122 steps, 121 passed, and the one that failed is the four-lane revision A's skew of 0.253 ns, a listed miss. The derivative's register skew is 0.177 ns by sign-off after the ECO stage's skew step, against 0.25 ns. Its figures and every try are in the run record "Fine-angle derivative". The release runs (``--release``) passed on all seven configurations. ``make release RELEASE=5.0`` builds it again from its commit and compares with ``release/5.0.sha256``, which it matched (20 of 20, and both released netlists), and ``make release RELEASE=4.1`` still matched all of ``release/4.1.sha256``. Commit 341822a later made the ECO stage's skew step measure and undo its rounds, and the five layouts built by it match ``release/5.0.sha256`` (run record "Fine-angle derivative", section After the release).
 
 Release 4.1
 -----------

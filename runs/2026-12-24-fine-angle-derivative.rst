@@ -311,10 +311,20 @@ After each configuration's closing sign-off, ``signoff run signoff/NAME.toml --r
 
 No run was killed for memory. The four-lane revision A's release run waited 80 minutes for two free slots, since runs of weight one kept taking single slots as they came free, which ``scripts/slot.sh`` does not prevent. ``make release RELEASE=5.0``, built from commit 4540dd7 in its own tree, matched all twenty lines of ``release/5.0.sha256`` and both released netlists, and ``make release RELEASE=4.1`` all sixteen of ``release/4.1.sha256``.
 
+After the release
+-----------------
+
+Commit 341822a mends rows 101 to 104 of the design review in the ECO stage's skew step: each round is measured and undone if the spread did not shrink, buffers on the earliest register's path are left out at the late end, a tree without arrivals stops the stage, the final spread is printed against the limit, and the log names the inserted instance. ``make gds views`` of all five layouts in the repository's build folder then matched all twenty lines of ``release/5.0.sha256``, and the derivative's ECO log reads::
+
+    eco: skew round 1, late arrivals 1.843 to 2.018 ns, spread 0.175 ns, from clkbuf_leaf_115_clk to clkbuf_leaf_67__00452_
+    eco: skew spread 0.175 ns against a limit of 0.220 ns, within it
+
+On a scratch copy of the flow with the size list reversed, the late end made ``clkbuf_5_5_0_clk`` a ``sg13g2_buf_2``, the round widened the spread to 0.338 ns and was undone, and the stage ended at 0.252 ns, above the limit. That copy is not part of the repository.
+
 Open
 ----
 
-- The ECO stage's skew step keeps each change without measuring it and fails nothing if it ends above its limit (``eco-skew-step``, design review rows 101 to 105).
+- The ECO stage's skew step moved the grown buffer 22.7 um, beyond the stage's 20 um, and fails nothing if it ends above its limit (``eco-skew-step``, design review rows 101 to 105).
 - Lane 0 bank 0's lead of 0.545 ns against the aim of 0.70 ns (``fine-lead``); its read keeps +0.155 ns.
 - The power checks and their mutants run on the base block alone (``fine-power-checks``), and ``compare-views`` has no earlier release of the derivative (``fine-compare-views``).
 - The window period of max(N, 512) is the design's (``fine-period``).
