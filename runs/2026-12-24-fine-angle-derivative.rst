@@ -321,6 +321,8 @@ Commit 341822a mends rows 101 to 104 of the design review in the ECO stage's ske
 
 On a scratch copy of the flow with the size list reversed, the late end made ``clkbuf_5_5_0_clk`` a ``sg13g2_buf_2``, the round widened the spread to 0.338 ns and was undone, and the stage ended at 0.252 ns, above the limit. That copy is not part of the repository.
 
+``.ci/run`` passed from a clean clone of commit ce3bc8c with an empty HOME in 9 minutes 13 seconds, and from one of commit cc06be2 in 8 minutes 36 seconds: ``ci`` 14 passed, ``ci-4lane`` 9 passed, ``ci-fine`` 5 passed, and ``make check-netlists`` passed on both released netlists.
+
 Open
 ----
 
