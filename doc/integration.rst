@@ -496,7 +496,7 @@ For software:
 - Result beat 0 carries the residual bin in bits 3:0, the 7-bit angle bin in 10:4, the lane in 13:11, zero in 15:14 and the track ``id`` in 31:16. Beat 1 is unchanged.
 - A pair is in the angle range when ``da >> ANGLE_SHIFT < 128``, so the same ``ANGLE_SHIFT`` covers twice the angle range of the base block, or the same range with half the shift.
 - The window period is max(N, 512) cycles. Windows of 512 hits or more follow each other with no idle cycle, one pair per lane per cycle, 420 M pairs/s at 140 MHz. A window of fewer hits still takes 512 cycles, and back-to-back windows of 256 hits give 0.50 pairs per lane per cycle.
-- The last result beat of a window leaves at most 1,150 cycles after its last hit, with ``result_ready`` high and no earlier results waiting, against 640 in the base block.
+- The last result beat of a window leaves at most 1,150 cycles after its last hit, with ``result_ready`` held high from the last hit of the oldest window still in flight, against 640 in the base block.
 - The bank clear after ``rst_n`` takes 512 cycles (``STATUS`` bit 0), so the ports open about 256 cycles later than in the base block.
 
 Release 1.2

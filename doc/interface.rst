@@ -234,20 +234,20 @@ Results
 
 Each window produces one result per active lane, two beats each, lanes in ascending order, and windows in order. ``result_last`` is high on beat 1 of the highest active lane. Results are never dropped or overwritten while ``result_ready`` is low, however long.
 
-With ``result_ready`` held high and no earlier results waiting, the last beat of a window's results is offered at most 640 ``clk`` cycles after the window's last hit was accepted.
+With ``result_ready`` held high from the last hit of the oldest window still in flight, the last beat of a window's results is offered at most 640 ``clk`` cycles after the window's last hit was accepted.
 
 Flow control and throughput
 ---------------------------
 
-``hit_ready`` and ``track_ready`` are low while ``RUN_ENABLE`` is 0, while the ``clk`` domain is in reset or closing for reset, and while the banks are cleared after reset. Clearing ``RUN_ENABLE`` only pauses both ports.
+``hit_ready`` and ``track_ready`` are low while ``RUN_ENABLE`` is 0, while the ``clk`` domain is in reset or closing for reset, and while the banks are cleared after reset. ``hit_ready`` and ``track_ready`` follow ``RUN_ENABLE`` from the ``clk`` edge after the write lands. Clearing ``RUN_ENABLE`` only pauses both ports.
 
-A track group is accepted once a track register set is free for it. Each lane holds two sets, so group k + 2 can load once window k has left the lane's time stage.
+A track group is accepted once a track register set is free for it. Each lane holds two sets, so group k + 2 can load once window k has left the lane's time stage, 19 cycles after its last hit is accepted.
 
 The first hit of window k is accepted only when all of these hold:
 
-- group k is complete,
-- the bank that window k uses will have been read and cleared for window k - 2 before the hit reaches it,
-- fewer than three windows have been accepted whose results have not all left the result port.
+- group k is complete, from the cycle that begins on the ``clk`` edge after the one that accepts its last beat,
+- the bank that window k uses will have been read and cleared for window k - 2 before the hit reaches it, which holds at the latest 256 cycles after the first hit of window k - 1 was accepted,
+- fewer than three windows have been accepted whose results have not all left the result port, a window's results counting as left from the cycle that begins on the ``clk`` edge after the one that accepts their last beat.
 
 A window's first hit is accepted in the first cycle in which the three conditions hold, so after reset, with two groups complete, windows 0 and 1 are accepted back to back.
 
@@ -325,7 +325,7 @@ Bits not listed read 0 and ignore writes. Counters are 32 bits and wrap. Softwar
 Status
 ~~~~~~
 
-A register read returns the state of the ``clk`` domain in the ``clk`` cycle that begins on the ``aclk`` edge accepting the read address (``ARVALID`` and ``ARREADY`` high). Since ``aclk`` rises with ``clk``, that edge is also a ``clk`` edge, and the read sees every hit and result beat accepted on it or before it. A hit or beat is accepted on the edge that ends a cycle in which its valid and ready are both high.
+A register read returns the state of the ``clk`` domain in the ``clk`` cycle that begins on the ``aclk`` edge accepting the read address (``ARVALID`` and ``ARREADY`` high). Since ``aclk`` rises with ``clk``, that edge is also a ``clk`` edge, and a ``STATUS`` read sees every hit and result beat accepted on that edge or before it. A counter counts an event on a fixed later edge: ``WINDOWS``, ``HIT_STALLS`` and ``RESULT_STALLS`` on the second ``clk`` edge after the edge that accepts the last hit or ends the stall cycle, and the lane counters on the 18th edge after the edge that accepts the pair's hit (``SATURATED`` on the 21st). A read returns the counts made up to its own edge. A write lands on the first ``clk`` edge after the ``aclk`` edge that accepts it (the later of AW and W). A hit or beat is accepted on the edge that ends a cycle in which its valid and ready are both high.
 
 - Bit 1 reads 1 while some window has its first hit accepted and its last hit not.
 - Bit 2 reads 1 while some window has its last hit accepted and the beat with ``result_last`` high of its results not.
@@ -350,12 +350,12 @@ Where requests meet
      - The read sees every earlier update and clear, because the bank's last two writes are forwarded by word address.
    * - The peak finder's scan of one window and the next window's first pairs in the other bank
      - Independent, the banks do not share state.
-   * - An AXI write to a counter in the same ``clk`` cycle as a counted event
+   * - An AXI write to a counter that lands on the edge on which the counter counts an event
      - The written value is kept and the event is lost.
    * - An AXI read and an AXI write of one register, accepted on the same ``aclk`` edge
      - The read returns the value before the write.
    * - AW before W, W before AW, or both together
-     - All are accepted. The write takes effect when both have arrived. One write and one read may be outstanding at a time.
+     - All are accepted. The write takes effect when both have arrived. The slave takes one write and one read at a time and holds a further request until the response to the one before has been accepted.
    * - A ``STATUS`` read whose address is accepted on the edge that accepts a window's last hit
      - Bit 1 reads 0 for that window and bit 2 reads 1.
    * - A ``STATUS`` read whose address is accepted on the edge that accepts a window's last result beat
@@ -375,10 +375,10 @@ Both resets are asynchronous inputs. In functional mode each is synchronized to 
 ``rst_n`` resets the whole ``clk`` domain of the chip, which includes the concentrator and the serializer, so every stream restarts at a window or group boundary after it. Its minimum low time is 16 ``clk`` cycles. It proceeds in this order:
 
 1. ``hit_ready`` and ``track_ready`` fall on the first ``clk`` edge after the reset takes effect, and the AXI slave stops accepting transfers from the next ``aclk`` edge (``AWREADY``, ``WREADY`` and ``ARREADY`` low).
-2. Eight ``clk`` cycles after the reset takes effect, the ``clk`` domain enters reset. Every AXI transfer accepted before step 1 has been performed on the registers by then, and its response is given normally. ``result_valid`` falls, and results not yet sent are dropped.
-3. When the reset ends, the ``clk`` domain leaves reset eight cycles later and writes zero to every word of both banks of every lane, which takes 256 cycles (``STATUS`` bit 0). The AXI slave accepts transfers again from the first ``aclk`` edge after the ``clk`` domain leaves reset. The hit and track ports stay closed until the clear is done and software sets ``RUN_ENABLE``. Windows and groups count from 0 again.
+2. Eight ``clk`` cycles after the reset takes effect, the ``clk`` domain enters reset. Every AXI transfer accepted before step 1 has been performed on the registers by then, and its response is given normally. A write of which only the address or only the data was accepted before step 1 is completed after the slave reopens and performed on the reset registers. ``result_valid`` falls, and results not yet sent are dropped.
+3. When the reset ends, the ``clk`` domain leaves reset eight cycles later and writes zero to every word of both banks of every lane, which takes 256 cycles (``STATUS`` bit 0). The AXI slave raises ``AWREADY``, ``WREADY`` and ``ARREADY`` on the first ``aclk`` edge after the ``clk`` domain leaves reset. The hit and track ports stay closed until the clear is done and software sets ``RUN_ENABLE``. Windows and groups count from 0 again.
 
-``aresetn`` resets only the AXI slave. Its minimum low time is 4 ``aclk`` cycles. The slave drops ``AWREADY``, ``WREADY`` and ``ARREADY`` on the first ``aclk`` edge after the reset takes effect and enters reset one ``aclk`` edge later, which abandons any response not yet given. A write whose address and data were both accepted before that is performed. The ``clk`` domain keeps running, and registers and counters keep their values.
+``aresetn`` resets only the AXI slave. Its minimum low time is 4 ``aclk`` cycles. The slave drops ``AWREADY``, ``WREADY`` and ``ARREADY`` on the first ``aclk`` edge after the reset takes effect and enters reset one ``aclk`` edge later, which abandons any response not yet given. It leaves reset two ``aclk`` edges after the reset ends and raises its readies on the next ``aclk`` edge. A write whose address and data were both accepted before that is performed. The ``clk`` domain keeps running, and registers and counters keep their values.
 
 With both resets low together, each follows its own order. At power-up both resets must be applied, because the AXI slave's registers are cleared only by ``aresetn``, and a slave that powers up holding a request could write a register once the ``clk`` domain leaves reset.
 
@@ -415,6 +415,9 @@ The fine-angle derivative (level ``angle_engine_fine``) is the three-lane block 
    * - Window period, N hits
      - max(N, 256) cycles
      - max(N, 512) cycles
+   * - Bank condition for the first hit of window k (Flow control and throughput), at the latest
+     - 256 cycles after the first hit of window k - 1
+     - 512 cycles after the first hit of window k - 1
    * - Bank clear after reset (``STATUS`` bit 0)
      - 256 cycles
      - 512 cycles
@@ -426,7 +429,7 @@ Beat 1 is unchanged, since a cluster sum is at most 2,295 in either histogram. T
 
 The window period is the derivative's own. Each bank is one two-port SRAM that reads one word a cycle, so a scan of 512 words with its clear takes 512 cycles, and a window cannot hand its bank to the window after next in less. Windows of 512 hits or more therefore follow each other with no idle cycle at the hit port, one pair per lane per cycle, and the first hit of a window of N < 512 hits is accepted 512 cycles after the first hit of the window before it in steady state. On back-to-back windows of 256 hits the derivative counts 0.50 pairs per lane per cycle. Keeping the base block's period would take two SRAMs a bank, or a third bank with a second peak finder in each lane.
 
-With ``result_ready`` held high and no earlier results waiting, the last beat of a window's results is offered at most 1,150 ``clk`` cycles after the window's last hit was accepted. The largest latency measured in the testbench's run of short windows is 1,058 cycles, and the bound keeps 92 cycles above it. A window shorter than 512 hits can wait for the other bank's whole scan and then take its own, and both scans are twice the base block's.
+With ``result_ready`` held high from the last hit of the oldest window still in flight, the last beat of a window's results is offered at most 1,150 ``clk`` cycles after the window's last hit was accepted. The largest latency measured in the testbench's run of short windows is 1,058 cycles, and the bound keeps 92 cycles above it. A window shorter than 512 hits can wait for the other bank's whole scan and then take its own, and both scans are twice the base block's.
 
 The reset sequence is the one under Resets, with the bank clear of 512 cycles in step 3, so the hit and track ports can open 256 cycles later than in the base block. The minimum low times of ``rst_n`` (16 ``clk`` cycles) and ``aresetn`` (4 ``aclk`` cycles) are unchanged, since neither reset waits for the clear. The cases under Where requests meet hold with 9-bit word addresses: the forward compare of a bank's last two writes uses all nine bits, and a bank may take its next window from scan address 494 on, 18 cycles before its scan ends, as it does from address 238 in the base block.
 
