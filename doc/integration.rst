@@ -100,7 +100,7 @@ Clocks and resets
      - 12.5 ns (80 MHz) or 14.284 ns (70 MHz), by speed grade
      - AXI4-Lite slave
 
-``aclk`` is divided by two from the source of ``clk`` outside the block, and every rising edge of ``aclk`` must be aligned at the pins with a rising edge of ``clk``. The two clocks are timed together as one family, and register values pass between them as single-cycle paths. Any skew between the two pins comes out of the slack of those paths, and the block does not check it.
+``aclk`` is divided by two from the source of ``clk`` outside the block, and every rising edge of ``aclk`` must be aligned at the pins with a rising edge of ``clk``. The two clocks are timed together as one family, and register values pass between them as single-cycle paths. Any skew between the two pins comes out of the slack of those paths: a later ``clk`` pin out of the hold of the paths from ``aclk`` to ``clk`` and the setup of those from ``clk`` to ``aclk``, a later ``aclk`` pin out of the other two. Sign-off does not report these paths apart, so the figures here are the worst slack of all paths of each released layout, setup at slow and hold at fast in both modes, which the hold at fast sets in each: the block tolerates at least 0.085 ns of skew either way in revision A and 0.077 ns in revision B, at both grades, 0.081 ns and 0.071 ns in revisions A and B of the four-lane derivative, and 0.080 ns in the fine-angle derivative (closing runs of releases 3.1, 4.0, 4.1 and 5.0). The block does not check the skew, and its timing models hold no path between the two clock pins, so the chip's timer does not see it either.
 
 Both resets are asynchronous, active low, and enter their domains through two-stage synchronizers. Each resets only its own domain, so both must be applied at power-up with both clocks running. The minimum lengths are those of the interface specification (Angle engine interface, section Resets):
 
@@ -635,7 +635,7 @@ Not checked
 - Metal density, since no fill is drawn in the block.
 - The SRAMs' insides, which are black boxes in DRC and LVS.
 - IR drop above the TopMetal1 pins, and any dynamic drop.
-- Skew between ``clk`` and ``aclk`` at the block's pins.
+- Skew between ``clk`` and ``aclk`` at the block's pins, which the chip must keep within the figures of section Clocks and resets.
 - Hold at the fast corner has 77 ps of margin in revision A and 63 ps in revision B in release 3.0, so the chip's hold margin on the block's inputs is small.
 - The SRAM clock pins see edges of up to 0.41 ns at slow behind the long wires of the schedule's lead buffers in release 3.0, timed but not limited.
 - The wire bounds of ``rst_n``, ``aresetn`` and ``scan_in`` against the timing models, and the models in shift mode.
